@@ -1,0 +1,240 @@
+=======================
+Ecru-PGV specification
+=======================
+
+Ecru-PGV generates and verifies TCP payload for four 100GbE ports. The content of every connection is a pure function of its 64-bit seed and the sequence number, so you can generate or check the byte at any offset without stored data. Each port has its own partition (``pgv_port``), which takes TX descriptors and returns stream-aligned payload, and which checks received segments against recomputed content and reports a verdict for each. The top (``ecru_pgv``) holds the four partitions, a 32-bit AHB-Lite slave for seeds, windows and statistics, and the statistics of 1,024 connections.
+
+The block is built for ASAP7 at 1.0625 GHz (941 ps) at the SS corner, 0.63 V and 100 C, with 24 instances of the fakeram_256x64 macro. The ports, registers and the outcome of every conflict that you can see at them are given in the Ecru-PGV interface specification. This document gives the function, the pipelines, the memories, clocks, resets and the floorplan with its budgets.
+
+Content function
+================
+
+Byte ``n`` of a connection's stream is byte ``n mod 4`` of word ``W(n >> 2)``, where ``n`` is the 32-bit TCP sequence number and byte 0 of a word is bits 7:0. The word is a keyed add-rotate-xor mixer run in counter mode:
+
+.. code-block:: text
+
+   k0 = seed[31:0]
+   k1 = seed[63:32]
+   w  = {2'b00, n[31:2]}
+   for i in 0..5:
+       w = w ^ (k1 if i is odd else k0)
+       w = (w + rotl(w, ROT[i])) mod 2**32
+   W  = w
+
+with ``ROT = (7, 13, 19, 5, 11, 23)``. There is no final whitening. The mixer input wraps with the sequence number, so content is defined at every 32-bit sequence value and wraps with it. Two rounds form one pipeline stage, so a mixer lane (``pgv_mix_lane``) has three stages and accepts one word per cycle. A lane carries its key down the pipeline with the word, so consecutive words of different connections need no bubble.
+
+For example, with seed ``0x0123456789abcdef`` the words at indices 0, 1 and ``0x3fffffff`` are ``0x28e04055``, ``0x125d6cec`` and ``0x28366202``. The reference model (``model/pgv_model.py``) computes the same function, and its tests hold it to these vectors.
+
+Checksum
+========
+
+A payload checksum is the 16-bit ones'-complement sum, not inverted, of the payload taken as 16-bit words in stream order from its first byte, the first byte of each pair being the high byte. An odd final byte is padded with a zero low byte. The sum keeps every carry and folds it end-around until it fits in 16 bits, so the result is ``0x0000`` only when every word is zero. An empty payload has a checksum of zero.
+
+The checksum folders (``pgv_csum_fold``) pair byte lanes 2j (high byte) and 2j+1 of a beat. TX beats are stream-aligned, so when a descriptor starts at an odd sequence number the pairs are offset by one byte from the payload's pairs. The TX folder swaps the two bytes of its folded sum in that case, which gives the same value because byte swapping commutes with ones'-complement addition. RX data is packed from lane 0, so the RX folder never swaps. For the same bytes, ``txp_csum`` and ``vrd_csum`` are equal at every alignment.
+
+TX path
+=======
+
+A TX descriptor (connection, sequence, length) reads the TX seed copy one cycle after it is accepted. The four generating lanes then produce the four words of one stream-aligned beat each cycle. Byte lane ``i`` of a beat carries the byte at the offset whose low four bits are ``i``. The first beat of a descriptor starts at lane ``seq mod 16``, and a descriptor takes ``max(1, ceil((seq mod 16 + len) / 16))`` beats. ``txp_keep`` marks the payload bytes, and every byte without keep is zero. A zero-length descriptor gives one beat with ``txp_keep`` all zero, ``txp_first`` and ``txp_last`` set, and a checksum of zero.
+
+Descriptors are accepted at most every second cycle, and a queue behind ``txd_ready`` holds the next ones, so any mix of descriptors of two or more beats keeps ``txp_valid`` high in every cycle. Descriptors of one beat give one beat every second cycle, which is the segment rate of the specification. A full payload queue stops the lanes through their clock enables, so ``txp_ready`` can be low for any number of cycles without loss.
+
+RX path
+=======
+
+RX data is packed. Lane 0 of the first beat holds the byte at ``rx_seq``, and ``rx_conn``, ``rx_seq`` and ``rx_len`` are valid on the first beat, which is marked by ``rx_first``. ``rx_last`` marks the last beat, and ``rx_error`` on the last beat marks a frame that the MAC/parser found bad. A segment has ``max(1, ceil(rx_len / 16))`` beats. A packed beat whose first byte is at sequence ``s`` spans the words ``s >> 2`` to ``(s + 15) >> 2``, which is five words when ``s mod 4`` is not zero. The partition therefore has five verifying lanes, so every beat gets its words in its own cycle, and the RX pipeline has a fixed length and never stalls for content.
+
+.. note::
+
+   The requirements name four verifying lanes. Four lanes of one word a cycle give eight words in two cycles, but a two-beat segment at an unaligned start needs nine, so four lanes can't hold one beat per cycle at the maximum segment rate. The fifth lane (about 1,300 instances) meets the throughput and latency targets instead.
+
+The pipeline is counted in clock edges from the edge that accepts a beat:
+
+========  ============================================================================
+edge      stage
+========  ============================================================================
+0         beat in the port registers; for a first beat, the connection drives the SRAM address registers
+1         RX seed copy and both window macros capture the address (first beat); context allocated
+2         seed and window state registered from the macros, range ends expanded on the way (first beat); lane inputs registered
+3 to 5    verifying lanes, stages 1 to 3; window stages U1 and U2 of a first beat at edges 3 and 4
+6         expected bytes aligned to the beat and compared bytewise under the valid mask
+7         mismatch flag, first mismatch offset and RX checksum accumulated; context complete
+8         verdict register (``vrd_valid``)
+========  ============================================================================
+
+The RX latency, from the edge that accepts the last beat to the edge that raises ``vrd_valid`` with no verdict ahead of it, is 8 cycles against the specification's limit of 10. A fourth lane stage, if placed timing needs it, makes it 9.
+
+A segment's beats are counted as they arrive. A segment whose last beat comes at another count than ``max(1, ceil(rx_len / 16))`` has a length error. A segment with a length error or with ``rx_error`` is dead: its verdict carries only its status, and it changes neither the window nor the byte counts.
+
+After a core reset the front end hunts for a segment start: it accepts and drops every beat until one with ``rx_first`` set, and it does the same after any beat that should start a segment but has ``rx_first`` clear. A beat with ``rx_first`` set in the middle of a segment is taken as part of that segment, which then normally ends with a length error.
+
+Window tracker
+==============
+
+State
+-----
+
+The window state of a connection has an in-order edge ``E`` and two out-of-order ranges ``R1 = [A1, B1)`` and ``R2 = [A2, B2)`` of sequence numbers. Every compare is a 32-bit modular compare: ``x`` is before ``y`` (written ``x < y``) when ``(x - y) mod 2**32`` is ``2**31`` or more.
+
+A range is empty when its start equals its end. The state keeps these invariants:
+
+* a non-empty range lies ahead of the edge and ends within its reach: ``E < A < B <= E + 2**24 - 1``;
+* ``R2`` is empty when ``R1`` is empty;
+* when both are non-empty, ``R1`` lies below ``R2`` and does not touch it: ``B1 < A2``.
+
+The state is stored as 128 bits: the full edge and the low 24 bits of each range end. A stored value ``v`` is expanded to the 32-bit value ``{E[31:24] + (v < E[23:0] ? 1 : 0), v}``, which is the only value with those low bits in ``[E, E + 2**24)``. Ranges can therefore hold up to 16 MiB of out-of-order data, which covers more than a 50 us round trip at 100 Gb/s.
+
+==========  ====================  ==========
+bits        field                 macro
+==========  ====================  ==========
+31:0        edge ``E``            u_window_lo
+55:32       ``A1[23:0]``          u_window_lo
+63:56       ``B1[7:0]``           u_window_lo
+79:64       ``B1[23:8]``          u_window_hi
+103:80      ``A2[23:0]``          u_window_hi
+127:104     ``B2[23:0]``          u_window_hi
+==========  ====================  ==========
+
+An empty range is stored as zero start and end. A configuration write sets ``E`` to the written value and empties both ranges. After a core reset every connection has ``E = 0`` and empty ranges.
+
+Classification
+--------------
+
+A segment ``[s, e)`` has ``e = (s + len) mod 2**32``. Its bytes below the edge and its bytes inside a range are retransmitted, and all other bytes are new. The counts are computed from the segment's ends as follows, and the reference model and the testbench use exactly this rule:
+
+.. code-block:: text
+
+   behind  = 0                 if not s < E
+           = len               if e < E or e == E
+           = (E - s) mod 2**16 otherwise
+   over(A, B) = 0                                  if A == B, or not s < B, or not A < e
+              = (min(e, B) - max(s, A)) mod 2**16  otherwise
+   retx = behind + over(A1, B1) + over(A2, B2)
+   new  = len - retx
+
+``min`` and ``max`` use the modular order. Under the invariants the parts never overlap, so ``retx`` never exceeds ``len`` for a segment that starts within ``2**31 - 2**24`` of the edge.
+
+Update
+------
+
+A live segment with a length of one or more updates the state as below. ``x <= y`` means ``not y < x``.
+
+.. code-block:: text
+
+   if s <= E and E < e:                          # reaches the edge
+       if R2 non-empty and A2 <= e:  E = max(e, B2); R1 = R2 = empty
+       elif R1 non-empty and A1 <= e: E = max(e, B1); R1 = R2; R2 = empty
+       else:                          E = e
+   elif E < s:                                   # ahead of the edge
+       if E + 2**24 - 1 < e:          not recorded
+       else:
+           t1 = R1 non-empty and s <= B1 and A1 <= e
+           t2 = R2 non-empty and s <= B2 and A2 <= e
+           if t1 and t2:   R1 = [min(s, A1), max(e, B2)]; R2 = empty
+           elif t1:        R1 = [min(s, A1), max(e, B1)]
+           elif t2:        R2 = [min(s, A2), max(e, B2)]
+           elif R1 empty:  R1 = [s, e)
+           elif e < A1:    R2 = R1; R1 = [s, e)        # old R2 is lost if it was non-empty
+           elif R2 empty:  R2 = [s, e)
+           elif e < A2:    R2 = [s, e)                 # old R2 is lost
+           else:           not recorded
+   # otherwise the segment lies wholly below the edge: no change
+
+Whenever data is lost (a segment not recorded, or an old ``R2`` replaced), the verdict's not-recorded status bit is set. The bytes of a range that is lost will count as new if they are received again, which is the cost of holding two ranges.
+
+Contexts and forwarding
+-----------------------
+
+The tracker keeps ``CONTEXTS`` in-flight segment contexts (8, legal range 4 to 16). A context is allocated at edge 1 of a first beat, holds the connection, sequence, length, updated state, counts and the running compare and checksum results, retires when its verdict is registered, writes its state back in the next free slot of the window macros, and is freed two cycles after that write. A later segment whose macro read was issued before the write therefore still finds the context, so no update is lost.
+
+The forwarding loop has two stages. U1 selects the state of a new segment from the registered macro data, from the youngest live context of the same connection (matched one cycle earlier from the connection alone), or from the U2 result of the segment just before it, and makes every modular compare of ``s`` and ``e`` against the edge, the reach and the four range ends. U2 applies the update rule above and registers the new state. A segment that follows its predecessor of the same connection by two cycles takes that predecessor's U2 register into its U1 in the next cycle. That path, a 32-bit modular compare and a select from registered data, must fit in one 941 ps cycle. The counts are taken one stage later, outside the loop.
+
+A dead segment's context is marked dead when its last beat arrives, which is always before the U1 stage of the next segment, so it never forwards and never writes back. A configuration write to a connection's window marks every live context of that connection as superseded, so it neither forwards nor writes back, and the configured state holds for every later segment.
+
+Contexts live for a segment's beats plus about eleven cycles, so back-to-back two-beat segments keep about six busy. With fewer than seven contexts, ``rx_ready`` falls at the maximum segment rate.
+
+Memories
+========
+
+Each macro is a single-port fakeram_256x64 behind the ``pgv_sram_256x64`` wrapper, which holds the chip enable low while ``scan_en`` is high, so scan shift never writes a memory. Reads return data one cycle after the address edge.
+
+===============================  =========  ================  ==================  =============================
+store                            where      entries x bits    withdrawn plan      released plan
+===============================  =========  ================  ==================  =============================
+seed table, TX copy              partition  256 x 64          1 x 256x64          1 x fakeram_256x64 (u_seed_tx)
+seed table, RX copy              partition  256 x 64          1 x 256x64          1 x fakeram_256x64 (u_seed_rx)
+window state                     partition  256 x 128         1 x 256x128         2 x fakeram_256x64, one address
+statistics                       top        1,024 x 128       4 x 256x128         8 x fakeram_256x64, two per port
+===============================  =========  ================  ==================  =============================
+
+The withdrawn plan had 16 macros (eight of each shape). The released plan has 24 of one shape, with the same connections, bits and read latency. A build-time script copies the platform's macro views without fakeram_256x128, and synthesis links only against that set.
+
+Every macro port has fixed slots. The RX seed copy and both window macros are read at edge 1 of each RX segment, and the TX seed copy one cycle after a descriptor is accepted. First beats and descriptors come at most every second cycle, so every pair of cycles has a free slot in each macro. Seed writes, window configuration writes, window write-backs and the clearing after reset use free slots, and a configuration write goes ahead of a write-back. At the maximum segment rate the window macros are fully used by reads and write-backs, so a configuration write then costs the RX stream at most one cycle.
+
+After a core reset every macro is cleared to zero, one address per cycle, in 256 cycles. The ports that need a macro hold their ready signals low until the clearing ends.
+
+Statistics
+==========
+
+Bank ``p`` of the top holds the 256 counters of port ``p``, each 128 bits across two macros (``u_stats_p<p>_lo`` holds bits 63:0). Each verdict brings a statistics record (connection, new bytes, retransmitted bytes, flags), which the bank adds by read-modify-write in two of its slots, with forwarding between back-to-back updates of one connection. Records wait in a 16-entry queue per port, and a full queue holds the partition's ``stat_ready`` low. An AHB read of a counter takes one bank slot, so at the maximum segment rate each counter read delays that port's records by one slot, and below that rate it costs nothing. The counter fields are in the interface specification.
+
+Clocks, resets and modes
+========================
+
+=============  ==========  ============================================  =======
+clock          port        func                                          shift
+=============  ==========  ============================================  =======
+core_clk       core_clk    941 ps, setup uncertainty 28 ps, hold 8 ps     10 ns
+fabric_clk     fabric_clk  2.0 ns, setup uncertainty 60 ps, hold 8 ps     10 ns
+=============  ==========  ============================================  =======
+
+The two clocks are asynchronous in both modes. The core clock is the 53.125 GBd lane rate divided by 50. The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` held at 1). Every flop is a scan flop, every clock below the root is gated by ``pgv_clock_gate`` (the kit's integrated clock gate with its test enable on ``scan_en``), and every reset is synchronous. Each partition has 16 scan chains and the top has 8. No chain mixes clock domains or ends on a synchronizer's first stage.
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the block's pins. Each is synchronized in its own domain at the west edge (``pgv_reset``) and used synchronously from there. The core reset reaches partition ``p`` through ``p + 1`` register stages along the south strip, so the partition's ``core_rst_n`` pin is synchronous to ``core_clk``. A clock gate is held open while its domain's reset is asserted, so every flop behind it sees the reset.
+
+Each reset must be held low for at least 32 ns (16 fabric_clk periods). That covers the synchronizers, the reset pipeline to the partitions, and the crossing's exchange in which each half confirms the other's reset (see the interface specification for what each reset alone does). After the core reset is released, the memories are cleared and the partitions accept traffic within 300 core_clk cycles.
+
+Floorplan
+=========
+
+The block's slot in the chip floorplan was fixed before the memory release and does not grow: 690 x 115 um, a 6:1 outline between the MAC/parser on the north long edge and the packet engine on the south long edge. The rebanked macros have the same area as the withdrawn ones (two 16.72 x 42.0 um macros in place of one 16.72 x 84.0 um), so the plan keeps its outline, and any growth of the logic must be absorbed inside it.
+
+===============================  ==============================================================
+item                             size
+===============================  ==============================================================
+partition standard cells         27,000 instances x 0.17 um2 (with scan) = 4,590 um2
+partition macros                 4 x 702 um2 = 2,809 um2
+partition at 53% utilization     (4,590 + 2,809) / 0.53 = 13,960 um2, placed as 143 x 98 um
+partition row                    4 x 143 um + 3 channels x 6 um = 590 um
+west region                      90 um (eight macros in two rows of four, 4 x 16.72 um wide each row)
+east margin                      10 um
+block                            90 + 590 + 10 = 690 um by 98 + 17 = 115 um
+===============================  ==============================================================
+
+The west region holds the AHB slave, the crossing, the reset synchronizers, the clock entry, the four statistics banks with their eight macros and the verdict arbiter. The four partitions sit in one row east of it, with their north edges on the block's north edge, so RX pins run straight into them. The channels between partitions are 6 um of routing with no cells. A south strip 17 um tall under the partitions holds the register slices of the configuration and statistics paths (one per partition span), the core clock spine, the reset pipeline and the scan enable tree. TX, verdict and scan wires cross it straight to the south pins.
+
+Inside a partition, the two window macros stand at its west edge, mirrored so that their pins face east, and the two seed copies stand at its east edge in R0 with pins facing west (the RX copy north, the TX copy south). RX logic fills the north half of the centre and TX logic the south half, and verdict and statistics logic sit next to the south pins. A partition has about 190 RX pins on its north edge and about 500 pins on its south edge.
+
+Partitions route on M1 to M6, with power straps on M5 and M6 and power pins on M6. The top routes on M1 to M7. M7 straps join the partitions' M6 pins to an M8 and M9 mesh, fed at the chip's bump points.
+
+Budgets
+=======
+
+============================  =======================================================  =================================================
+item                          budget                                                   basis
+============================  =======================================================  =================================================
+setup path at SS              (941 - 28 - 35) / 1.05 - 95 = about 740 ps of logic       35 ps setup, 95 ps clock-to-output, 5% derate
+mixer stage                   two rounds, 550 to 640 ps in LVT                          RVT is too slow for two 32-bit adds
+window U1                     a select and one 32-bit compare                           compares precomputed, ends expanded at edge 2
+SRAM read to register         218 ps clock-to-output plus 10% (typical-only view)       about 30 ps of wire to the edge-2 register
+RX input path                 941 - 330 - 28 = 583 ps to the port registers             the MAC/parser abuts the block
+RX latency                    8 cycles (9 with a fourth lane stage)                     limit 10
+clock insertion               at most about 450 ps at SS to the partitions' port flops  5% derate on it costs about 23 ps
+static IR drop                2.0% top and 1.0% partition, 3% in all per rail           3 mW per fakeram_256x64
+SLVT                          at most 32% of cells                                      LVT for lanes, RVT elsewhere
+cell count ceilings           54,000 partition, 30,000 top                              twice the estimates
+============================  =======================================================  =================================================
+
+The partition's port budgets follow from the top's budgets and the top's own wires. RX pins abut the block's north edge, and the top's port buffer and wire add about 40 ps, so the partition allows 370 ps for its RX inputs. TX, payload and verdict ports cross the 17 um south strip through a port buffer, so the partition allows 465 ps for them. Configuration, statistics and reset pins are driven or taken by register slices directly below the partition, which leaves 300 ps outside it. In shift mode every port has 2.0 ns.
+
+The clock spine delivers the same arrival to the four partitions' clock pins, and the top's own core registers are balanced to the partitions' internal latency, so the mean arrival that the port budgets count from is the arrival at the partitions' port registers.
