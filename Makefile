@@ -1,0 +1,114 @@
+# Ecru-PGV build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+THREADS ?= 8
+PYTHON ?= python3
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
+slow_libs_of = $(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(1)_SS_nldm_*.lib*))
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(call slow_libs_of,$(vt)))
+
+# Trimmed macro set
+MACRO_DIR := $(BUILD)/platform
+MACROS := fakeram_256x64
+MACRO_STAMP := $(MACRO_DIR)/trimmed
+MACRO_LEFS := $(foreach macro,$(MACROS),$(MACRO_DIR)/lef/$(macro).lef)
+MACRO_LIBS = $(sort $(wildcard $(MACRO_DIR)/lib/*.lib))
+
+# Cells that no flow step may use
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+
+# Partition sources, from its design file once that exists
+PORT_DESIGN := designs/pgv_port.json
+PORT_RTL = $(if $(wildcard $(PORT_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(PORT_DESIGN)),$(sort $(wildcard rtl/*.sv)))
+PORT_BUILD := $(BUILD)/pgv_port
+PORT_SDC := constraints/pgv_port.func.sdc
+PORT_FLOW := $(wildcard flow/common.tcl flow/pgv_port/*.tcl)
+
+# Top level's synthesized netlist, made by tools/ecru_pgv.mk
+TOP_EARLY_INPUT ?= $(BUILD)/ecru_pgv/synth.v
+
+.PHONY: all macros synth-pgv_port floorplan-pgv_port gpl-pgv_port place-pgv_port ci-flow \
+        eqcheck-pgv_port early early-pgv_port early-ecru_pgv check-floorplan signoff signoff-pgv_port clean-pgv_port
+
+all: place-pgv_port
+
+include tools/flow.mk
+-include tools/ecru_pgv.mk
+
+# Macro views without the withdrawn shape
+macros: $(MACRO_STAMP)
+
+$(MACRO_STAMP): scripts/trim_macros.py
+	@$(PYTHON) scripts/trim_macros.py --platform $(PLATFORM_DIR) --out $(MACRO_DIR) $(addprefix --use ,$(MACROS))
+	@touch $@
+
+# Layout picture with the open GUI: $(1) DEF, $(2) PNG
+picture = \
+	mkdir -p $(dir $(2)) && \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$(1) \
+	PICTURE_WIDTH=640 PICTURE_PNG=$(2) openroad -no_init -no_splash -exit scripts/save_picture.tcl > $(2).log 2>&1 \
+	|| { tail -5 $(2).log; exit 1; }; rm -f $(2).log; echo "picture $(2)"
+
+# Partition synthesis
+synth-pgv_port: $(PORT_BUILD)/synth/synth.v
+
+$(PORT_BUILD)/synth/synth.v: $(PORT_RTL) $(wildcard constraints/pgv_port.*.sdc) $(MACRO_STAMP) $(SYNTH_SCRIPT)
+	@$(call synthesize,pgv_port,$(PORT_RTL),$(PORT_SDC),$(PORT_BUILD)/synth)
+
+# Partition floorplan, power grid and scan swap
+floorplan-pgv_port: $(PORT_BUILD)/1_floorplan.odb
+
+$(PORT_BUILD)/1_floorplan.odb: $(PORT_BUILD)/synth/synth.v $(PORT_FLOW) $(PORT_SDC)
+	@$(call layout,pgv_port,floorplan)
+
+# Global placement and scan stitch
+gpl-pgv_port: $(PORT_BUILD)/2_gpl.odb
+
+$(PORT_BUILD)/2_gpl.odb: $(PORT_BUILD)/1_floorplan.odb
+	@$(call layout,pgv_port,gpl)
+
+# Placement repair and detailed placement
+place-pgv_port: $(PORT_BUILD)/3_place.odb
+
+$(PORT_BUILD)/3_place.odb: $(PORT_BUILD)/2_gpl.odb
+	@$(call layout,pgv_port,place)
+	@$(call picture,$(PORT_BUILD)/3_place.def,runs/pgv_port_place.png)
+
+ci-flow: gpl-pgv_port
+
+# Equivalence of the stitched netlist with the RTL
+eqcheck-pgv_port: $(PORT_BUILD)/2_gpl.odb
+	@$(call equivalence,pgv_port,$(PORT_RTL),$(PORT_BUILD)/2_gpl.v,$(PORT_BUILD)/eqcheck)
+
+# Constraints and taps before routing
+early: early-pgv_port early-ecru_pgv
+
+early-pgv_port: $(PORT_BUILD)/2_gpl.odb
+	@signoff run signoff/pgv_port.toml --early $(PORT_BUILD)/2_gpl.def
+
+early-ecru_pgv: $(TOP_EARLY_INPUT)
+	@signoff run signoff/ecru_pgv.toml --early $(TOP_EARLY_INPUT)
+
+# Floorplan and scan targets, and the check's own bad input
+check-floorplan: $(PORT_BUILD)/2_gpl.odb
+	@$(PYTHON) scripts/check_floorplan.py --settings flow/pgv_port/settings.tcl --def $(PORT_BUILD)/2_gpl.def
+	@$(PYTHON) tests/flow/run_bad_inputs.py
+
+# Sign-off of every level; the top's include adds its own prerequisites
+signoff: signoff-pgv_port
+
+signoff-pgv_port: place-pgv_port
+	@signoff run signoff/pgv_port.toml
+
+clean-pgv_port:
+	rm -rf $(PORT_BUILD)

@@ -1,0 +1,324 @@
+# Flow procedures shared by the levels
+
+proc flow_note {text} {
+  puts "flow: $text"
+}
+
+proc flow_fail {text} {
+  puts "flow: FAIL $text"
+  exit 1
+}
+
+# Read the constraints and wire values for a stage
+proc read_timing_setup {sdc} {
+  read_sdc $sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE)
+}
+
+# Restart from a saved stage
+proc load_stage {name sdc} {
+  read_db $::build/$name.odb
+  read_timing_setup $sdc
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+  write_verilog $::build/$name.v
+  flow_note "saved $name"
+}
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {um} {
+  return [ord::microns_to_dbu $um]
+}
+
+# Instances of a master, found by the master's name
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# The macro inside a wrapper, whichever separator the netlist uses
+proc wrapper_macro {master wrapper} {
+  foreach inst [instances_of $master] {
+    if {[string match "${wrapper}?u_macro" [$inst getName]]} {
+      return $inst
+    }
+  }
+  flow_fail "no $master inside $wrapper"
+}
+
+# Ports whose names match any of the patterns
+proc ports_matching {patterns {except {}}} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set hit 1 }
+    }
+    foreach pattern $except {
+      if {$name eq $pattern || [string match $pattern $name]} { set hit 0 }
+    }
+    if {$hit} { lappend found $name }
+  }
+  return $found
+}
+
+# Legal macros: placed, inside the core, on the manufacturing grid
+proc check_macros {master} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set checked {}
+  foreach inst [instances_of $master] {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      flow_fail "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      flow_fail "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      flow_fail "macro $name is off the manufacturing grid"
+    }
+    foreach other $checked {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        flow_fail "macros $name and [$other getName] overlap"
+      }
+    }
+    lappend checked $inst
+  }
+  flow_note "[llength $checked] macros fixed inside the core, on grid, apart"
+}
+
+# Every supply pin of every instance on a supply net
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+        incr open
+        if {$open <= 10} { puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  if {$open} { flow_fail "$open supply pins are not on a supply net" }
+}
+
+# Whole supply nets; before legal placement only the grid itself can be judged
+proc check_supply_grid {nets {stage placed}} {
+  set options {}
+  if {$stage ne "placed"} { set options -floorplanning }
+  foreach net $nets {
+    if {[catch {check_power_grid -net $net {*}$options} message]} {
+      flow_fail "supply net $net is not whole: $message"
+    }
+  }
+}
+
+# Constraints that reach every endpoint
+proc check_constrained {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops > $report
+  report_checks -unconstrained -path_delay max -format end -group_path_count 5 >> $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  if {[regexp -line {^Warning|unconstrained|[1-9][0-9]* (unclocked|unconstrained)} $text]} {
+    puts $text
+    flow_fail "the constraints leave paths untimed, see $report"
+  }
+  flow_note "every endpoint is constrained"
+}
+
+# Scan flops in place of plain flops, with the enable on the scan enable port.
+# Each flop is rebuilt under its own name, so the equivalence check pairs it with the RTL's register.
+proc swap_to_scan_flops {scan_enable} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QNx([1-3])_ASAP7_75t_(R|L|SL)$} $master -> edge size vt]} continue
+    set scan_master [$db findMaster "SDF${edge}x${size}_ASAP7_75t_$vt"]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
+    }
+    [$flop findITerm SE] connect $enable_net
+    incr swapped
+  }
+
+  # Open every clock gate in shift, also those that synthesis inferred with a tied test pin
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    if {[$test getNet] ne $enable_net} {
+      $test disconnect
+      $test connect $enable_net
+      incr gates
+    }
+  }
+  flow_note "scan swap: $swapped flops, $gates clock gates joined to $scan_enable"
+  return $swapped
+}
+
+proc scan_flops {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+# Take a net's driver off, and remove what then drives nothing
+proc release_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    $iterm disconnect
+    set used 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set used 1 }
+    }
+    if {$used} continue
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend inputs [$input getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} { release_driver $input }
+    }
+  }
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Scan chains stitched by place: flops sorted west to east into equal columns, each run north along the
+# column's west half and back south along its east half, so both ends sit at the south pins.
+# ASAP7's scan flops have only QN, so every chain inverts at each flop.
+proc stitch_scan_chains {chains scan_in scan_out avoid_last} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [scan_flops] {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set total [llength $flops]
+  if {$total < $chains} { flow_fail "$total scan flops for $chains chains" }
+
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    set column [lrange $flops $first $last]
+    set middle [expr {[llength $column] / 2}]
+    set north [lsort -integer -index 2 [lrange $column 0 [expr {$middle - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $column $middle end]]
+    set order [lmap entry [concat $north $south] { lindex $entry 0 }]
+
+    # Keep a synchronizer's first stage off the end of a chain
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [string match $avoid_last [[lindex $order $end] getName]]} { incr end -1 }
+    if {$end < [llength $order] - 1} {
+      set moved [lindex $order $end]
+      set order [concat [lreplace $order $end $end] [list $moved]]
+    }
+
+    # Link scan_in, the flops and scan_out
+    set previous [[$block findBTerm "${scan_in}\[$chain\]"] getNet]
+    foreach flop $order {
+      set data [$flop findITerm SI]
+      $data disconnect
+      $data connect $previous
+      set previous [output_net $flop QN]
+    }
+    set out_net [[$block findBTerm "${scan_out}\[$chain\]"] getNet]
+    release_driver $out_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    set lastbox [[lindex $order end] getBBox]
+    $buffer setLocation [$lastbox xMin] [$lastbox yMin]
+    $buffer setPlacementStatus PLACED
+    lappend lengths [llength $order]
+  }
+  flow_note "scan stitch: $total flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+}
+
+# Cell count, area, utilization and threshold-voltage shares of a placed block
+proc report_placement_figures {report} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set cells 0
+  set taps 0
+  set macros 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set tap_area 0.0
+  array set flavour {R 0 L 0 SL 0}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      incr macros
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      incr taps
+      set tap_area [expr {$tap_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+      if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} { incr flavour($vt) }
+    }
+  }
+  set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+  set handle [open $report w]
+  puts $handle "figure value"
+  puts $handle "cells $cells"
+  puts $handle "taps $taps"
+  puts $handle "macros $macros"
+  puts $handle "cell_area_um2 [format %.1f $cell_area]"
+  puts $handle "macro_area_um2 [format %.1f $macro_area]"
+  puts $handle "core_area_um2 [format %.1f $core_area]"
+  puts $handle "utilization_pct [format %.1f $utilization]"
+  foreach vt {R L SL} name {rvt lvt slvt} {
+    puts $handle "${name}_pct [format %.1f [expr {100.0 * $flavour($vt) / max($cells, 1)}]]"
+  }
+  close $handle
+  flow_note "placed $cells cells, [format %.0f $cell_area] um2, utilization [format %.1f $utilization]%, SLVT [format %.1f [expr {100.0 * $flavour(SL) / max($cells, 1)}]]%"
+}

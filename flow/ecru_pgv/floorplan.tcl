@@ -1,0 +1,175 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $build/synth.v
+link_design $block_name
+read_timing_setup $sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Place and fix a macro; the partitions reach the die's north edge, past the last row, which place_macro refuses
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+proc snap_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
+
+# Outline
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# Partitions, one row west to east, north edges on the block's north edge
+set port_master_view [$db findMaster $port_master]
+set port_width [um [$port_master_view getWidth]]
+set port_height [um [$port_master_view getHeight]]
+set port_y [expr {$die_height - $port_height}]
+set x $west_width
+set port_spans {}
+set port_names [lsort -dictionary [lmap inst [instances_of $port_master] { $inst getName }]]
+foreach name $port_names {
+  set inst [$block findInst $name]
+  set x [snap_up $x $x_step]
+  place_fixed $inst $x $port_y R0
+  flow_note "[$inst getName] at ($x, $port_y), [format %.2f $port_width] x [format %.2f $port_height] um"
+  lappend port_spans [list $x [expr {$x + $port_width}]]
+  set x [expr {$x + $port_width + $channel}]
+}
+if {[llength $port_spans] != 4} { flow_fail "[llength $port_spans] partitions, not 4" }
+set east_edge [lindex $port_spans end 1]
+if {$east_edge > $die_width} { flow_fail "the partitions reach past the east edge" }
+foreach left [lrange $port_spans 0 end-1] right [lrange $port_spans 1 end] {
+  set gap [expr {[lindex $right 0] - [lindex $left 1]}]
+  if {$gap > 10.0} { flow_fail "a channel of [format %.2f $gap] um is over 10 um" }
+}
+flow_note "partition south edges at y = $port_y um, east margin [format %.2f [expr {$die_width - $east_edge}]] um"
+
+# Statistics macros, two rows of four in the west region
+# Each bank's pair faces a channel between its two macros, where the bank's logic sits: the lo macro is mirrored
+# (MY) so that its pins face east, and the hi macro stays R0 with its pins facing west.
+set macro_view [$db findMaster $macro_master]
+set macro_width [um [$macro_view getWidth]]
+set macro_height [um [$macro_view getHeight]]
+set core [$block getCoreArea]
+set lo_west [snap_up [um [$core xMin]] $x_step]
+set hi_west [snap_up [expr {$lo_west + $macro_width + $bank_channel}] $x_step]
+set lo_east [snap_up [expr {$hi_west + $macro_width + $back_gap}] $x_step]
+set hi_east [snap_up [expr {$lo_east + $macro_width + $bank_channel}] $x_step]
+set bottom_row [snap_down $port_y $y_step]
+set top_row [snap_down [expr {[um [$core yMax]] - $macro_height}] $y_step]
+if {$hi_east + $macro_width > [lindex $port_spans 0 0] - 0.5} {
+  flow_fail "the statistics macros reach the first partition"
+}
+set bank_places [dict create \
+  0 [list $lo_west $hi_west $bottom_row] \
+  1 [list $lo_east $hi_east $bottom_row] \
+  2 [list $lo_west $hi_west $top_row] \
+  3 [list $lo_east $hi_east $top_row]]
+foreach bank {0 1 2 3} {
+  lassign [dict get $bank_places $bank] lo_x hi_x row_y
+  set lo [wrapper_macro $macro_master u_stats_p${bank}_lo]
+  set hi [wrapper_macro $macro_master u_stats_p${bank}_hi]
+  place_fixed $lo $lo_x $row_y MY
+  place_fixed $hi $hi_x $row_y R0
+  flow_note "bank $bank: [$lo getName] at ([format %.3f $lo_x], [format %.3f $row_y]) MY, [$hi getName] at ([format %.3f $hi_x], [format %.3f $row_y]) R0"
+}
+check_macros $macro_master
+
+# Rows, cut round every macro
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 1.0
+
+# Drop the row pieces that lie inside a box, so that it carries routing only
+proc clear_rows {llx lly urx ury} {
+  set dropped 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMin]] >= $llx - 1e-3 && [um [$box xMax]] <= $urx + 1e-3 &&
+        [um [$box yMin]] >= $lly - 1e-3 && [um [$box yMax]] <= $ury + 1e-3} {
+      odb::dbRow_destroy $row
+      incr dropped
+    }
+  }
+  return $dropped
+}
+
+# Keep the channels between partitions and the east margin free of cells
+set channel_rows 0
+foreach left [lrange $port_spans 0 end-1] right [lrange $port_spans 1 end] {
+  incr channel_rows [clear_rows [lindex $left 1] $port_y [lindex $right 0] $die_height]
+}
+incr channel_rows [clear_rows $east_edge $port_y $die_width $die_height]
+flow_note "$channel_rows row pieces dropped from the channels and the east margin"
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place a top pin on the edge, on the layer and at the x of the partition pin that its net reaches
+proc place_at_partition {port edge} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $::port_master} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL"} continue
+        set rect [$shape getBox]
+        [$inst getTransform] apply $rect
+        set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
+        set width [expr {[$rect xMax] - [$rect xMin]}]
+        set length [expr {[$rect yMax] - [$rect yMin]}]
+        if {$edge eq "north"} {
+          set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+        } else {
+          set y [expr {$length / 2}]
+        }
+        place_pin -pin_name $port -layer [$layer getName] \
+          -location [list [um $x] [um $y]] -pin_size [list [um $width] [um $length]]
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# RX pins lie right on their partitions' pins at the north edge, and TX, verdict and partition scan pins
+# straight south of theirs, so that every wire across the south strip is straight
+set north [ports_matching {rx_p?_*}]
+set south [ports_matching {txd_p?_* txp_p?_* vrd_p?_* scan_p?_*}]
+set north_placed 0
+foreach port $north { incr north_placed [place_at_partition $port north] }
+set south_placed 0
+foreach port $south { incr south_placed [place_at_partition $port south] }
+if {$north_placed != [llength $north] || $south_placed != [llength $south]} {
+  flow_fail "only $north_placed of [llength $north] north and $south_placed of [llength $south] south pins meet a partition pin"
+}
+flow_note "$north_placed pins on the north edge and $south_placed on the south edge, each over its partition pin"
+
+# The AHB slave's pins enter the west edge between the macro rows, the clocks, resets and the top's scan pins below them
+set band_bottom [format %.2f [expr {$bottom_row + $macro_height + $macro_halo}]]
+set band_top [format %.2f [expr {$top_row - $macro_halo}]]
+set ahb [ports_matching {ahb_*}]
+set west [ports_matching * [concat $north $south $ahb]]
+set_io_pin_constraint -pin_names $ahb -region left:$band_bottom-$band_top
+set_io_pin_constraint -pin_names $west -region left:1.0-[format %.2f [expr {$bottom_row - $macro_halo}]]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1.0
+flow_note "[llength $ahb] AHB pins and [llength $west] clock, reset and scan pins on the west edge"
+
+# Power grid
+source $here/pdn.tcl
+check_supply_pins
+check_supply_grid $supply_nets floorplan
+
+# Scan flops
+swap_to_scan_flops $scan_enable_port
+global_connect
+
+save_stage 1_floorplan

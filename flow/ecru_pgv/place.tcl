@@ -1,0 +1,158 @@
+# Top placement
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 1_floorplan $sdc
+set block [ord::get_db_block]
+
+# Keep every RX net as it is: it joins a north pin to the partition pin right under it, with no room for a buffer
+set rx_ports [ports_matching {rx_p?_*}]
+foreach port $rx_ports {
+  [[$block findBTerm $port] getNet] setDoNotTouch 1
+}
+flow_note "[llength $rx_ports] RX nets left unbuffered"
+
+# Port buffers on the west and south ports, in RVT like the rest of the top
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
+# Timing-driven placement at the slow corner
+global_placement -timing_driven -density $placement_density
+estimate_parasitics -placement
+flow_note "global placement: worst slack [format %.1f [sta::worst_slack -max]] ps, total [format %.0f [sta::total_negative_slack -max]] ps"
+
+# The clock port that a flop's clock comes from, back through clock gates and buffers
+proc clock_source {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CKINVDC|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Stitch one clock domain's flops into its chains: flops sorted west to east into equal columns, each chain running
+# north along its column's west half and back south along its east half. ASAP7's scan flops have only QN, so every
+# chain inverts at each flop.
+proc stitch_domain {flops chains} {
+  set block [ord::get_db_block]
+  set places {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    lappend places [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set places [lsort -integer -index 1 $places]
+  set total [llength $places]
+  set count [llength $chains]
+  if {$total < $count} { flow_fail "$total scan flops for $count chains" }
+  set lengths {}
+  foreach chain $chains index [lsort -integer [lmap chain $chains { lsearch $chains $chain }]] {
+    set column [lrange $places [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    set middle [expr {[llength $column] / 2}]
+    set north [lsort -integer -index 2 [lrange $column 0 [expr {$middle - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $column $middle end]]
+    set order [lmap entry [concat $north $south] { lindex $entry 0 }]
+
+    # Keep a synchronizer's first stage off the end of a chain
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [string match $::sync_first_stage [[lindex $order $end] getName]]} { incr end -1 }
+    if {$end < [llength $order] - 1} {
+      set moved [lindex $order $end]
+      set order [concat [lreplace $order $end $end] [list $moved]]
+    }
+
+    # Link scan_in, the flops and scan_out
+    set previous [[$block findBTerm "$::scan_in_port\[$chain\]"] getNet]
+    foreach flop $order {
+      set data [$flop findITerm SI]
+      $data disconnect
+      $data connect $previous
+      set previous [output_net $flop QN]
+    }
+    set out_net [[$block findBTerm "$::scan_out_port\[$chain\]"] getNet]
+    release_driver $out_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    set last [[lindex $order end] getBBox]
+    $buffer setLocation [$last xMin] [$last yMin]
+    $buffer setPlacementStatus PLACED
+    lappend lengths [llength $order]
+  }
+  return $lengths
+}
+
+# Scan chains by clock domain, so that no chain mixes domains
+set domains {}
+foreach flop [scan_flops] {
+  dict lappend domains [clock_source $flop] $flop
+}
+dict for {clock flops} $domains {
+  if {![dict exists $scan_chains $clock]} {
+    flow_fail "[llength $flops] scan flops are clocked from '$clock', which has no chains"
+  }
+}
+dict for {clock chains} $scan_chains {
+  if {![dict exists $domains $clock]} { flow_fail "no scan flop is clocked from $clock" }
+  set lengths [stitch_domain [dict get $domains $clock] $chains]
+  flow_note "scan stitch: [llength [dict get $domains $clock]] $clock flops in chains $chains of [join $lengths {, }]"
+}
+global_connect
+
+# Repair, with a buffer tree on scan_en, and legal places
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Checks and reports
+check_supply_pins
+check_supply_grid $supply_nets
+check_constrained $build/reports/place_constrained.txt
+report_checks -path_delay max -group_path_count 10 -format end > $build/reports/place_endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $build/reports/place_worst.txt
+report_design_area > $build/reports/place_area.txt
+report_cell_usage > $build/reports/place_cells.txt
+
+# Pins by edge
+set sides [dict create north 0 south 0 west 0 east 0]
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  if {[$box yMax] == [$die yMax]} {
+    dict incr sides north
+  } elseif {[$box yMin] == [$die yMin]} {
+    dict incr sides south
+  } elseif {[$box xMin] == [$die xMin]} {
+    dict incr sides west
+  } elseif {[$box xMax] == [$die xMax]} {
+    dict incr sides east
+  }
+}
+flow_note "pins: [dict get $sides north] north, [dict get $sides south] south, [dict get $sides west] west, [dict get $sides east] east"
+
+# Own cells, without taps, and their area
+set cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+flow_note "placement: [format %.1f [sta::worst_slack -max]] ps worst slack, [format %.0f [sta::total_negative_slack -max]] ps total, $cells cells of [format %.0f $area] um2"
+
+save_stage 2_place

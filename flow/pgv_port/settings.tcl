@@ -1,0 +1,49 @@
+# pgv_port settings
+
+# Outline
+set die_width 143.0
+set die_height 98.0
+set core_margin 1.08
+set utilization_target 53
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_layers_vertical {M3 M5}
+set pin_layer_horizontal M4
+
+# Macros, by wrapper: edge, height in the column, orientation.
+# The windows are mirrored so that their pins face east into the logic.
+set macro_master fakeram_256x64
+set macro_places {
+  u_window_hi west north MY
+  u_window_lo west south MY
+  u_seed_rx   east north R0
+  u_seed_tx   east south R0
+}
+set macro_halo 2.16
+
+# Room for hold buffers in front of the macro pins
+set pin_room_width 6.0
+
+# Pins on the north edge; all others go south
+set north_pins {rx_*}
+set pin_span_margin 21.0
+
+# Taps
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Power grid
+set supply_nets {VDD VSS}
+set strap_pitch 5.4
+
+# Placement
+set placement_density 0.62
+
+# Scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 16
+set sync_first_stage {*sync*stage?0?*}
