@@ -59,6 +59,7 @@ def reference_sum(data):
     (b"\x80\x00\x7f\xff", 0xFFFF),
     (b"\xff\xff" * 3, 0xFFFF),
     (b"\xff\xfe\x00\x02", 0x0001),
+    (b"\xff\xff\xff\xff\x00\x01", 0x0001),
 ])
 def test_checksum_fold_cases(data, expected):
     assert model.checksum(data) == expected
@@ -124,7 +125,7 @@ def test_rx_dead_segments_leave_window():
     cases = [(True, None, model.STATUS_RX_ERROR), (False, 2, model.STATUS_LENGTH),
              (False, 4, model.STATUS_LENGTH), (True, 1, model.STATUS_RX_ERROR | model.STATUS_LENGTH)]
     for rx_error, beats, status in cases:
-        verdict, after = model.rx_verdict(EXAMPLE_SEED, window, 100, 40, b"\x00" * 40, rx_error, beats)
+        verdict, after = model.rx_verdict(EXAMPLE_SEED, window, 100, 40, payload, rx_error, beats)
         assert verdict == {"new": 0, "retx": 0, "status": status, "mismatch": False,
                            "offset": 0, "csum": 0}
         assert after == window
@@ -156,7 +157,40 @@ def test_rx_ignores_bytes_past_length():
     assert len(beats) == 2 and beats[1] >> 32 == 0
 
 
+def test_rx_zero_length_segment():
+    window = model.Window(0x1234, 0x2000, 0x2100)
+    verdict, after = model.rx_verdict(EXAMPLE_SEED, window, 0x1234, 0, b"", beats=1)
+    assert verdict == {"new": 0, "retx": 0, "status": 0, "mismatch": False, "offset": 0, "csum": 0}
+    assert after == window
+    verdict, _ = model.rx_verdict(EXAMPLE_SEED, window, 0x1234, 0, b"", beats=2)
+    assert verdict["status"] == model.STATUS_LENGTH
+
+
 # Window tracker
+
+@pytest.mark.parametrize("fields", [
+    (100, 100, 200, 0, 0),
+    (100, 99, 200, 0, 0),
+    (100, 101, 101 + REACH, 0, 0),
+    (100, 0, 0, 300, 400),
+    (100, 200, 300, 300, 400),
+    (100, 300, 400, 200, 250),
+    (100, 200, 300, 400, 101 + REACH),
+    (0xFFFFFFF0, 0xFFFFFFF8, 0xFFFFFFF0 + REACH + 1, 0, 0),
+])
+def test_window_valid_rejects(fields):
+    assert not model.window_valid(model.Window(*fields))
+
+
+@pytest.mark.parametrize("fields", [
+    (100, 0, 0, 0, 0),
+    (100, 101, 100 + REACH, 0, 0),
+    (100, 200, 300, 301, 100 + REACH),
+    (0xFFFFFFF0, 0xFFFFFFF8, 0xFFFFFFEF + REACH, 0, 0),
+])
+def test_window_valid_accepts(fields):
+    assert model.window_valid(model.Window(*fields))
+
 
 class IntervalSet:
     def __init__(self, spans=()):
@@ -391,6 +425,14 @@ def test_counter_wrap():
     assert model.counter_field(counter, "new") == 10
     assert model.counter_field(counter, "retx") == 2
     assert model.counter_field(counter, "segments") == 0
+    counter = model.counter_update((1 << 47) - 1, record(new=1))
+    assert model.counter_field(counter, "new") == 1 << 47
+
+
+def test_counter_layout():
+    every_flag = model.FLAG_MISMATCH | model.FLAG_LENGTH | model.FLAG_NOT_RECORDED
+    counter = model.counter_update(0, record(new=5, retx=7, flags=every_flag))
+    assert counter == 5 | 7 << 48 | 1 << 80 | 1 << 104 | 1 << 112 | 1 << 120
 
 
 def test_counter_saturation():
