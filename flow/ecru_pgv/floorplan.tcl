@@ -126,10 +126,12 @@ proc place_at_partition {port edge} {
         set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
         set width [expr {[$rect xMax] - [$rect xMin]}]
         set length [expr {[$rect yMax] - [$rect yMin]}]
+        set half [expr {($length + 1) / 2}]
+        set die [[ord::get_db_block] getDieArea]
         if {$edge eq "north"} {
-          set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+          set y [expr {[$die yMax] - $half}]
         } else {
-          set y [expr {$length / 2}]
+          set y [expr {[$die yMin] + $half}]
         }
         place_pin -pin_name $port -layer [$layer getName] \
           -location [list [um $x] [um $y]] -pin_size [list [um $width] [um $length]]
