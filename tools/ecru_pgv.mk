@@ -1,0 +1,68 @@
+# Tool command lines of the top level, ecru_pgv
+
+TOP_BUILD := $(BUILD)/ecru_pgv
+TOP_SDC := constraints/ecru_pgv.func.sdc
+TOP_FLOW := $(wildcard flow/common.tcl flow/ecru_pgv/*.tcl)
+TOP_DESIGN := design.json
+
+# The top's sources without the partition, which synthesis takes as a black box with its abstract's views
+TOP_RTL = $(filter-out rtl/pgv_port.sv,$(if $(wildcard $(TOP_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(TOP_DESIGN)),$(sort $(wildcard rtl/*.sv))))
+
+# Partition abstract: LEF and one Liberty file a corner, each corner in a session of its own
+export PORT_VIEWS := $(PORT_BUILD)/abstract
+PORT_ABSTRACT_STAGE ?= 3_place
+PORT_ABSTRACT_CLOCKS ?= ideal
+PORT_CORNERS := SS TT FF
+
+.PHONY: abstract-pgv_port synth-ecru_pgv floorplan-ecru_pgv place-ecru_pgv cts-ecru_pgv route-ecru_pgv clean-ecru_pgv
+
+abstract-pgv_port: $(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/pgv_port_$(corner).lib) $(PORT_VIEWS)/pgv_port.lef
+
+$(PORT_VIEWS)/pgv_port_%.lib: $(PORT_BUILD)/$(PORT_ABSTRACT_STAGE).odb flow/pgv_port/abstract.tcl $(wildcard constraints/pgv_port.*.sdc) $(MACRO_STAMP)
+	@mkdir -p $(PORT_BUILD)/logs $(PORT_VIEWS)
+	@echo "abstract of pgv_port at $*"
+	@BLOCK_BUILD=$(PORT_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_DIR=$(MACRO_DIR) \
+	ABSTRACT_CORNER=$* ABSTRACT_STAGE=$(PORT_ABSTRACT_STAGE) ABSTRACT_CLOCKS=$(PORT_ABSTRACT_CLOCKS) \
+	laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(PORT_BUILD)/logs/abstract_$*.log flow/pgv_port/abstract.tcl \
+	> $(PORT_BUILD)/logs/abstract_$*.out 2>&1 \
+	|| { tail -30 $(PORT_BUILD)/logs/abstract_$*.out; echo "abstract of pgv_port at $* failed"; exit 1; }
+	@grep -h "^abstract:" $(PORT_BUILD)/logs/abstract_$*.out
+
+$(PORT_VIEWS)/pgv_port.lef: $(PORT_VIEWS)/pgv_port_SS.lib
+
+# Top synthesis against the slow corner, with the partition's abstract
+synth-ecru_pgv: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/synth.v: MACRO_LIBS += $(PORT_VIEWS)/pgv_port_SS.lib
+$(TOP_BUILD)/synth.v: MACRO_LEFS += $(PORT_VIEWS)/pgv_port.lef
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(wildcard constraints/ecru_pgv.*.sdc) $(MACRO_STAMP) $(SYNTH_SCRIPT) \
+		$(PORT_VIEWS)/pgv_port_SS.lib $(PORT_VIEWS)/pgv_port.lef
+	@$(call synthesize,ecru_pgv,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth)
+	@cp $(TOP_BUILD)/synth/synth.v $@
+
+# Floorplan, power grid and scan swap
+floorplan-ecru_pgv: $(TOP_BUILD)/1_floorplan.odb
+
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_FLOW) $(TOP_SDC)
+	@$(call layout,ecru_pgv,floorplan)
+
+# Placement of the top's own cells, scan stitch and repair, and a picture wide enough to show the cells
+place-ecru_pgv: $(TOP_BUILD)/2_place.odb
+
+$(TOP_BUILD)/2_place.odb: $(TOP_BUILD)/1_floorplan.odb
+	@$(call layout,ecru_pgv,place)
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(MACRO_LEFS) $(PORT_VIEWS)/pgv_port.lef" \
+	PICTURE_DEF=$(TOP_BUILD)/2_place.def PICTURE_WIDTH=3600 PICTURE_PNG=runs/ecru_pgv_place.png \
+	openroad -no_init -no_splash -exit scripts/save_picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
+	|| { tail -5 $(TOP_BUILD)/logs/picture.log; echo "picture of the placed top failed"; exit 1; }
+	@echo "picture runs/ecru_pgv_place.png"
+
+# Later stages
+cts-ecru_pgv: $(TOP_BUILD)/2_place.odb
+	@$(call layout,ecru_pgv,cts)
+
+route-ecru_pgv: cts-ecru_pgv
+	@$(call layout,ecru_pgv,route)
+
+clean-ecru_pgv:
+	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/synth.v $(TOP_BUILD)/[0-9]_* $(TOP_BUILD)/logs $(TOP_BUILD)/reports
