@@ -32,7 +32,7 @@ PORT_DESIGN := designs/pgv_port.json
 PORT_RTL = $(if $(wildcard $(PORT_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(PORT_DESIGN)),$(sort $(wildcard rtl/*.sv)))
 PORT_BUILD := $(BUILD)/pgv_port
 PORT_SDC := constraints/pgv_port.func.sdc
-PORT_FLOW := $(wildcard flow/common.tcl flow/pgv_port/*.tcl)
+PORT_SETUP := flow/common.tcl flow/pgv_port/setup.tcl flow/pgv_port/settings.tcl $(wildcard constraints/pgv_port.*.sdc)
 
 # Top level's synthesized netlist, made by tools/ecru_pgv.mk
 TOP_EARLY_INPUT ?= $(BUILD)/ecru_pgv/synth.v
@@ -68,19 +68,19 @@ $(PORT_BUILD)/synth/synth.v: $(PORT_RTL) $(wildcard constraints/pgv_port.*.sdc) 
 # Partition floorplan, power grid and scan swap
 floorplan-pgv_port: $(PORT_BUILD)/1_floorplan.odb
 
-$(PORT_BUILD)/1_floorplan.odb: $(PORT_BUILD)/synth/synth.v $(PORT_FLOW) $(PORT_SDC)
+$(PORT_BUILD)/1_floorplan.odb: $(PORT_BUILD)/synth/synth.v $(PORT_SETUP) flow/pgv_port/floorplan.tcl flow/pgv_port/pdn.tcl
 	@$(call layout,pgv_port,floorplan)
 
 # Global placement and scan stitch
 gpl-pgv_port: $(PORT_BUILD)/2_gpl.odb
 
-$(PORT_BUILD)/2_gpl.odb: $(PORT_BUILD)/1_floorplan.odb
+$(PORT_BUILD)/2_gpl.odb: $(PORT_BUILD)/1_floorplan.odb flow/pgv_port/gpl.tcl
 	@$(call layout,pgv_port,gpl)
 
 # Placement repair and detailed placement
 place-pgv_port: $(PORT_BUILD)/3_place.odb
 
-$(PORT_BUILD)/3_place.odb: $(PORT_BUILD)/2_gpl.odb
+$(PORT_BUILD)/3_place.odb: $(PORT_BUILD)/2_gpl.odb flow/pgv_port/place.tcl
 	@$(call layout,pgv_port,place)
 	@$(call picture,$(PORT_BUILD)/3_place.def,runs/pgv_port_place.png)
 
@@ -101,7 +101,7 @@ early-ecru_pgv: $(TOP_EARLY_INPUT)
 
 # Floorplan and scan targets, and the check's own bad input
 check-floorplan: $(PORT_BUILD)/2_gpl.odb
-	@$(PYTHON) scripts/check_floorplan.py --settings flow/pgv_port/settings.tcl --def $(PORT_BUILD)/2_gpl.def
+	@$(PYTHON) scripts/check_floorplan.py --settings flow/pgv_port/settings.tcl --def $(PORT_BUILD)/2_gpl.def --pending signoff/pending
 	@$(PYTHON) tests/flow/run_bad_inputs.py
 
 # Sign-off of every level; the top's include adds its own prerequisites

@@ -29,17 +29,44 @@ TAPS = ("TAPCELL_",)
 
 
 class Findings:
-    def __init__(self):
+    """Each finding has a key; a failing one whose key the pending list names is a listed miss."""
+
+    def __init__(self, listed):
+        self.listed = listed
         self.faults = []
+        self.misses = []
+        self.failed_keys = set()
         self.passed = 0
 
-    def check(self, ok, text):
+    def check(self, ok, text, key):
+        key = "check_floorplan_" + key
         if ok:
             self.passed += 1
             print(f"  ok    {text}")
+        elif key in self.listed:
+            self.misses.append(text)
+            self.failed_keys.add(key)
+            print(f"  miss  {text} (listed as {key})")
         else:
             self.faults.append(text)
+            self.failed_keys.add(key)
             print(f"  FAIL  {text}")
+
+    def stale(self):
+        for key in sorted(set(self.listed) - self.failed_keys):
+            self.faults.append(f"{key} is listed but nothing under it fails")
+            print(f"  FAIL  {key} is listed as pending but nothing under it fails; remove the row")
+
+
+def read_pending(path):
+    listed = set()
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and words[0].startswith("check_floorplan_"):
+                    listed.add(words[0])
+    return listed
 
 
 def read_settings(path):
@@ -141,13 +168,13 @@ def check_settings(settings, findings):
     print("settings")
     width = float(settings.get("die_width", "nan"))
     height = float(settings.get("die_height", "nan"))
-    findings.check((width, height) == DIE, f"outline {width} x {height} um, the specification's {DIE[0]} x {DIE[1]}")
+    findings.check((width, height) == DIE, f"outline {width} x {height} um, the specification's {DIE[0]} x {DIE[1]}", "outline")
     target = float(settings.get("utilization_target", "nan"))
-    findings.check(target == UTILIZATION_PCT, f"utilization target {target}%, the specification's {UTILIZATION_PCT}%")
+    findings.check(target == UTILIZATION_PCT, f"utilization target {target}%, the specification's {UTILIZATION_PCT}%", "utilization_target")
     top = settings.get("max_routing_layer", "")
-    findings.check(top in LAYERS and LAYERS.index(top) <= LAYERS.index(TOP_LAYER), f"signal routing up to {top}, at most {TOP_LAYER}")
+    findings.check(top in LAYERS and LAYERS.index(top) <= LAYERS.index(TOP_LAYER), f"signal routing up to {top}, at most {TOP_LAYER}", "routing_layers")
     chains = settings.get("scan_chains", "")
-    findings.check(chains == str(CHAINS), f"{chains} scan chains, the specification's {CHAINS}")
+    findings.check(chains == str(CHAINS), f"{chains} scan chains, the specification's {CHAINS}", "chain_count")
     places = settings.get("macro_places", "").split()
     rules = {}
     for index in range(0, len(places) - 3, 4):
@@ -155,38 +182,38 @@ def check_settings(settings, findings):
     for wrapper, (edge, orient) in MACRO_RULES.items():
         given = rules.get(wrapper)
         findings.check(given is not None and (given[0], given[2]) == (edge, orient),
-                       f"{wrapper} set to {given[0] + ' ' + given[2] if given else 'nothing'}, wanted {edge} {orient}")
+                       f"{wrapper} set to {given[0] + ' ' + given[2] if given else 'nothing'}, wanted {edge} {orient}", "macro_settings")
     for wrapper, side in SEED_HEIGHTS.items():
         given = rules.get(wrapper)
-        findings.check(given is not None and given[1] == side, f"{wrapper} on the {side} side of its column")
+        findings.check(given is not None and given[1] == side, f"{wrapper} on the {side} side of its column", "seed_settings")
     north = settings.get("north_pins", "").split()
-    findings.check(north == NORTH_PINS, f"north pins {' '.join(north)}, wanted {' '.join(NORTH_PINS)}")
+    findings.check(north == NORTH_PINS, f"north pins {' '.join(north)}, wanted {' '.join(NORTH_PINS)}", "north_pin_settings")
     halo = float(settings.get("macro_halo", "0"))
-    findings.check(halo > 0, f"macro keep-out {halo} um")
+    findings.check(halo > 0, f"macro keep-out {halo} um", "macro_halo")
 
 
 def check_design(settings, design, sizes, findings):
     print("placed design")
     components = design["components"]
     llx, lly, urx, ury = design["die"]
-    findings.check((urx - llx, ury - lly) == DIE, f"die {urx - llx} x {ury - lly} um")
+    findings.check((urx - llx, ury - lly) == DIE, f"die {urx - llx} x {ury - lly} um", "die")
 
     # Core from the rows
     site_width, row_height = 0.054, 0.27
     row_x = [x for x, _ in design["rows"]]
     row_y = [y for _, y in design["rows"]]
     if not design["rows"]:
-        findings.check(False, "rows present")
+        findings.check(False, "rows present", "rows")
         return
     scale = 1000.0 if max(row_x + row_y) < 200000 else 4000.0
     core = (min(row_x) / scale, min(row_y) / scale, None, max(row_y) / scale + row_height)
 
     unplaced = [name for name, entry in components.items() if entry[1] == "UNPLACED"]
-    findings.check(not unplaced, f"every instance placed ({len(unplaced)} unplaced)")
+    findings.check(not unplaced, f"every instance placed ({len(unplaced)} unplaced)", "placed")
 
     # Macros: edges, orientation, keep-outs
     macros = {name: entry for name, entry in components.items() if entry[0] == MACRO}
-    findings.check(len(macros) == len(MACRO_RULES), f"{len(macros)} {MACRO} macros, wanted {len(MACRO_RULES)}")
+    findings.check(len(macros) == len(MACRO_RULES), f"{len(macros)} {MACRO} macros, wanted {len(MACRO_RULES)}", "macro_count")
     macro_width, macro_height = sizes.get(MACRO, (0.0, 0.0))
     core_right = max(x + sizes.get(entry[0], (0, 0))[0] for x, entry in
                      ((entry[2], entry) for entry in components.values() if entry[0] and entry[0].startswith(TAPS)))
@@ -195,20 +222,20 @@ def check_design(settings, design, sizes, findings):
     for wrapper, (edge, orient) in MACRO_RULES.items():
         names = [name for name in macros if re.fullmatch(re.escape(wrapper) + r"[./]u_macro", name)]
         if len(names) != 1:
-            findings.check(False, f"one macro inside {wrapper}")
+            findings.check(False, f"one macro inside {wrapper}", "macro_count")
             continue
         master, status, x, y, def_orient = macros[names[0]]
-        findings.check(status in ("FIXED", "COVER"), f"{names[0]} fixed")
-        findings.check(ORIENTATIONS.get(def_orient) == orient, f"{names[0]} {ORIENTATIONS.get(def_orient)}, wanted {orient}")
+        findings.check(status in ("FIXED", "COVER"), f"{names[0]} fixed", "macro_fixed")
+        findings.check(ORIENTATIONS.get(def_orient) == orient, f"{names[0]} {ORIENTATIONS.get(def_orient)}, wanted {orient}", "macro_orientation")
         if edge == "west":
             at_edge = abs(x - core[0]) < site_width
         else:
             at_edge = abs(x + macro_width - core_right) < 2 * site_width + 1e-6
-        findings.check(at_edge, f"{names[0]} on the core's {edge} edge")
+        findings.check(at_edge, f"{names[0]} on the core's {edge} edge", "macro_edge")
         if wrapper in SEED_HEIGHTS:
             middle = y + macro_height / 2
             north = middle > (lly + ury) / 2
-            findings.check(north == (SEED_HEIGHTS[wrapper] == "north"), f"{names[0]} in the {SEED_HEIGHTS[wrapper]} half")
+            findings.check(north == (SEED_HEIGHTS[wrapper] == "north"), f"{names[0]} in the {SEED_HEIGHTS[wrapper]} half", "seed_half")
         boxes.append((x - halo, y - halo, x + macro_width + halo, y + macro_height + halo))
 
     intruders = []
@@ -219,7 +246,7 @@ def check_design(settings, design, sizes, findings):
         for box in boxes:
             if x < box[2] - 1e-6 and x + width > box[0] + 1e-6 and y < box[3] - 1e-6 and y + height > box[1] + 1e-6:
                 intruders.append(name)
-    findings.check(not intruders, f"no cell inside a macro keep-out ({len(intruders)} inside{', such as ' + intruders[0] if intruders else ''})")
+    findings.check(not intruders, f"no cell inside a macro keep-out ({len(intruders)} inside{', such as ' + intruders[0] if intruders else ''})", "keepout")
 
     # Utilization of the core
     cell_area = 0.0
@@ -232,11 +259,11 @@ def check_design(settings, design, sizes, findings):
             continue
         width, height = sizes[master]
         cell_area += width * height
-    findings.check(not missing, f"sizes of every master known ({len(missing)} missing)")
+    findings.check(not missing, f"sizes of every master known ({len(missing)} missing)", "sizes")
     core_area = (core_right - core[0]) * (core[3] - core[1])
     utilization = 100.0 * cell_area / core_area
     findings.check(utilization <= UTILIZATION_PCT + UTILIZATION_SLACK_PCT,
-                   f"utilization {utilization:.1f}%, at most {UTILIZATION_PCT + UTILIZATION_SLACK_PCT:.1f}%")
+                   f"utilization {utilization:.1f}%, at most {UTILIZATION_PCT + UTILIZATION_SLACK_PCT:.1f}%", "utilization")
 
     # Pin sides and layers
     margin = float(settings.get("pin_span_margin", "0"))
@@ -254,15 +281,15 @@ def check_design(settings, design, sizes, findings):
         in_span = llx + margin - 0.5 <= x <= urx - margin + 0.5
         if not (on_edge and in_span):
             wrong_side.append(name)
-    findings.check(not unplaced_pins, f"every pin placed ({len(unplaced_pins)} not)")
-    findings.check(not wrong_side, f"RX pins north, all others south, between the macro columns ({len(wrong_side)} astray{', such as ' + wrong_side[0] if wrong_side else ''})")
+    findings.check(not unplaced_pins, f"every pin placed ({len(unplaced_pins)} not)", "pins_placed")
+    findings.check(not wrong_side, f"RX pins north, all others south, between the macro columns ({len(wrong_side)} astray{', such as ' + wrong_side[0] if wrong_side else ''})", "pin_sides")
     used = {pin["layer"] for pin in design["pins"].values() if pin["layer"]} | design["wire_layers"]
     high = sorted(layer for layer in used if layer not in LAYERS or LAYERS.index(layer) > LAYERS.index(TOP_LAYER))
-    findings.check(not high, f"pins, wires and straps up to {TOP_LAYER} ({', '.join(high) if high else 'none above'})")
+    findings.check(not high, f"pins, wires and straps up to {TOP_LAYER} ({', '.join(high) if high else 'none above'})", "layers")
     supply_pins = [name for name, pin in design["pins"].items() if pin["special"] and pin["layer"]]
     findings.check(bool(supply_pins) and all(design["pins"][name]["layer"] == TOP_LAYER for name in supply_pins),
-                   f"supply pins on {TOP_LAYER}")
-    findings.check({"M5", "M6"} <= design["special_layers"], "supply straps on M5 and M6")
+                   f"supply pins on {TOP_LAYER}", "supply_pins")
+    findings.check({"M5", "M6"} <= design["special_layers"], "supply straps on M5 and M6", "supply_straps")
 
     # Scan chains, traced from each scan_in port
     check_chains(settings, design, findings)
@@ -272,7 +299,7 @@ def check_chains(settings, design, findings):
     components = design["components"]
     flops = {name for name, entry in components.items() if entry[0] and entry[0].startswith("SDF")}
     plain = [name for name, entry in components.items() if entry[0] and re.match(r"DFF[HL]Q", entry[0])]
-    findings.check(not plain, f"every flop a scan flop ({len(plain)} plain)")
+    findings.check(not plain, f"every flop a scan flop ({len(plain)} plain)", "scan_flops")
     by_pin = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -317,11 +344,11 @@ def check_chains(settings, design, findings):
             complete += 1
             lengths.append(length)
             if sync and fnmatch.fnmatchcase(last, sync):
-                findings.check(False, f"chain {chain} ends on a synchronizer's first stage, {last}")
-    findings.check(complete == CHAINS, f"{complete} chains traced from {scan_in} to {scan_out}, wanted {CHAINS}")
-    findings.check(chained == flops, f"{len(chained)} of {len(flops)} scan flops on a chain")
+                findings.check(False, f"chain {chain} ends on a synchronizer's first stage, {last}", "chain_ends")
+    findings.check(complete == CHAINS, f"{complete} chains traced from {scan_in} to {scan_out}, wanted {CHAINS}", "chains")
+    findings.check(chained == flops, f"{len(chained)} of {len(flops)} scan flops on a chain", "chained_flops")
     if lengths:
-        findings.check(max(lengths) - min(lengths) <= 1, f"chains of {min(lengths)} to {max(lengths)} flops")
+        findings.check(max(lengths) - min(lengths) <= 1, f"chains of {min(lengths)} to {max(lengths)} flops", "chain_lengths")
 
 
 def main():
@@ -329,6 +356,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF files with the sizes of cells and macros")
+    parser.add_argument("--pending", help="the project's pending list, whose check_floorplan_ rows are listed misses")
     args = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
@@ -340,11 +368,14 @@ def main():
             return 1
 
     print(f"check_floorplan: {args.settings} and {args.def_file}")
-    findings = Findings()
+    findings = Findings(read_pending(args.pending))
     settings = read_settings(args.settings)
     check_settings(settings, findings)
     design = read_def(args.def_file)
     check_design(settings, design, read_lef_sizes(lefs), findings)
+    findings.stale()
+    if findings.misses:
+        print(f"{len(findings.misses)} listed misses")
     print(f"{findings.passed} passed, {len(findings.faults)} failed")
     return 1 if findings.faults else 0
 

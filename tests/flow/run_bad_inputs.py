@@ -9,6 +9,7 @@ import sys
 SETTINGS = "flow/pgv_port/settings.tcl"
 PLACED = "build/pgv_port/2_gpl.def"
 WORK = "build/tests/flow"
+PENDING = "signoff/pending"
 
 
 def settings_with(name, change):
@@ -78,13 +79,13 @@ def main():
     passed = failed = 0
     for name, make, expected in CASES:
         settings, placed = make()
-        result = subprocess.run([sys.executable, "scripts/check_floorplan.py", "--settings", settings, "--def", placed],
-                                capture_output=True, text=True)
-        fails = [line for line in result.stdout.splitlines() if line.strip().startswith("FAIL")]
-        caught = result.returncode == 1 and any(expected in line for line in fails)
-        if caught:
+        result = subprocess.run([sys.executable, "scripts/check_floorplan.py", "--settings", settings, "--def", placed,
+                                 "--pending", PENDING], capture_output=True, text=True)
+        fails = [line.strip() for line in result.stdout.splitlines() if line.strip().startswith("FAIL")]
+        caught = [line for line in fails if expected in line]
+        if result.returncode == 1 and caught:
             passed += 1
-            print(f"bad input {name}: rejected, {fails[0].strip()}")
+            print(f"bad input {name}: rejected, {caught[0]}")
         else:
             failed += 1
             print(f"bad input {name}: NOT rejected as expected (exit {result.returncode})")

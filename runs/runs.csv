@@ -1,0 +1,2 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+pgv_port-place-1,pgv_port,detailed placement,43.0,0,,0.099,,5393,30148
