@@ -153,6 +153,11 @@ foreach inst [$block getInsts] {
   incr cells
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-flow_note "placement: [format %.1f [sta::worst_slack -max]] ps worst slack, [format %.0f [sta::total_negative_slack -max]] ps total, $cells cells of [format %.0f $area] um2"
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+flow_note "placement: [format %.1f [sta::worst_slack -max]] ps worst slack, [format %.1f [sta::worst_slack -min]] ps worst hold slack, [format %.0f [sta::total_negative_slack -max]] ps total, $cells cells of [format %.0f $area] um2, [format %.1f [expr {100.0 * $area / $row_area}]]% of the top's rows"
 
 save_stage 2_place
