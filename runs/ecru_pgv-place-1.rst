@@ -55,13 +55,14 @@ Before and after
 ----------------
 
 The first attempt put the south pins one nanometre below the die, because a 37 nm pin was centred on half its
-length and rounded down. The pin centre is now rounded up:
+length and rounded down. The pin centre is now rounded up. The moved pins changed the placement, which
+lost 9 ps:
 
 =========================  ================  ================
 figure                     first attempt     this run
 =========================  ================  ================
 pins on the south edge     588 of 1,520      1,520 of 1,520
-setup WNS at SS            +26.0 ps          +26.0 ps
+setup WNS at SS            +35.3 ps          +26.0 ps
 =========================  ================  ================
 
 The constraints and taps of the placed DEF pass the early sign-off run (lock, placement, sdc, constrained and
