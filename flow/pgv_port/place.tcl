@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 2_gpl $sdc
 estimate_parasitics -placement
 
-# Port buffers and electrical repair
-buffer_ports
-repair_design
+# Port buffers in RVT, as the ports have time to spare, and electrical repair. The scan enable is held
+# constant in the functional constraints, so its tree is asked for by name.
+buffer_ports -buffer_cell BUFx3_ASAP7_75t_R
+repair_design -case_ports
 
 # Legal placement, then setup repair at the slow corner
 detailed_placement
