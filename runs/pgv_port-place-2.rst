@@ -23,4 +23,5 @@ mixer lanes' word registers and the front end's verifier index, all with more th
     u_ver_lane1.g_stage[2].word_q[27]$_DFF_P_/D   870.44  820.60   49.84 (MET)
     u_front.ver_index[118]$_DFF_P_/D              879.96  828.78   51.19 (MET)
 
-Hold, the clock tree and routing were not run.
+Hold at the slow corner with ideal clocks is 16.1 ps, on scan inputs (``SI``) next to their chain neighbours.
+The clock tree, the fast corner and routing were not run.

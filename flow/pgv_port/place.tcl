@@ -32,7 +32,9 @@ report_design_area > $build/reports/place_area.txt
 report_cell_usage > $build/reports/place_cells.txt
 report_checks -path_delay max -group_path_count 10 -format end > $build/reports/place_endpoints.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $build/reports/place_paths.txt
+report_checks -path_delay min -group_path_count 5 -format end > $build/reports/place_hold.txt
 report_placement_figures $build/reports/place_figures.txt
 flow_note "placement: worst slack [format %.1f [sta::worst_slack -max]] ps, total [format %.0f [sta::total_negative_slack -max]] ps"
+flow_note "placement: worst hold slack [format %.1f [sta::worst_slack -min]] ps, with ideal clocks at the slow corner"
 
 save_stage 3_place
