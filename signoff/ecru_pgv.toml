@@ -40,12 +40,6 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets at the block's pins, each synchronized at the west edge in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizers' flops take their scan inputs, and the reset pins reach no flop through a data pin"
-
 # Handshake levels between fabric_clk and core_clk, each into its own two-stage synchronizer
 [[crossing]]
 scheme = "synchroniser"
