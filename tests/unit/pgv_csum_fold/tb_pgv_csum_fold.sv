@@ -184,6 +184,16 @@ module tb_pgv_csum_fold;
     settle();
     report("odd_byte_padded", mismatches == 0 && sum == 16'h4500);
 
+    // Carry out of the first fold: 0xffff, then 0x8000 + 0x8000 in the next beat
+    random_payload(payload, 32, 0);
+    payload[0] = 8'hff;
+    payload[1] = 8'hff;
+    payload[16] = 8'h80;
+    payload[18] = 8'h80;
+    send_packed(payload, 100, 0);
+    settle();
+    report("carry_out_of_first_fold", mismatches == 0 && sum == 16'h0001);
+
     // Match the packed sum at every stream alignment
     earlier = mismatches;
     for (int start = 0; start < 32; start++) begin
@@ -204,7 +214,7 @@ module tb_pgv_csum_fold;
     end
     settle();
     report("random_segments_and_stalls", mismatches == earlier && pending.size() == 0);
-    report("all_segments_checked", segments == 5 + 32 * 40 + 300);
+    report("all_segments_checked", segments == 6 + 32 * 40 + 300);
 
     $display("DONE");
     $finish;

@@ -1,0 +1,820 @@
+// Partition front end
+
+module pgv_front (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // RX segment data
+  input  logic         rx_valid,
+  output logic         rx_ready,
+  input  logic [127:0] rx_data,
+  input  logic         rx_first,
+  input  logic         rx_last,
+  input  logic         rx_error,
+  input  logic [7:0]   rx_conn,
+  input  logic [31:0]  rx_seq,
+  input  logic [15:0]  rx_len,
+
+  // TX descriptors
+  input  logic         txd_valid,
+  output logic         txd_ready,
+  input  logic [7:0]   txd_conn,
+  input  logic [31:0]  txd_seq,
+  input  logic [15:0]  txd_len,
+
+  // TX payload
+  output logic         txp_valid,
+  input  logic         txp_ready,
+  output logic [127:0] txp_data,
+  output logic [15:0]  txp_keep,
+  output logic         txp_first,
+  output logic         txp_last,
+  output logic [15:0]  txp_csum,
+
+  // Configuration
+  input  logic         cfg_valid,
+  output logic         cfg_ready,
+  input  logic [1:0]   cfg_op,
+  input  logic [7:0]   cfg_conn,
+  input  logic [63:0]  cfg_data,
+
+  // Window tracker
+  output logic         alloc_valid,
+  output logic [7:0]   alloc_conn,
+  output logic [31:0]  alloc_seq,
+  output logic [15:0]  alloc_len,
+  output logic [31:0]  alloc_end,
+  output logic         last_valid,
+  output logic         last_rx_error,
+  output logic         last_length_error,
+  input  logic         ctx_available,
+  input  logic         wb_valid,
+  input  logic [7:0]   wb_conn,
+  input  logic [127:0] wb_data,
+  output logic         wb_taken,
+  output logic         cfgw_valid,
+  output logic [7:0]   cfgw_conn,
+
+  // Verifying lane inputs, lane j in bits 30j+29:30j
+  output logic         ver_valid,
+  output logic [63:0]  ver_key,
+  output logic [149:0] ver_index,
+
+  // RX beat beside the verifying lane outputs
+  output logic         beat_valid,
+  output logic         beat_first,
+  output logic         beat_last,
+  output logic [1:0]   beat_shift,
+  output logic [4:0]   beat_count,
+  output logic [11:0]  beat_index,
+  output logic [127:0] beat_data,
+
+  // Generating lanes
+  output logic         gen_enable,
+  output logic         gen_valid,
+  output logic [63:0]  gen_key,
+  output logic [27:0]  gen_block,
+  input  logic [127:0] gen_words,
+
+  // TX checksum
+  output logic         tx_sum_valid,
+  output logic         tx_sum_first,
+  output logic         tx_sum_swap,
+  output logic [15:0]  tx_sum_mask,
+  input  logic [15:0]  tx_sum_next,
+
+  // Seed tables
+  output logic         seed_tx_ce,
+  output logic         seed_tx_we,
+  output logic [7:0]   seed_tx_addr,
+  output logic [63:0]  seed_tx_wdata,
+  input  logic [63:0]  seed_tx_rdata,
+  output logic         seed_rx_ce,
+  output logic         seed_rx_we,
+  output logic [7:0]   seed_rx_addr,
+  output logic [63:0]  seed_rx_wdata,
+  input  logic [63:0]  seed_rx_rdata,
+
+  // Window macros, both halves at one address
+  output logic         window_ce,
+  output logic         window_we,
+  output logic [7:0]   window_addr,
+  output logic [127:0] window_wdata
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int LANE_STAGES = 3;
+
+  //--------------------------------------------------------------------------
+  // Memory clearing
+  //--------------------------------------------------------------------------
+
+  logic [8:0] clear_count;
+  logic       clearing;
+
+  assign clearing = ~clear_count[8];
+
+  // Sweep every address once after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_count <= '0;
+    end else if (clearing) begin
+      clear_count <= clear_count + 9'd1;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // RX port registers (edge 0)
+  //--------------------------------------------------------------------------
+
+  logic         rx_ready_q;
+  logic         rx_accept;
+  logic         port_valid;
+  logic [127:0] port_data;
+  logic         port_first;
+  logic         port_last;
+  logic         port_error;
+  logic [7:0]   port_conn;
+  logic [31:0]  port_seq;
+  logic [15:0]  port_len;
+
+  assign rx_ready = rx_ready_q & ctx_available;
+  assign rx_accept = rx_valid & rx_ready;
+
+  // Capture every cycle; only an accepted beat is used
+  always_ff @(posedge clk) begin
+    port_data <= rx_data;
+    port_first <= rx_first;
+    port_last <= rx_last;
+    port_error <= rx_error;
+    port_conn <= rx_conn;
+    port_seq <= rx_seq;
+    port_len <= rx_len;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= rx_accept;
+    end
+  end
+
+  // Drop rx_ready for one cycle after a one-beat segment, so first beats are two cycles apart
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_ready_q <= 1'b0;
+    end else begin
+      rx_ready_q <= ~clearing & ~(rx_accept & rx_first & rx_last);
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // RX segment tracking
+  //--------------------------------------------------------------------------
+
+  logic         in_segment;
+  logic         segment_start;
+  logic         segment_beat;
+  logic         segment_bad;
+  logic [15:0]  beat_remaining;
+  logic         beat_short;
+  logic [4:0]   beat_bytes;
+
+  logic         stage1_valid;
+  logic         stage1_first;
+  logic         stage1_last;
+  logic [29:0]  stage1_base;
+  logic [1:0]   stage1_shift;
+  logic [15:0]  stage1_remaining;
+  logic [4:0]   stage1_count;
+  logic [11:0]  stage1_index;
+  logic [127:0] stage1_data;
+  logic         stage1_clk;
+
+  // Start a segment only on rx_first outside a segment; drop other beats there
+  assign segment_start = port_valid & ~in_segment & port_first;
+  assign segment_beat = port_valid & (in_segment | port_first);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_segment <= 1'b0;
+    end else if (segment_beat) begin
+      in_segment <= ~port_last;
+    end
+  end
+
+  // Count down the bytes left in the segment, 16 a beat
+  always_comb begin
+    if (segment_start) begin
+      beat_remaining = port_len;
+    end else if (stage1_remaining > 16'd16) begin
+      beat_remaining = stage1_remaining - 16'd16;
+    end else begin
+      beat_remaining = 16'd0;
+    end
+  end
+
+  assign beat_short = beat_remaining <= 16'd16;
+  assign beat_bytes = beat_short ? beat_remaining[4:0] : 5'd16;
+
+  // Flag a beat after the expected last one, and a last beat that comes early
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_bad <= 1'b0;
+    end else if (segment_beat) begin
+      segment_bad <= (segment_bad & ~segment_start) | (~port_last & beat_short);
+    end
+  end
+
+  // Tell the window tracker
+  assign alloc_valid = segment_start;
+  assign alloc_conn = port_conn;
+  assign alloc_seq = port_seq;
+  assign alloc_len = port_len;
+  assign alloc_end = port_seq + {16'h0000, port_len};
+  assign last_valid = segment_beat & port_last;
+  assign last_rx_error = port_error;
+  assign last_length_error = (segment_bad & ~segment_start) | ~beat_short;
+
+  //--------------------------------------------------------------------------
+  // RX beat stage (edge 1)
+  //--------------------------------------------------------------------------
+
+  pgv_clock_gate u_stage1_gate (
+    .clk        (clk),
+    .enable     (segment_beat),
+    .force_open (~rst_n),
+    .scan_en    (scan_en),
+    .gclk       (stage1_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= segment_beat;
+    end
+  end
+
+  // Step the word base and the beat index from the segment's previous beat
+  always_ff @(posedge stage1_clk) begin
+    stage1_first <= segment_start;
+    stage1_last <= port_last;
+    stage1_base <= segment_start ? port_seq[31:2] : stage1_base + 30'd4;
+    stage1_shift <= segment_start ? port_seq[1:0] : stage1_shift;
+    stage1_remaining <= beat_remaining;
+    stage1_count <= beat_bytes;
+    stage1_index <= segment_start ? 12'd0 : stage1_index + 12'd1;
+    stage1_data <= port_data;
+  end
+
+  //--------------------------------------------------------------------------
+  // Verifying lane inputs and data delay line (edges 2 to 5)
+  //--------------------------------------------------------------------------
+
+  logic         ver_clk;
+  logic [LANE_STAGES:0]       delay_valid;
+  logic [LANE_STAGES:0]       delay_first;
+  logic [LANE_STAGES:0]       delay_last;
+  logic [LANE_STAGES:0][1:0]  delay_shift;
+  logic [LANE_STAGES:0][4:0]  delay_count;
+  logic [LANE_STAGES:0][11:0] delay_index;
+  logic [127:0]               delay_data [LANE_STAGES+1];
+
+  pgv_clock_gate u_ver_gate (
+    .clk        (clk),
+    .enable     (stage1_valid),
+    .force_open (~rst_n),
+    .scan_en    (scan_en),
+    .gclk       (ver_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ver_valid <= 1'b0;
+    end else begin
+      ver_valid <= stage1_valid;
+    end
+  end
+
+  logic         ver_first;
+  logic         ver_last;
+  logic [1:0]   ver_shift;
+  logic [4:0]   ver_count;
+  logic [11:0]  ver_beat;
+  logic [127:0] ver_data;
+
+  // Take the key from the seed copy on a first beat and hold it for the rest
+  always_ff @(posedge ver_clk) begin
+    ver_key <= stage1_first ? seed_rx_rdata : ver_key;
+    for (int lane = 0; lane < 5; lane++) begin
+      ver_index[30*lane +: 30] <= stage1_base + 30'(lane);
+    end
+    ver_first <= stage1_first;
+    ver_last <= stage1_last;
+    ver_shift <= stage1_shift;
+    ver_count <= stage1_count;
+    ver_beat <= stage1_index;
+    ver_data <= stage1_data;
+  end
+
+  assign delay_valid[0] = ver_valid;
+  assign delay_first[0] = ver_first;
+  assign delay_last[0] = ver_last;
+  assign delay_shift[0] = ver_shift;
+  assign delay_count[0] = ver_count;
+  assign delay_index[0] = ver_beat;
+  assign delay_data[0] = ver_data;
+
+  // Delay the beat by the lane depth
+  for (genvar stage = 0; stage < LANE_STAGES; stage++) begin : g_delay
+    logic         delay_clk;
+    logic         valid_q;
+    logic         first_q;
+    logic         last_q;
+    logic [1:0]   shift_q;
+    logic [4:0]   count_q;
+    logic [11:0]  index_q;
+    logic [127:0] data_q;
+
+    pgv_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (delay_valid[stage]),
+      .force_open (~rst_n),
+      .scan_en    (scan_en),
+      .gclk       (delay_clk)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= delay_valid[stage];
+      end
+    end
+
+    assign delay_valid[stage+1] = valid_q;
+
+    always_ff @(posedge delay_clk) begin
+      first_q <= delay_first[stage];
+      last_q <= delay_last[stage];
+      shift_q <= delay_shift[stage];
+      count_q <= delay_count[stage];
+      index_q <= delay_index[stage];
+      data_q <= delay_data[stage];
+    end
+
+    assign delay_first[stage+1] = first_q;
+    assign delay_last[stage+1] = last_q;
+    assign delay_shift[stage+1] = shift_q;
+    assign delay_count[stage+1] = count_q;
+    assign delay_index[stage+1] = index_q;
+    assign delay_data[stage+1] = data_q;
+  end
+
+  assign beat_valid = delay_valid[LANE_STAGES];
+  assign beat_first = delay_first[LANE_STAGES];
+  assign beat_last = delay_last[LANE_STAGES];
+  assign beat_shift = delay_shift[LANE_STAGES];
+  assign beat_count = delay_count[LANE_STAGES];
+  assign beat_index = delay_index[LANE_STAGES];
+  assign beat_data = delay_data[LANE_STAGES];
+
+  //--------------------------------------------------------------------------
+  // TX descriptor accept and seed read
+  //--------------------------------------------------------------------------
+
+  logic         txd_ready_q;
+  logic         txd_accept;
+  logic         take_valid;
+  logic         take_reading;
+  logic         take_valid_next;
+  logic         take_push;
+  logic         tx_read;
+  logic [7:0]   take_conn;
+  logic [31:0]  take_seq;
+  logic [15:0]  take_len;
+  logic         take_clk;
+
+  assign txd_ready = txd_ready_q;
+  assign txd_accept = txd_valid & txd_ready_q;
+
+  pgv_clock_gate u_take_gate (
+    .clk        (clk),
+    .enable     (txd_accept),
+    .force_open (~rst_n),
+    .scan_en    (scan_en),
+    .gclk       (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    take_conn <= txd_conn;
+    take_seq <= txd_seq;
+    take_len <= txd_len;
+  end
+
+  // Read the seed in the cycle after the accept, and queue the descriptor with it one cycle later
+  assign tx_read = take_valid & take_reading;
+  assign take_push = take_valid & ~take_reading;
+  assign take_valid_next = txd_accept | tx_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_valid <= 1'b0;
+      take_reading <= 1'b0;
+    end else begin
+      take_valid <= take_valid_next;
+      take_reading <= txd_accept;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // TX descriptor queue
+  //--------------------------------------------------------------------------
+
+  logic [63:0] queue_key [QUEUE_DEPTH];
+  logic [31:0] queue_seq [QUEUE_DEPTH];
+  logic [15:0] queue_len [QUEUE_DEPTH];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [2:0]  queue_count;
+  logic [2:0]  queue_count_next;
+  logic        queue_pop;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic        entry_clk;
+    logic [63:0] key_q;
+    logic [31:0] seq_q;
+    logic [15:0] len_q;
+
+    pgv_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (take_push && queue_write == 2'(entry)),
+      .force_open (~rst_n),
+      .scan_en    (scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      key_q <= seed_tx_rdata;
+      seq_q <= take_seq;
+      len_q <= take_len;
+    end
+
+    assign queue_key[entry] = key_q;
+    assign queue_seq[entry] = seq_q;
+    assign queue_len[entry] = len_q;
+  end
+
+  assign queue_count_next = queue_count + {2'b00, take_push} - {2'b00, queue_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_write <= queue_write + {1'b0, take_push};
+      queue_read <= queue_read + {1'b0, queue_pop};
+      queue_count <= queue_count_next;
+    end
+  end
+
+  // Keep room for the descriptor in the accept register, and skip the cycle after an accept
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      txd_ready_q <= 1'b0;
+    end else begin
+      txd_ready_q <= ~clearing & ~txd_accept
+                   & (({1'b0, queue_count_next} + {3'b000, take_valid_next}) < 4'(QUEUE_DEPTH));
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // TX beat issue (generating lane inputs)
+  //--------------------------------------------------------------------------
+
+  logic        issue_more;
+  logic        issue_load;
+  logic        issue_clk;
+  logic [16:0] issue_remaining;
+  logic [3:0]  issue_low;
+  logic        issue_first;
+  logic        issue_last;
+  logic        issue_swap;
+  logic [15:0] issue_keep;
+  logic [15:0] low_mask;
+  logic [31:0] head_seq;
+  logic [16:0] head_remaining;
+  logic [16:0] next_remaining;
+
+  // Continue the current descriptor, or start the one at the queue head
+  assign issue_more = gen_valid & ~issue_last;
+  assign issue_load = ~issue_more & (queue_count != 3'd0);
+  assign queue_pop = gen_enable & issue_load;
+
+  assign head_seq = queue_seq[queue_read];
+  assign head_remaining = {13'h0000, head_seq[3:0]} + {1'b0, queue_len[queue_read]};
+  assign next_remaining = issue_remaining - 17'd16;
+  assign low_mask = 16'hffff << issue_low;
+
+  pgv_clock_gate u_issue_gate (
+    .clk        (clk),
+    .enable     (gen_enable & (issue_more | issue_load)),
+    .force_open (~rst_n),
+    .scan_en    (scan_en),
+    .gclk       (issue_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gen_valid <= 1'b0;
+    end else if (gen_enable) begin
+      gen_valid <= issue_more | issue_load;
+    end
+  end
+
+  // Count the bytes from the beat's lane 0, so the last beat is the one with 16 or fewer left
+  always_ff @(posedge issue_clk) begin
+    if (issue_more) begin
+      gen_block <= gen_block + 28'd1;
+      issue_remaining <= next_remaining;
+      issue_low <= 4'd0;
+      issue_first <= 1'b0;
+      issue_last <= next_remaining <= 17'd16;
+    end else begin
+      gen_key <= queue_key[queue_read];
+      gen_block <= head_seq[31:4];
+      issue_remaining <= head_remaining;
+      issue_low <= head_seq[3:0];
+      issue_first <= 1'b1;
+      issue_last <= head_remaining <= 17'd16;
+      issue_swap <= head_seq[0];
+    end
+  end
+
+  // Keep the lanes from the start lane up to the last payload byte
+  for (genvar lane = 0; lane < 16; lane++) begin : g_keep
+    assign issue_keep[lane] = low_mask[lane] & (issue_remaining > 17'(lane));
+  end
+
+  //--------------------------------------------------------------------------
+  // TX side pipeline beside the generating lanes
+  //--------------------------------------------------------------------------
+
+  logic [LANE_STAGES:0]       side_valid;
+  logic [LANE_STAGES:0][15:0] side_keep;
+  logic [LANE_STAGES:0]       side_first;
+  logic [LANE_STAGES:0]       side_last;
+  logic [LANE_STAGES:0]       side_swap;
+
+  assign side_valid[0] = gen_valid;
+  assign side_keep[0] = issue_keep;
+  assign side_first[0] = issue_first;
+  assign side_last[0] = issue_last;
+  assign side_swap[0] = issue_swap;
+
+  for (genvar stage = 0; stage < LANE_STAGES; stage++) begin : g_side
+    logic        valid_q;
+    logic [15:0] keep_q;
+    logic        first_q;
+    logic        last_q;
+    logic        swap_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else if (gen_enable) begin
+        valid_q <= side_valid[stage];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (gen_enable && side_valid[stage]) begin
+        keep_q <= side_keep[stage];
+        first_q <= side_first[stage];
+        last_q <= side_last[stage];
+        swap_q <= side_swap[stage];
+      end
+    end
+
+    assign side_valid[stage+1] = valid_q;
+    assign side_keep[stage+1] = keep_q;
+    assign side_first[stage+1] = first_q;
+    assign side_last[stage+1] = last_q;
+    assign side_swap[stage+1] = swap_q;
+  end
+
+  //--------------------------------------------------------------------------
+  // TX beat formation and checksum
+  //--------------------------------------------------------------------------
+
+  logic         form_valid;
+  logic [127:0] form_data;
+  logic [15:0]  form_keep;
+  logic         form_first;
+  logic         form_last;
+  logic         form_clk;
+  logic [127:0] keep_bits;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_keep_bits
+    assign keep_bits[8*lane +: 8] = {8{side_keep[LANE_STAGES][lane]}};
+  end
+
+  assign tx_sum_valid = side_valid[LANE_STAGES];
+  assign tx_sum_first = side_first[LANE_STAGES];
+  assign tx_sum_swap = side_swap[LANE_STAGES];
+  assign tx_sum_mask = side_keep[LANE_STAGES];
+
+  pgv_clock_gate u_form_gate (
+    .clk        (clk),
+    .enable     (gen_enable & side_valid[LANE_STAGES]),
+    .force_open (~rst_n),
+    .scan_en    (scan_en),
+    .gclk       (form_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      form_valid <= 1'b0;
+    end else if (gen_enable) begin
+      form_valid <= side_valid[LANE_STAGES];
+    end
+  end
+
+  // Zero every byte without keep
+  always_ff @(posedge form_clk) begin
+    form_data <= gen_words & keep_bits;
+    form_keep <= side_keep[LANE_STAGES];
+    form_first <= side_first[LANE_STAGES];
+    form_last <= side_last[LANE_STAGES];
+  end
+
+  //--------------------------------------------------------------------------
+  // TX payload queue
+  //--------------------------------------------------------------------------
+
+  logic [127:0] payload_data [2];
+  logic [15:0]  payload_keep [2];
+  logic         payload_first [2];
+  logic         payload_last [2];
+  logic [15:0]  payload_csum [2];
+  logic         payload_write;
+  logic         payload_read;
+  logic [1:0]   payload_count;
+  logic         payload_push;
+  logic         payload_pop;
+
+  // Stop the TX pipeline while the queue is full
+  assign gen_enable = payload_count != 2'd2;
+  assign payload_push = gen_enable & form_valid;
+  assign payload_pop = txp_valid & txp_ready;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_payload
+    logic         entry_clk;
+    logic [127:0] data_q;
+    logic [15:0]  keep_q;
+    logic         first_q;
+    logic         last_q;
+    logic [15:0]  csum_q;
+
+    pgv_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (payload_push && payload_write == 1'(entry)),
+      .force_open (~rst_n),
+      .scan_en    (scan_en),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= form_data;
+      keep_q <= form_keep;
+      first_q <= form_first;
+      last_q <= form_last;
+      csum_q <= form_last ? tx_sum_next : 16'h0000;
+    end
+
+    assign payload_data[entry] = data_q;
+    assign payload_keep[entry] = keep_q;
+    assign payload_first[entry] = first_q;
+    assign payload_last[entry] = last_q;
+    assign payload_csum[entry] = csum_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_write <= 1'b0;
+      payload_read <= 1'b0;
+      payload_count <= '0;
+    end else begin
+      payload_write <= payload_write ^ payload_push;
+      payload_read <= payload_read ^ payload_pop;
+      payload_count <= payload_count + {1'b0, payload_push} - {1'b0, payload_pop};
+    end
+  end
+
+  assign txp_valid = payload_count != 2'd0;
+  assign txp_data = payload_data[payload_read];
+  assign txp_keep = payload_keep[payload_read];
+  assign txp_first = payload_first[payload_read];
+  assign txp_last = payload_last[payload_read];
+  assign txp_csum = payload_csum[payload_read];
+
+  //--------------------------------------------------------------------------
+  // Configuration requests
+  //--------------------------------------------------------------------------
+
+  logic        cfg_ready_q;
+  logic        cfg_accept;
+  logic [7:0]  hold_conn;
+  logic [63:0] hold_data;
+  logic        hold_clk;
+  logic        seed_rx_pending;
+  logic        seed_tx_pending;
+  logic        window_pending;
+  logic        seed_rx_pending_next;
+  logic        seed_tx_pending_next;
+  logic        window_pending_next;
+  logic        rx_read;
+  logic        seed_rx_grant;
+  logic        seed_tx_grant;
+  logic        window_grant;
+
+  assign cfg_ready = cfg_ready_q;
+  assign cfg_accept = cfg_valid & cfg_ready_q;
+
+  pgv_clock_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (cfg_accept),
+    .force_open (~rst_n),
+    .scan_en    (scan_en),
+    .gclk       (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_conn <= cfg_conn;
+    hold_data <= cfg_data;
+  end
+
+  // Write each seed copy in its own free slot; operations 2 and 3 are dropped
+  assign seed_rx_pending_next = cfg_accept ? (cfg_op == 2'd0) : seed_rx_pending & ~seed_rx_grant;
+  assign seed_tx_pending_next = cfg_accept ? (cfg_op == 2'd0) : seed_tx_pending & ~seed_tx_grant;
+  assign window_pending_next = cfg_accept ? (cfg_op == 2'd1) : window_pending & ~window_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seed_rx_pending <= 1'b0;
+      seed_tx_pending <= 1'b0;
+      window_pending <= 1'b0;
+      cfg_ready_q <= 1'b0;
+    end else begin
+      seed_rx_pending <= seed_rx_pending_next;
+      seed_tx_pending <= seed_tx_pending_next;
+      window_pending <= window_pending_next;
+      cfg_ready_q <= ~clearing & ~seed_rx_pending_next & ~seed_tx_pending_next & ~window_pending_next;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Macro slots
+  //--------------------------------------------------------------------------
+
+  assign rx_read = segment_start;
+  assign seed_rx_grant = seed_rx_pending & ~rx_read;
+  assign seed_tx_grant = seed_tx_pending & ~tx_read;
+  assign window_grant = window_pending & ~rx_read;
+
+  // Give the RX read its fixed slot, then a configuration write, a write-back, the clearing sweep
+  assign wb_taken = wb_valid & ~rx_read & ~window_pending;
+  assign cfgw_valid = window_grant;
+  assign cfgw_conn = hold_conn;
+
+  assign window_ce = rx_read | window_pending | wb_valid | clearing;
+  assign window_we = ~rx_read;
+  assign window_addr = rx_read        ? port_conn :
+                       window_pending ? hold_conn :
+                       wb_valid       ? wb_conn   :
+                                        clear_count[7:0];
+  assign window_wdata = window_pending ? {96'h0, hold_data[31:0]} :
+                        wb_valid       ? wb_data                  :
+                                         128'h0;
+
+  // Give the RX seed read its slot, then a seed write, the clearing sweep
+  assign seed_rx_ce = rx_read | seed_rx_pending | clearing;
+  assign seed_rx_we = ~rx_read;
+  assign seed_rx_addr = rx_read         ? port_conn :
+                        seed_rx_pending ? hold_conn :
+                                          clear_count[7:0];
+  assign seed_rx_wdata = seed_rx_pending ? hold_data : 64'h0;
+
+  // Give the TX seed read its slot, then a seed write, the clearing sweep
+  assign seed_tx_ce = tx_read | seed_tx_pending | clearing;
+  assign seed_tx_we = ~tx_read;
+  assign seed_tx_addr = tx_read         ? take_conn :
+                        seed_tx_pending ? hold_conn :
+                                          clear_count[7:0];
+  assign seed_tx_wdata = seed_tx_pending ? hold_data : 64'h0;
+
+endmodule
