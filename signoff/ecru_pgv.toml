@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*", "scan_p*_in*", "scan_p*_out*"]
 stage = "layout"
 reason = "every flop is swapped for a scan flop after the floorplan and stitched into chains after global placement, in the top and in each partition"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB slave ignores the burst type and the protection bits, and takes a transfer on htrans[1] alone, so sequential and non-sequential transfers are alike (Ecru-PGV interface specification, sections Top ports and AHB-Lite slave)"
+
 # Each reset pin is taken by a two-stage synchronizer in its own domain
 [[crossing]]
 scheme = "reset"
