@@ -111,7 +111,9 @@ flow_note "$channel_rows row pieces dropped from the channels and the east margi
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place a top pin on the edge, on the layer and at the x of the partition pin that its net reaches
+# Place a top pin on the edge, on the layer and at the x of the partition pin that its net reaches.
+# A pin on the north edge lies wholly inside the partition's pin, its length rounded down to an even number of database
+# units: one unit beyond it would touch the partition's obstruction, which the router takes as a short.
 proc place_at_partition {port edge} {
   set bterm [[ord::get_db_block] findBTerm $port]
   foreach iterm [[$bterm getNet] getITerms] {
@@ -125,13 +127,13 @@ proc place_at_partition {port edge} {
         [$inst getTransform] apply $rect
         set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
         set width [expr {[$rect xMax] - [$rect xMin]}]
-        set length [expr {[$rect yMax] - [$rect yMin]}]
-        set half [expr {($length + 1) / 2}]
         set die [[ord::get_db_block] getDieArea]
         if {$edge eq "north"} {
-          set y [expr {[$die yMax] - $half}]
+          set length [expr {([$rect yMax] - [$rect yMin]) / 2 * 2}]
+          set y [expr {[$die yMax] - $length / 2}]
         } else {
-          set y [expr {[$die yMin] + $half}]
+          set length [expr {([$rect yMax] - [$rect yMin] + 1) / 2 * 2}]
+          set y [expr {[$die yMin] + $length / 2}]
         }
         place_pin -pin_name $port -layer [$layer getName] \
           -location [list [um $x] [um $y]] -pin_size [list [um $width] [um $length]]
