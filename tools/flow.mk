@@ -12,7 +12,11 @@ synthesize = \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATING=$(or $(CLOCK_GATING),0) \
 	gatesyn --run-record $(4)/run.json $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 \
 	|| { tail -30 $(4)/synth.log; echo "synthesis of $(1) failed, see $(4)/synth.log"; exit 1; }; \
-	grep -h "FLOW-04[0-2]" $(4)/synth.log | tail -3
+	grep -h "FLOW-04[0-2]" $(4)/synth.log | tail -3; \
+	if grep -q "\[SDC-" $(4)/synth.log; then \
+		grep "\[SDC-" $(4)/synth.log | head -10; \
+		echo "synthesis of $(1): the constraints gave warnings, such as a name that matches nothing"; \
+		rm -f $(4)/synth.v; exit 1; fi
 
 # One layout stage: $(1) level, $(2) stage script in flow/$(1)/
 layout = \
