@@ -1,0 +1,6 @@
+sim/ICGx1_ASAP7_75t_R.v
+rtl/pgv_clock_gate.sv
+tests/unit/pgv_cdc/pgv_sync_late.sv
+rtl/pgv_reset.sv
+rtl/pgv_cdc.sv
+tests/unit/pgv_cdc/tb_pgv_cdc.sv
