@@ -103,7 +103,9 @@ module pgv_front (
   output logic [127:0] window_wdata
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int BACKLOG_LIMIT = 5;
   localparam int LANE_STAGES = 3;
 
   //--------------------------------------------------------------------------
@@ -437,10 +439,10 @@ module pgv_front (
   logic [63:0] queue_key [QUEUE_DEPTH];
   logic [31:0] queue_seq [QUEUE_DEPTH];
   logic [15:0] queue_len [QUEUE_DEPTH];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic [2:0]  queue_count;
-  logic [2:0]  queue_count_next;
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic [QUEUE_BITS:0]   queue_count;
+  logic [QUEUE_BITS:0]   queue_count_next;
   logic        queue_pop;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
@@ -451,7 +453,7 @@ module pgv_front (
 
     pgv_clock_gate u_gate (
       .clk        (clk),
-      .enable     (take_push && queue_write == 2'(entry)),
+      .enable     (take_push && queue_write == QUEUE_BITS'(entry)),
       .force_open (~rst_n),
       .scan_en    (scan_en),
       .gclk       (entry_clk)
@@ -468,7 +470,7 @@ module pgv_front (
     assign queue_len[entry] = len_q;
   end
 
-  assign queue_count_next = queue_count + {2'b00, take_push} - {2'b00, queue_pop};
+  assign queue_count_next = queue_count + (QUEUE_BITS+1)'(take_push) - (QUEUE_BITS+1)'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -476,19 +478,9 @@ module pgv_front (
       queue_read <= '0;
       queue_count <= '0;
     end else begin
-      queue_write <= queue_write + {1'b0, take_push};
-      queue_read <= queue_read + {1'b0, queue_pop};
+      queue_write <= queue_write + QUEUE_BITS'(take_push);
+      queue_read <= queue_read + QUEUE_BITS'(queue_pop);
       queue_count <= queue_count_next;
-    end
-  end
-
-  // Keep room for the descriptor in the accept register, and skip the cycle after an accept
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      txd_ready_q <= 1'b0;
-    end else begin
-      txd_ready_q <= ~clearing & ~txd_accept
-                   & (({1'b0, queue_count_next} + {3'b000, take_valid_next}) < 4'(QUEUE_DEPTH));
     end
   end
 
@@ -512,7 +504,7 @@ module pgv_front (
 
   // Continue the current descriptor, or start the one at the queue head
   assign issue_more = gen_valid & ~issue_last;
-  assign issue_load = ~issue_more & (queue_count != 3'd0);
+  assign issue_load = ~issue_more & (queue_count != '0);
   assign queue_pop = gen_enable & issue_load;
 
   assign head_seq = queue_seq[queue_read];
@@ -558,6 +550,41 @@ module pgv_front (
   // Keep the lanes from the start lane up to the last payload byte
   for (genvar lane = 0; lane < 16; lane++) begin : g_keep
     assign issue_keep[lane] = low_mask[lane] & (issue_remaining > 17'(lane));
+  end
+
+  //--------------------------------------------------------------------------
+  // TX descriptor flow control
+  //--------------------------------------------------------------------------
+
+  logic [16:0] take_total;
+  logic [12:0] take_beats;
+  logic [15:0] backlog;
+  logic [15:0] backlog_next;
+  logic        beat_issue;
+
+  // Count the beats accepted but not yet issued
+  assign take_total = {13'h0000, take_seq[3:0]} + {1'b0, take_len};
+  assign take_beats = (take_total == 17'd0) ? 13'd1 : 13'((take_total + 17'd15) >> 4);
+  assign beat_issue = gen_enable & (issue_more | issue_load);
+  assign backlog_next = backlog + (tx_read ? {3'b000, take_beats} : 16'h0000) - {15'h0000, beat_issue};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backlog <= '0;
+    end else begin
+      backlog <= backlog_next;
+    end
+  end
+
+  // Take a descriptor only when it can start within its latency, and skip the cycle after an accept.
+  // With at most BACKLOG_LIMIT beats ahead, its first beat leaves 12 cycles after the accept at the latest.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      txd_ready_q <= 1'b0;
+    end else begin
+      txd_ready_q <= ~clearing & ~txd_accept & (backlog_next <= 16'(BACKLOG_LIMIT))
+                   & ((queue_count_next + (QUEUE_BITS+1)'(take_valid_next)) < (QUEUE_BITS+1)'(QUEUE_DEPTH));
+    end
   end
 
   //--------------------------------------------------------------------------

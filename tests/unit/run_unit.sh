@@ -3,13 +3,14 @@
 
 set -u
 
-# Take the test folder (files.f and testbench tb_<folder>) and an optional seed
+# Take the test folder (files.f and testbench tb_<folder>) and an optional seed; FILE_LIST may replace files.f
 folder=$(cd "$1" && pwd)
 seed=${2:-1}
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 name=$(basename "$folder")
 top=tb_$name
 work=$repo/build/unit/$name
+files=${FILE_LIST:-$folder/files.f}
 passed=0
 failed=0
 
@@ -39,7 +40,7 @@ echo "== $name, seed $seed"
 # Build and run in Verilator
 echo "-- Verilator build"
 if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-     --top-module "$top" -Mdir "$work/verilator" -f "$folder/files.f" \
+     --top-module "$top" -Mdir "$work/verilator" -f "$files" \
      > "$work/verilator_build.log" 2>&1; then
   echo "-- Verilator run"
   timeout 600 "$work/verilator/V$top" "+verilator+seed+$seed" > "$work/verilator_run.log" 2>&1
@@ -53,7 +54,7 @@ fi
 # Run in the four-state simulator when SIMULATOR holds its command
 if [ -n "${SIMULATOR:-}" ]; then
   echo "-- four-state run"
-  timeout 900 $SIMULATOR -f "$folder/files.f" --top "$top" --seed "$seed" > "$work/four_state_run.log" 2>&1
+  timeout 900 $SIMULATOR -f "$files" --top "$top" --seed "$seed" > "$work/four_state_run.log" 2>&1
   tally "$work/four_state_run.log" four-state
 fi
 

@@ -7,6 +7,5 @@ rtl/pgv_csum_fold.sv
 rtl/pgv_align.sv
 rtl/pgv_front.sv
 rtl/pgv_port.sv
-tests/unit/pgv_port/pgv_window_stub.sv
 tests/unit/models/pgv_content_pkg.sv
 tests/unit/pgv_port/tb_pgv_port.sv

@@ -22,6 +22,9 @@ module tb_pgv_port;
     logic        mismatch;
     logic [15:0] offset;
     logic [15:0] csum;
+    bit          check_counts;
+    logic [15:0] fresh;
+    logic [15:0] retx;
   } verdict_t;
 
   typedef struct {
@@ -246,7 +249,8 @@ module tb_pgv_port;
           || vrd_status[1:0] !== want.status || vrd_mismatch !== want.mismatch
           || vrd_offset !== want.offset || vrd_csum !== want.csum
           || (want.status != 0 && (vrd_new !== 0 || vrd_retx !== 0 || vrd_status[2] !== 1'b0))
-          || (want.status == 0 && vrd_new + vrd_retx !== 32'(want.len))) begin
+          || (want.status == 0 && vrd_new + vrd_retx !== 32'(want.len))
+          || (want.check_counts && (vrd_new !== want.fresh || vrd_retx !== want.retx || vrd_status[2] !== 1'b0))) begin
         rx_errors++;
         if (rx_errors < 10) begin
           $display("verdict conn %0d seq %h len %0d status %b mismatch %b offset %0d csum %h new %0d retx %0d",
@@ -352,6 +356,9 @@ module tb_pgv_port;
     verdict.len = len;
     verdict.mismatch = 1'b0;
     verdict.offset = '0;
+    verdict.check_counts = 1'b0;
+    verdict.fresh = '0;
+    verdict.retx = '0;
     for (int beat = 0; beat < sent; beat++) begin
       rx_beat_t item;
       for (int lane = 0; lane < 16; lane++) begin
@@ -388,6 +395,15 @@ module tb_pgv_port;
     end
     verdicts_expected.push_back(verdict);
     records_expected.push_back(verdict);
+  endtask
+
+  // Queue a clean segment whose new and retransmitted counts are known
+  task automatic queue_counted(input logic [7:0] conn, input logic [31:0] seq, input logic [15:0] len,
+                               input logic [15:0] fresh, input logic [15:0] retx);
+    queue_segment(conn, seq, len, 0, 1'b0, 0);
+    verdicts_expected[$].check_counts = 1'b1;
+    verdicts_expected[$].fresh = fresh;
+    verdicts_expected[$].retx = retx;
   endtask
 
   // Queue a beat that the partition must drop
@@ -512,11 +528,12 @@ module tb_pgv_port;
     // Keep txp_valid high for descriptors of two or more beats
     repeat (20) @(negedge core_clk);
     tx_idle_cycles = 0;
+    tx_worst_latency = 0;
     for (int count = 0; count < 60; count++) begin
       logic [31:0] seq;
       logic [15:0] len;
       seq = $urandom;
-      len = 16'($urandom_range(200, 17 - seq[3:0]));
+      len = 16'($urandom_range(1460, 17 - seq[3:0]));
       txd_queue.push_back('{conn: 8'($urandom_range(7)), seq: seq, len: len});
     end
     for (int count = 0; count < 100 && !txp_valid; count++) @(negedge core_clk);
@@ -528,6 +545,8 @@ module tb_pgv_port;
     tx_count_idle = 1'b0;
     wait_idle(2000);
     report("tx_one_beat_per_cycle", tx_idle_cycles == 0 && tx_errors == 0);
+    $display("tx first beat at most %0d cycles after the accept under load", tx_worst_latency);
+    report("tx_first_beat_within_12_under_load", tx_worst_latency > 0 && tx_worst_latency <= 12);
 
     // Time a lone descriptor from accept to its first beat
     tx_worst_latency = 0;
@@ -599,10 +618,27 @@ module tb_pgv_port;
     void'(verdicts_expected.pop_back());
     void'(records_expected.pop_back());
     verdicts_expected.push_back('{conn: 8'd5, seq: 32'h5000, len: 16'd40, status: 2'b10, mismatch: 1'b0,
-                                  offset: 16'h0, csum: 16'h0});
+                                  offset: 16'h0, csum: 16'h0, check_counts: 1'b1, fresh: 16'h0, retx: 16'h0});
     records_expected.push_back(verdicts_expected[$]);
     wait_idle(500);
     report("rx_first_inside_segment", rx_errors == earlier && verdicts_expected.size() == 0);
+
+`ifdef PGV_REAL_WINDOW
+    // Classify in-order, retransmitted and out-of-order segments of one connection back to back
+    earlier = rx_errors;
+    configure(2'd1, 8'd20, 64'h10000000);
+    repeat (4) @(negedge core_clk);
+    queue_counted(8'd20, 32'h10000000, 16'd100, 16'd100, 16'd0);
+    queue_counted(8'd20, 32'h10000064, 16'd50, 16'd50, 16'd0);
+    queue_counted(8'd20, 32'h10000000, 16'd100, 16'd0, 16'd100);
+    queue_counted(8'd20, 32'h1000012c, 16'd40, 16'd40, 16'd0);
+    queue_counted(8'd20, 32'h1000012c, 16'd40, 16'd0, 16'd40);
+    queue_counted(8'd20, 32'h10000096, 16'd150, 16'd150, 16'd0);
+    queue_counted(8'd20, 32'h10000140, 16'd40, 16'd20, 16'd20);
+    queue_counted(8'd20, 32'h10000000, 16'd0, 16'd0, 16'd0);
+    wait_idle(500);
+    report("rx_window_classification", rx_errors == earlier && verdicts_expected.size() == 0);
+`endif
 
     // Run both directions at once with gaps, stalls and configuration writes
     check_rx_latency = 1'b0;
