@@ -37,7 +37,7 @@ PORT_SETUP := flow/common.tcl flow/pgv_port/setup.tcl flow/pgv_port/settings.tcl
 # Top level's synthesized netlist, made by tools/ecru_pgv.mk
 TOP_EARLY_INPUT ?= $(BUILD)/ecru_pgv/synth.v
 
-.PHONY: all macros synth-pgv_port floorplan-pgv_port gpl-pgv_port place-pgv_port ci-flow \
+.PHONY: all macros synth-pgv_port floorplan-pgv_port gpl-pgv_port place-pgv_port ci-flow feed-points-pgv_port \
         eqcheck-pgv_port early early-pgv_port early-ecru_pgv check-floorplan signoff signoff-pgv_port clean-pgv_port
 
 all: place-pgv_port
@@ -85,6 +85,11 @@ $(PORT_BUILD)/3_place.odb: $(PORT_BUILD)/2_gpl.odb flow/pgv_port/place.tcl
 	@$(call picture,$(PORT_BUILD)/3_place.def,runs/pgv_port_place.png)
 
 ci-flow: gpl-pgv_port
+
+# Sign-off's supply feed points, where the top's M7 straps cross the partition's M6 pins
+feed-points-pgv_port: $(PORT_BUILD)/1_floorplan.odb scripts/feed_points.py
+	@$(PYTHON) scripts/feed_points.py --def $(PORT_BUILD)/1_floorplan.def --pitch 5.4 --offset 2.7 \
+		--out signoff/pgv_port.sources.toml
 
 # Equivalence of the stitched netlist with the RTL
 eqcheck-pgv_port: $(PORT_BUILD)/2_gpl.odb
