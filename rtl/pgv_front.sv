@@ -715,12 +715,21 @@ module pgv_front (
       .gclk       (entry_clk)
     );
 
+    // Clear the entries at reset, so the payload outputs are known from the start
     always_ff @(posedge entry_clk) begin
-      data_q <= form_data;
-      keep_q <= form_keep;
-      first_q <= form_first;
-      last_q <= form_last;
-      csum_q <= form_last ? tx_sum_next : 16'h0000;
+      if (!rst_n) begin
+        data_q <= '0;
+        keep_q <= '0;
+        first_q <= 1'b0;
+        last_q <= 1'b0;
+        csum_q <= '0;
+      end else begin
+        data_q <= form_data;
+        keep_q <= form_keep;
+        first_q <= form_first;
+        last_q <= form_last;
+        csum_q <= form_last ? tx_sum_next : 16'h0000;
+      end
     end
 
     assign payload_data[entry] = data_q;

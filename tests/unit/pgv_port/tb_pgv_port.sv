@@ -137,6 +137,12 @@ module tb_pgv_port;
     cycle = cycle + 1;
   end
 
+  // Collect the TX outputs and every ready and valid; verdict and record fields may wait for their valid
+  function automatic logic [183:0] outputs();
+    return {rx_ready, txd_ready, txp_valid, txp_data, txp_keep, txp_first, txp_last, txp_csum,
+            vrd_valid, cfg_ready, stat_valid, scan_out};
+  endfunction
+
   task automatic report(input string name, input bit ok);
     if (ok) $display("PASS %s", name);
     else $display("FAIL %s", name);
@@ -483,6 +489,8 @@ module tb_pgv_port;
 
     // Hold reset, then see every ready low until the memories are clear
     repeat (40) @(negedge core_clk);
+    report("outputs_known_in_reset", !$isunknown(outputs()) && !rx_ready && !txd_ready && !cfg_ready
+                                     && !txp_valid && !vrd_valid && !stat_valid);
     core_rst_n = 1'b1;
     ready_edge = -1;
     for (int count = 0; count < 400 && ready_edge < 0; count++) begin
@@ -499,6 +507,7 @@ module tb_pgv_port;
       end
     end
     report("macros_cleared", cleared);
+    report("outputs_known_after_clearing", !$isunknown(outputs()));
     drivers_on = 1'b1;
 
     // Generate with the cleared seed, then with written seeds
