@@ -333,6 +333,61 @@ module pgv_window_tb;
     model_case("inside R1", 1000, 1200, 1250, 0, 0, 1210, 20, 0, 20, 0, 1000, 1200, 1250, 0, 0);
   endfunction
 
+  function automatic void require(input string what, input int count, input int least);
+    checks++;
+    if (count < least) begin
+      fail($sformatf("coverage: %s seen %0d times, need %0d", what, count, least));
+    end
+  endfunction
+
+  // Vectors of the window rules from the reference model:
+  // {E, A1, B1, A2, B2, s, len[15:0], 16'b0, E', A1', B1', A2', B2', new[15:0], retx[15:0], not_recorded[31:0], 64'b0}
+  bit [511:0] window_vectors [512];
+
+  function automatic bit [127:0] vector_stored(input bit [159:0] state);
+    return {state[23:0], state[55:32], state[87:64], state[119:96], state[159:128]};
+  endfunction
+
+  function automatic bit [159:0] vector_before(input int index);
+    return window_vectors[index][511:352];
+  endfunction
+
+  function automatic bit [159:0] vector_after(input int index);
+    return window_vectors[index][287:128];
+  endfunction
+
+  function automatic void model_preset(input int conn, input bit [159:0] state);
+    model_edge[conn] = state[159:128];
+    model_a1[conn] = state[127:96];
+    model_b1[conn] = state[95:64];
+    model_a2[conn] = state[63:32];
+    model_b2[conn] = state[31:0];
+  endfunction
+
+  // Check the model against every vector
+  function automatic void model_vector_test();
+    int loaded;
+    loaded = 0;
+    for (int index = 0; index < 512; index++) begin
+      bit [511:0] vector;
+      bit [15:0]  new_bytes;
+      bit [15:0]  retx_bytes;
+      bit         not_recorded;
+      vector = window_vectors[index];
+      if (vector != '0) begin
+        loaded++;
+      end
+      model_preset(0, vector_before(index));
+      model_apply(0, vector[351:320], vector[319:304], 1'b1, new_bytes, retx_bytes, not_recorded);
+      checks++;
+      if (new_bytes != vector[127:112] || retx_bytes != vector[111:96] || not_recorded != vector[64]
+          || {model_edge[0], model_a1[0], model_b1[0], model_a2[0], model_b2[0]} != vector_after(index)) begin
+        fail($sformatf("model differs from window vector %0d", index));
+      end
+    end
+    require("window vectors loaded", loaded, 512);
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Stimulus: a list of segments and configuration writes
 
@@ -1145,15 +1200,29 @@ module pgv_window_tb;
   // ---------------------------------------------------------------------------
   // Checks at the end of a run
 
-  function automatic void require(input string what, input int count, input int least);
-    checks++;
-    if (count < least) begin
-      fail($sformatf("coverage: %s seen %0d times, need %0d", what, count, least));
+
+  string vector_file;
+  int    vector_batches = 0;
+
+  // Run the queued items until every verdict is out and the write-backs have drained
+  task automatic run_until_idle();
+    int limit;
+    limit = TIMEOUT_CYCLES;
+    while (limit > 0 && (item_index < items.size() || segment_active || expect_verdicts.size() > 0
+                         || expect_stats.size() > 0 || config_due.size() > 0 || in_reset)) begin
+      @(posedge clk);
+      limit--;
+      if (cycle % 5000 == 0) begin
+        $display("pgv_window_tb: cycle %0d, %0d segments sent, %0d verdicts waiting", cycle, segment_count, expect_verdicts.size());
+      end
     end
-  endfunction
+    if (limit == 0) begin
+      fail($sformatf("timed out with %0d of %0d items sent and %0d verdicts waiting", item_index, items.size(), expect_verdicts.size()));
+    end
+    repeat (60) @(posedge clk);
+  endtask
 
   initial begin
-    int limit;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
@@ -1183,6 +1252,14 @@ module pgv_window_tb;
       "back_to_back": build_back_to_back();
       "wrap_reach": build_wrap_reach();
       "rate": build_rate();
+      "vectors": begin
+        if (!$value$plusargs("vectors=%s", vector_file)) begin
+          vector_file = "tests/cases/window_vectors.hex";
+        end
+        $readmemh(vector_file, window_vectors);
+        model_vector_test();
+        vector_batches = 2;
+      end
       "backpressure": begin
         latency_check = 1'b0;
         ready_mode = 2;
@@ -1214,21 +1291,28 @@ module pgv_window_tb;
     repeat (3) @(posedge clk);
     running = 1'b1;
 
-    limit = TIMEOUT_CYCLES;
-    while (limit > 0 && (item_index < items.size() || segment_active || expect_verdicts.size() > 0
-                         || expect_stats.size() > 0 || config_due.size() > 0 || in_reset)) begin
-      @(posedge clk);
-      limit--;
-      if (cycle % 5000 == 0) begin
-        $display("pgv_window_tb: cycle %0d, %0d segments sent, %0d verdicts waiting", cycle, segment_count, expect_verdicts.size());
+    run_until_idle();
+
+    // Send each vector's segment to a connection preset with its state, 256 at a time
+    for (int batch = 0; batch < vector_batches; batch++) begin
+      for (int conn = 0; conn < 256; conn++) begin
+        int index;
+        index = batch * 256 + conn;
+        memory[conn] = vector_stored(vector_before(index));
+        model_preset(conn, vector_before(index));
+        add_segment(conn, window_vectors[index][351:320], int'(window_vectors[index][319:304]), 2 + random_below(3));
+      end
+      run_until_idle();
+      for (int conn = 0; conn < 256; conn++) begin
+        checks++;
+        if (memory[conn] != vector_stored(vector_after(batch * 256 + conn))) begin
+          fail($sformatf("window vector %0d: macro 0x%032h, vector 0x%032h", batch * 256 + conn, memory[conn],
+                         vector_stored(vector_after(batch * 256 + conn))));
+        end
       end
     end
-    if (limit == 0) begin
-      fail($sformatf("timed out with %0d of %0d items sent and %0d verdicts waiting", item_index, items.size(), expect_verdicts.size()));
-    end
 
-    // Let the write-backs drain, then compare the macro array with the model
-    repeat (60) @(posedge clk);
+    // Compare the macro array with the model
     checks++;
     if (wb_valid || !ctx_available || dut.used_count != 0) begin
       fail($sformatf("window not idle at the end: wb_valid %0d ctx_available %0d used %0d", wb_valid, ctx_available, dut.used_count));

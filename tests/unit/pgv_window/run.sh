@@ -9,7 +9,7 @@ repo=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$repo/build/unit/pgv_window}
 contexts_list=${CONTEXTS_LIST:-"8 4 7 16"}
 seeds=${SEEDS:-"1 2"}
-tests=${TESTS:-"writeback_read config_live forward_two dead_skip back_to_back wrap_reach rate backpressure random reset_midway"}
+tests=${TESTS:-"vectors writeback_read config_live forward_two dead_skip back_to_back wrap_reach rate backpressure random reset_midway"}
 
 passed=0
 failed=0
