@@ -112,7 +112,7 @@ A segment ``[s, e)`` has ``e = (s + len) mod 2**32``. Its bytes below the edge a
    retx = behind + over(A1, B1) + over(A2, B2)
    new  = len - retx
 
-``min`` and ``max`` use the modular order. Under the invariants the parts never overlap, so ``retx`` never exceeds ``len`` for a segment that starts within ``2**31 - 2**24`` of the edge.
+``min`` and ``max`` use the modular order, with ``min(x, y) = x`` if ``x < y`` and ``y`` otherwise, and ``max(x, y) = y`` if ``x < y`` and ``x`` otherwise. Under the invariants the parts never overlap, so ``retx`` never exceeds ``len`` for a segment that starts within ``2**31 - 2**24`` of the edge.
 
 Update
 ------
@@ -151,7 +151,7 @@ The forwarding loop has two stages. U1 selects the state of a new segment from t
 
 A dead segment's context is marked dead when its last beat arrives, which is always before the U1 stage of the next segment, so it never forwards and never writes back. A configuration write to a connection's window marks every live context of that connection as superseded, so it neither forwards nor writes back, and the configured state holds for every later segment.
 
-Contexts live for a segment's beats plus about eleven cycles, so back-to-back two-beat segments keep about six busy. With fewer than seven contexts, ``rx_ready`` falls at the maximum segment rate.
+A context lives from edge 1 of its first beat until two cycles after its write at edge 10 of its last beat at the earliest, so back-to-back two-beat segments keep eight contexts busy. With seven, the window's unit test at the maximum rate held back 113 of 600 first beats, so ``CONTEXTS`` is 8, the smallest count that sustains the rate. A context whose segment changed nothing (zero length, wholly below the edge, or not recorded without other change) skips its write-back, which leaves the macro contents the same and saves a slot.
 
 Memories
 ========
