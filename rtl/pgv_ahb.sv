@@ -139,6 +139,7 @@ module pgv_ahb (
           if (request_error) begin
             phase <= PHASE_ERROR;
             ahb_hresp <= 1'b1;
+            ahb_hrdata <= 32'h0000_0000;
           end else if (request_done) begin
             phase <= PHASE_IDLE;
             ahb_hreadyout <= 1'b1;
@@ -150,12 +151,20 @@ module pgv_ahb (
         PHASE_ERROR: begin
           phase <= PHASE_ERROR_END;
           ahb_hreadyout <= 1'b1;
+          ahb_hrdata <= 32'h0000_0000;
         end
         default: begin
           phase <= PHASE_IDLE;
           ahb_hreadyout <= 1'b1;
           ahb_hresp <= 1'b0;
-          ahb_hrdata <= 32'h0000_0000;
+
+          // Read data does not wait for the checks; an ERROR clears it before its last cycle
+          if (transfer) begin
+            ahb_hrdata <= read_value;
+          end else begin
+            ahb_hrdata <= 32'h0000_0000;
+          end
+
           if (transfer) begin
             if (!legal) begin
               phase <= PHASE_ERROR;
@@ -166,8 +175,6 @@ module pgv_ahb (
               ahb_hreadyout <= 1'b0;
             end else if (seed_low_write) begin
               phase <= PHASE_SEED_LOW;
-            end else begin
-              ahb_hrdata <= read_value;
             end
           end
         end

@@ -62,6 +62,7 @@ module pgv_stats (
   logic [7:0]   sum_conn;
   logic [127:0] sum;
   logic         forward;
+  logic         forward_next;
   logic [127:0] counter;
   logic [127:0] counter_next;
 
@@ -149,8 +150,18 @@ module pgv_stats (
     .gclk       (update_clk)
   );
 
+  // Choose the forwarded sum a cycle ahead, so the adders start from a registered select
+  always_comb begin
+    if (sum_load) begin
+      forward_next = (update_conn == fetch_conn);
+    end else begin
+      forward_next = sum_valid & (sum_conn == fetch_conn);
+    end
+  end
+
   always_ff @(posedge update_clk) begin
     fetched <= sram_rdata;
+    forward <= forward_next;
     update_read <= fetch_read;
     update_conn <= fetch_conn;
     update_new <= fetch_new;
@@ -181,7 +192,6 @@ module pgv_stats (
   assign sram_wdata = sweeping ? 128'h0 : sum;
 
   // Forward the last sum, which the macro read may not include yet
-  assign forward = sum_valid & (sum_conn == update_conn);
   assign counter = forward ? sum : fetched;
 
   // Counter fields
