@@ -4,3 +4,5 @@ ecru_pgv-place-1,ecru_pgv,detailed placement,26.0,0,4.9,,,3740,21111
 pgv_port-place-2,pgv_port,detailed placement,45.3,0,16.1,0.099,,5394,30186
 ecru_pgv-place-2,ecru_pgv,detailed placement,63.8,0,4.5,,,3732,21011
 pgv_port-pdn-1,pgv_port,detailed placement,30.0,0,14.4,0.099,,5161,29446
+ecru_pgv-drop-1,ecru_pgv,detailed placement,67.3,0,3.6,,,3763,21457
+ecru_pgv-place-3,ecru_pgv,detailed placement,67.3,0,3.6,,,3763,21457

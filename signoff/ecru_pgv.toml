@@ -57,64 +57,122 @@ scheme = "qualified"
 from = ["u_cdc.held_op", "u_cdc.held_port", "u_cdc.held_conn", "u_cdc.held_data", "u_cdc.response_held"]
 reason = "loaded before the request or acknowledge level changes and held until the other side has seen it through its synchronizer"
 
-# Bumps: 16 um pads in two staggered rows, 50 um apart on each rail, fed on the M9 strap under each pad
+# Bumps: 16 um pads in a checkerboard of 25 um (columns from x = 12.5, rows from y = 17.5), each fed at three
+# points on every M9 strap of its net that passes under it
 [power]
 sources.VDD = [
-  ["M9", 18.04, 24.0], ["M9", 18.04, 30.0], ["M9", 18.04, 36.0],
-  ["M9", 68.04, 24.0], ["M9", 68.04, 30.0], ["M9", 68.04, 36.0],
-  ["M9", 118.04, 24.0], ["M9", 118.04, 30.0], ["M9", 118.04, 36.0],
-  ["M9", 168.04, 24.0], ["M9", 168.04, 30.0], ["M9", 168.04, 36.0],
-  ["M9", 218.04, 24.0], ["M9", 218.04, 30.0], ["M9", 218.04, 36.0],
-  ["M9", 268.04, 24.0], ["M9", 268.04, 30.0], ["M9", 268.04, 36.0],
-  ["M9", 318.04, 24.0], ["M9", 318.04, 30.0], ["M9", 318.04, 36.0],
-  ["M9", 368.04, 24.0], ["M9", 368.04, 30.0], ["M9", 368.04, 36.0],
-  ["M9", 418.04, 24.0], ["M9", 418.04, 30.0], ["M9", 418.04, 36.0],
-  ["M9", 468.04, 24.0], ["M9", 468.04, 30.0], ["M9", 468.04, 36.0],
-  ["M9", 518.04, 24.0], ["M9", 518.04, 30.0], ["M9", 518.04, 36.0],
-  ["M9", 568.04, 24.0], ["M9", 568.04, 30.0], ["M9", 568.04, 36.0],
-  ["M9", 618.04, 24.0], ["M9", 618.04, 30.0], ["M9", 618.04, 36.0],
-  ["M9", 668.04, 24.0], ["M9", 668.04, 30.0], ["M9", 668.04, 36.0],
-  ["M9", 43.04, 79.0], ["M9", 43.04, 85.0], ["M9", 43.04, 91.0],
-  ["M9", 93.04, 79.0], ["M9", 93.04, 85.0], ["M9", 93.04, 91.0],
-  ["M9", 143.04, 79.0], ["M9", 143.04, 85.0], ["M9", 143.04, 91.0],
-  ["M9", 193.04, 79.0], ["M9", 193.04, 85.0], ["M9", 193.04, 91.0],
-  ["M9", 243.04, 79.0], ["M9", 243.04, 85.0], ["M9", 243.04, 91.0],
-  ["M9", 293.04, 79.0], ["M9", 293.04, 85.0], ["M9", 293.04, 91.0],
-  ["M9", 343.04, 79.0], ["M9", 343.04, 85.0], ["M9", 343.04, 91.0],
-  ["M9", 393.04, 79.0], ["M9", 393.04, 85.0], ["M9", 393.04, 91.0],
-  ["M9", 443.04, 79.0], ["M9", 443.04, 85.0], ["M9", 443.04, 91.0],
-  ["M9", 493.04, 79.0], ["M9", 493.04, 85.0], ["M9", 493.04, 91.0],
-  ["M9", 543.04, 79.0], ["M9", 543.04, 85.0], ["M9", 543.04, 91.0],
-  ["M9", 593.04, 79.0], ["M9", 593.04, 85.0], ["M9", 593.04, 91.0],
-  ["M9", 643.04, 79.0], ["M9", 643.04, 85.0], ["M9", 643.04, 91.0],
+  ["M9", 11.79, 11.5], ["M9", 11.79, 17.5], ["M9", 11.79, 23.5],
+  ["M9", 61.79, 11.5], ["M9", 61.79, 17.5], ["M9", 61.79, 23.5],
+  ["M9", 111.79, 11.5], ["M9", 111.79, 17.5], ["M9", 111.79, 23.5],
+  ["M9", 161.79, 11.5], ["M9", 161.79, 17.5], ["M9", 161.79, 23.5],
+  ["M9", 211.79, 11.5], ["M9", 211.79, 17.5], ["M9", 211.79, 23.5],
+  ["M9", 261.79, 11.5], ["M9", 261.79, 17.5], ["M9", 261.79, 23.5],
+  ["M9", 311.79, 11.5], ["M9", 311.79, 17.5], ["M9", 311.79, 23.5],
+  ["M9", 361.79, 11.5], ["M9", 361.79, 17.5], ["M9", 361.79, 23.5],
+  ["M9", 411.79, 11.5], ["M9", 411.79, 17.5], ["M9", 411.79, 23.5],
+  ["M9", 461.79, 11.5], ["M9", 461.79, 17.5], ["M9", 461.79, 23.5],
+  ["M9", 511.79, 11.5], ["M9", 511.79, 17.5], ["M9", 511.79, 23.5],
+  ["M9", 561.79, 11.5], ["M9", 561.79, 17.5], ["M9", 561.79, 23.5],
+  ["M9", 611.79, 11.5], ["M9", 611.79, 17.5], ["M9", 611.79, 23.5],
+  ["M9", 661.79, 11.5], ["M9", 661.79, 17.5], ["M9", 661.79, 23.5],
+  ["M9", 36.79, 36.5], ["M9", 36.79, 42.5], ["M9", 36.79, 48.5],
+  ["M9", 86.79, 36.5], ["M9", 86.79, 42.5], ["M9", 86.79, 48.5],
+  ["M9", 136.79, 36.5], ["M9", 136.79, 42.5], ["M9", 136.79, 48.5],
+  ["M9", 186.79, 36.5], ["M9", 186.79, 42.5], ["M9", 186.79, 48.5],
+  ["M9", 236.79, 36.5], ["M9", 236.79, 42.5], ["M9", 236.79, 48.5],
+  ["M9", 286.79, 36.5], ["M9", 286.79, 42.5], ["M9", 286.79, 48.5],
+  ["M9", 336.79, 36.5], ["M9", 336.79, 42.5], ["M9", 336.79, 48.5],
+  ["M9", 386.79, 36.5], ["M9", 386.79, 42.5], ["M9", 386.79, 48.5],
+  ["M9", 436.79, 36.5], ["M9", 436.79, 42.5], ["M9", 436.79, 48.5],
+  ["M9", 486.79, 36.5], ["M9", 486.79, 42.5], ["M9", 486.79, 48.5],
+  ["M9", 536.79, 36.5], ["M9", 536.79, 42.5], ["M9", 536.79, 48.5],
+  ["M9", 586.79, 36.5], ["M9", 586.79, 42.5], ["M9", 586.79, 48.5],
+  ["M9", 636.79, 36.5], ["M9", 636.79, 42.5], ["M9", 636.79, 48.5],
+  ["M9", 686.79, 36.5], ["M9", 686.79, 42.5], ["M9", 686.79, 48.5],
+  ["M9", 11.79, 61.5], ["M9", 11.79, 67.5], ["M9", 11.79, 73.5],
+  ["M9", 61.79, 61.5], ["M9", 61.79, 67.5], ["M9", 61.79, 73.5],
+  ["M9", 111.79, 61.5], ["M9", 111.79, 67.5], ["M9", 111.79, 73.5],
+  ["M9", 161.79, 61.5], ["M9", 161.79, 67.5], ["M9", 161.79, 73.5],
+  ["M9", 211.79, 61.5], ["M9", 211.79, 67.5], ["M9", 211.79, 73.5],
+  ["M9", 261.79, 61.5], ["M9", 261.79, 67.5], ["M9", 261.79, 73.5],
+  ["M9", 311.79, 61.5], ["M9", 311.79, 67.5], ["M9", 311.79, 73.5],
+  ["M9", 361.79, 61.5], ["M9", 361.79, 67.5], ["M9", 361.79, 73.5],
+  ["M9", 411.79, 61.5], ["M9", 411.79, 67.5], ["M9", 411.79, 73.5],
+  ["M9", 461.79, 61.5], ["M9", 461.79, 67.5], ["M9", 461.79, 73.5],
+  ["M9", 511.79, 61.5], ["M9", 511.79, 67.5], ["M9", 511.79, 73.5],
+  ["M9", 561.79, 61.5], ["M9", 561.79, 67.5], ["M9", 561.79, 73.5],
+  ["M9", 611.79, 61.5], ["M9", 611.79, 67.5], ["M9", 611.79, 73.5],
+  ["M9", 661.79, 61.5], ["M9", 661.79, 67.5], ["M9", 661.79, 73.5],
+  ["M9", 36.79, 86.5], ["M9", 36.79, 92.5], ["M9", 36.79, 98.5],
+  ["M9", 86.79, 86.5], ["M9", 86.79, 92.5], ["M9", 86.79, 98.5],
+  ["M9", 136.79, 86.5], ["M9", 136.79, 92.5], ["M9", 136.79, 98.5],
+  ["M9", 186.79, 86.5], ["M9", 186.79, 92.5], ["M9", 186.79, 98.5],
+  ["M9", 236.79, 86.5], ["M9", 236.79, 92.5], ["M9", 236.79, 98.5],
+  ["M9", 286.79, 86.5], ["M9", 286.79, 92.5], ["M9", 286.79, 98.5],
+  ["M9", 336.79, 86.5], ["M9", 336.79, 92.5], ["M9", 336.79, 98.5],
+  ["M9", 386.79, 86.5], ["M9", 386.79, 92.5], ["M9", 386.79, 98.5],
+  ["M9", 436.79, 86.5], ["M9", 436.79, 92.5], ["M9", 436.79, 98.5],
+  ["M9", 486.79, 86.5], ["M9", 486.79, 92.5], ["M9", 486.79, 98.5],
+  ["M9", 536.79, 86.5], ["M9", 536.79, 92.5], ["M9", 536.79, 98.5],
+  ["M9", 586.79, 86.5], ["M9", 586.79, 92.5], ["M9", 586.79, 98.5],
+  ["M9", 636.79, 86.5], ["M9", 636.79, 92.5], ["M9", 636.79, 98.5],
+  ["M9", 686.79, 86.5], ["M9", 686.79, 92.5], ["M9", 686.79, 98.5],
 ]
 sources.VSS = [
-  ["M9", 30.54, 24.0], ["M9", 30.54, 30.0], ["M9", 30.54, 36.0],
-  ["M9", 80.54, 24.0], ["M9", 80.54, 30.0], ["M9", 80.54, 36.0],
-  ["M9", 130.54, 24.0], ["M9", 130.54, 30.0], ["M9", 130.54, 36.0],
-  ["M9", 180.54, 24.0], ["M9", 180.54, 30.0], ["M9", 180.54, 36.0],
-  ["M9", 230.54, 24.0], ["M9", 230.54, 30.0], ["M9", 230.54, 36.0],
-  ["M9", 280.54, 24.0], ["M9", 280.54, 30.0], ["M9", 280.54, 36.0],
-  ["M9", 330.54, 24.0], ["M9", 330.54, 30.0], ["M9", 330.54, 36.0],
-  ["M9", 380.54, 24.0], ["M9", 380.54, 30.0], ["M9", 380.54, 36.0],
-  ["M9", 430.54, 24.0], ["M9", 430.54, 30.0], ["M9", 430.54, 36.0],
-  ["M9", 480.54, 24.0], ["M9", 480.54, 30.0], ["M9", 480.54, 36.0],
-  ["M9", 530.54, 24.0], ["M9", 530.54, 30.0], ["M9", 530.54, 36.0],
-  ["M9", 580.54, 24.0], ["M9", 580.54, 30.0], ["M9", 580.54, 36.0],
-  ["M9", 630.54, 24.0], ["M9", 630.54, 30.0], ["M9", 630.54, 36.0],
-  ["M9", 680.54, 24.0], ["M9", 680.54, 30.0], ["M9", 680.54, 36.0],
-  ["M9", 5.54, 79.0], ["M9", 5.54, 85.0], ["M9", 5.54, 91.0],
-  ["M9", 55.54, 79.0], ["M9", 55.54, 85.0], ["M9", 55.54, 91.0],
-  ["M9", 105.54, 79.0], ["M9", 105.54, 85.0], ["M9", 105.54, 91.0],
-  ["M9", 155.54, 79.0], ["M9", 155.54, 85.0], ["M9", 155.54, 91.0],
-  ["M9", 205.54, 79.0], ["M9", 205.54, 85.0], ["M9", 205.54, 91.0],
-  ["M9", 255.54, 79.0], ["M9", 255.54, 85.0], ["M9", 255.54, 91.0],
-  ["M9", 305.54, 79.0], ["M9", 305.54, 85.0], ["M9", 305.54, 91.0],
-  ["M9", 355.54, 79.0], ["M9", 355.54, 85.0], ["M9", 355.54, 91.0],
-  ["M9", 405.54, 79.0], ["M9", 405.54, 85.0], ["M9", 405.54, 91.0],
-  ["M9", 455.54, 79.0], ["M9", 455.54, 85.0], ["M9", 455.54, 91.0],
-  ["M9", 505.54, 79.0], ["M9", 505.54, 85.0], ["M9", 505.54, 91.0],
-  ["M9", 555.54, 79.0], ["M9", 555.54, 85.0], ["M9", 555.54, 91.0],
-  ["M9", 605.54, 79.0], ["M9", 605.54, 85.0], ["M9", 605.54, 91.0],
-  ["M9", 655.54, 79.0], ["M9", 655.54, 85.0], ["M9", 655.54, 91.0],
+  ["M9", 30.54, 11.5], ["M9", 30.54, 17.5], ["M9", 30.54, 23.5], ["M9", 43.04, 11.5], ["M9", 43.04, 17.5], ["M9", 43.04, 23.5],
+  ["M9", 80.54, 11.5], ["M9", 80.54, 17.5], ["M9", 80.54, 23.5], ["M9", 93.04, 11.5], ["M9", 93.04, 17.5], ["M9", 93.04, 23.5],
+  ["M9", 130.54, 11.5], ["M9", 130.54, 17.5], ["M9", 130.54, 23.5], ["M9", 143.04, 11.5], ["M9", 143.04, 17.5], ["M9", 143.04, 23.5],
+  ["M9", 180.54, 11.5], ["M9", 180.54, 17.5], ["M9", 180.54, 23.5], ["M9", 193.04, 11.5], ["M9", 193.04, 17.5], ["M9", 193.04, 23.5],
+  ["M9", 230.54, 11.5], ["M9", 230.54, 17.5], ["M9", 230.54, 23.5], ["M9", 243.04, 11.5], ["M9", 243.04, 17.5], ["M9", 243.04, 23.5],
+  ["M9", 280.54, 11.5], ["M9", 280.54, 17.5], ["M9", 280.54, 23.5], ["M9", 293.04, 11.5], ["M9", 293.04, 17.5], ["M9", 293.04, 23.5],
+  ["M9", 330.54, 11.5], ["M9", 330.54, 17.5], ["M9", 330.54, 23.5], ["M9", 343.04, 11.5], ["M9", 343.04, 17.5], ["M9", 343.04, 23.5],
+  ["M9", 380.54, 11.5], ["M9", 380.54, 17.5], ["M9", 380.54, 23.5], ["M9", 393.04, 11.5], ["M9", 393.04, 17.5], ["M9", 393.04, 23.5],
+  ["M9", 430.54, 11.5], ["M9", 430.54, 17.5], ["M9", 430.54, 23.5], ["M9", 443.04, 11.5], ["M9", 443.04, 17.5], ["M9", 443.04, 23.5],
+  ["M9", 480.54, 11.5], ["M9", 480.54, 17.5], ["M9", 480.54, 23.5], ["M9", 493.04, 11.5], ["M9", 493.04, 17.5], ["M9", 493.04, 23.5],
+  ["M9", 530.54, 11.5], ["M9", 530.54, 17.5], ["M9", 530.54, 23.5], ["M9", 543.04, 11.5], ["M9", 543.04, 17.5], ["M9", 543.04, 23.5],
+  ["M9", 580.54, 11.5], ["M9", 580.54, 17.5], ["M9", 580.54, 23.5], ["M9", 593.04, 11.5], ["M9", 593.04, 17.5], ["M9", 593.04, 23.5],
+  ["M9", 630.54, 11.5], ["M9", 630.54, 17.5], ["M9", 630.54, 23.5], ["M9", 643.04, 11.5], ["M9", 643.04, 17.5], ["M9", 643.04, 23.5],
+  ["M9", 680.54, 11.5], ["M9", 680.54, 17.5], ["M9", 680.54, 23.5],
+  ["M9", 5.54, 36.5], ["M9", 5.54, 42.5], ["M9", 5.54, 48.5], ["M9", 18.04, 36.5], ["M9", 18.04, 42.5], ["M9", 18.04, 48.5],
+  ["M9", 55.54, 36.5], ["M9", 55.54, 42.5], ["M9", 55.54, 48.5], ["M9", 68.04, 36.5], ["M9", 68.04, 42.5], ["M9", 68.04, 48.5],
+  ["M9", 105.54, 36.5], ["M9", 105.54, 42.5], ["M9", 105.54, 48.5], ["M9", 118.04, 36.5], ["M9", 118.04, 42.5], ["M9", 118.04, 48.5],
+  ["M9", 155.54, 36.5], ["M9", 155.54, 42.5], ["M9", 155.54, 48.5], ["M9", 168.04, 36.5], ["M9", 168.04, 42.5], ["M9", 168.04, 48.5],
+  ["M9", 205.54, 36.5], ["M9", 205.54, 42.5], ["M9", 205.54, 48.5], ["M9", 218.04, 36.5], ["M9", 218.04, 42.5], ["M9", 218.04, 48.5],
+  ["M9", 255.54, 36.5], ["M9", 255.54, 42.5], ["M9", 255.54, 48.5], ["M9", 268.04, 36.5], ["M9", 268.04, 42.5], ["M9", 268.04, 48.5],
+  ["M9", 305.54, 36.5], ["M9", 305.54, 42.5], ["M9", 305.54, 48.5], ["M9", 318.04, 36.5], ["M9", 318.04, 42.5], ["M9", 318.04, 48.5],
+  ["M9", 355.54, 36.5], ["M9", 355.54, 42.5], ["M9", 355.54, 48.5], ["M9", 368.04, 36.5], ["M9", 368.04, 42.5], ["M9", 368.04, 48.5],
+  ["M9", 405.54, 36.5], ["M9", 405.54, 42.5], ["M9", 405.54, 48.5], ["M9", 418.04, 36.5], ["M9", 418.04, 42.5], ["M9", 418.04, 48.5],
+  ["M9", 455.54, 36.5], ["M9", 455.54, 42.5], ["M9", 455.54, 48.5], ["M9", 468.04, 36.5], ["M9", 468.04, 42.5], ["M9", 468.04, 48.5],
+  ["M9", 505.54, 36.5], ["M9", 505.54, 42.5], ["M9", 505.54, 48.5], ["M9", 518.04, 36.5], ["M9", 518.04, 42.5], ["M9", 518.04, 48.5],
+  ["M9", 555.54, 36.5], ["M9", 555.54, 42.5], ["M9", 555.54, 48.5], ["M9", 568.04, 36.5], ["M9", 568.04, 42.5], ["M9", 568.04, 48.5],
+  ["M9", 605.54, 36.5], ["M9", 605.54, 42.5], ["M9", 605.54, 48.5], ["M9", 618.04, 36.5], ["M9", 618.04, 42.5], ["M9", 618.04, 48.5],
+  ["M9", 655.54, 36.5], ["M9", 655.54, 42.5], ["M9", 655.54, 48.5], ["M9", 668.04, 36.5], ["M9", 668.04, 42.5], ["M9", 668.04, 48.5],
+  ["M9", 30.54, 61.5], ["M9", 30.54, 67.5], ["M9", 30.54, 73.5], ["M9", 43.04, 61.5], ["M9", 43.04, 67.5], ["M9", 43.04, 73.5],
+  ["M9", 80.54, 61.5], ["M9", 80.54, 67.5], ["M9", 80.54, 73.5], ["M9", 93.04, 61.5], ["M9", 93.04, 67.5], ["M9", 93.04, 73.5],
+  ["M9", 130.54, 61.5], ["M9", 130.54, 67.5], ["M9", 130.54, 73.5], ["M9", 143.04, 61.5], ["M9", 143.04, 67.5], ["M9", 143.04, 73.5],
+  ["M9", 180.54, 61.5], ["M9", 180.54, 67.5], ["M9", 180.54, 73.5], ["M9", 193.04, 61.5], ["M9", 193.04, 67.5], ["M9", 193.04, 73.5],
+  ["M9", 230.54, 61.5], ["M9", 230.54, 67.5], ["M9", 230.54, 73.5], ["M9", 243.04, 61.5], ["M9", 243.04, 67.5], ["M9", 243.04, 73.5],
+  ["M9", 280.54, 61.5], ["M9", 280.54, 67.5], ["M9", 280.54, 73.5], ["M9", 293.04, 61.5], ["M9", 293.04, 67.5], ["M9", 293.04, 73.5],
+  ["M9", 330.54, 61.5], ["M9", 330.54, 67.5], ["M9", 330.54, 73.5], ["M9", 343.04, 61.5], ["M9", 343.04, 67.5], ["M9", 343.04, 73.5],
+  ["M9", 380.54, 61.5], ["M9", 380.54, 67.5], ["M9", 380.54, 73.5], ["M9", 393.04, 61.5], ["M9", 393.04, 67.5], ["M9", 393.04, 73.5],
+  ["M9", 430.54, 61.5], ["M9", 430.54, 67.5], ["M9", 430.54, 73.5], ["M9", 443.04, 61.5], ["M9", 443.04, 67.5], ["M9", 443.04, 73.5],
+  ["M9", 480.54, 61.5], ["M9", 480.54, 67.5], ["M9", 480.54, 73.5], ["M9", 493.04, 61.5], ["M9", 493.04, 67.5], ["M9", 493.04, 73.5],
+  ["M9", 530.54, 61.5], ["M9", 530.54, 67.5], ["M9", 530.54, 73.5], ["M9", 543.04, 61.5], ["M9", 543.04, 67.5], ["M9", 543.04, 73.5],
+  ["M9", 580.54, 61.5], ["M9", 580.54, 67.5], ["M9", 580.54, 73.5], ["M9", 593.04, 61.5], ["M9", 593.04, 67.5], ["M9", 593.04, 73.5],
+  ["M9", 630.54, 61.5], ["M9", 630.54, 67.5], ["M9", 630.54, 73.5], ["M9", 643.04, 61.5], ["M9", 643.04, 67.5], ["M9", 643.04, 73.5],
+  ["M9", 680.54, 61.5], ["M9", 680.54, 67.5], ["M9", 680.54, 73.5],
+  ["M9", 5.54, 86.5], ["M9", 5.54, 92.5], ["M9", 5.54, 98.5], ["M9", 18.04, 86.5], ["M9", 18.04, 92.5], ["M9", 18.04, 98.5],
+  ["M9", 55.54, 86.5], ["M9", 55.54, 92.5], ["M9", 55.54, 98.5], ["M9", 68.04, 86.5], ["M9", 68.04, 92.5], ["M9", 68.04, 98.5],
+  ["M9", 105.54, 86.5], ["M9", 105.54, 92.5], ["M9", 105.54, 98.5], ["M9", 118.04, 86.5], ["M9", 118.04, 92.5], ["M9", 118.04, 98.5],
+  ["M9", 155.54, 86.5], ["M9", 155.54, 92.5], ["M9", 155.54, 98.5], ["M9", 168.04, 86.5], ["M9", 168.04, 92.5], ["M9", 168.04, 98.5],
+  ["M9", 205.54, 86.5], ["M9", 205.54, 92.5], ["M9", 205.54, 98.5], ["M9", 218.04, 86.5], ["M9", 218.04, 92.5], ["M9", 218.04, 98.5],
+  ["M9", 255.54, 86.5], ["M9", 255.54, 92.5], ["M9", 255.54, 98.5], ["M9", 268.04, 86.5], ["M9", 268.04, 92.5], ["M9", 268.04, 98.5],
+  ["M9", 305.54, 86.5], ["M9", 305.54, 92.5], ["M9", 305.54, 98.5], ["M9", 318.04, 86.5], ["M9", 318.04, 92.5], ["M9", 318.04, 98.5],
+  ["M9", 355.54, 86.5], ["M9", 355.54, 92.5], ["M9", 355.54, 98.5], ["M9", 368.04, 86.5], ["M9", 368.04, 92.5], ["M9", 368.04, 98.5],
+  ["M9", 405.54, 86.5], ["M9", 405.54, 92.5], ["M9", 405.54, 98.5], ["M9", 418.04, 86.5], ["M9", 418.04, 92.5], ["M9", 418.04, 98.5],
+  ["M9", 455.54, 86.5], ["M9", 455.54, 92.5], ["M9", 455.54, 98.5], ["M9", 468.04, 86.5], ["M9", 468.04, 92.5], ["M9", 468.04, 98.5],
+  ["M9", 505.54, 86.5], ["M9", 505.54, 92.5], ["M9", 505.54, 98.5], ["M9", 518.04, 86.5], ["M9", 518.04, 92.5], ["M9", 518.04, 98.5],
+  ["M9", 555.54, 86.5], ["M9", 555.54, 92.5], ["M9", 555.54, 98.5], ["M9", 568.04, 86.5], ["M9", 568.04, 92.5], ["M9", 568.04, 98.5],
+  ["M9", 605.54, 86.5], ["M9", 605.54, 92.5], ["M9", 605.54, 98.5], ["M9", 618.04, 86.5], ["M9", 618.04, 92.5], ["M9", 618.04, 98.5],
+  ["M9", 655.54, 86.5], ["M9", 655.54, 92.5], ["M9", 655.54, 98.5], ["M9", 668.04, 86.5], ["M9", 668.04, 92.5], ["M9", 668.04, 98.5],
 ]

@@ -65,7 +65,7 @@ proc stitch_domain {flops chains} {
 
     # Keep a synchronizer's first stage off the end of a chain
     set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [string match $::sync_first_stage [[lindex $order $end] getName]]} { incr end -1 }
+    while {$end > 0 && [regexp -- $::sync_first_stage [[lindex $order $end] getName]]} { incr end -1 }
     if {$end < [llength $order] - 1} {
       set moved [lindex $order $end]
       set order [concat [lreplace $order $end $end] [list $moved]]
@@ -113,6 +113,11 @@ global_connect
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
+detailed_placement
+
+# Repair again from legal places, which can undo a repair's gain
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement
 estimate_parasitics -placement

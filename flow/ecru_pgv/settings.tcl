@@ -41,4 +41,19 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains {core_clk {0 1 2 3 4 5 6} fabric_clk {7}}
-set sync_first_stage {*sync*stage?0?*}
+# A synchronizer's first stage, by a pattern that also takes the escaped brackets of the netlist's names
+set sync_first_stage {sync[^ ]*\.stage\\?\[0\\?\]}
+
+# Bumps: 16 um pads in a checkerboard of 25 um, so that each rail has a bump every 50 um along a row and the rows
+# alternate; each pad feeds the M9 straps of its net that pass under it
+set bump_size 16.0
+set bump_pitch 25.0
+set bump_first {12.5 17.5}
+set bump_columns 28
+set bump_rows 4
+
+# Power of one partition at the typical corner with the default activity, from its placed netlist (114 mW, of which
+# 12 mW in its four macros); its timing view carries none
+set port_power_mw 114.0
+set macro_power_mw 3.0
+set drop_limit_pct 2.0
