@@ -14,7 +14,7 @@ PORT_ABSTRACT_STAGE ?= 3_place
 PORT_ABSTRACT_CLOCKS ?= ideal
 PORT_CORNERS := SS TT FF
 
-.PHONY: abstract-pgv_port synth-ecru_pgv floorplan-ecru_pgv place-ecru_pgv cts-ecru_pgv route-ecru_pgv clean-ecru_pgv
+.PHONY: abstract-pgv_port synth-ecru_pgv floorplan-ecru_pgv place-ecru_pgv drop-ecru_pgv cts-ecru_pgv route-ecru_pgv clean-ecru_pgv
 
 abstract-pgv_port: $(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/pgv_port_$(corner).lib) $(PORT_VIEWS)/pgv_port.lef
 
@@ -56,6 +56,10 @@ $(TOP_BUILD)/2_place.odb: $(TOP_BUILD)/1_floorplan.odb
 	openroad -no_init -no_splash -exit scripts/save_picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
 	|| { tail -5 $(TOP_BUILD)/logs/picture.log; echo "picture of the placed top failed"; exit 1; }
 	@echo "picture runs/ecru_pgv_place.png"
+
+# Static drop estimate of the placed top, fed at the bumps
+drop-ecru_pgv: $(TOP_BUILD)/2_place.odb
+	@$(call layout,ecru_pgv,drop)
 
 # Later stages
 cts-ecru_pgv: $(TOP_BUILD)/2_place.odb
