@@ -20,9 +20,14 @@ module pgv_csum_fold (
   logic        beat_swap;
   logic [18:0] beat_sum;
 
-  // Accumulated 16 bits plus one beat need 20 bits before folding
-  logic [19:0] wide_total;
-  logic [16:0] folded_once;
+  logic [15:0] base;
+  logic [15:0] beat_low;
+  logic [15:0] beat_high;
+  logic [15:0] save_sum;
+  logic [15:0] save_carry;
+  logic [15:0] carry_rotated;
+  logic [16:0] plain;
+  logic [16:0] plus_one;
   logic [15:0] folded;
   logic [15:0] total;
   logic        total_swap;
@@ -67,10 +72,21 @@ module pgv_csum_fold (
     end
   end
 
-  // Fold twice end-around: the first fold leaves at most 0x10007, so the second never carries
-  assign wide_total = {4'h0, beat_first ? 16'h0000 : total} + {1'b0, beat_sum};
-  assign folded_once = {1'b0, wide_total[15:0]} + {13'h0000, wide_total[19:16]};
-  assign folded = folded_once[15:0] + {15'h0000, folded_once[16]};
+  // Split the beat at bit 16, since 2**16 is 1 in ones' complement
+  assign base = beat_first ? 16'h0000 : total;
+  assign beat_low = beat_sum[15:0];
+  assign beat_high = {13'h0000, beat_sum[18:16]};
+
+  // Add the three in carry-save form, taking the carry out of bit 15 round to bit 0
+  assign save_sum = base ^ beat_low ^ beat_high;
+  assign save_carry = (base & beat_low) | (base & beat_high) | (beat_low & beat_high);
+  assign carry_rotated = {save_carry[14:0], save_carry[15]};
+
+  // Finish with an end-around-carry adder: both sums at once, the carry out picks one.
+  // The sum is zero only when every input is zero, as a fold after a plain add gives.
+  assign plain = {1'b0, save_sum} + {1'b0, carry_rotated};
+  assign plus_one = {1'b0, save_sum} + {1'b0, carry_rotated} + 17'd1;
+  assign folded = plain[16] ? plus_one[15:0] : plain[15:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

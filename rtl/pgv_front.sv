@@ -680,83 +680,92 @@ module pgv_front (
   end
 
   //--------------------------------------------------------------------------
-  // TX payload queue
+  // TX payload queue: a head register on the ports and one spare entry
   //--------------------------------------------------------------------------
 
-  logic [127:0] payload_data [2];
-  logic [15:0]  payload_keep [2];
-  logic         payload_first [2];
-  logic         payload_last [2];
-  logic [15:0]  payload_csum [2];
-  logic         payload_write;
-  logic         payload_read;
-  logic [1:0]   payload_count;
+  logic         head_valid;
+  logic         spare_valid;
   logic         payload_push;
   logic         payload_pop;
+  logic         head_load;
+  logic         spare_load;
+  logic         head_clk;
+  logic         spare_clk;
+  logic [15:0]  push_csum;
+  logic [127:0] spare_data;
+  logic [15:0]  spare_keep;
+  logic         spare_first;
+  logic         spare_last;
+  logic [15:0]  spare_csum;
 
-  // Stop the TX pipeline while the queue is full
-  assign gen_enable = payload_count != 2'd2;
+  // Stop the TX pipeline while the spare entry is taken
+  assign gen_enable = ~spare_valid;
   assign payload_push = gen_enable & form_valid;
-  assign payload_pop = txp_valid & txp_ready;
+  assign payload_pop = head_valid & txp_ready;
+  assign push_csum = form_last ? tx_sum_next : 16'h0000;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_payload
-    logic         entry_clk;
-    logic [127:0] data_q;
-    logic [15:0]  keep_q;
-    logic         first_q;
-    logic         last_q;
-    logic [15:0]  csum_q;
-
-    pgv_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (payload_push && payload_write == 1'(entry)),
-      .force_open (~rst_n),
-      .scan_en    (scan_en),
-      .gclk       (entry_clk)
-    );
-
-    // Clear the entries at reset, so the payload outputs are known from the start
-    always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        data_q <= '0;
-        keep_q <= '0;
-        first_q <= 1'b0;
-        last_q <= 1'b0;
-        csum_q <= '0;
-      end else begin
-        data_q <= form_data;
-        keep_q <= form_keep;
-        first_q <= form_first;
-        last_q <= form_last;
-        csum_q <= form_last ? tx_sum_next : 16'h0000;
-      end
-    end
-
-    assign payload_data[entry] = data_q;
-    assign payload_keep[entry] = keep_q;
-    assign payload_first[entry] = first_q;
-    assign payload_last[entry] = last_q;
-    assign payload_csum[entry] = csum_q;
-  end
+  // Refill the head from the spare entry first; park a new beat there while the head waits
+  assign head_load = payload_pop ? (spare_valid | payload_push) : (~head_valid & payload_push);
+  assign spare_load = payload_push & head_valid & ~payload_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      payload_write <= 1'b0;
-      payload_read <= 1'b0;
-      payload_count <= '0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      payload_write <= payload_write ^ payload_push;
-      payload_read <= payload_read ^ payload_pop;
-      payload_count <= payload_count + {1'b0, payload_push} - {1'b0, payload_pop};
+      head_valid <= head_load | (head_valid & ~payload_pop);
+      spare_valid <= spare_load | (spare_valid & ~payload_pop);
     end
   end
 
-  assign txp_valid = payload_count != 2'd0;
-  assign txp_data = payload_data[payload_read];
-  assign txp_keep = payload_keep[payload_read];
-  assign txp_first = payload_first[payload_read];
-  assign txp_last = payload_last[payload_read];
-  assign txp_csum = payload_csum[payload_read];
+  pgv_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_load),
+    .force_open (~rst_n),
+    .scan_en    (scan_en),
+    .gclk       (head_clk)
+  );
+
+  pgv_clock_gate u_spare_gate (
+    .clk        (clk),
+    .enable     (spare_load),
+    .force_open (~rst_n),
+    .scan_en    (scan_en),
+    .gclk       (spare_clk)
+  );
+
+  // Clear the head at reset, so the payload outputs are known from the start
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      txp_data <= '0;
+      txp_keep <= '0;
+      txp_first <= 1'b0;
+      txp_last <= 1'b0;
+      txp_csum <= '0;
+    end else if (spare_valid) begin
+      txp_data <= spare_data;
+      txp_keep <= spare_keep;
+      txp_first <= spare_first;
+      txp_last <= spare_last;
+      txp_csum <= spare_csum;
+    end else begin
+      txp_data <= form_data;
+      txp_keep <= form_keep;
+      txp_first <= form_first;
+      txp_last <= form_last;
+      txp_csum <= push_csum;
+    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= form_data;
+    spare_keep <= form_keep;
+    spare_first <= form_first;
+    spare_last <= form_last;
+    spare_csum <= push_csum;
+  end
+
+  assign txp_valid = head_valid;
 
   //--------------------------------------------------------------------------
   // Configuration requests

@@ -135,8 +135,13 @@ module tb_pgv_csum_fold;
 
   function automatic void random_payload(ref logic [7:0] payload [$], input int length, input int fill);
     payload.delete();
+    // Fill -1 draws random bytes, -2 mostly 0x00, 0x7f, 0x80 and 0xff to stress the carries
     for (int index = 0; index < length; index++) begin
-      payload.push_back(fill >= 0 ? 8'(fill) : 8'($urandom));
+      logic [7:0] corner [4];
+      corner = '{8'h00, 8'h7f, 8'h80, 8'hff};
+      if (fill >= 0) payload.push_back(8'(fill));
+      else if (fill == -2 && $urandom_range(9) != 0) payload.push_back(corner[$urandom_range(3)]);
+      else payload.push_back(8'($urandom));
     end
   endfunction
 
@@ -207,14 +212,14 @@ module tb_pgv_csum_fold;
 
     // Stream back to back segments with gaps and a random enable
     earlier = mismatches;
-    for (int count = 0; count < 300; count++) begin
-      random_payload(payload, $urandom_range(100), -1);
+    for (int count = 0; count < 2000; count++) begin
+      random_payload(payload, $urandom_range(100), $urandom_range(1) ? -1 : -2);
       if ($urandom_range(1)) send_packed(payload, 60, 30);
       else send_aligned(payload, $urandom, 60);
     end
     settle();
     report("random_segments_and_stalls", mismatches == earlier && pending.size() == 0);
-    report("all_segments_checked", segments == 6 + 32 * 40 + 300);
+    report("all_segments_checked", segments == 6 + 32 * 40 + 2000);
 
     $display("DONE");
     $finish;
