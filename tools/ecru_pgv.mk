@@ -30,13 +30,13 @@ $(PORT_VIEWS)/pgv_port_%.lib: $(PORT_BUILD)/$(PORT_ABSTRACT_STAGE).odb flow/pgv_
 
 $(PORT_VIEWS)/pgv_port.lef: $(PORT_VIEWS)/pgv_port_SS.lib
 
-# Top synthesis against the slow corner, with the partition's abstract
+# Top synthesis against the slow corner, with the partition's abstract, whose corners are all kept current with it
 synth-ecru_pgv: $(TOP_BUILD)/synth.v
 
 $(TOP_BUILD)/synth.v: MACRO_LIBS += $(PORT_VIEWS)/pgv_port_SS.lib
 $(TOP_BUILD)/synth.v: MACRO_LEFS += $(PORT_VIEWS)/pgv_port.lef
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(wildcard constraints/ecru_pgv.*.sdc) $(MACRO_STAMP) $(SYNTH_SCRIPT) \
-		$(PORT_VIEWS)/pgv_port_SS.lib $(PORT_VIEWS)/pgv_port.lef
+		$(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/pgv_port_$(corner).lib) $(PORT_VIEWS)/pgv_port.lef
 	@$(call synthesize,ecru_pgv,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth)
 	@cp $(TOP_BUILD)/synth/synth.v $@
 
