@@ -24,6 +24,10 @@ MACRO_STAMP := $(MACRO_DIR)/trimmed
 MACRO_LEFS := $(foreach macro,$(MACROS),$(MACRO_DIR)/lef/$(macro).lef)
 MACRO_LIBS = $(sort $(wildcard $(MACRO_DIR)/lib/*.lib))
 
+# The partition's own lists, which a parent's target-specific additions must not reach
+PORT_MACRO_LEFS := $(MACRO_LEFS)
+PORT_MACRO_LIBS = $(sort $(wildcard $(MACRO_DIR)/lib/*.lib))
+
 # Cells that no flow step may use
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 
@@ -52,16 +56,18 @@ $(MACRO_STAMP): scripts/trim_macros.py
 	@$(PYTHON) scripts/trim_macros.py --platform $(PLATFORM_DIR) --out $(MACRO_DIR) $(addprefix --use ,$(MACROS))
 	@touch $@
 
-# Layout picture with the open GUI: $(1) DEF, $(2) PNG
+# Layout picture with the open GUI: $(1) DEF, $(2) PNG, $(3) macro LEFs
 picture = \
 	mkdir -p $(dir $(2)) && \
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(MACRO_LEFS)" PICTURE_DEF=$(1) \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(3)" PICTURE_DEF=$(1) \
 	PICTURE_WIDTH=640 PICTURE_PNG=$(2) openroad -no_init -no_splash -exit scripts/save_picture.tcl > $(2).log 2>&1 \
 	|| { tail -5 $(2).log; exit 1; }; rm -f $(2).log; echo "picture $(2)"
 
 # Partition synthesis
 synth-pgv_port: $(PORT_BUILD)/synth/synth.v
 
+$(PORT_BUILD)/synth/synth.v: MACRO_LIBS = $(PORT_MACRO_LIBS)
+$(PORT_BUILD)/synth/synth.v: MACRO_LEFS = $(PORT_MACRO_LEFS)
 $(PORT_BUILD)/synth/synth.v: $(PORT_RTL) $(wildcard constraints/pgv_port.*.sdc) $(MACRO_STAMP) $(SYNTH_SCRIPT)
 	@$(call synthesize,pgv_port,$(PORT_RTL),$(PORT_SDC),$(PORT_BUILD)/synth)
 
@@ -82,7 +88,7 @@ place-pgv_port: $(PORT_BUILD)/3_place.odb
 
 $(PORT_BUILD)/3_place.odb: $(PORT_BUILD)/2_gpl.odb flow/pgv_port/place.tcl
 	@$(call layout,pgv_port,place)
-	@$(call picture,$(PORT_BUILD)/3_place.def,runs/pgv_port_place.png)
+	@$(call picture,$(PORT_BUILD)/3_place.def,runs/pgv_port_place.png,$(PORT_MACRO_LEFS))
 
 ci-flow: gpl-pgv_port
 
@@ -92,6 +98,7 @@ feed-points-pgv_port: $(PORT_BUILD)/1_floorplan.odb scripts/feed_points.py
 		--out signoff/pgv_port.sources.toml
 
 # Equivalence of the stitched netlist with the RTL
+eqcheck-pgv_port: MACRO_LIBS = $(PORT_MACRO_LIBS)
 eqcheck-pgv_port: $(PORT_BUILD)/2_gpl.odb
 	@$(call equivalence,pgv_port,$(PORT_RTL),$(PORT_BUILD)/2_gpl.v,$(PORT_BUILD)/eqcheck)
 
