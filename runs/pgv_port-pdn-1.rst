@@ -36,7 +36,14 @@ drop at the typical corner with the testbench's workload and 3 mW for each macro
 signoff/pgv_port.sources.toml by ``make feed-points-pgv_port``.
 
 The RTL had changed since pgv_port-place-2 (29,446 cells, 5,161 um2, utilization 59.5%), so only the two columns
-above compare.
+above compare. A clean checkout with the partition RTL committed (b839921) gave the same netlist and figures:
+7,677 registers, 3,295 of them in ``u_window``, 2,241 in ``u_front`` and 226 in each mixer lane. Its worst
+endpoints are still the mixer lanes and the front end's generator block, all met::
+
+    u_ver_lane4.g_stage[1].word_q[29]$_DFF_P_/D   870.45  840.44   30.02 (MET)
+    u_ver_lane0.g_stage[0].word_q[29]$_DFF_P_/D   870.61  840.56   30.05 (MET)
+    u_gen_lane1.g_stage[1].word_q[18]$_DFF_P_/D   871.41  841.30   30.10 (MET)
+    u_front.gen_block[27]$_DFF_P_/D               884.20  852.92   31.28 (MET)
 
 Not checked
 -----------
