@@ -100,7 +100,7 @@ feed-points-pgv_port: $(PORT_BUILD)/1_floorplan.odb scripts/feed_points.py
 # Equivalence of the stitched netlist with the RTL
 eqcheck-pgv_port: MACRO_LIBS = $(PORT_MACRO_LIBS)
 eqcheck-pgv_port: $(PORT_BUILD)/2_gpl.odb
-	@$(call equivalence,pgv_port,$(PORT_RTL),$(PORT_BUILD)/2_gpl.v,$(PORT_BUILD)/eqcheck)
+	@$(call equivalence,pgv_port,$(PORT_RTL),$(PORT_BUILD)/2_gpl.v,$(PORT_BUILD)/equivalence)
 
 # Constraints and taps before routing
 early: early-pgv_port early-ecru_pgv
