@@ -72,7 +72,8 @@
   "spec": "doc/spec.rst",
   "model": "model/pgv_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "pgv_port"
   ],
   "platform": "asap7",
   "flow": {
