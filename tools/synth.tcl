@@ -23,7 +23,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
+# Inferred clock gates need the gate cell back from the list of cells that repair may not use
 if {$::env(SYNTH_CLOCK_GATING)} {
+  unset_dont_use ICGx1_ASAP7_75t_R
   set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 }
 
