@@ -63,6 +63,21 @@ module pgv_port #(
   // Leave the chains to scan insertion
   assign scan_out = 16'h0000;
 
+  // Hold every handshake output low while core_rst_n is low, so no transfer completes on a reset edge
+  logic front_rx_ready;
+  logic front_txd_ready;
+  logic front_txp_valid;
+  logic front_cfg_ready;
+  logic window_vrd_valid;
+  logic window_stat_valid;
+
+  assign rx_ready = front_rx_ready & core_rst_n;
+  assign txd_ready = front_txd_ready & core_rst_n;
+  assign txp_valid = front_txp_valid & core_rst_n;
+  assign cfg_ready = front_cfg_ready & core_rst_n;
+  assign vrd_valid = window_vrd_valid & core_rst_n;
+  assign stat_valid = window_stat_valid & core_rst_n;
+
   logic         alloc_valid;
   logic [7:0]   alloc_conn;
   logic [31:0]  alloc_seq;
@@ -130,7 +145,7 @@ module pgv_port #(
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .rx_valid          (rx_valid),
-    .rx_ready          (rx_ready),
+    .rx_ready          (front_rx_ready),
     .rx_data           (rx_data),
     .rx_first          (rx_first),
     .rx_last           (rx_last),
@@ -139,11 +154,11 @@ module pgv_port #(
     .rx_seq            (rx_seq),
     .rx_len            (rx_len),
     .txd_valid         (txd_valid),
-    .txd_ready         (txd_ready),
+    .txd_ready         (front_txd_ready),
     .txd_conn          (txd_conn),
     .txd_seq           (txd_seq),
     .txd_len           (txd_len),
-    .txp_valid         (txp_valid),
+    .txp_valid         (front_txp_valid),
     .txp_ready         (txp_ready),
     .txp_data          (txp_data),
     .txp_keep          (txp_keep),
@@ -151,7 +166,7 @@ module pgv_port #(
     .txp_last          (txp_last),
     .txp_csum          (txp_csum),
     .cfg_valid         (cfg_valid),
-    .cfg_ready         (cfg_ready),
+    .cfg_ready         (front_cfg_ready),
     .cfg_op            (cfg_op),
     .cfg_conn          (cfg_conn),
     .cfg_data          (cfg_data),
@@ -384,7 +399,7 @@ module pgv_port #(
     .wb_taken          (wb_taken),
     .cfgw_valid        (cfgw_valid),
     .cfgw_conn         (cfgw_conn),
-    .vrd_valid         (vrd_valid),
+    .vrd_valid         (window_vrd_valid),
     .vrd_ready         (vrd_ready),
     .vrd_conn          (vrd_conn),
     .vrd_seq           (vrd_seq),
@@ -395,7 +410,7 @@ module pgv_port #(
     .vrd_mismatch      (vrd_mismatch),
     .vrd_offset        (vrd_offset),
     .vrd_csum          (vrd_csum),
-    .stat_valid        (stat_valid),
+    .stat_valid        (window_stat_valid),
     .stat_ready        (stat_ready),
     .stat_conn         (stat_conn),
     .stat_new          (stat_new),
