@@ -1,15 +1,17 @@
-// Mixer lane
+// Mixer lanes of one direction
 
-module pgv_mix_lane (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        enable,
-  input  logic        in_valid,
-  input  logic [63:0] in_key,
-  input  logic [31:0] in_word,
-  output logic        out_valid,
-  output logic [31:0] out_word
+module pgv_mix_lane #(
+  parameter int LANES = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  enable,
+  input  logic                  in_valid,
+  input  logic [63:0]           in_key,
+  input  logic [32*LANES-1:0]   in_words,
+  output logic                  out_valid,
+  output logic [32*LANES-1:0]   out_words
 );
 
   localparam int STAGES = 3;
@@ -31,23 +33,23 @@ module pgv_mix_lane (
     mix_round = keyed + ((keyed << amount) | (keyed >> (32 - amount)));
   endfunction
 
-  // Index 0 is the lane input, index s + 1 the register after stage s
-  logic [STAGES:0]       valid;
-  logic [31:0]           word [STAGES+1];
-  logic [63:0]           key [STAGES];
+  // Index 0 is the input, index s + 1 the register after stage s
+  logic [STAGES:0]      valid;
+  logic [32*LANES-1:0]  words [STAGES+1];
+  logic [63:0]          key [STAGES];
 
   assign valid[0] = in_valid;
-  assign word[0] = in_word;
+  assign words[0] = in_words;
   assign key[0] = in_key;
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
-    logic        stage_enable;
-    logic        stage_clk;
-    logic [31:0] mixed;
-    logic [31:0] word_q;
-    logic        valid_q;
+    logic                stage_enable;
+    logic                stage_clk;
+    logic [32*LANES-1:0] mixed;
+    logic [32*LANES-1:0] words_q;
+    logic                valid_q;
 
-    // Clock the stage only for a valid word that moves on
+    // Clock the stage only for a valid beat that moves on
     assign stage_enable = enable & valid[stage];
 
     pgv_clock_gate u_gate (
@@ -58,12 +60,14 @@ module pgv_mix_lane (
       .gclk       (stage_clk)
     );
 
-    // Run two rounds, even one keyed by k0 and odd one by k1
-    assign mixed = mix_round(mix_round(word[stage], key[stage][31:0], rotation(2 * stage)),
-                             key[stage][63:32], rotation(2 * stage + 1));
+    // Run two rounds in every lane, the even one keyed by k0 and the odd one by k1
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign mixed[32*lane +: 32] = mix_round(mix_round(words[stage][32*lane +: 32], key[stage][31:0], rotation(2 * stage)),
+                                              key[stage][63:32], rotation(2 * stage + 1));
+    end
 
     always_ff @(posedge stage_clk) begin
-      word_q <= mixed;
+      words_q <= mixed;
     end
 
     always_ff @(posedge clk) begin
@@ -74,10 +78,10 @@ module pgv_mix_lane (
       end
     end
 
-    assign word[stage+1] = word_q;
+    assign words[stage+1] = words_q;
     assign valid[stage+1] = valid_q;
 
-    // Carry the key to every stage that still needs it
+    // Every lane works on the same beat, so one key moves down beside the words
     if (stage < STAGES - 1) begin : g_key
       logic [63:0] key_q;
 
@@ -90,6 +94,6 @@ module pgv_mix_lane (
   end
 
   assign out_valid = valid[STAGES];
-  assign out_word = word[STAGES];
+  assign out_words = words[STAGES];
 
 endmodule

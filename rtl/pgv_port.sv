@@ -221,112 +221,33 @@ module pgv_port #(
     .window_wdata      (window_wdata)
   );
 
-  pgv_mix_lane u_gen_lane0 (
+  pgv_mix_lane #(
+    .LANES (4)
+  ) u_gen_lanes (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .enable    (gen_enable),
     .in_valid  (gen_valid),
     .in_key    (gen_key),
-    .in_word   ({2'b00, gen_block, 2'd0}),
+    .in_words  ({2'b00, gen_block, 2'd3, 2'b00, gen_block, 2'd2, 2'b00, gen_block, 2'd1, 2'b00, gen_block, 2'd0}),
     .out_valid (),
-    .out_word  (gen_words[31:0])
+    .out_words (gen_words)
   );
 
-  pgv_mix_lane u_gen_lane1 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .enable    (gen_enable),
-    .in_valid  (gen_valid),
-    .in_key    (gen_key),
-    .in_word   ({2'b00, gen_block, 2'd1}),
-    .out_valid (),
-    .out_word  (gen_words[63:32])
-  );
-
-  pgv_mix_lane u_gen_lane2 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .enable    (gen_enable),
-    .in_valid  (gen_valid),
-    .in_key    (gen_key),
-    .in_word   ({2'b00, gen_block, 2'd2}),
-    .out_valid (),
-    .out_word  (gen_words[95:64])
-  );
-
-  pgv_mix_lane u_gen_lane3 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .enable    (gen_enable),
-    .in_valid  (gen_valid),
-    .in_key    (gen_key),
-    .in_word   ({2'b00, gen_block, 2'd3}),
-    .out_valid (),
-    .out_word  (gen_words[127:96])
-  );
-
-  pgv_mix_lane u_ver_lane0 (
+  pgv_mix_lane #(
+    .LANES (5)
+  ) u_ver_lanes (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .enable    (1'b1),
     .in_valid  (ver_valid),
     .in_key    (ver_key),
-    .in_word   ({2'b00, ver_index[29:0]}),
+    .in_words  ({2'b00, ver_index[149:120], 2'b00, ver_index[119:90], 2'b00, ver_index[89:60],
+                 2'b00, ver_index[59:30], 2'b00, ver_index[29:0]}),
     .out_valid (),
-    .out_word  (ver_words[31:0])
-  );
-
-  pgv_mix_lane u_ver_lane1 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .enable    (1'b1),
-    .in_valid  (ver_valid),
-    .in_key    (ver_key),
-    .in_word   ({2'b00, ver_index[59:30]}),
-    .out_valid (),
-    .out_word  (ver_words[63:32])
-  );
-
-  pgv_mix_lane u_ver_lane2 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .enable    (1'b1),
-    .in_valid  (ver_valid),
-    .in_key    (ver_key),
-    .in_word   ({2'b00, ver_index[89:60]}),
-    .out_valid (),
-    .out_word  (ver_words[95:64])
-  );
-
-  pgv_mix_lane u_ver_lane3 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .enable    (1'b1),
-    .in_valid  (ver_valid),
-    .in_key    (ver_key),
-    .in_word   ({2'b00, ver_index[119:90]}),
-    .out_valid (),
-    .out_word  (ver_words[127:96])
-  );
-
-  pgv_mix_lane u_ver_lane4 (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .enable    (1'b1),
-    .in_valid  (ver_valid),
-    .in_key    (ver_key),
-    .in_word   ({2'b00, ver_index[149:120]}),
-    .out_valid (),
-    .out_word  (ver_words[159:128])
+    .out_words (ver_words)
   );
 
   pgv_align u_align (

@@ -1,18 +1,22 @@
-// Mixer lane testbench
+// Mixer lanes testbench
 
 module tb_pgv_mix_lane;
   import pgv_content_pkg::*;
 
-  logic        clk = 1'b0;
-  logic        rst_n;
-  logic        enable;
-  logic        in_valid;
-  logic [63:0] in_key;
-  logic [31:0] in_word;
-  logic        out_valid;
-  logic [31:0] out_word;
+  localparam int LANES = 3;
 
-  logic [31:0] expected [$];
+  logic              clk = 1'b0;
+  logic              rst_n;
+  logic              enable;
+  logic              in_valid;
+  logic [63:0]       in_key;
+  logic [31:0]       in_word;
+  logic [32*LANES-1:0] in_words;
+  logic              out_valid;
+  logic [32*LANES-1:0] out_words;
+  logic [31:0]       out_word;
+
+  logic [32*LANES-1:0] expected [$];
   int          mismatches;
   int          received;
   int          cycle;
@@ -21,23 +25,36 @@ module tb_pgv_mix_lane;
 
   always #5 clk = ~clk;
 
-  pgv_mix_lane dut (
+  // Lane 0 takes the driven word; the others take neighbours of it, as the verifying lanes do
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_input
+    assign in_words[32*lane +: 32] = {2'b00, in_word[29:0] + 30'(lane)};
+  end
+
+  pgv_mix_lane #(
+    .LANES (LANES)
+  ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (1'b0),
     .enable    (enable),
     .in_valid  (in_valid),
     .in_key    (in_key),
-    .in_word   (in_word),
+    .in_words  (in_words),
     .out_valid (out_valid),
-    .out_word  (out_word)
+    .out_words (out_words)
   );
 
-  // Score every word that leaves the lane, in order
+  assign out_word = out_words[31:0];
+
+  // Score every beat of words that leaves the lanes, in order
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n && enable && in_valid) begin
-      expected.push_back(content_word(in_key, in_word[29:0]));
+      logic [32*LANES-1:0] words;
+      for (int lane = 0; lane < LANES; lane++) begin
+        words[32*lane +: 32] = content_word(in_key, in_word[29:0] + 30'(lane));
+      end
+      expected.push_back(words);
       last_in_cycle <= cycle;
     end
     if (rst_n && enable && out_valid) begin
@@ -45,13 +62,13 @@ module tb_pgv_mix_lane;
       last_out_cycle <= cycle;
       if (expected.size() == 0) begin
         mismatches <= mismatches + 1;
-        $display("unexpected word %h", out_word);
+        $display("unexpected words %h", out_words);
       end else begin
-        logic [31:0] want;
+        logic [32*LANES-1:0] want;
         want = expected.pop_front();
-        if (want !== out_word) begin
+        if (want !== out_words) begin
           mismatches <= mismatches + 1;
-          if (mismatches < 5) $display("word %h, expected %h", out_word, want);
+          if (mismatches < 5) $display("words %h, expected %h", out_words, want);
         end
       end
     end
