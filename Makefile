@@ -41,10 +41,18 @@ PORT_SETUP := flow/common.tcl flow/pgv_port/setup.tcl flow/pgv_port/settings.tcl
 # Top level's synthesized netlist, made by tools/ecru_pgv.mk
 TOP_EARLY_INPUT ?= $(BUILD)/ecru_pgv/synth.v
 
-.PHONY: all macros synth-pgv_port floorplan-pgv_port gpl-pgv_port place-pgv_port ci-flow feed-points-pgv_port \
+# The top reads the partition's abstract from the routed database, with its clock tree
+PORT_ABSTRACT_STAGE ?= final
+PORT_ABSTRACT_CLOCKS ?= propagated
+
+# The GDS merge runs in a Python that has KLayout's module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: all macros synth-pgv_port floorplan-pgv_port gpl-pgv_port place-pgv_port cts-pgv_port route-pgv_port finish-pgv_port gds-pgv_port ci-flow feed-points-pgv_port \
         eqcheck-pgv_port early early-pgv_port early-ecru_pgv check-floorplan signoff signoff-pgv_port clean-pgv_port
 
-all: place-pgv_port
+all: gds-pgv_port
 
 include tools/flow.mk
 -include tools/ecru_pgv.mk
@@ -90,6 +98,35 @@ $(PORT_BUILD)/3_place.odb: $(PORT_BUILD)/2_gpl.odb flow/pgv_port/place.tcl
 	@$(call layout,pgv_port,place)
 	@$(call picture,$(PORT_BUILD)/3_place.def,runs/pgv_port_place.png,$(PORT_MACRO_LEFS))
 
+# Clock tree, with setup and hold repair at both corners
+cts-pgv_port: $(PORT_BUILD)/4_cts.odb
+
+$(PORT_BUILD)/4_cts.odb: $(PORT_BUILD)/3_place.odb flow/pgv_port/cts.tcl
+	@$(call layout,pgv_port,cts)
+
+# Global route, judged, then detailed route
+route-pgv_port: $(PORT_BUILD)/5_route.odb
+
+$(PORT_BUILD)/5_route.odb: $(PORT_BUILD)/4_cts.odb flow/pgv_port/route.tcl
+	@$(call layout,pgv_port,route)
+
+# Fill, checks and the final database, DEF and netlist
+finish-pgv_port: $(PORT_BUILD)/final.odb
+
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/5_route.odb flow/pgv_port/finish.tcl
+	@$(call layout,pgv_port,finish)
+
+# GDS with the kit's cell layouts, the SRAMs as black boxes, and a picture of the routed partition
+gds-pgv_port: $(PORT_BUILD)/final.gds
+
+$(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb scripts/merge_gds.py
+	@$(KLAYOUT_PYTHON) scripts/merge_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(PORT_MACRO_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+		$(addprefix --black-box ,$(MACROS)) --top-layer 6 --def $(PORT_BUILD)/final.def --top pgv_port --out $@ \
+		> $(PORT_BUILD)/logs/gds.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	@grep "^merge_gds:" $(PORT_BUILD)/logs/gds.log
+	@$(call picture,$(PORT_BUILD)/final.def,runs/pgv_port_route.png,$(PORT_MACRO_LEFS))
+
 ci-flow: gpl-pgv_port
 
 # Sign-off's supply feed points, where the top's M7 straps cross the partition's M6 pins
@@ -119,8 +156,8 @@ check-floorplan: $(PORT_BUILD)/2_gpl.odb
 # Sign-off of every level; the top's include adds its own prerequisites
 signoff: signoff-pgv_port
 
-signoff-pgv_port: place-pgv_port
-	@signoff run signoff/pgv_port.toml
+signoff-pgv_port: gds-pgv_port
+	@signoff run signoff/pgv_port.toml -j $(THREADS) -D port_build=$(PORT_BUILD)
 
 clean-pgv_port:
 	rm -rf $(PORT_BUILD)

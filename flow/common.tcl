@@ -297,6 +297,8 @@ proc report_placement_figures {report} {
     if {[$master isBlock]} {
       incr macros
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      continue
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       incr taps
       set tap_area [expr {$tap_area + $area}]
@@ -321,4 +323,28 @@ proc report_placement_figures {report} {
   }
   close $handle
   flow_note "placed $cells cells, [format %.0f $cell_area] um2, utilization [format %.1f $utilization]%, SLVT [format %.1f [expr {100.0 * $flavour(SL) / max($cells, 1)}]]%"
+}
+
+# Register clock arrivals at each corner, as sign-off measures them: mean, spread and the farthest from the mean
+proc report_clock_arrivals {clock report} {
+  set handle [open $report w]
+  puts $handle "corner registers mean_ps earliest_ps latest_ps farthest_from_mean_ps farthest_register"
+  set spreads {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set times [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set farthest 0
+    set far_pin ""
+    dict for {pin time} $pins {
+      if {abs($time - $mean) > $farthest} {
+        set farthest [expr {abs($time - $mean)}]
+        set far_pin [get_full_name $pin]
+      }
+    }
+    puts $handle [format "%s %d %.1f %.1f %.1f %.1f %s" $corner [llength $times] $mean \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $farthest $far_pin]
+    lappend spreads [format "%s %.1f" $corner $farthest]
+  }
+  close $handle
+  flow_note "clock arrivals, farthest register from the mean: [join $spreads {, }] ps"
 }

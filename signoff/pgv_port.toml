@@ -3,10 +3,13 @@
 include = ["signoff/pgv_port.limits.toml", "signoff/pgv_port.sources.toml"]
 design = "designs/pgv_port.json"
 
+[vars]
+port_build = "build/pgv_port"
+
 [files]
-synth = "build/pgv_port/synth/synth.v"
-def = "build/pgv_port/final.def"
-gds = "build/pgv_port/final.gds"
+synth = "$port_build/synth/synth.v"
+def = "$port_build/final.def"
+gds = "$port_build/final.gds"
 
 [[mode]]
 name = "func"

@@ -15,7 +15,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# Macros flush with the core's west and east edges, on the row and site grid
+# Macros flush with the core's west and east edges, on the site grid, and on the M4 track grid in y,
+# since their pins are M4 stubs that the router reaches only on a track
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_llx [um [$core xMin]]
@@ -26,7 +27,7 @@ set master [[ord::get_db] findMaster $macro_master]
 set macro_width [um [$master getWidth]]
 set macro_height [um [$master getHeight]]
 set site 0.054
-set row 0.27
+set track 0.048
 foreach {wrapper edge height orient} $macro_places {
   set inst [wrapper_macro $macro_master $wrapper]
   if {$edge eq "west"} {
@@ -35,9 +36,9 @@ foreach {wrapper edge height orient} $macro_places {
     set x [expr {$core_llx + floor(($core_urx - $macro_width - $core_llx) / $site) * $site}]
   }
   if {$height eq "south"} {
-    set y $core_lly
+    set y [format %.3f [expr {ceil($core_lly / $track - 1e-6) * $track}]]
   } else {
-    set y [expr {$core_lly + floor(($core_ury - $macro_height - $core_lly) / $row) * $row}]
+    set y [format %.3f [expr {floor(($core_ury - $macro_height) / $track + 1e-6) * $track}]]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM

@@ -1,7 +1,47 @@
 # pgv_port routing
 
+set timing_corners {slow fast}
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 4_cts $sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_layer
 
-# Global and detailed routing, fill and the final database are not written yet
-flow_fail "the routing stage is not written yet"
+# Global route on M2 to M6
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_layer_adjustment
+global_route -congestion_report_file $build/reports/groute_congestion.rpt
+estimate_parasitics -global_routing
+flow_note "global route: worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# Repair on the global routes, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# Judge the global routes before the detailed route
+report_clock_arrivals core_clk $build/reports/groute_arrivals.txt
+foreach corner $timing_corners {
+  report_checks -path_delay max -corner $corner -group_path_count 10 -format end > $build/reports/groute_setup_$corner.txt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -format end > $build/reports/groute_hold_$corner.txt
+}
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $build/reports/groute_paths.txt
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+flow_note "global route repaired: worst slack [format %.1f $setup_slack] ps, total [format %.0f [sta::total_negative_slack -max]] ps, hold [format %.1f $hold_slack] ps"
+save_stage 5_1_groute
+if {$setup_slack < $route_slack_floor || $hold_slack < $route_slack_floor} {
+  flow_fail "timing on the global routes is below $route_slack_floor ps, so the detailed route is not started"
+}
+
+# Detailed route
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+check_antennas -report_file $build/reports/route_antennas.txt
+
+save_stage 5_route

@@ -49,3 +49,23 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains 16
 set sync_first_stage {*sync*stage?0?*}
+
+# Clock tree. The SRAM clock pins join the register tree after it is built.
+set clock_layer M5
+set clock_max_skew 30
+set clock_max_slew 50
+set macro_clock_pin clk
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set macro_clock_buffer_offset 3.0
+
+# Repair. Flat timing read hold inside a partition a few ps worse than the partition alone.
+set hold_margin 5
+set setup_margin 5
+
+# Global routing keeps a quarter of each layer free for the detailed route, and a layout whose global
+# routes miss timing by more than the floor is not routed in detail
+set routing_layer_adjustment 0.25
+set route_slack_floor -10
+
+# Fill
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

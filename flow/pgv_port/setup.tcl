@@ -16,10 +16,33 @@ foreach vt {R L SL} {
 }
 read_lef $::env(MACRO_DIR)/lef/$macro_master.lef
 
-# Slow corner, macros last
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
+# Slow corner, macros last. Stages from the clock tree on load the fast corner too, for hold.
+# The macro has one timing view, which serves both corners.
+if {[info exists timing_corners] && [llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+
+  # The kit's newer fast RVT library has arcs on XOR and XNOR that the slow one lacks; the timer passes them by
+  suppress_message STA 1122
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [file join [file dirname $lib] [string map {_SS_ _FF_} [file tail $lib]]]
+  }
+
+  # Give the fast corner a copy of the macro view under its own library name, which the timer needs
+  set handle [open $::env(MACRO_DIR)/lib/$macro_master.lib]
+  set view [read $handle]
+  close $handle
+  regsub {library\s*\(\s*([A-Za-z0-9_]+)\s*\)} $view {library (\1_fast)} view
+  set handle [open $build/${macro_master}_fast.lib w]
+  puts -nonewline $handle $view
+  close $handle
+  read_liberty -corner slow $::env(MACRO_DIR)/lib/$macro_master.lib
+  read_liberty -corner fast $build/${macro_master}_fast.lib
+} else {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+  read_liberty $::env(MACRO_DIR)/lib/$macro_master.lib
 }
-read_liberty $::env(MACRO_DIR)/lib/$macro_master.lib
 
 file mkdir $build/reports
