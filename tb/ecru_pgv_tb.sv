@@ -788,7 +788,7 @@ module ecru_pgv_tb;
         window_candidates[p][segment.conn] = survivors;
         if (pending.valid && pending.complete_ps != NEVER && segment.first_ps >= pending.complete_ps + settle) begin
           window_pending[p][segment.conn].valid = 0;
-          foreach (window_candidates[p][segment.conn][index]) window_candidates[p][segment.conn][index].landed = 0;
+          for (int index = 0; index < window_candidates[p][segment.conn].size(); index++) window_candidates[p][segment.conn][index].landed = 0;
         end
       end
     end
@@ -879,7 +879,11 @@ module ecru_pgv_tb;
       fail($sformatf("%s: txp_first %0d txp_last %0d, expected %0d %0d", head, first, last, want_first, want_last));
     end
     if (!any_alive) begin
-      fail($sformatf("%s: beat data %h keep %h csum %h, expected %h keep %h csum %h", head, data, keep, csum, want_data, want_keep, want_csum));
+      string allowed;
+      allowed = "";
+      foreach (descriptor.seeds[index]) allowed = {allowed, $sformatf(" %h", descriptor.seeds[index])};
+      fail($sformatf("%s: beat data %h keep %h csum %h, expected %h keep %h csum %h (seeds allowed:%s)", head, data, keep, csum,
+                     want_data, want_keep, want_csum, allowed));
       foreach (descriptor.alive[index]) descriptor.alive[index] = 1;
     end
 
@@ -1243,7 +1247,12 @@ module ecru_pgv_tb;
       fabric_release_edge = fabric_cycle + 1;
       if (fabric_low_edge < 0) begin
         fabric_low_edge = fabric_cycle;
-        if (ahb_address_item != null) ahb_finish(ahb_address_item, 0, 0, 1);
+
+        // The slave may still take an address phase at this edge, so its write data follows as usual
+        if (ahb_address_item != null) begin
+          if (ready) ahb_hwdata <= ahb_address_item.wdata;
+          ahb_finish(ahb_address_item, 0, 0, 1);
+        end
         if (ahb_data_item != null) ahb_finish(ahb_data_item, 0, 0, 1);
         ahb_address_item = null;
         ahb_data_item = null;
@@ -1259,7 +1268,11 @@ module ecru_pgv_tb;
       // A transfer offered here is seen first at the edge after the release
       data_phase = ahb_address_item != null;
       if (!ahb_hold && ahb_queue.size() > 0 && !data_phase) present = 1;
-      else if (ahb_reset_noise) begin
+      else if (fabric_cycle - fabric_low_edge < FABRIC_GRACE) begin
+        // Go idle but hold the write data, as a master whose own reset is still on its way would
+        ahb_hsel <= 0;
+        ahb_htrans <= 2'b00;
+      end else if (ahb_reset_noise) begin
         ahb_hsel <= 1;
         ahb_htrans <= 2'b10;
         ahb_hwrite <= 1;
@@ -1366,17 +1379,27 @@ module ecru_pgv_tb;
     error = item.error || item.aborted;
   endtask
 
+  // A transfer cut short by a fabric reset is neither answer
   task automatic expect_write(logic [15:0] address, logic [31:0] data, bit want_error, string what);
+    AhbTransfer item;
     bit error;
-    ahb_write(address, data, error);
+    item = new(address, 1, data);
+    ahb_run(item);
+    if (item.aborted) return;
+    error = item.error;
     if (error !== want_error) fail($sformatf("AHB: %s write at %h answered %s, expected %s", what, address, error ? "ERROR" : "OKAY",
                                              want_error ? "ERROR" : "OKAY"));
   endtask
 
   task automatic expect_read(logic [15:0] address, logic [31:0] want, bit want_error, string what, bit check_data = 1);
+    AhbTransfer item;
     bit error;
     logic [31:0] data;
-    ahb_read(address, data, error);
+    item = new(address, 0, 32'h0);
+    ahb_run(item);
+    if (item.aborted) return;
+    error = item.error;
+    data = item.rdata;
     if (error !== want_error) fail($sformatf("AHB: %s read at %h answered %s, expected %s", what, address, error ? "ERROR" : "OKAY",
                                              want_error ? "ERROR" : "OKAY"));
     else if (!error && check_data && data !== want) fail($sformatf("AHB: %s read at %h returned %h, expected %h", what, address, data, want));
@@ -1452,7 +1475,7 @@ module ecru_pgv_tb;
     while (!words[3].done) @(negedge fabric_clk);
     value = {words[3].rdata, words[2].rdata, words[1].rdata, words[0].rdata};
     error = words[0].error || words[0].aborted;
-    if (words[0].aborted) begin
+    if (words[0].aborted || words[1].aborted || words[2].aborted || words[3].aborted) begin
       holding_known = 0;
       return;
     end
@@ -1889,6 +1912,7 @@ module ecru_pgv_tb;
     join
 
     // Probe the sentinels, the target's seed in both copies and its counter
+    core_cycles(SETTLE_CYCLES);
     probe_sentinels();
     queue_segment(0, 8'(target), traffic_window(0, target).inorder_edge, test_random.range(1, 40));
     queue_descriptor(0, 8'(target), test_random.next(), test_random.range(1, 40));
