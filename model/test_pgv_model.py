@@ -235,9 +235,8 @@ class IntervalSet:
         return bool(self.spans)
 
 
+# Track the window beside the bytes held, as stream offsets from the starting edge
 class Tracker:
-    """Window tracker with absolute byte offsets beside it, from stream offset 0 at start."""
-
     def __init__(self, start):
         self.start = start
         self.window = model.Window(start)
