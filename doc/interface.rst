@@ -146,7 +146,7 @@ address                           access  register
 
 Here ``p`` is the port (0 to 3) and ``c`` the connection (0 to 255). ``core_ready`` is high when the core side is out of reset and its memories are clear, as seen through the crossing. ``busy`` is high while a request to the core is in flight. ``SEED_LOW`` and the low word of every ``SEED`` address write the same register, and a fabric reset clears it.
 
-A write of a ``SEED`` high word or of a ``WINDOW`` register completes (``hreadyout`` high) when the core side has taken the request, which is a few cycles of each clock. A read of ``STATS`` word 0 copies all 128 bits of the counter into a holding register in one bank slot and returns bits 31:0. Words 1 to 3 return bits 63:32, 95:64 and 127:96 of the holding register, whichever counter word 0 last read. The read of word 0 completes when the data has come back from the core side.
+A write of a ``SEED`` high word or of a ``WINDOW`` register completes (``hreadyout`` high) when the core side has taken the request, which is a few cycles of each clock. A read of ``STATS`` word 0 copies all 128 bits of the counter into a holding register in one bank slot and returns bits 31:0. Words 1 to 3 return bits 63:32, 95:64 and 127:96 of the holding register, whichever counter word 0 last read. They need no core side, so they answer OKAY while ``core_ready`` is low, and a fabric reset clears the holding register. The read of word 0 completes when the data has come back from the core side.
 
 Counter fields
 --------------
@@ -176,7 +176,7 @@ window write against a write-back                           the configuration wr
 AHB read of a counter under traffic                         the 128 bits are one snapshot, taken between the read's address phase and its completion; it includes every record whose verdict left 64 or more core cycles before the address phase
 back-to-back segments of one connection                     each segment is classified against the state that every earlier segment left, at any spacing the RX rules allow
 records of one connection in consecutive cycles             every record is counted once, in order
-two requests to the core                                    the slave holds the second in wait states until the first is taken; requests are applied in AHB order
+two requests to the core                                    the slave holds the second in wait states until the first is taken; requests to one port are applied in AHB order
 ==========================================================  =============================================================================
 
 Resets
