@@ -84,7 +84,7 @@ RX rules
 TX rules
 --------
 
-* ``txd_ready`` is low in the cycle after a descriptor is accepted, while the partition is in reset or clears its memories, and when its descriptor queue is full.
+* ``txd_ready`` is low in the cycle after a descriptor is accepted, while the partition is in reset or clears its memories, when its descriptor queue (two entries) is full, and while more than five beats of accepted descriptors wait to be issued. The last condition bounds the time from a descriptor to its first beat, and it still keeps the payload continuous.
 * Beats of one descriptor leave in stream order, the first with ``txp_first`` and the last with ``txp_last``, and descriptors leave in the order accepted. With ``txp_ready`` high, the first beat leaves at most 12 cycles after its descriptor is accepted.
 * A packet engine that sees ``txp_first`` while it holds an unfinished segment (after a core reset of this block) drops that segment.
 
