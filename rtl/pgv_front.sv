@@ -44,7 +44,6 @@ module pgv_front (
   output logic [7:0]   alloc_conn,
   output logic [31:0]  alloc_seq,
   output logic [15:0]  alloc_len,
-  output logic [31:0]  alloc_end,
   output logic         last_valid,
   output logic         last_rx_error,
   output logic         last_length_error,
@@ -235,7 +234,6 @@ module pgv_front (
   assign alloc_conn = port_conn;
   assign alloc_seq = port_seq;
   assign alloc_len = port_len;
-  assign alloc_end = port_seq + {16'h0000, port_len};
   assign last_valid = segment_beat & port_last;
   assign last_rx_error = port_error;
   assign last_length_error = (segment_bad & ~segment_start) | ~beat_short;

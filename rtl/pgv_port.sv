@@ -82,7 +82,6 @@ module pgv_port #(
   logic [7:0]   alloc_conn;
   logic [31:0]  alloc_seq;
   logic [15:0]  alloc_len;
-  logic [31:0]  alloc_end;
   logic         last_valid;
   logic         last_rx_error;
   logic         last_length_error;
@@ -174,7 +173,6 @@ module pgv_port #(
     .alloc_conn        (alloc_conn),
     .alloc_seq         (alloc_seq),
     .alloc_len         (alloc_len),
-    .alloc_end         (alloc_end),
     .last_valid        (last_valid),
     .last_rx_error     (last_rx_error),
     .last_length_error (last_length_error),
@@ -304,7 +302,6 @@ module pgv_port #(
     .alloc_conn        (alloc_conn),
     .alloc_seq         (alloc_seq),
     .alloc_len         (alloc_len),
-    .alloc_end         (alloc_end),
     .window_rdata      (window_rdata),
     .last_valid        (last_valid),
     .last_rx_error     (last_rx_error),

@@ -10,7 +10,6 @@ module pgv_window #(
   input  logic [7:0]   alloc_conn,
   input  logic [31:0]  alloc_seq,
   input  logic [15:0]  alloc_len,
-  input  logic [31:0]  alloc_end,
   input  logic [127:0] window_rdata,
   input  logic         last_valid,
   input  logic         last_rx_error,
@@ -50,8 +49,6 @@ module pgv_window #(
   localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(CONTEXTS - 1);
   localparam logic [COUNT_BITS-1:0] BUSY_LIMIT = COUNT_BITS'(CONTEXTS - 2);
   localparam logic [31:0] REACH = 32'h00ff_ffff;
-  localparam int VERDICT_BITS = 124;
-  localparam int STAT_BITS = 44;
 
   typedef logic [INDEX_BITS-1:0] index_t;
 
@@ -126,18 +123,17 @@ module pgv_window #(
   logic [CONTEXTS-1:0] length_error;
   logic [CONTEXTS-1:0] superseded;
   logic [CONTEXTS-1:0] complete;
-  logic [CONTEXTS-1:0] retired;
+  logic [CONTEXTS-1:0] verdict_sent;
+  logic [CONTEXTS-1:0] stat_sent;
   logic [CONTEXTS-1:0] releasable;
 
-  // Ring pointers, all moving in segment order. Control decodes the one-hot copies; the binary
-  // pointers only steer the data muxes, so the retire and write-back decisions stay shallow.
+  // Ring pointers, all moving in segment order; the one-hot ones also steer the data muxes
   index_t                alloc_pointer;
-  index_t                retire_pointer;
-  index_t                writeback_pointer;
   logic [CONTEXTS-1:0]   alloc_onehot;
   logic [CONTEXTS-1:0]   last_onehot;
   logic [CONTEXTS-1:0]   done_onehot;
-  logic [CONTEXTS-1:0]   retire_onehot;
+  logic [CONTEXTS-1:0]   verdict_onehot;
+  logic [CONTEXTS-1:0]   stat_onehot;
   logic [CONTEXTS-1:0]   writeback_onehot;
   logic [CONTEXTS-1:0]   free_onehot;
   logic [COUNT_BITS-1:0] used_count;
@@ -147,7 +143,6 @@ module pgv_window #(
   logic        stage1_clock;
   logic [7:0]  stage1_conn;
   logic [31:0] stage1_start;
-  logic [31:0] stage1_end;
   logic [15:0] stage1_length;
   index_t      stage1_index;
 
@@ -191,8 +186,7 @@ module pgv_window #(
   logic        u1_a2_before_end;
   logic        u1_end_before_b2;
 
-  // Stage U2, updated state and count parts
-  logic        u2_valid;
+  // Stage U2, updated state for the next segment's U1
   logic        u2_clock;
   logic [31:0] u2_edge;
   logic [31:0] u2_a1;
@@ -201,13 +195,6 @@ module pgv_window #(
   logic [31:0] u2_b2;
   logic        u2_r1_used;
   logic        u2_r2_used;
-  logic        u2_not_recorded;
-  logic        u2_changed;
-  logic [15:0] u2_behind;
-  logic [15:0] u2_r1_bytes;
-  logic [15:0] u2_r2_bytes;
-  logic [15:0] u2_length;
-  index_t      u2_index;
 
   // Allocate at edge 1
 
@@ -223,9 +210,10 @@ module pgv_window #(
   assign done_hit = {CONTEXTS{done_valid}} & done_onehot;
   assign supersede_hit = config_hit & allocated;
 
+  // The U2 edge writes the result straight into the segment's context
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      result_hit[i] = u2_valid && (u2_index == index_t'(i));
+      result_hit[i] = u1_valid && (stage2_index == index_t'(i));
       config_hit[i] = cfgw_valid && (context_conn[i] == cfgw_conn);
     end
   end
@@ -241,7 +229,6 @@ module pgv_window #(
   always_ff @(posedge stage1_clock) begin
     stage1_conn <= alloc_conn;
     stage1_start <= alloc_seq;
-    stage1_end <= alloc_end;
     stage1_length <= alloc_len;
     stage1_index <= alloc_pointer;
   end
@@ -255,6 +242,7 @@ module pgv_window #(
   logic [CONTEXTS-1:0] pick_context;
   logic                use_context;
   index_t              stage1_previous;
+  logic [31:0]         stage1_end;
   logic [31:0]         pick_edge;
   logic [24:0]         pick_a1;
   logic [24:0]         pick_b1;
@@ -317,6 +305,8 @@ module pgv_window #(
     .scan_en    (scan_en),
     .gclk       (stage2_clock)
   );
+
+  assign stage1_end = stage1_start + {16'h0000, stage1_length};
 
   // Keep one copy of the U2 choice per field to bound its fanout. The reach compare E + 2^24 - 1 < e
   // is taken as E < e - (2^24 - 1), so the loop holds no adder.
@@ -458,21 +448,14 @@ module pgv_window #(
     u2_b2 <= next_b2;
     u2_r1_used <= next_r1_used;
     u2_r2_used <= next_r2_used;
-    u2_not_recorded <= next_not_recorded;
-    u2_changed <= next_changed;
-    u2_behind <= next_behind;
-    u2_r1_bytes <= next_r1_bytes;
-    u2_r2_bytes <= next_r2_bytes;
-    u2_length <= stage2_length;
-    u2_index <= stage2_index;
   end
 
-  // Sum the counts one stage after U2, outside the loop
+  // Sum the counts in the U2 cycle too; they leave the loop at once
   logic [15:0] result_retx;
   logic [15:0] result_new;
 
-  assign result_retx = u2_behind + u2_r1_bytes + u2_r2_bytes;
-  assign result_new = u2_length - result_retx;
+  assign result_retx = next_behind + next_r1_bytes + next_r2_bytes;
+  assign result_new = stage2_length - result_retx;
 
   // Track stage valid bits
   always_ff @(posedge clk) begin
@@ -480,12 +463,10 @@ module pgv_window #(
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       u1_valid <= 1'b0;
-      u2_valid <= 1'b0;
     end else begin
       stage1_valid <= alloc_valid;
       stage2_valid <= stage1_valid;
       u1_valid <= stage2_valid;
-      u2_valid <= u1_valid;
     end
   end
 
@@ -544,17 +525,17 @@ module pgv_window #(
     end
 
     always_ff @(posedge result_clock) begin
-      state_edge <= u2_edge;
-      state_a1 <= compress(u2_edge[31:24], u2_a1);
-      state_b1 <= compress(u2_edge[31:24], u2_b1);
-      state_a2 <= compress(u2_edge[31:24], u2_a2);
-      state_b2 <= compress(u2_edge[31:24], u2_b2);
-      state_r1_used <= u2_r1_used;
-      state_r2_used <= u2_r2_used;
+      state_edge <= next_edge;
+      state_a1 <= compress(next_edge[31:24], next_a1);
+      state_b1 <= compress(next_edge[31:24], next_b1);
+      state_a2 <= compress(next_edge[31:24], next_a2);
+      state_b2 <= compress(next_edge[31:24], next_b2);
+      state_r1_used <= next_r1_used;
+      state_r2_used <= next_r2_used;
       new_bytes <= result_new;
       retx_bytes <= result_retx;
-      not_recorded <= u2_not_recorded;
-      changed_state <= u2_changed;
+      not_recorded <= next_not_recorded;
+      changed_state <= next_changed;
     end
 
     always_ff @(posedge done_clock) begin
@@ -582,107 +563,112 @@ module pgv_window #(
     assign context_csum[i] = csum;
   end
 
-  // Retire in order into the verdict and statistics queues
+  // Verdict and statistics outputs, each read straight from the oldest context it has not sent.
+  // A context is complete from the edge after done_valid, so an idle output shows the verdict at edge 8.
 
-  logic                     verdict_room;
-  logic                     stat_room;
-  logic                     retire_done_now;
-  logic                     retire_fire;
-  logic                     retire_dead;
-  logic                     retire_mismatch;
-  logic [15:0]              retire_offset;
-  logic [15:0]              retire_csum;
-  logic [15:0]              retire_new;
-  logic [15:0]              retire_retx;
-  logic                     retire_not_recorded;
-  logic [VERDICT_BITS-1:0]  verdict_push_data;
-  logic [STAT_BITS-1:0]     stat_push_data;
-  logic [VERDICT_BITS-1:0]  verdict_out_data;
-  logic [STAT_BITS-1:0]     stat_out_data;
+  logic        verdict_dead;
+  logic        verdict_rx_error;
+  logic        verdict_length_error;
+  logic        verdict_not_recorded;
+  logic        verdict_mismatch;
+  logic [15:0] verdict_offset;
+  logic [15:0] verdict_csum;
+  logic [15:0] verdict_new;
+  logic [15:0] verdict_retx;
+  logic        stat_dead;
+  logic        stat_mismatch;
+  logic        stat_not_recorded;
+  logic [15:0] stat_new_bytes;
+  logic [15:0] stat_retx_bytes;
+  logic        stat_rx_error;
+  logic        stat_length_error;
+  logic        verdict_pop;
+  logic        stat_pop;
 
-  // Take the compare result straight from done_valid, so an idle queue gives the verdict at edge 8
-  assign retire_done_now = (done_hit & retire_onehot) != '0;
-  assign retire_fire = ((retire_onehot & allocated & ~retired & (complete | done_hit)) != '0)
-                       && verdict_room && stat_room;
+  assign vrd_valid = (verdict_onehot & allocated & complete & ~verdict_sent) != '0;
+  assign stat_valid = (stat_onehot & allocated & complete & ~stat_sent) != '0;
+  assign verdict_pop = vrd_valid & vrd_ready;
+  assign stat_pop = stat_valid & stat_ready;
 
-  assign retire_dead = rx_error[retire_pointer] | length_error[retire_pointer];
-  assign retire_mismatch = !retire_dead && (retire_done_now ? done_mismatch : context_mismatch[retire_pointer]);
-  assign retire_offset = retire_dead ? 16'd0 : (retire_done_now ? done_offset : context_offset[retire_pointer]);
-  assign retire_csum = retire_dead ? 16'd0 : (retire_done_now ? done_csum : context_csum[retire_pointer]);
-  assign retire_new = retire_dead ? 16'd0 : context_new[retire_pointer];
-  assign retire_retx = retire_dead ? 16'd0 : context_retx[retire_pointer];
-  assign retire_not_recorded = !retire_dead && context_not_recorded[retire_pointer];
+  always_comb begin
+    vrd_conn = '0;
+    vrd_seq = '0;
+    vrd_len = '0;
+    verdict_new = '0;
+    verdict_retx = '0;
+    verdict_not_recorded = 1'b0;
+    verdict_mismatch = 1'b0;
+    verdict_offset = '0;
+    verdict_csum = '0;
+    verdict_rx_error = 1'b0;
+    verdict_length_error = 1'b0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      vrd_conn = vrd_conn | ({8{verdict_onehot[i]}} & context_conn[i]);
+      vrd_seq = vrd_seq | ({32{verdict_onehot[i]}} & context_seq[i]);
+      vrd_len = vrd_len | ({16{verdict_onehot[i]}} & context_length[i]);
+      verdict_new = verdict_new | ({16{verdict_onehot[i]}} & context_new[i]);
+      verdict_retx = verdict_retx | ({16{verdict_onehot[i]}} & context_retx[i]);
+      verdict_not_recorded = verdict_not_recorded | (verdict_onehot[i] & context_not_recorded[i]);
+      verdict_mismatch = verdict_mismatch | (verdict_onehot[i] & context_mismatch[i]);
+      verdict_offset = verdict_offset | ({16{verdict_onehot[i]}} & context_offset[i]);
+      verdict_csum = verdict_csum | ({16{verdict_onehot[i]}} & context_csum[i]);
+      verdict_rx_error = verdict_rx_error | (verdict_onehot[i] & rx_error[i]);
+      verdict_length_error = verdict_length_error | (verdict_onehot[i] & length_error[i]);
+    end
+  end
 
-  assign verdict_push_data = {
-    context_conn[retire_pointer],
-    context_seq[retire_pointer],
-    context_length[retire_pointer],
-    retire_new,
-    retire_retx,
-    retire_not_recorded,
-    length_error[retire_pointer],
-    rx_error[retire_pointer],
-    retire_mismatch,
-    retire_offset,
-    retire_csum
-  };
+  // A dead segment shows only its status
+  assign verdict_dead = verdict_rx_error | verdict_length_error;
+  assign vrd_new = verdict_dead ? 16'd0 : verdict_new;
+  assign vrd_retx = verdict_dead ? 16'd0 : verdict_retx;
+  assign vrd_status = {!verdict_dead && verdict_not_recorded, verdict_length_error, verdict_rx_error};
+  assign vrd_mismatch = !verdict_dead && verdict_mismatch;
+  assign vrd_offset = verdict_dead ? 16'd0 : verdict_offset;
+  assign vrd_csum = verdict_dead ? 16'd0 : verdict_csum;
 
-  assign stat_push_data = {
-    context_conn[retire_pointer],
-    retire_new,
-    retire_retx,
-    retire_not_recorded,
-    length_error[retire_pointer],
-    rx_error[retire_pointer],
-    retire_mismatch
-  };
+  always_comb begin
+    stat_conn = '0;
+    stat_new_bytes = '0;
+    stat_retx_bytes = '0;
+    stat_not_recorded = 1'b0;
+    stat_mismatch = 1'b0;
+    stat_rx_error = 1'b0;
+    stat_length_error = 1'b0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      stat_conn = stat_conn | ({8{stat_onehot[i]}} & context_conn[i]);
+      stat_new_bytes = stat_new_bytes | ({16{stat_onehot[i]}} & context_new[i]);
+      stat_retx_bytes = stat_retx_bytes | ({16{stat_onehot[i]}} & context_retx[i]);
+      stat_not_recorded = stat_not_recorded | (stat_onehot[i] & context_not_recorded[i]);
+      stat_mismatch = stat_mismatch | (stat_onehot[i] & context_mismatch[i]);
+      stat_rx_error = stat_rx_error | (stat_onehot[i] & rx_error[i]);
+      stat_length_error = stat_length_error | (stat_onehot[i] & length_error[i]);
+    end
+  end
 
-  pgv_window_queue #(
-    .WIDTH (VERDICT_BITS)
-  ) u_verdict_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (retire_fire),
-    .push_data (verdict_push_data),
-    .room      (verdict_room),
-    .out_valid (vrd_valid),
-    .out_ready (vrd_ready),
-    .out_data  (verdict_out_data)
-  );
+  assign stat_dead = stat_rx_error | stat_length_error;
+  assign stat_new = stat_dead ? 16'd0 : stat_new_bytes;
+  assign stat_retx = stat_dead ? 16'd0 : stat_retx_bytes;
+  assign stat_flags = {!stat_dead && stat_not_recorded, stat_length_error, stat_rx_error, !stat_dead && stat_mismatch};
 
-  pgv_window_queue #(
-    .WIDTH (STAT_BITS)
-  ) u_stat_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .push      (retire_fire),
-    .push_data (stat_push_data),
-    .room      (stat_room),
-    .out_valid (stat_valid),
-    .out_ready (stat_ready),
-    .out_data  (stat_out_data)
-  );
+  // Write back in order, offering the context itself to the macro slot
 
-  assign {vrd_conn, vrd_seq, vrd_len, vrd_new, vrd_retx, vrd_status, vrd_mismatch, vrd_offset, vrd_csum} = verdict_out_data;
-  assign {stat_conn, stat_new, stat_retx, stat_flags} = stat_out_data;
-
-  // Write back in order through one holding register
-
-  logic         writeback_ready;
-  logic         writeback_needed;
-  logic         stage_drop;
-  logic         stage_open;
-  logic         writeback_load;
-  logic         writeback_skip;
-  logic         writeback_clock;
+  logic                writeback_ready;
+  logic                writeback_needed;
+  logic                stage_drop;
+  logic                stage_open;
+  logic                writeback_load;
+  logic                writeback_skip;
   logic [CONTEXTS-1:0] held_onehot;
   logic [CONTEXTS-1:0] landed_onehot;
-  logic [127:0] writeback_format;
-  logic         landed_valid;
+  logic                landed_valid;
+  logic [31:0]         held_edge;
+  logic [23:0]         held_a1;
+  logic [23:0]         held_b1;
+  logic [23:0]         held_a2;
+  logic [23:0]         held_b2;
 
-  assign writeback_ready = (writeback_onehot & allocated & (retired | retire_hit)) != '0;
+  // The verdict need not have left: the context stays until both records have
+  assign writeback_ready = (writeback_onehot & allocated & (complete | done_hit)) != '0;
 
   // A configuration write in this cycle supersedes the context before it can load
   assign writeback_needed = (writeback_onehot & ~rx_error & ~length_error & ~superseded & ~config_hit & changed) != '0;
@@ -694,35 +680,36 @@ module pgv_window #(
   assign writeback_skip = writeback_ready && !writeback_needed;
 
   // Store empty ranges as zero
-  assign writeback_format = {
-    context_r2_used[writeback_pointer] ? context_b2[writeback_pointer][23:0] : 24'd0,
-    context_r2_used[writeback_pointer] ? context_a2[writeback_pointer][23:0] : 24'd0,
-    context_r1_used[writeback_pointer] ? context_b1[writeback_pointer][23:0] : 24'd0,
-    context_r1_used[writeback_pointer] ? context_a1[writeback_pointer][23:0] : 24'd0,
-    context_edge[writeback_pointer]
-  };
-
-  pgv_clock_gate u_writeback_gate (
-    .clk        (clk),
-    .enable     (writeback_load),
-    .force_open (reset_active),
-    .scan_en    (scan_en),
-    .gclk       (writeback_clock)
-  );
-
-  always_ff @(posedge writeback_clock) begin
-    wb_conn <= context_conn[writeback_pointer];
-    wb_data <= writeback_format;
-    held_onehot <= writeback_onehot;
+  always_comb begin
+    wb_conn = '0;
+    held_edge = '0;
+    held_a1 = '0;
+    held_b1 = '0;
+    held_a2 = '0;
+    held_b2 = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      wb_conn = wb_conn | ({8{held_onehot[i]}} & context_conn[i]);
+      held_edge = held_edge | ({32{held_onehot[i]}} & context_edge[i]);
+      held_a1 = held_a1 | ({24{held_onehot[i] & context_r1_used[i]}} & context_a1[i][23:0]);
+      held_b1 = held_b1 | ({24{held_onehot[i] & context_r1_used[i]}} & context_b1[i][23:0]);
+      held_a2 = held_a2 | ({24{held_onehot[i] & context_r2_used[i]}} & context_a2[i][23:0]);
+      held_b2 = held_b2 | ({24{held_onehot[i] & context_r2_used[i]}} & context_b2[i][23:0]);
+    end
   end
+
+  assign wb_data = {held_b2, held_a2, held_b1, held_a1, held_edge};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
+      held_onehot <= '0;
       landed_valid <= 1'b0;
       landed_onehot <= '0;
     end else begin
       wb_valid <= writeback_load || (wb_valid && !wb_taken && !stage_drop);
+      if (writeback_load) begin
+        held_onehot <= writeback_onehot;
+      end
       landed_valid <= wb_valid && wb_taken;
       landed_onehot <= held_onehot;
     end
@@ -731,11 +718,13 @@ module pgv_window #(
   // Context flags and pointers
 
   logic [CONTEXTS-1:0] release_hit;
-  logic [CONTEXTS-1:0] retire_hit;
+  logic [CONTEXTS-1:0] verdict_hit;
+  logic [CONTEXTS-1:0] stat_hit;
   logic [CONTEXTS-1:0] free_hit;
   logic                free_fire;
 
-  assign retire_hit = {CONTEXTS{retire_fire}} & retire_onehot;
+  assign verdict_hit = {CONTEXTS{verdict_pop}} & verdict_onehot;
+  assign stat_hit = {CONTEXTS{stat_pop}} & stat_onehot;
 
   // A written context becomes releasable one cycle after its write edge and is freed at the next, so
   // a segment whose macro read came before the write still matches it.
@@ -743,7 +732,8 @@ module pgv_window #(
                        | ({CONTEXTS{writeback_skip}} & writeback_onehot)
                        | ({CONTEXTS{stage_drop}} & held_onehot);
 
-  assign free_fire = (free_onehot & allocated & releasable) != '0;
+  // A record that leaves in this cycle counts as sent, so a context can be freed with its last record
+  assign free_fire = (free_onehot & allocated & releasable & (verdict_sent | verdict_hit) & (stat_sent | stat_hit)) != '0;
   assign free_hit = {CONTEXTS{free_fire}} & free_onehot;
 
   always_ff @(posedge clk) begin
@@ -753,7 +743,8 @@ module pgv_window #(
       length_error <= '0;
       superseded <= '0;
       complete <= '0;
-      retired <= '0;
+      verdict_sent <= '0;
+      stat_sent <= '0;
       releasable <= '0;
     end else begin
       for (int i = 0; i < CONTEXTS; i++) begin
@@ -763,7 +754,8 @@ module pgv_window #(
           length_error[i] <= 1'b0;
           superseded[i] <= 1'b0;
           complete[i] <= 1'b0;
-          retired[i] <= 1'b0;
+          verdict_sent[i] <= 1'b0;
+          stat_sent[i] <= 1'b0;
           releasable[i] <= 1'b0;
         end
         if (free_hit[i]) begin
@@ -781,8 +773,11 @@ module pgv_window #(
         if (done_hit[i]) begin
           complete[i] <= 1'b1;
         end
-        if (retire_hit[i]) begin
-          retired[i] <= 1'b1;
+        if (verdict_hit[i]) begin
+          verdict_sent[i] <= 1'b1;
+        end
+        if (stat_hit[i]) begin
+          stat_sent[i] <= 1'b1;
         end
         if (release_hit[i]) begin
           releasable[i] <= 1'b1;
@@ -794,12 +789,11 @@ module pgv_window #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_pointer <= '0;
-      retire_pointer <= '0;
-      writeback_pointer <= '0;
       alloc_onehot <= CONTEXTS'(1);
       last_onehot <= CONTEXTS'(1);
       done_onehot <= CONTEXTS'(1);
-      retire_onehot <= CONTEXTS'(1);
+      verdict_onehot <= CONTEXTS'(1);
+      stat_onehot <= CONTEXTS'(1);
       writeback_onehot <= CONTEXTS'(1);
       free_onehot <= CONTEXTS'(1);
       used_count <= '0;
@@ -815,12 +809,13 @@ module pgv_window #(
       if (done_valid) begin
         done_onehot <= rotate(done_onehot);
       end
-      if (retire_fire) begin
-        retire_pointer <= next_index(retire_pointer);
-        retire_onehot <= rotate(retire_onehot);
+      if (verdict_pop) begin
+        verdict_onehot <= rotate(verdict_onehot);
+      end
+      if (stat_pop) begin
+        stat_onehot <= rotate(stat_onehot);
       end
       if (writeback_load || writeback_skip) begin
-        writeback_pointer <= next_index(writeback_pointer);
         writeback_onehot <= rotate(writeback_onehot);
       end
       if (free_fire) begin

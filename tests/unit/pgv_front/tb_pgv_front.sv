@@ -38,7 +38,6 @@ module tb_pgv_front;
   logic [7:0]   alloc_conn;
   logic [31:0]  alloc_seq;
   logic [15:0]  alloc_len;
-  logic [31:0]  alloc_end;
   logic         last_valid;
   logic         last_rx_error;
   logic         last_length_error;
@@ -98,7 +97,6 @@ module tb_pgv_front;
     .alloc_conn        (alloc_conn),
     .alloc_seq         (alloc_seq),
     .alloc_len         (alloc_len),
-    .alloc_end         (alloc_end),
     .last_valid        (last_valid),
     .last_rx_error     (last_rx_error),
     .last_length_error (last_length_error),
@@ -324,8 +322,7 @@ module tb_pgv_front;
     if (alloc_valid !== expect_alloc) begin
       errors_signal++;
       $display("cycle %0d: alloc_valid %b, expected %b", cycle, alloc_valid, expect_alloc);
-    end else if (expect_alloc && (alloc_conn !== read_conn || alloc_seq !== expect_seq || alloc_len !== expect_len
-                                  || alloc_end !== expect_seq + {16'h0, expect_len})) begin
+    end else if (expect_alloc && (alloc_conn !== read_conn || alloc_seq !== expect_seq || alloc_len !== expect_len)) begin
       errors_signal++;
     end
     if (last_valid !== expect_last) begin

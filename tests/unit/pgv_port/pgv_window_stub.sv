@@ -10,7 +10,6 @@ module pgv_window #(
   input  logic [7:0]   alloc_conn,
   input  logic [31:0]  alloc_seq,
   input  logic [15:0]  alloc_len,
-  input  logic [31:0]  alloc_end,
   input  logic [127:0] window_rdata,
   input  logic         last_valid,
   input  logic         last_rx_error,

@@ -19,7 +19,6 @@ module pgv_window_tb;
   logic [7:0]   alloc_conn = '0;
   logic [31:0]  alloc_seq = '0;
   logic [15:0]  alloc_len = '0;
-  logic [31:0]  alloc_end = '0;
   logic [127:0] window_rdata = '0;
   logic         last_valid = 1'b0;
   logic         last_rx_error = 1'b0;
@@ -68,7 +67,6 @@ module pgv_window_tb;
     .alloc_conn        (alloc_conn),
     .alloc_seq         (alloc_seq),
     .alloc_len         (alloc_len),
-    .alloc_end         (alloc_end),
     .window_rdata      (window_rdata),
     .last_valid        (last_valid),
     .last_rx_error     (last_rx_error),
@@ -707,8 +705,8 @@ module pgv_window_tb;
       cover_superseded += int'(dut.supersede_hit != '0);
       cover_drop += int'(dut.stage_drop);
       cover_skip += int'(dut.writeback_skip);
-      cover_verdict_full += int'(dut.u_verdict_queue.spare_valid);
-      cover_stat_full += int'(dut.u_stat_queue.spare_valid);
+      cover_verdict_full += int'(vrd_valid && !vrd_ready && (dut.complete & ~dut.verdict_sent & ~dut.verdict_onehot) != '0);
+      cover_stat_full += int'(stat_valid && !stat_ready && (dut.complete & ~dut.stat_sent & ~dut.stat_onehot) != '0);
       if (!in_reset && !ctx_available) begin
         cover_context_low++;
       end
@@ -853,7 +851,6 @@ module pgv_window_tb;
               alloc_conn <= current.conn;
               alloc_seq <= current.seq;
               alloc_len <= current.length;
-              alloc_end <= current.seq + 32'(current.length);
               accepted_first = 1'b1;
               read_pending = 1'b1;
               read_serial = current_serial;
@@ -1352,8 +1349,8 @@ module pgv_window_tb;
       end
       "backpressure": begin
         require("ctx_available low", cover_context_low, 1);
-        require("verdict queue full", cover_verdict_full, 1);
-        require("statistics queue full", cover_stat_full, 1);
+        require("verdict waiting behind a held one", cover_verdict_full, 1);
+        require("statistics record waiting behind a held one", cover_stat_full, 1);
       end
       default: begin
       end
