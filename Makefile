@@ -49,7 +49,7 @@ PORT_ABSTRACT_CLOCKS ?= propagated
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: all macros synth-pgv_port floorplan-pgv_port gpl-pgv_port place-pgv_port cts-pgv_port route-pgv_port finish-pgv_port gds-pgv_port ci-flow feed-points-pgv_port \
+.PHONY: all macros synth-pgv_port floorplan-pgv_port gpl-pgv_port place-pgv_port cts-pgv_port route-pgv_port finish-pgv_port gds-pgv_port eco-pgv_port ci-flow feed-points-pgv_port \
         eqcheck-pgv_port early early-pgv_port early-ecru_pgv check-floorplan signoff signoff-pgv_port clean-pgv_port
 
 all: gds-pgv_port
@@ -126,6 +126,10 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb scripts/merge_gds.py
 		> $(PORT_BUILD)/logs/gds.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 	@grep "^merge_gds:" $(PORT_BUILD)/logs/gds.log
 	@$(call picture,$(PORT_BUILD)/final.def,runs/pgv_port_route.png,$(PORT_MACRO_LEFS))
+
+# Repair on the extracted routes of the final database, in place; the GDS then follows it
+eco-pgv_port: $(PORT_BUILD)/final.odb
+	@$(call layout,pgv_port,eco)
 
 ci-flow: gpl-pgv_port
 

@@ -61,6 +61,7 @@ set macro_clock_buffer_offset 3.0
 # Repair. Flat timing read hold inside a partition a few ps worse than the partition alone.
 set hold_margin 5
 set setup_margin 5
+set eco_hold_margin 5
 
 # Global routing keeps a quarter of each layer free for the detailed route, and a layout whose global
 # routes miss timing by more than the floor is not routed in detail
