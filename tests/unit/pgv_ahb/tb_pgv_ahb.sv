@@ -378,6 +378,70 @@ module tb_pgv_ahb;
     end
   endtask
 
+  // Pull the pins low and offer a SEED_LOW write and a window write while the slave is in reset, which it must ignore
+  task automatic pins_low_with_noise(input bit core);
+    if (core) begin
+      core_rst_pin = 1'b0;
+      for (int port = 0; port < 4; port++) begin
+        for (int conn = 0; conn < 256; conn++) begin
+          model[port][conn] = '0;
+        end
+      end
+    end
+    fabric_rst_pin = 1'b0;
+    repeat (6) @(posedge fabric_clk);
+    results.delete();
+    queue_transfer(1'b1, 16'h0010, 32'hbad0_bad0);
+    queue_transfer(1'b1, 16'h4000 + 16'd4 * 77, 32'h0000_0077);
+    collect(2);
+    repeat (12) @(posedge fabric_clk);
+  endtask
+
+  // Release the pins between two fabric edges, after the last edge before the release has driven the first
+  // transfer queued next, so the first edge after the release takes it
+  task automatic release_with_transfers(input bit core, input bit fabric);
+    @(posedge fabric_clk);
+    results.delete();
+    fork
+      begin
+        #700;
+        if (core) begin
+          core_rst_pin = 1'b1;
+        end
+        if (fabric) begin
+          fabric_rst_pin = 1'b1;
+        end
+      end
+    join_none
+  endtask
+
+  // ID, window write and STATUS in the first cycles after the release
+  task automatic check_first_transfers(input int id_index, input int window_index, input int status_index);
+    if (results[id_index].error || results[id_index].data !== 32'h5047_5631) begin
+      fail($sformatf("ID read in the first cycles after the release: error %0d data %h", results[id_index].error,
+                     results[id_index].data));
+    end
+    if (!results[window_index].error || !results[window_index].error_first) begin
+      fail($sformatf("window write in the first cycles after the release: error %0d, first cycle error %0d",
+                     results[window_index].error, results[window_index].error_first));
+    end
+    if (results[status_index].error || results[status_index].data[0] !== 1'b0) begin
+      fail($sformatf("STATUS in the first cycles after the release: error %0d data %h", results[status_index].error,
+                     results[status_index].data));
+    end
+  endtask
+
+  // SEED_LOW write and its read back in the first cycles after the release
+  task automatic check_seed_low(input int write_index, input int read_index, input logic [31:0] expected);
+    if (results[write_index].error) begin
+      fail("SEED_LOW write in the first cycles after the release answered ERROR");
+    end
+    if (results[read_index].error || results[read_index].data !== expected) begin
+      fail($sformatf("SEED_LOW read %h (error %0d) after its write in the first cycles, expected %h",
+                     results[read_index].data, results[read_index].error, expected));
+    end
+  endtask
+
   initial begin
     result_t     result;
     logic [31:0] value;
@@ -571,6 +635,59 @@ module tb_pgv_ahb;
     wait_core_ready();
     check_counter(3, 3, "after fabric reset");
     score("fabric reset: SEED_LOW cleared, counters kept");
+
+    // Transfers in the first cycles after the fabric pin's release, before the synchronized reset has left
+    pins_low_with_noise(1'b0);
+    release_with_transfers(1'b0, 1'b1);
+    queue_transfer(1'b1, 16'h0010, 32'h1234_5678);
+    queue_transfer(1'b0, 16'h0004, 32'h0);
+    queue_transfer(1'b1, 16'h4000 + 16'd4 * 21, 32'h0000_0021);
+    queue_transfer(1'b0, 16'h0010, 32'h0);
+    queue_transfer(1'b0, 16'h0000, 32'h0);
+    collect(5);
+    check_seed_low(0, 3, 32'h1234_5678);
+    check_first_transfers(4, 2, 1);
+    check_configuration("first cycles after the fabric release");
+    wait_core_ready();
+    expect_okay(1'b0, 16'h0010, 32'h0, 32'h1234_5678, 1'b1);
+    score("fabric reset: a transfer in the first cycle after the pin's release is answered, SEED_LOW written then is kept");
+
+    // The same with both resets, a window write first
+    pins_low_with_noise(1'b1);
+    release_with_transfers(1'b1, 1'b1);
+    queue_transfer(1'b1, 16'h4000 + 16'h0400 + 16'd4 * 250, 32'h0000_1234);
+    queue_transfer(1'b0, 16'h0010, 32'h0);
+    queue_transfer(1'b0, 16'h0000, 32'h0);
+    queue_transfer(1'b1, 16'h0010, 32'h8765_4321);
+    queue_transfer(1'b0, 16'h0010, 32'h0);
+    queue_transfer(1'b0, 16'h0004, 32'h0);
+    collect(6);
+    if (results[1].error || results[1].data !== 32'h0) begin
+      fail($sformatf("SEED_LOW right after both resets: error %0d data %h", results[1].error, results[1].data));
+    end
+    check_seed_low(3, 4, 32'h8765_4321);
+    check_first_transfers(2, 0, 5);
+    check_configuration("first cycles after both releases");
+    wait_core_ready();
+    score("both resets: a window write in the first cycle after the pins' release gets ERROR");
+
+    // A SEED high word whose address phase meets the first edge with the fabric pin low, its data then left to noise
+    expect_okay(1'b1, 16'h0010, 32'h1111_2222);
+    @(posedge fabric_clk);
+    results.delete();
+    queue_transfer(1'b1, 16'h2004 + 16'd8 * 33, 32'h3333_4444);
+    #700;
+    fabric_rst_pin = 1'b0;
+    @(posedge fabric_clk);
+    #2;
+    ahb_hwdata = 32'hdead_0bad;
+    repeat (20) @(posedge fabric_clk);
+    fabric_rst_pin = 1'b1;
+    collect(1);
+    check_configuration("SEED write cut by the fabric reset");
+    wait_core_ready();
+    expect_okay(1'b0, 16'h0010, 32'h0, 32'h0, 1'b1);
+    score("fabric reset: a transfer at the first edge with the pin low is not taken");
 
     $display("DONE %0d passed, %0d failed", passed, failed);
     $finish;
