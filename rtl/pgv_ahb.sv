@@ -3,6 +3,7 @@
 module pgv_ahb (
   input  logic         fabric_clk,
   input  logic         fabric_rst_n,
+  input  logic         bus_rst_n,
   input  logic         scan_en,
 
   input  logic         ahb_hsel,
@@ -128,7 +129,7 @@ module pgv_ahb (
 
   // Transfer phases
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
+    if (!bus_rst_n) begin
       phase <= PHASE_IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
@@ -202,14 +203,15 @@ module pgv_ahb (
 
   // SEED_LOW, written at the end of the data phase
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
+    if (!bus_rst_n) begin
       seed_low <= 32'h0000_0000;
     end else if (phase == PHASE_SEED_LOW) begin
       seed_low <= ahb_hwdata;
     end
   end
 
-  // Counter holding register
+  // Counter holding register, on the synchronized reset to keep the pin off its clock gate. It can't load before the
+  // crossing has left reset.
   assign holding_load = (phase == PHASE_CORE) & request_done & ~request_error & (request_op == OP_READ);
 
   pgv_clock_gate u_holding_gate (
