@@ -456,6 +456,35 @@ module tb_pgv_stats;
     check_all("reset under traffic");
     score("a core reset under traffic clears every counter");
 
+    // A core reset in each cycle of a stream of one connection, then back-to-back records and reads of it: both
+    // macros of the counter must carry the same records
+    for (int offset = 0; offset < 16; offset++) begin
+      int port;
+      port = offset % 4;
+      repeat (12) plan(port, 8'd41);
+      repeat (offset) @(negedge core_clk);
+      apply_reset();
+      repeat (5) plan(port, 8'd41);
+      for (int index = 0; index < 6; index++) begin
+        plan(port, (index % 2 == 0) ? 8'd41 : 8'd43);
+      end
+      repeat (offset) @(negedge core_clk);
+      read_counter(port, 8'd41, value, issued, answered);
+      check_snapshot(port, 8'd41, value, issued, answered, $sformatf("read after a reset %0d cycles into a stream", offset));
+      drain();
+      read_counter(port, 8'd41, value, issued, answered);
+      if (value !== model[port][41] || value[103:80] !== 24'd8) begin
+        fail($sformatf("reset %0d cycles into a stream: port %0d conn 41 reads %h, expected %h with 8 segments", offset,
+                       port, value, model[port][41]));
+      end
+      read_counter(port, 8'd43, value, issued, answered);
+      if (value !== model[port][43]) begin
+        fail($sformatf("reset %0d cycles into a stream: port %0d conn 43 reads %h, expected %h", offset, port, value,
+                       model[port][43]));
+      end
+    end
+    score("records after a core reset in mid-stream count in both halves of the counter");
+
     $display("DONE %0d passed, %0d failed", passed, failed);
     $finish;
   end
