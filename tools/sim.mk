@@ -1,0 +1,51 @@
+# Simulator command lines of the checks
+
+BUILD ?= build
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+FOUR_STATE_SIM ?= poppy sim --threads 4 --build-threads 4
+CHECKS_BUILD := $(BUILD)/checks
+KIT_CELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+KIT_CELL_MODELS = $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)) $(KIT_CELL_DIR)/empty.v
+
+.PHONY: unit xcheck scan-shift scan-shift-pgv_port scan-shift-ecru_pgv
+
+# Unit tests, each in Verilator and in poppy
+unit:
+	@SIMULATOR="$(FOUR_STATE_SIM)" bash scripts/unit_tests.sh
+
+# Reset check of the block in poppy; XCHECK_RTL names copies of RTL files to run in place of the originals
+XCHECK_RTL ?=
+XCHECK_BUILD := $(CHECKS_BUILD)/xcheck$(if $(XCHECK_RTL),_replaced)
+
+xcheck:
+	@mkdir -p $(XCHECK_BUILD)
+	@$(PYTHON) scripts/xcheck.py files --design design.json $(addprefix --model ,$(sort $(wildcard sim/*.v))) \
+		--bench tests/checks/xcheck_tb.sv $(addprefix --replace ,$(XCHECK_RTL)) --out $(XCHECK_BUILD)/files.f
+	@echo "xcheck: poppy on ecru_pgv, log $(XCHECK_BUILD)/sim.log"
+	@timeout 300 $(FOUR_STATE_SIM) -f $(XCHECK_BUILD)/files.f --top xcheck_tb --seed 1 > $(XCHECK_BUILD)/sim.log 2>&1; \
+	$(PYTHON) scripts/xcheck.py judge --top-rtl rtl/ecru_pgv.sv --log $(XCHECK_BUILD)/sim.log --status $$?
+
+# Scan shift of a level's stitched netlist in Icarus, with the kit's cell models read in place:
+# $(1) level, $(2) log of the stitch stage, $(3) stitch stage, $(4) chains, $(5) clocks, $(6) more options.
+# SCAN_NETLIST_<level> names a netlist to run in place of the newest stitched one.
+scan_shift = \
+	work=$(CHECKS_BUILD)/scan_shift/$(1)$(if $(SCAN_NETLIST_$(1)),_given) && mkdir -p $$work && \
+	$(PYTHON) scripts/scan_shift.py prepare --build $(BUILD)/$(1) --record $(BUILD)/$(1)/logs/$(2).out \
+		--stitch-stage $(3) --chains $(4) $(addprefix --clock ,$(5)) $(6) \
+		$(if $(SCAN_NETLIST_$(1)),--netlist $(SCAN_NETLIST_$(1))) \
+		$(addprefix --model ,$(KIT_CELL_MODELS) sim/fakeram_256x64.v) --out $$work && \
+	echo "scan_shift: Icarus on $(1), log $$work/sim.log" && \
+	{ iverilog -g2005 -s scan_shift_bench -o $$work/sim.vvp -f $$work/files.f > $$work/sim.log 2>&1 && \
+	  timeout 300 vvp -n $$work/sim.vvp >> $$work/sim.log 2>&1; \
+	  $(PYTHON) scripts/scan_shift.py judge --out $$work --log $$work/sim.log --status $$?; }
+
+scan-shift: scan-shift-pgv_port $(if $(wildcard $(BUILD)/ecru_pgv/2_place.v),scan-shift-ecru_pgv)
+	@$(if $(wildcard $(BUILD)/ecru_pgv/2_place.v),,echo "scan_shift: the top has no stitched netlist yet, so only the partition was shifted")
+
+scan-shift-pgv_port:
+	@$(call scan_shift,pgv_port,gpl,2_gpl,16,core_clk)
+
+scan-shift-ecru_pgv:
+	@$(call scan_shift,ecru_pgv,place,2_place,8,core_clk fabric_clk,--stub-from $(BUILD)/pgv_port/2_gpl.v)
