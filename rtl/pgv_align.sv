@@ -8,7 +8,6 @@ module pgv_align (
   input  logic         in_last,
   input  logic [1:0]   in_shift,
   input  logic [4:0]   in_count,
-  input  logic [11:0]  in_beat,
   input  logic [127:0] in_data,
   input  logic [159:0] in_words,
   output logic [15:0]  valid_mask,
@@ -64,11 +63,12 @@ module pgv_align (
     end
   end
 
+  // Count the beats of a segment here, since they reach the compare back to back in order
   always_ff @(posedge clk) begin
     if (in_valid) begin
       compare_first <= in_first;
       compare_last <= in_last;
-      compare_beat <= in_beat;
+      compare_beat <= in_first ? 12'd0 : compare_beat + 12'd1;
       compare_hit <= beat_hit;
       compare_lane <= beat_lane;
     end

@@ -66,7 +66,6 @@ module pgv_front (
   output logic         beat_last,
   output logic [1:0]   beat_shift,
   output logic [4:0]   beat_count,
-  output logic [11:0]  beat_index,
   output logic [127:0] beat_data,
 
   // Generating lanes
@@ -139,9 +138,13 @@ module pgv_front (
   logic [7:0]   port_conn;
   logic [31:0]  port_seq;
   logic [15:0]  port_len;
+  logic         header_load;
+  logic         header_clk;
+  logic         segment_continues;
 
   assign rx_ready = rx_ready_q & ctx_available;
   assign rx_accept = rx_valid & rx_ready;
+  assign header_load = rx_accept & rx_first & ~segment_continues;
 
   // Capture every cycle; only an accepted beat is used
   always_ff @(posedge clk) begin
@@ -149,6 +152,19 @@ module pgv_front (
     port_first <= rx_first;
     port_last <= rx_last;
     port_error <= rx_error;
+  end
+
+  // Take the header only from a beat that starts a segment and hold it until the next one, at least
+  // two cycles later, so the window tracker reads it in the cycle after the allocation too
+  pgv_clock_gate u_header_gate (
+    .clk        (clk),
+    .enable     (header_load),
+    .force_open (~rst_n),
+    .scan_en    (scan_en),
+    .gclk       (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     port_conn <= rx_conn;
     port_seq <= rx_seq;
     port_len <= rx_len;
@@ -190,7 +206,6 @@ module pgv_front (
   logic [1:0]   stage1_shift;
   logic [15:0]  stage1_remaining;
   logic [4:0]   stage1_count;
-  logic [11:0]  stage1_index;
   logic [127:0] stage1_data;
   logic         stage1_clk;
 
@@ -198,11 +213,13 @@ module pgv_front (
   assign segment_start = port_valid & ~in_segment & port_first;
   assign segment_beat = port_valid & (in_segment | port_first);
 
+  assign segment_continues = segment_beat ? ~port_last : in_segment;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_segment <= 1'b0;
-    end else if (segment_beat) begin
-      in_segment <= ~port_last;
+    end else begin
+      in_segment <= segment_continues;
     end
   end
 
@@ -258,7 +275,7 @@ module pgv_front (
     end
   end
 
-  // Step the word base and the beat index from the segment's previous beat
+  // Step the word base from the segment's previous beat
   always_ff @(posedge stage1_clk) begin
     stage1_first <= segment_start;
     stage1_last <= port_last;
@@ -266,7 +283,6 @@ module pgv_front (
     stage1_shift <= segment_start ? port_seq[1:0] : stage1_shift;
     stage1_remaining <= beat_remaining;
     stage1_count <= beat_bytes;
-    stage1_index <= segment_start ? 12'd0 : stage1_index + 12'd1;
     stage1_data <= port_data;
   end
 
@@ -280,7 +296,6 @@ module pgv_front (
   logic [LANE_STAGES:0]       delay_last;
   logic [LANE_STAGES:0][1:0]  delay_shift;
   logic [LANE_STAGES:0][4:0]  delay_count;
-  logic [LANE_STAGES:0][11:0] delay_index;
   logic [127:0]               delay_data [LANE_STAGES+1];
 
   pgv_clock_gate u_ver_gate (
@@ -303,7 +318,6 @@ module pgv_front (
   logic         ver_last;
   logic [1:0]   ver_shift;
   logic [4:0]   ver_count;
-  logic [11:0]  ver_beat;
   logic [127:0] ver_data;
 
   // Take the key from the seed copy on a first beat and hold it for the rest
@@ -316,7 +330,6 @@ module pgv_front (
     ver_last <= stage1_last;
     ver_shift <= stage1_shift;
     ver_count <= stage1_count;
-    ver_beat <= stage1_index;
     ver_data <= stage1_data;
   end
 
@@ -325,7 +338,6 @@ module pgv_front (
   assign delay_last[0] = ver_last;
   assign delay_shift[0] = ver_shift;
   assign delay_count[0] = ver_count;
-  assign delay_index[0] = ver_beat;
   assign delay_data[0] = ver_data;
 
   // Delay the beat by the lane depth
@@ -336,7 +348,6 @@ module pgv_front (
     logic         last_q;
     logic [1:0]   shift_q;
     logic [4:0]   count_q;
-    logic [11:0]  index_q;
     logic [127:0] data_q;
 
     pgv_clock_gate u_gate (
@@ -362,7 +373,6 @@ module pgv_front (
       last_q <= delay_last[stage];
       shift_q <= delay_shift[stage];
       count_q <= delay_count[stage];
-      index_q <= delay_index[stage];
       data_q <= delay_data[stage];
     end
 
@@ -370,7 +380,6 @@ module pgv_front (
     assign delay_last[stage+1] = last_q;
     assign delay_shift[stage+1] = shift_q;
     assign delay_count[stage+1] = count_q;
-    assign delay_index[stage+1] = index_q;
     assign delay_data[stage+1] = data_q;
   end
 
@@ -379,7 +388,6 @@ module pgv_front (
   assign beat_last = delay_last[LANE_STAGES];
   assign beat_shift = delay_shift[LANE_STAGES];
   assign beat_count = delay_count[LANE_STAGES];
-  assign beat_index = delay_index[LANE_STAGES];
   assign beat_data = delay_data[LANE_STAGES];
 
   //--------------------------------------------------------------------------

@@ -107,7 +107,6 @@ module pgv_port #(
   logic         beat_last;
   logic [1:0]   beat_shift;
   logic [4:0]   beat_count;
-  logic [11:0]  beat_index;
   logic [127:0] beat_data;
   logic [15:0]  beat_mask;
 
@@ -191,7 +190,6 @@ module pgv_port #(
     .beat_last         (beat_last),
     .beat_shift        (beat_shift),
     .beat_count        (beat_count),
-    .beat_index        (beat_index),
     .beat_data         (beat_data),
     .gen_enable        (gen_enable),
     .gen_valid         (gen_valid),
@@ -256,7 +254,6 @@ module pgv_port #(
     .in_last       (beat_last),
     .in_shift      (beat_shift),
     .in_count      (beat_count),
-    .in_beat       (beat_index),
     .in_data       (beat_data),
     .in_words      (ver_words),
     .valid_mask    (beat_mask),

@@ -138,12 +138,8 @@ module pgv_window #(
   logic [CONTEXTS-1:0]   free_onehot;
   logic [COUNT_BITS-1:0] used_count;
 
-  // Stage 1, segment registered at allocation
+  // Stage 1: the front end holds the segment's header for the cycle after the allocation
   logic        stage1_valid;
-  logic        stage1_clock;
-  logic [7:0]  stage1_conn;
-  logic [31:0] stage1_start;
-  logic [15:0] stage1_length;
   index_t      stage1_index;
 
   // Stage 2, base state (macro data or an older context) and the forwarding choice
@@ -218,19 +214,10 @@ module pgv_window #(
     end
   end
 
-  pgv_clock_gate u_stage1_gate (
-    .clk        (clk),
-    .enable     (alloc_valid),
-    .force_open (reset_active),
-    .scan_en    (scan_en),
-    .gclk       (stage1_clock)
-  );
-
-  always_ff @(posedge stage1_clock) begin
-    stage1_conn <= alloc_conn;
-    stage1_start <= alloc_seq;
-    stage1_length <= alloc_len;
-    stage1_index <= alloc_pointer;
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      stage1_index <= alloc_pointer;
+    end
   end
 
   // Forwarding match, one cycle ahead of U1
@@ -255,7 +242,7 @@ module pgv_window #(
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       match[i] = allocated[i] && !rx_error[i] && !length_error[i] && !superseded[i]
-                 && (context_conn[i] == stage1_conn) && (stage1_index != index_t'(i));
+                 && (context_conn[i] == alloc_conn) && (stage1_index != index_t'(i));
       below[i] = index_t'(i) < stage1_index;
     end
   end
@@ -306,7 +293,7 @@ module pgv_window #(
     .gclk       (stage2_clock)
   );
 
-  assign stage1_end = stage1_start + {16'h0000, stage1_length};
+  assign stage1_end = alloc_seq + {16'h0000, alloc_len};
 
   // Keep one copy of the U2 choice per field to bound its fanout. The reach compare E + 2^24 - 1 < e
   // is taken as E < e - (2^24 - 1), so the loop holds no adder.
@@ -318,10 +305,10 @@ module pgv_window #(
     base_b2 <= use_context ? restore(pick_edge[31:24], pick_b2) : expand(window_rdata[31:0], window_rdata[127:104]);
     base_r1_used <= use_context ? pick_r1_used : (window_rdata[55:32] != window_rdata[79:56]);
     base_r2_used <= use_context ? pick_r2_used : (window_rdata[103:80] != window_rdata[127:104]);
-    stage2_start <= stage1_start;
+    stage2_start <= alloc_seq;
     stage2_end <= stage1_end;
     stage2_end_less_reach <= stage1_end - REACH;
-    stage2_length <= stage1_length;
+    stage2_length <= alloc_len;
     stage2_index <= stage1_index;
     select_previous <= {6{youngest[stage1_previous]}};
   end

@@ -16,7 +16,6 @@ module tb_pgv_align;
   logic         in_last;
   logic [1:0]   in_shift;
   logic [4:0]   in_count;
-  logic [11:0]  in_beat;
   logic [127:0] in_data;
   logic [159:0] in_words;
   logic [15:0]  valid_mask;
@@ -42,7 +41,6 @@ module tb_pgv_align;
     .in_last       (in_last),
     .in_shift      (in_shift),
     .in_count      (in_count),
-    .in_beat       (in_beat),
     .in_data       (in_data),
     .in_words      (in_words),
     .valid_mask    (valid_mask),
@@ -110,7 +108,6 @@ module tb_pgv_align;
       in_last = beat == beats - 1;
       in_shift = start[1:0];
       in_count = remaining >= 16 ? 5'd16 : 5'(remaining < 0 ? 0 : remaining);
-      in_beat = 12'(beat);
       if (in_last) begin
         expected.push_back('{mismatch: mismatch, offset: offset, cycle: cycle});
         if (mismatch) hits++;
@@ -130,7 +127,6 @@ module tb_pgv_align;
     in_last = 1'b0;
     in_shift = '0;
     in_count = '0;
-    in_beat = '0;
     in_data = '0;
     in_words = '0;
     cycle = 0;
@@ -181,8 +177,7 @@ module tb_pgv_align;
           in_last = beat == 1;
           in_shift = base[1:0];
           in_count = 5'd16;
-          in_beat = 12'(beat);
-          if (in_last) expected.push_back('{mismatch: 1'b1, offset: 16'(position), cycle: cycle});
+              if (in_last) expected.push_back('{mismatch: 1'b1, offset: 16'(position), cycle: cycle});
           @(negedge clk);
         end
         in_valid = 1'b0;

@@ -115,7 +115,6 @@ module tb_pgv_front;
     .beat_last         (),
     .beat_shift        (),
     .beat_count        (),
-    .beat_index        (),
     .beat_data         (),
     .gen_enable        (),
     .gen_valid         (),
@@ -163,6 +162,7 @@ module tb_pgv_front;
   bit     expect_read;
   logic [7:0] read_conn;
   bit     expect_alloc;
+  bit     header_held;
   logic [31:0] expect_seq;
   logic [15:0] expect_len;
   bit     expect_last;
@@ -325,6 +325,13 @@ module tb_pgv_front;
     end else if (expect_alloc && (alloc_conn !== read_conn || alloc_seq !== expect_seq || alloc_len !== expect_len)) begin
       errors_signal++;
     end
+
+    // The window tracker reads the header again in the cycle after the allocation
+    if (header_held && (alloc_conn !== read_conn || alloc_seq !== expect_seq || alloc_len !== expect_len)) begin
+      errors_signal++;
+      $display("cycle %0d: segment header changed in the cycle after its allocation", cycle);
+    end
+    header_held = expect_alloc;
     if (last_valid !== expect_last) begin
       errors_signal++;
       $display("cycle %0d: last_valid %b, expected %b", cycle, last_valid, expect_last);
