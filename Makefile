@@ -64,10 +64,10 @@ $(MACRO_STAMP): scripts/trim_macros.py
 	@$(PYTHON) scripts/trim_macros.py --platform $(PLATFORM_DIR) --out $(MACRO_DIR) $(addprefix --use ,$(MACROS))
 	@touch $@
 
-# Layout picture with the open GUI: $(1) DEF, $(2) PNG, $(3) macro LEFs
+# Layout picture with the open GUI: $(1) DEF, $(2) PNG, $(3) macro LEFs, $(4) 1 to show the wires
 picture = \
 	mkdir -p $(dir $(2)) && \
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(3)" PICTURE_DEF=$(1) \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(3)" PICTURE_DEF=$(1) PICTURE_ROUTES=$(or $(4),0) \
 	PICTURE_WIDTH=640 PICTURE_PNG=$(2) openroad -no_init -no_splash -exit scripts/save_picture.tcl > $(2).log 2>&1 \
 	|| { tail -5 $(2).log; exit 1; }; rm -f $(2).log; echo "picture $(2)"
 
@@ -125,7 +125,7 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb scripts/merge_gds.py
 		$(addprefix --black-box ,$(MACROS)) --top-layer 6 --def $(PORT_BUILD)/final.def --top pgv_port --out $@ \
 		> $(PORT_BUILD)/logs/gds.log 2>&1 || { tail -20 $(PORT_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 	@grep "^merge_gds:" $(PORT_BUILD)/logs/gds.log
-	@$(call picture,$(PORT_BUILD)/final.def,runs/pgv_port_route.png,$(PORT_MACRO_LEFS))
+	@$(call picture,$(PORT_BUILD)/final.def,runs/pgv_port_route.png,$(PORT_MACRO_LEFS),1)
 
 # Repair on the extracted routes of the final database, in place; the GDS then follows it
 eco-pgv_port: $(PORT_BUILD)/final.odb

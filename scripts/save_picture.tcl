@@ -19,6 +19,13 @@ proc draw_picture {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+
+  # Show the signal and clock wires of a routed layout
+  if {[info exists ::env(PICTURE_ROUTES)] && $::env(PICTURE_ROUTES)} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+  }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 gui::show draw_picture false

@@ -10,7 +10,10 @@ set_wire_rc -clock -layer $clock_layer
 # Global route on M2 to M6
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_layer_adjustment
-global_route -congestion_report_file $build/reports/groute_congestion.rpt
+
+# The global router stops with an error on any overflow, so a route that returns has none
+global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbose
+flow_note "global route: no overflow on $min_routing_layer to $max_routing_layer"
 estimate_parasitics -global_routing
 flow_note "global route: worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
@@ -21,7 +24,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 
 # Judge the global routes before the detailed route
