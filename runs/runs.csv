@@ -6,3 +6,5 @@ ecru_pgv-place-2,ecru_pgv,detailed placement,63.8,0,4.5,,,3732,21011
 pgv_port-pdn-1,pgv_port,detailed placement,30.0,0,14.4,0.099,,5161,29446
 ecru_pgv-drop-1,ecru_pgv,detailed placement,67.3,0,3.6,,,3763,21457
 ecru_pgv-place-3,ecru_pgv,detailed placement,67.3,0,3.6,,,3763,21457
+pgv_port-route-1,pgv_port,global route,6.7,0,6.9,0,,4873,30607
+pgv_port-route-1,pgv_port,sign-off,22.0,0,6.6,0,0,4927,31142
