@@ -50,7 +50,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all macros synth-pgv_port floorplan-pgv_port gpl-pgv_port place-pgv_port cts-pgv_port route-pgv_port finish-pgv_port gds-pgv_port eco-pgv_port ci-flow feed-points-pgv_port \
-        eqcheck-pgv_port early early-pgv_port early-ecru_pgv check-floorplan signoff signoff-pgv_port clean-pgv_port
+        eqcheck-pgv_port early early-pgv_port early-ecru_pgv check-floorplan check-gds signoff signoff-pgv_port clean-pgv_port
 
 all: gds-pgv_port
 
@@ -156,6 +156,10 @@ early-ecru_pgv: $(TOP_EARLY_INPUT)
 check-floorplan: $(PORT_BUILD)/2_gpl.odb
 	@$(PYTHON) scripts/check_floorplan.py --settings flow/pgv_port/settings.tcl --def $(PORT_BUILD)/2_gpl.def --pending signoff/pending
 	@$(PYTHON) tests/flow/run_bad_inputs.py
+
+# The GDS merge on good and bad inputs
+check-gds: $(MACRO_STAMP) scripts/merge_gds.py
+	@PLATFORM_DIR=$(PLATFORM_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(PYTHON) tests/flow/run_merge_inputs.py
 
 # Sign-off of every level; the top's include adds its own prerequisites
 signoff: signoff-pgv_port
