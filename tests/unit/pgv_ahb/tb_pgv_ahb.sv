@@ -17,6 +17,8 @@ module tb_pgv_ahb;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
+  logic         bus_hready;
+  bit           default_ready;
   logic [7:0]   scan_out;
 
   ecru_pgv dut (
@@ -32,7 +34,7 @@ module tb_pgv_ahb;
     .ahb_hburst    (3'd0),
     .ahb_hprot     (4'd3),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (bus_hready),
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
@@ -58,6 +60,9 @@ module tb_pgv_ahb;
       #1000 fabric_clk = 1'b0;
     end
   end
+
+  // Bus HREADY: the slave's own, or a default slave's while default_ready is set
+  assign bus_hready = default_ready | ahb_hreadyout;
 
   int errors;
   int checks_before;
@@ -96,6 +101,7 @@ module tb_pgv_ahb;
     bit          error_first;
     logic [31:0] data;
     int          waits;
+    int          address_waits;
   } result_t;
 
   transfer_t pending [$];
@@ -103,8 +109,12 @@ module tb_pgv_ahb;
   bit        phase_valid;
   transfer_t phase;
   int        phase_waits;
+  int        phase_address_waits;
+  int        address_waits;
   bit        phase_error_first;
+  bit        offer_in_waits;
   logic      seen_ready;
+  logic      seen_slave_reset_n;
   logic      seen_resp;
   logic [31:0] seen_rdata;
   bit        protocol_checked;
@@ -117,17 +127,61 @@ module tb_pgv_ahb;
     ahb_hsize = 3'd2;
     ahb_hwdata = '0;
     phase_valid = 1'b0;
+    address_waits = 0;
+    offer_in_waits = 1'b0;
+    default_ready = 1'b0;
   end
 
   // Outputs are registered, so the value at the falling edge is the one the next rising edge sees
   always @(negedge fabric_clk) begin
-    seen_ready = ahb_hreadyout;
+    seen_ready = bus_hready;
+    seen_slave_reset_n = dut.u_ahb.fabric_rst_n;
     seen_resp = ahb_hresp;
     seen_rdata = ahb_hrdata;
   end
 
+  // Check that every edge which finds the slave in reset leaves it idle with HREADYOUT low
+  bit watch_reset;
+
+  initial begin
+    watch_reset = 1'b0;
+  end
+
+  always @(posedge fabric_clk) begin
+    #2;
+    if (watch_reset && seen_slave_reset_n !== 1'b1) begin
+      if (dut.u_ahb.phase !== 3'd0 || dut.u_ahb.request_valid !== 1'b0 || ahb_hreadyout !== 1'b0) begin
+        fail($sformatf("edge in reset left phase %0d, request_valid %b, hreadyout %b", dut.u_ahb.phase,
+                       dut.u_ahb.request_valid, ahb_hreadyout));
+      end
+    end
+  end
+
+  // Drive the next queued address phase, or an idle bus
+  task automatic drive_next();
+    if (pending.size() > 0) begin
+      transfer_t next;
+      next = pending.pop_front();
+      ahb_hsel = 1'b1;
+      ahb_haddr = next.address;
+      ahb_htrans = next.kind;
+      ahb_hwrite = next.write;
+      ahb_hsize = next.size;
+      pending_data = next.data;
+    end else begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_haddr = 16'hffff;
+    end
+  endtask
+
+  // With offer_in_waits set, an idle address phase is changed to the next transfer during wait states, as AHB-Lite
+  // allows
   always @(posedge fabric_clk) begin
     #1;
+    if (ahb_hsel && ahb_htrans[1] && seen_ready !== 1'b1) begin
+      address_waits++;
+    end
     if (phase_valid && seen_ready !== 1'b1) begin
       phase_waits++;
       phase_error_first = (seen_resp === 1'b1);
@@ -139,6 +193,7 @@ module tb_pgv_ahb;
         result.error_first = phase_error_first;
         result.data = seen_rdata;
         result.waits = phase_waits;
+        result.address_waits = phase_address_waits;
         results.push_back(result);
       end
       phase_valid = 1'b0;
@@ -147,27 +202,18 @@ module tb_pgv_ahb;
         phase.write = ahb_hwrite;
         phase.data = 32'h0;
         phase_waits = 0;
+        phase_address_waits = address_waits;
         phase_error_first = 1'b0;
       end
+      address_waits = 0;
       if (phase_valid) begin
         ahb_hwdata = pending_data;
       end else begin
         ahb_hwdata = 32'hdead_beef;
       end
-      if (pending.size() > 0) begin
-        transfer_t next;
-        next = pending.pop_front();
-        ahb_hsel = 1'b1;
-        ahb_haddr = next.address;
-        ahb_htrans = next.kind;
-        ahb_hwrite = next.write;
-        ahb_hsize = next.size;
-        pending_data = next.data;
-      end else begin
-        ahb_hsel = 1'b0;
-        ahb_htrans = 2'b00;
-        ahb_haddr = 16'hffff;
-      end
+      drive_next();
+    end else if (offer_in_waits && !(ahb_hsel && ahb_htrans[1]) && pending.size() > 0) begin
+      drive_next();
     end
   end
 
@@ -378,7 +424,8 @@ module tb_pgv_ahb;
     end
   endtask
 
-  // Pull the pins low and offer a SEED_LOW write and a window write while the slave is in reset, which it must ignore
+  // Pull the pins low and offer a SEED_LOW write and a window write on a default slave's HREADY while the slave is in
+  // reset, which it must ignore. Then hand HREADY back to the slave and let the master offer transfers in wait states.
   task automatic pins_low_with_noise(input bit core);
     if (core) begin
       core_rst_pin = 1'b0;
@@ -390,15 +437,19 @@ module tb_pgv_ahb;
     end
     fabric_rst_pin = 1'b0;
     repeat (6) @(posedge fabric_clk);
+    default_ready = 1'b1;
     results.delete();
     queue_transfer(1'b1, 16'h0010, 32'hbad0_bad0);
     queue_transfer(1'b1, 16'h4000 + 16'd4 * 77, 32'h0000_0077);
     collect(2);
     repeat (12) @(posedge fabric_clk);
+    default_ready = 1'b0;
+    offer_in_waits = 1'b1;
+    watch_reset = 1'b1;
   endtask
 
   // Release the pins between two fabric edges, after the last edge before the release has driven the first
-  // transfer queued next, so the first edge after the release takes it
+  // transfer queued next, so it is offered at the first edge after the release
   task automatic release_with_transfers(input bit core, input bit fabric);
     @(posedge fabric_clk);
     results.delete();
@@ -431,6 +482,19 @@ module tb_pgv_ahb;
     end
   endtask
 
+  // Check that the first transfer after the release waited in its address phase, for the synchronized reset and one
+  // cycle more at most
+  task automatic check_first_wait(input int index);
+    $display("note: the first transfer after the release waited %0d cycles in its address phase",
+             results[index].address_waits);
+    if (results[index].address_waits == 0) begin
+      fail("the first transfer after the release was taken without a wait state");
+    end
+    if (results[index].address_waits > 5) begin
+      fail($sformatf("the first transfer after the release waited %0d cycles", results[index].address_waits));
+    end
+  endtask
+
   // SEED_LOW write and its read back in the first cycles after the release
   task automatic check_seed_low(input int write_index, input int read_index, input logic [31:0] expected);
     if (results[write_index].error) begin
@@ -446,6 +510,8 @@ module tb_pgv_ahb;
     result_t     result;
     logic [31:0] value;
     logic [31:0] seed_low;
+    int          taken_count;
+    int          ignored_count;
     errors = 0;
     checks_before = 0;
     passed = 0;
@@ -636,7 +702,7 @@ module tb_pgv_ahb;
     check_counter(3, 3, "after fabric reset");
     score("fabric reset: SEED_LOW cleared, counters kept");
 
-    // Transfers in the first cycles after the fabric pin's release, before the synchronized reset has left
+    // Transfers offered from the first cycle after the fabric pin's release, before the synchronized reset has left
     pins_low_with_noise(1'b0);
     release_with_transfers(1'b0, 1'b1);
     queue_transfer(1'b1, 16'h0010, 32'h1234_5678);
@@ -645,12 +711,14 @@ module tb_pgv_ahb;
     queue_transfer(1'b0, 16'h0010, 32'h0);
     queue_transfer(1'b0, 16'h0000, 32'h0);
     collect(5);
+    check_first_wait(0);
     check_seed_low(0, 3, 32'h1234_5678);
     check_first_transfers(4, 2, 1);
     check_configuration("first cycles after the fabric release");
+    offer_in_waits = 1'b0;
     wait_core_ready();
     expect_okay(1'b0, 16'h0010, 32'h0, 32'h1234_5678, 1'b1);
-    score("fabric reset: a transfer in the first cycle after the pin's release is answered, SEED_LOW written then is kept");
+    score("fabric reset: a transfer offered in the first cycle after the pin's release waits with hreadyout low, then gets its normal answer; SEED_LOW written then is kept");
 
     // The same with both resets, a window write first
     pins_low_with_noise(1'b1);
@@ -662,32 +730,96 @@ module tb_pgv_ahb;
     queue_transfer(1'b0, 16'h0010, 32'h0);
     queue_transfer(1'b0, 16'h0004, 32'h0);
     collect(6);
+    check_first_wait(0);
     if (results[1].error || results[1].data !== 32'h0) begin
       fail($sformatf("SEED_LOW right after both resets: error %0d data %h", results[1].error, results[1].data));
     end
     check_seed_low(3, 4, 32'h8765_4321);
     check_first_transfers(2, 0, 5);
     check_configuration("first cycles after both releases");
+    offer_in_waits = 1'b0;
     wait_core_ready();
-    score("both resets: a window write in the first cycle after the pins' release gets ERROR");
+    score("both resets: a window write offered in the first cycle after the pins' release waits, then gets ERROR");
 
-    // A SEED high word whose address phase meets the first edge with the fabric pin low, its data then left to noise
-    expect_okay(1'b1, 16'h0010, 32'h1111_2222);
-    @(posedge fabric_clk);
-    results.delete();
-    queue_transfer(1'b1, 16'h2004 + 16'd8 * 33, 32'h3333_4444);
-    #700;
-    fabric_rst_pin = 1'b0;
-    @(posedge fabric_clk);
-    #2;
-    ahb_hwdata = 32'hdead_0bad;
-    repeat (20) @(posedge fabric_clk);
-    fabric_rst_pin = 1'b1;
-    collect(1);
-    check_configuration("SEED write cut by the fabric reset");
-    wait_core_ready();
-    expect_okay(1'b0, 16'h0010, 32'h0, 32'h0, 1'b1);
-    score("fabric reset: a transfer at the first edge with the pin low is not taken");
+    // SEED high words whose address phases meet the first edges with the fabric pin low. The slave takes those that
+    // come before its synchronized reset, and each is applied once or never; it ignores the later ones.
+    taken_count = 0;
+    ignored_count = 0;
+    for (int lead = 0; lead < 4; lead++) begin
+      logic [7:0]  conn;
+      logic [31:0] low;
+      logic [31:0] high;
+      bit          offered;
+      bit          in_reset;
+      bit          taken;
+      int          applied;
+      conn = 8'd33 + 8'(lead);
+      low = 32'h1111_2222 + 32'(lead);
+      high = 32'h3333_4444 + 32'(lead);
+      expect_okay(1'b1, 16'h0010, low);
+      @(posedge fabric_clk);
+      results.delete();
+      fork
+        begin
+          #700;
+          fabric_rst_pin = 1'b0;
+        end
+      join_none
+      repeat (lead) @(posedge fabric_clk);
+      queue_transfer(1'b1, 16'h2004 + 16'd8 * 16'(conn), high);
+
+      // Sample the slave's reset and HREADY before the edge that sees the address phase
+      @(negedge fabric_clk);
+      offered = (bus_hready === 1'b1);
+      in_reset = (dut.u_ahb.fabric_rst_n !== 1'b1);
+      @(posedge fabric_clk);
+      #2;
+      taken = (dut.u_ahb.request_valid === 1'b1);
+      repeat (20) @(posedge fabric_clk);
+      fabric_rst_pin = 1'b1;
+      collect(1);
+
+      repeat (100) @(posedge core_clk);
+      applied = configured(0) - checked_cfg[0];
+      $display("note: lead %0d: slave in reset %0d, taken %0d, applied %0d", lead, in_reset, taken, applied);
+      if (!offered) begin
+        fail($sformatf("lead %0d: the address phase met HREADY low", lead));
+      end
+      if (in_reset && taken) begin
+        fail($sformatf("lead %0d: the slave took a transfer in reset", lead));
+      end
+      if (!in_reset && !taken) begin
+        fail($sformatf("lead %0d: the slave took no transfer before its synchronized reset", lead));
+      end
+      if (applied > 1 || (applied == 1 && !taken)) begin
+        fail($sformatf("lead %0d: %0d requests applied, taken %0d", lead, applied, taken));
+      end
+      if (applied == 1 && configuration(0, checked_cfg[0]) !== {2'd0, conn, high, low}) begin
+        fail($sformatf("lead %0d: applied %h, expected %h", lead, configuration(0, checked_cfg[0]),
+                       {2'd0, conn, high, low}));
+      end
+      for (int port = 1; port < 4; port++) begin
+        if (configured(port) != checked_cfg[port]) begin
+          fail($sformatf("lead %0d: port %0d took a request", lead, port));
+        end
+      end
+      for (int port = 0; port < 4; port++) begin
+        checked_cfg[port] = configured(port);
+      end
+      if (taken) begin
+        taken_count++;
+      end
+      if (in_reset) begin
+        ignored_count++;
+      end
+
+      wait_core_ready();
+      expect_okay(1'b0, 16'h0010, 32'h0, 32'h0, 1'b1);
+    end
+    if (taken_count == 0 || ignored_count == 0) begin
+      fail($sformatf("the leads gave %0d taken and %0d in reset, both expected", taken_count, ignored_count));
+    end
+    score("fabric reset: a transfer offered before the synchronized reset is taken and applied once or never, and none is taken in reset");
 
     $display("DONE %0d passed, %0d failed", passed, failed);
     $finish;
