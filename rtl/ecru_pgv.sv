@@ -166,7 +166,6 @@ module ecru_pgv (
 
   logic             top_core_rst_n;
   logic             top_fabric_rst_n;
-  logic             bus_rst_n;
   logic [3:0]       port_rst_n;
 
   logic             request_valid;
@@ -233,7 +232,6 @@ module ecru_pgv (
     .fabric_rst_n     (fabric_rst_n),
     .top_core_rst_n   (top_core_rst_n),
     .top_fabric_rst_n (top_fabric_rst_n),
-    .bus_rst_n        (bus_rst_n),
     .port_rst_n       (port_rst_n)
   );
 
@@ -241,7 +239,6 @@ module ecru_pgv (
   pgv_ahb u_ahb (
     .fabric_clk    (fabric_clk),
     .fabric_rst_n  (top_fabric_rst_n),
-    .bus_rst_n     (bus_rst_n),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),

@@ -3,7 +3,6 @@
 module pgv_ahb (
   input  logic         fabric_clk,
   input  logic         fabric_rst_n,
-  input  logic         bus_rst_n,
   input  logic         scan_en,
 
   input  logic         ahb_hsel,
@@ -128,10 +127,13 @@ module pgv_ahb (
   end
 
   // Transfer phases
+  // Drive HREADYOUT low in reset, against the AHB-Lite rule, so that a master offering a transfer between the pin's
+  // release and the end of the synchronized reset holds its address phase until the slave can take it. After a bus
+  // reset the interconnect selects its default slave, so only a master that has selected this slave sees the level.
   always_ff @(posedge fabric_clk) begin
-    if (!bus_rst_n) begin
+    if (!fabric_rst_n) begin
       phase <= PHASE_IDLE;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= 32'h0000_0000;
     end else begin
@@ -203,15 +205,14 @@ module pgv_ahb (
 
   // SEED_LOW, written at the end of the data phase
   always_ff @(posedge fabric_clk) begin
-    if (!bus_rst_n) begin
+    if (!fabric_rst_n) begin
       seed_low <= 32'h0000_0000;
     end else if (phase == PHASE_SEED_LOW) begin
       seed_low <= ahb_hwdata;
     end
   end
 
-  // Counter holding register, on the synchronized reset to keep the pin off its clock gate. It can't load before the
-  // crossing has left reset.
+  // Counter holding register
   assign holding_load = (phase == PHASE_CORE) & request_done & ~request_error & (request_op == OP_READ);
 
   pgv_clock_gate u_holding_gate (

@@ -7,7 +7,6 @@ module pgv_reset (
   input  logic       fabric_rst_n,
   output logic       top_core_rst_n,
   output logic       top_fabric_rst_n,
-  output logic       bus_rst_n,
   output logic [3:0] port_rst_n
 );
 
@@ -42,11 +41,6 @@ module pgv_reset (
   always_ff @(posedge fabric_clk) begin
     top_fabric_rst_n <= fabric_synced;
   end
-
-  // Reset the AHB slave on the pin itself, as the bus master sees it, so the slave takes no transfer at an edge where
-  // the pin is low and answers one in the first cycle after the release. Its reset state is its idle state, so the
-  // pin changes none of its flops while the bus is idle. The crossing keeps the synchronized reset.
-  assign bus_rst_n = fabric_rst_n;
 
   // Pipeline the core reset east along the south strip, one stage per partition span
   always_ff @(posedge core_clk) begin

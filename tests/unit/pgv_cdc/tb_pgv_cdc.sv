@@ -53,7 +53,6 @@ module tb_pgv_cdc;
     .fabric_rst_n     (fabric_rst_pin),
     .top_core_rst_n   (top_core_rst_n),
     .top_fabric_rst_n (top_fabric_rst_n),
-    .bus_rst_n        (),
     .port_rst_n       (port_rst_n)
   );
 
