@@ -27,7 +27,7 @@ xcheck:
 	@timeout 300 $(FOUR_STATE_SIM) -f $(XCHECK_BUILD)/files.f --top xcheck_tb --seed 1 > $(XCHECK_BUILD)/sim.log 2>&1; \
 	$(PYTHON) scripts/xcheck.py judge --top-rtl rtl/ecru_pgv.sv --log $(XCHECK_BUILD)/sim.log --status $$?
 
-# Scan shift of a level's stitched netlist in Icarus, with the kit's cell models read in place:
+# Scan shift of a level's stitched netlist in poppy, with the kit's cell models read in place:
 # $(1) level, $(2) log of the stitch stage, $(3) stitch stage, $(4) chains, $(5) clocks, $(6) more options.
 # SCAN_NETLIST_<level> names a netlist to run in place of the newest stitched one.
 scan_shift = \
@@ -36,9 +36,8 @@ scan_shift = \
 		--stitch-stage $(3) --chains $(4) $(addprefix --clock ,$(5)) $(6) \
 		$(if $(SCAN_NETLIST_$(1)),--netlist $(SCAN_NETLIST_$(1))) \
 		$(addprefix --model ,$(KIT_CELL_MODELS) sim/fakeram_256x64.v) --out $$work && \
-	echo "scan_shift: Icarus on $(1), log $$work/sim.log" && \
-	{ iverilog -g2005 -s scan_shift_bench -o $$work/sim.vvp -f $$work/files.f > $$work/sim.log 2>&1 && \
-	  timeout 300 vvp -n $$work/sim.vvp >> $$work/sim.log 2>&1; \
+	echo "scan_shift: poppy on $(1), log $$work/sim.log" && \
+	{ timeout 300 $(FOUR_STATE_SIM) -f $$work/files.f --top scan_shift_bench --seed 1 > $$work/sim.log 2>&1; \
 	  $(PYTHON) scripts/scan_shift.py judge --out $$work --log $$work/sim.log --status $$?; }
 
 scan-shift: scan-shift-pgv_port $(if $(wildcard $(BUILD)/ecru_pgv/2_place.v),scan-shift-ecru_pgv)
