@@ -129,6 +129,8 @@ AHB-Lite slave
 
 The slave runs on ``fabric_clk``. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. The slave answers an ERROR in two cycles (``hreadyout`` low with ``hresp`` high, then both high) to a transfer with ``hsize`` other than 2, an address that is not word-aligned or not in the map, a read of a write-only register, a write of a read-only one, and an access that needs the core side while the core is in reset or clearing its memories (``STATUS.core_ready`` low). Read data is zero on an ERROR.
 
+While its fabric reset is asserted, the slave drives ``hreadyout`` low and takes no transfer. This departs from AHB-Lite, which asks a slave to hold HREADYOUT high in reset. It is harmless to the bus, because after a reset the interconnect selects its default slave, so the low level reaches the bus only through a data phase that has selected this slave. The slave takes no transfer at the first three fabric_clk edges after ``fabric_rst_n`` rises (four when its synchronizer resolves late) and raises ``hreadyout`` at the next edge, so a transfer whose address phase waits on ``hreadyout`` is taken then and answered normally. A transfer whose address phase the bus accepts on another slave's HREADY in those cycles is not taken, and its data phase ends with OKAY and no effect, so the fabric master must not address the block in the first four fabric_clk cycles after the release unless ``hreadyout`` drives its HREADY.
+
 Register map
 ------------
 
@@ -188,10 +190,10 @@ Each reset must be held low for at least 32 ns (16 fabric_clk periods), with bot
 reset                  effect
 =====================  =========================================================================================
 core_rst_n alone       Clears every core-side register and, after the release, every memory (seeds zero, windows with edge 0 and empty ranges, counters zero), which takes 256 cycles. Traffic in flight is lost: no verdict or payload beat of it leaves after the reset. The crossing's fabric half sees the core reset and ends a transfer waiting on the core with ERROR; a write that ends so may or may not have taken effect, and the clearing erases it. Later accesses that need the core get ERROR until ``STATUS.core_ready`` is high. Fabric-side registers keep their values.
-fabric_rst_n alone     Clears the AHB slave and ``SEED_LOW``. Core traffic, seeds, windows and counters are untouched. A request in flight to the core either completes there or is never applied, and no request is applied twice or invented. A counter read in flight is dropped.
+fabric_rst_n alone     Clears the AHB slave and ``SEED_LOW``. The slave still takes transfers at the first three fabric_clk edges after ``fabric_rst_n`` falls, and a data phase cut by the reset ends with OKAY after the release. Core traffic, seeds, windows and counters are untouched. A request in flight to the core either completes there or is never applied, and no request is applied twice or invented. A counter read in flight is dropped.
 both                   Both of the above.
 =====================  =========================================================================================
 
 Each half of the crossing stays in reset while either reset is asserted, and clears its outgoing handshake only after the other half has confirmed, through a synchronizer, that it is in reset too. A request is taken only on a fresh request level seen after both halves left reset, so neither a reset alone nor the order in which the two synchronizers settle can replay or invent a request.
 
-No port accepts a transfer while the logic behind it is in reset. In the first cycle after a reset is released, every ready output is low (RX, TX descriptor and configuration ready stay low until the memories are clear), and the AHB slave answers a transfer in its first fabric_clk cycle after release normally, with ERROR for any access that needs the core.
+No port accepts a transfer while the logic behind it is in reset. In the first cycle after a reset is released, every ready output is low, ``ahb_hreadyout`` included (RX, TX descriptor and configuration ready stay low until the memories are clear). A transfer offered to the AHB slave in its first fabric_clk cycle after the release is held in wait states until the slave leaves reset and is then answered normally, with ERROR for any access that needs the core while ``STATUS.core_ready`` is low. A partition holds its ready and valid outputs low in every cycle in which its ``core_rst_n`` input is low, so no transfer completes on the edge that applies its reset.
