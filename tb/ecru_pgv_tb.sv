@@ -286,7 +286,7 @@ module ecru_pgv_tb;
 
   typedef struct packed {
     window_t state;
-    bit      landed;
+    int      landed;
   } window_candidate_t;
 
   typedef struct packed {
@@ -303,7 +303,7 @@ module ecru_pgv_tb;
 
   seed_entry_t       seed_log [PORTS][CONNS][$];
   window_candidate_t window_candidates [PORTS][CONNS][$];
-  window_write_t     window_pending [PORTS][CONNS];
+  window_write_t     window_pending [PORTS][CONNS][$];
   logic [127:0]      counter_value [PORTS][CONNS];
   counter_entry_t    counter_log [PORTS][CONNS][$];
   bit                counter_touched [PORTS][CONNS];
@@ -314,6 +314,7 @@ module ecru_pgv_tb;
   logic [31:0]       seed_low_model;
   bit                seed_low_known;
   int                core_epoch;
+  int                fabric_epoch;
 
   function automatic void reset_core_models();
     for (int p = 0; p < PORTS; p++) begin
@@ -321,8 +322,8 @@ module ecru_pgv_tb;
         seed_log[p][c].delete();
         seed_log[p][c].push_back('{seed: 64'h0, issue_ps: 0, complete_ps: 0});
         window_candidates[p][c].delete();
-        window_candidates[p][c].push_back('{state: window_empty(32'h0), landed: 1'b0});
-        window_pending[p][c] = '0;
+        window_candidates[p][c].push_back('{state: window_empty(32'h0), landed: 0});
+        window_pending[p][c].delete();
         counter_value[p][c] = '0;
         counter_log[p][c].delete();
         counter_log[p][c].push_back('{time_ps: now_ps(), value: 128'h0});
@@ -339,7 +340,7 @@ module ecru_pgv_tb;
   endfunction
 
   function automatic window_t traffic_window(int p, int c);
-    if (window_pending[p][c].valid) return window_empty(window_pending[p][c].inorder_edge);
+    if (window_pending[p][c].size() > 0) return window_empty(window_pending[p][c][window_pending[p][c].size() - 1].inorder_edge);
     return window_candidates[p][c][window_candidates[p][c].size() - 1].state;
   endfunction
 
@@ -562,6 +563,17 @@ module ecru_pgv_tb;
     logic [15:0] csum;
   } loop_check_t;
 
+  typedef struct packed {
+    logic [7:0]  conn;
+    logic [31:0] seq;
+    logic [15:0] len;
+    logic [15:0] new_bytes;
+    logic [15:0] retx_bytes;
+    logic [2:0]  status;
+  } pinned_t;
+
+  pinned_t pinned [PORTS][$];
+
   loop_check_t loop_expect [PORTS][$];
   bit          loopback [PORTS];
   logic [7:0]  loop_bytes [PORTS][$];
@@ -590,6 +602,8 @@ module ecru_pgv_tb;
   longint fabric_low_edge;
   longint core_release_ps;
   longint fabric_release_edge;
+  bit     background_stop;
+  bit     background_running;
   bit     traffic_hold;
   longint core_release_plan;
 
@@ -750,17 +764,23 @@ module ecru_pgv_tb;
                                       seen.offset, expected.mismatch, expected.offset, seeds[0], seeds.size()));
 
       // Window classification against every state the segment may see
+      // A candidate's landed count says how many of the pending writes, oldest first, it has seen land
       candidates = window_candidates[p][segment.conn];
-      pending = window_pending[p][segment.conn];
-      if (pending.valid && segment.first_ps >= pending.issue_ps) begin
-        int count;
-        count = candidates.size();
-        for (int index = 0; index < count; index++) begin
-          if (!candidates[index].landed) candidates.push_back('{state: window_empty(pending.inorder_edge), landed: 1'b1});
-        end
-        if (pending.complete_ps != NEVER && segment.first_ps >= pending.complete_ps + settle) begin
-          for (int index = candidates.size() - 1; index >= 0; index--) begin
-            if (!candidates[index].landed) candidates.delete(index);
+      for (int write = 0; write < window_pending[p][segment.conn].size(); write++) begin
+        pending = window_pending[p][segment.conn][write];
+        if (segment.first_ps >= pending.issue_ps) begin
+          int count;
+          bit have;
+          count = candidates.size();
+          have = 0;
+          for (int index = 0; index < count; index++) begin
+            if (candidates[index].landed <= write) have = 1;
+          end
+          if (have) candidates.push_back('{state: window_empty(pending.inorder_edge), landed: write + 1});
+          if (pending.complete_ps != NEVER && segment.first_ps >= pending.complete_ps + settle) begin
+            for (int index = candidates.size() - 1; index >= 0; index--) begin
+              if (candidates[index].landed <= write) candidates.delete(index);
+            end
           end
         end
       end
@@ -786,10 +806,28 @@ module ecru_pgv_tb;
                        window_text(candidates.size() > 0 ? candidates[0].state : window_empty(0)), candidates.size()));
       end else begin
         window_candidates[p][segment.conn] = survivors;
-        if (pending.valid && pending.complete_ps != NEVER && segment.first_ps >= pending.complete_ps + settle) begin
-          window_pending[p][segment.conn].valid = 0;
-          for (int index = 0; index < window_candidates[p][segment.conn].size(); index++) window_candidates[p][segment.conn][index].landed = 0;
+
+        // Retire writes that every candidate has seen land
+        while (window_pending[p][segment.conn].size() > 0) begin
+          bit all_landed;
+          all_landed = 1;
+          for (int index = 0; index < window_candidates[p][segment.conn].size(); index++) begin
+            if (window_candidates[p][segment.conn][index].landed == 0) all_landed = 0;
+          end
+          if (!all_landed) break;
+          void'(window_pending[p][segment.conn].pop_front());
+          for (int index = 0; index < window_candidates[p][segment.conn].size(); index++) window_candidates[p][segment.conn][index].landed--;
         end
+      end
+    end
+
+    // Cases written out in the specification's model records
+    if (pinned[p].size() > 0 && pinned[p][0].conn == seen.conn && pinned[p][0].seq == seen.seq && pinned[p][0].len == seen.len) begin
+      pinned_t want;
+      want = pinned[p].pop_front();
+      if (seen.new_bytes !== want.new_bytes || seen.retx_bytes !== want.retx_bytes || seen.status !== want.status) begin
+        fail($sformatf("%s: vrd_new %0d vrd_retx %0d status %b, the case's record gives %0d %0d %b", head, seen.new_bytes, seen.retx_bytes,
+                       seen.status, want.new_bytes, want.retx_bytes, want.status));
       end
     end
 
@@ -931,6 +969,7 @@ module ecru_pgv_tb;
       rx_expect[p].delete();
       tx_expect[p].delete();
       loop_expect[p].delete();
+      pinned[p].delete();
       rx_in_segment[p] = 0;
       rx_start_edge[p] = -10;
       rx_single_edge[p] = -10;
@@ -943,7 +982,6 @@ module ecru_pgv_tb;
       txd_ready_seen[p] = 0;
     end
     reset_core_models();
-    holding_known = 0;
     core_epoch++;
   endfunction
 
@@ -1026,10 +1064,11 @@ module ecru_pgv_tb;
           fail($sformatf("port %0d: unknown verdict field while vrd_valid is high", p));
       end
 
-      rx_taken = rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1;
-      txd_taken = txd_valid[p] === 1'b1 && txd_ready[p] === 1'b1;
-      txp_taken = txp_valid[p] === 1'b1 && txp_ready[p] === 1'b1;
-      vrd_taken = vrd_valid[p] === 1'b1 && vrd_ready[p] === 1'b1;
+      // Nothing the design drives is judged before the first reset has acted
+      rx_taken = known_core && rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1;
+      txd_taken = known_core && txd_valid[p] === 1'b1 && txd_ready[p] === 1'b1;
+      txp_taken = known_core && txp_valid[p] === 1'b1 && txp_ready[p] === 1'b1;
+      vrd_taken = known_core && vrd_valid[p] === 1'b1 && vrd_ready[p] === 1'b1;
 
       // Readiness around resets
       if (known_core) begin
@@ -1054,7 +1093,7 @@ module ecru_pgv_tb;
         rx_valid_cycles[p]++;
         if (!rx_taken) rx_stall_cycles[p]++;
       end
-      if (rx_single_edge[p] == core_cycle - 1 && rx_ready[p] === 1'b1) begin
+      if (known_core && rx_single_edge[p] == core_cycle - 1 && rx_ready[p] === 1'b1) begin
         fail($sformatf("port %0d: rx_ready high in the cycle after a one-beat segment", p));
       end
       if (rx_taken) begin
@@ -1173,7 +1212,7 @@ module ecru_pgv_tb;
           tx_last_stream_edge[p] = core_cycle;
         end
       end
-      txp_was_valid[p] = txp_valid[p] === 1'b1;
+      txp_was_valid[p] = known_core && txp_valid[p] === 1'b1;
       txp_was_taken[p] = txp_taken;
       txp_was[p] = payload;
       txp_ready[p] <= sink_random.chance(txp_ready_percent[p]);
@@ -1184,9 +1223,9 @@ module ecru_pgv_tb;
       if (vrd_was_valid[p] && !vrd_was_taken[p] && core_low_edge < 0) begin
         if (vrd_valid[p] !== 1'b1 || verdict !== vrd_was[p]) fail($sformatf("port %0d: verdict dropped or changed before vrd_ready", p));
       end
-      if (vrd_valid[p] === 1'b1 && (!vrd_was_valid[p] || vrd_was_taken[p])) vrd_shown_edge[p] = core_cycle - 1;
+      if (known_core && vrd_valid[p] === 1'b1 && (!vrd_was_valid[p] || vrd_was_taken[p])) vrd_shown_edge[p] = core_cycle - 1;
       if (vrd_taken) check_verdict(p, verdict);
-      vrd_was_valid[p] = vrd_valid[p] === 1'b1;
+      vrd_was_valid[p] = known_core && vrd_valid[p] === 1'b1;
       vrd_was_taken[p] = vrd_taken;
       vrd_was[p] = verdict;
       vrd_ready[p] <= sink_random.chance(vrd_ready_percent[p]);
@@ -1247,6 +1286,7 @@ module ecru_pgv_tb;
       fabric_release_edge = fabric_cycle + 1;
       if (fabric_low_edge < 0) begin
         fabric_low_edge = fabric_cycle;
+        fabric_epoch++;
 
         // The slave may still take an address phase at this edge, so its write data follows as usual
         if (ahb_address_item != null) begin
@@ -1261,7 +1301,8 @@ module ecru_pgv_tb;
       ahb_data_idle = 0;
       ahb_error_first = 0;
       ahb_wait_cycles = 0;
-      holding_known = 0;
+      holding_value = '0;
+      holding_known = 1;
       seed_low_model = 0;
       seed_low_known = 1;
 
@@ -1443,8 +1484,8 @@ module ecru_pgv_tb;
     ahb_run(item);
     error = item.error || item.aborted;
     if (!item.error && epoch == core_epoch && core_rst_n) begin
-      window_pending[p][c] = '{valid: 1'b1, inorder_edge: inorder_edge, issue_ps: item.address_ps,
-                               complete_ps: item.aborted ? NEVER : item.done_ps};
+      window_pending[p][c].push_back('{valid: 1'b1, inorder_edge: inorder_edge, issue_ps: item.address_ps,
+                                       complete_ps: item.aborted ? NEVER : item.done_ps});
     end
   endtask
 
@@ -1465,7 +1506,9 @@ module ecru_pgv_tb;
     AhbTransfer words [4];
     logic [15:0] address;
     int epoch;
+    int fabric_epoch_before;
     epoch = core_epoch;
+    fabric_epoch_before = fabric_epoch;
     for (int word = 0; word < 4; word++) begin
       address = stats_address(p, c, word);
       words[word] = new(address, 0, 32'h0);
@@ -1475,11 +1518,12 @@ module ecru_pgv_tb;
     while (!words[3].done) @(negedge fabric_clk);
     value = {words[3].rdata, words[2].rdata, words[1].rdata, words[0].rdata};
     error = words[0].error || words[0].aborted;
-    if (words[0].aborted || words[1].aborted || words[2].aborted || words[3].aborted) begin
+    if (fabric_epoch != fabric_epoch_before) begin
       holding_known = 0;
       return;
     end
-    if (!words[0].error) begin
+    if (words[0].error) holding_known = 0;
+    else begin
       holding_value = value;
       holding_known = 1;
       if (epoch == core_epoch && !counter_snapshot_ok(p, c, value, words[0].address_ps, words[3].done_ps)) begin
@@ -1771,17 +1815,21 @@ module ecru_pgv_tb;
   task automatic reset_with_first_access(bit core, bit fabric, int random_delay_ps = 0);
     AhbTransfer first_access;
     AhbTransfer second_access;
+    AhbTransfer third_access;
     logic [15:0] address;
     logic [31:0] status;
     bit error;
     address = core ? window_address(0, 250) : 16'h0000;
     first_access = new(address, core, 32'h0000_1234);
     second_access = new(16'h0010, 0, 32'h0);
+    address = stats_address(3, 17, 1);
+    third_access = new(address, 0, 32'h0);
     #(random_delay_ps * 1ps);
     fork
       reset_pulse(core, fabric);
       begin
         #20;
+        if (fabric) ahb_queue.push_front(third_access);
         if (fabric) ahb_queue.push_front(second_access);
         ahb_queue.push_front(first_access);
         if (core) begin
@@ -1810,12 +1858,19 @@ module ecru_pgv_tb;
         fail($sformatf("AHB: SEED_LOW read after the fabric reset answered %s with %h, expected OKAY with zero",
                        second_access.error ? "ERROR" : "OKAY", second_access.rdata));
       end
+      while (!third_access.done) fabric_cycles(1);
+      if (third_access.error || third_access.rdata !== 32'h0) begin
+        fail($sformatf("AHB: holding register read after the fabric reset answered %s with %h, expected OKAY with zero",
+                       third_access.error ? "ERROR" : "OKAY", third_access.rdata));
+      end
     end
     if (core) begin
       ahb_read(16'h0004, status, error);
       if (error || status[0] !== 1'b0) fail($sformatf("AHB: STATUS %h (error %0d) during the clearing, expected core_ready low", status, error));
       expect_read(stats_address(1, 3, 0), 32'h0, 1, "counter while clearing");
+      if (!background_running) expect_read(stats_address(2, 9, 2), holding_value[95:64], 0, "holding register while clearing", holding_known);
     end
+
     wait_core_ready();
   endtask
 
@@ -1832,13 +1887,13 @@ module ecru_pgv_tb;
     for (int p = 0; p < PORTS; p++) queue_segment(p, 8'h0, traffic_window(p, 0).inorder_edge, port_random[p].range(1, 32));
   endfunction
 
-  bit background_stop;
 
   task automatic background_ahb();
     logic [127:0] value;
     bit error;
     int index;
     index = 0;
+    background_running = 1;
     while (!background_stop) begin
       if (index % 2 == 0) begin
         seed_write(1, 30 + index % 4, test_random.next64(), error);
@@ -1847,6 +1902,7 @@ module ecru_pgv_tb;
       end
       index++;
     end
+    background_running = 0;
   endtask
 
   task automatic mid_traffic_reset(bit core, bit fabric, string what);
@@ -2134,6 +2190,154 @@ module ecru_pgv_tb;
     check_counters(0, 16);
   endtask
 
+  // Cases from the window protocol models' counterexamples
+
+  function automatic void pin(int p, int c, logic [31:0] seq, int len, int new_bytes, int retx_bytes, logic [2:0] status);
+    pinned[p].push_back('{conn: 8'(c), seq: seq, len: 16'(len), new_bytes: 16'(new_bytes), retx_bytes: 16'(retx_bytes), status: status});
+  endfunction
+
+  // Set a connection's edge on every port and let the write settle
+  task automatic window_at(int c, logic [31:0] inorder_edge);
+    for (int p = 0; p < PORTS; p++) must_window(p, c, inorder_edge);
+    core_cycles(SETTLE_CYCLES + 8);
+  endtask
+
+  task automatic pinned_drain();
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      if (pinned[p].size() > 0) fail($sformatf("port %0d: %0d pinned verdicts never seen", p, pinned[p].size()));
+      pinned[p].delete();
+    end
+  endtask
+
+  task automatic murphi_cases();
+    phase("directed: dead segments never forward");
+    for (int variant = 0; variant < 4; variant++) begin
+      bit length_error;
+      length_error = variant >= 2;
+      window_at(5, 1000);
+      for (int p = 0; p < PORTS; p++) begin
+        if (variant % 2 == 0) begin
+          queue_segment(p, 8'd5, 1000, 16);
+          pin(p, 5, 1000, 16, 16, 0, 0);
+          if (length_error) queue_segment(p, 8'd5, 1016, 32, 1, -1, 0, -1, 0, 1);
+          else queue_segment(p, 8'd5, 1016, 32, 1, -1, 1, 0, 0, 1);
+          pin(p, 5, 1016, 32, 0, 0, length_error ? 3'b010 : 3'b001);
+          queue_segment(p, 8'd5, 1016, 16, length_error ? 1 : 0, -1, 0, 0, 0, 1);
+          pin(p, 5, 1016, 16, 16, 0, 0);
+        end else begin
+          if (length_error) queue_segment(p, 8'd5, 1000, 32, 0, -1, 0, -1);
+          else queue_segment(p, 8'd5, 1000, 32, 0, -1, 1);
+          pin(p, 5, 1000, 32, 0, 0, length_error ? 3'b010 : 3'b001);
+          queue_segment(p, 8'd5, 1000, 16, length_error ? 1 : 0, -1, 0, 0, 0, 1);
+          pin(p, 5, 1000, 16, 16, 0, 0);
+        end
+      end
+      pinned_drain();
+    end
+
+    phase("directed: U2 bypass, a second segment two to four cycles behind");
+    for (int spacing = 2; spacing <= 4; spacing++) begin
+      window_at(5, 1000);
+      for (int p = 0; p < PORTS; p++) begin
+        queue_segment(p, 8'd5, 1000, 16);
+        pin(p, 5, 1000, 16, 16, 0, 0);
+        queue_segment(p, 8'd5, 1000, 16, spacing - 1, -1, 0, 0, 0, 1);
+        pin(p, 5, 1000, 16, 0, 16, 0);
+      end
+      pinned_drain();
+    end
+
+    phase("directed: write-back hold, a read of the connection 2 to 14 cycles behind");
+    for (int spacing = 2; spacing <= 14; spacing++) begin
+      window_at(5, 1000);
+      for (int p = 0; p < PORTS; p++) begin
+        queue_segment(p, 8'd5, 1000, 16);
+        pin(p, 5, 1000, 16, 16, 0, 0);
+        queue_segment(p, 8'd5, 1000, 16, spacing - 1, -1, 0, 0, 0, 1);
+        pin(p, 5, 1000, 16, 0, 16, 0);
+        queue_segment(p, 8'd5, 1016, 16, 19 - spacing, -1, 0, 0, 0, 1);
+        pin(p, 5, 1016, 16, 16, 0, 0);
+      end
+      pinned_drain();
+    end
+
+    phase("directed: a replaced R2 and a segment starting at B1");
+    window_at(5, 1000);
+    window_at(6, 1000);
+    for (int p = 0; p < PORTS; p++) begin
+      queue_segment(p, 8'd5, 1300, 100, 20);
+      pin(p, 5, 1300, 100, 100, 0, 0);
+      queue_segment(p, 8'd5, 1500, 100, 20);
+      pin(p, 5, 1500, 100, 100, 0, 0);
+      queue_segment(p, 8'd5, 1100, 100, 20);
+      pin(p, 5, 1100, 100, 100, 0, 3'b100);
+      queue_segment(p, 8'd5, 1500, 100, 20);
+      pin(p, 5, 1500, 100, 100, 0, 3'b100);
+      for (int index = 0; index < 3; index++) begin
+        queue_segment(p, 8'd6, 32'(1100 + 100 * index), 100, 20);
+        pin(p, 6, 32'(1100 + 100 * index), 100, 100, 0, 0);
+      end
+      queue_segment(p, 8'd6, 1000, 100, 20);
+      pin(p, 6, 1000, 100, 100, 0, 0);
+      queue_segment(p, 8'd6, 1400, 16, 20);
+      pin(p, 6, 1400, 16, 16, 0, 0);
+    end
+    pinned_drain();
+  endtask
+
+  // The window write cases, with the AHB write started over a range of cycles around the first segment
+  task automatic murphi_window_cases();
+    phase("config: window write superseding a live context, landing in each cycle of its life");
+    // The AHB write starts on a fabric edge, so the segments move by single core cycles against it
+    for (int shape = 0; shape < 2; shape++) begin
+      for (int step = 0; step < 26; step++) begin
+        window_at(5, 1000);
+        fork
+          begin
+            core_cycles(step % 13);
+            for (int p = 0; p < 2; p++) begin
+              queue_segment(p, 8'd5, 1000, 16);
+              if (shape == 0) queue_segment(p, 8'd5, 4990, 16, 1, -1, 0, 0, 0, 1);
+              queue_segment(p, 8'd5, shape == 0 ? 5006 : 4990, 16, shape == 0 ? 17 : 19, -1, 0, 0, 0, 1);
+            end
+          end
+          begin
+            core_cycles(step < 13 ? 0 : 12);
+            must_window(0, 5, 5000);
+            must_window(1, 5, 5000);
+          end
+        join
+        core_cycles(SETTLE_CYCLES + 8);
+        for (int p = 0; p < 2; p++) queue_segment(p, 8'd5, 4980, 60);
+        drain();
+      end
+    end
+
+    phase("config: write-backs of one connection waiting together behind a window write");
+    for (int step = 0; step < 26; step++) begin
+      window_at(5, 1000);
+      window_at(6, 1000);
+      fork
+        begin
+          core_cycles(step % 13);
+          queue_segment(0, 8'd5, 1000, 16);
+          pin(0, 5, 1000, 16, 16, 0, 0);
+          queue_segment(0, 8'd5, 1016, 16, 1, -1, 0, 0, 0, 1);
+          pin(0, 5, 1016, 16, 16, 0, 0);
+          queue_segment(0, 8'd6, 1000, 16, 5, -1, 0, 0, 0, 1);
+          queue_segment(0, 8'd5, 1016, 16, 21, -1, 0, 0, 0, 1);
+          pin(0, 5, 1016, 16, 0, 16, 0);
+        end
+        begin
+          core_cycles(step < 13 ? 0 : 12);
+          must_window(0, 6, 1000);
+        end
+      join
+      pinned_drain();
+    end
+  endtask
+
   // Directed cases at the maximum rate
 
   task automatic test_directed();
@@ -2173,6 +2377,8 @@ module ecru_pgv_tb;
         if (rx_stall_cycles[p] != 0) fail($sformatf("port %0d: rx_ready low in %0d cycles of back-to-back two-beat segments", p, rx_stall_cycles[p]));
       end
     end
+
+    murphi_cases();
 
     // One- and two-beat segments mixed at the maximum rate
     phase("directed: one- and two-beat segments mixed at the maximum rate");
@@ -2494,6 +2700,7 @@ module ecru_pgv_tb;
     register_map();
     window_write_sweep();
     seed_write_sweep();
+    murphi_window_cases();
     counter_read_sweep();
     cost_runs();
     check_counters(0, 23);
@@ -2548,6 +2755,9 @@ module ecru_pgv_tb;
     known_fabric = 0;
     fabric_low_edge = -1;
     core_epoch = 0;
+    fabric_epoch = 0;
+    background_running = 0;
+    background_stop = 0;
     traffic_hold = 0;
     fabric_release_edge = 0;
     core_release_plan = 0;
