@@ -311,8 +311,6 @@ module ecru_pgv_tb;
   logic [63:0]       tx_seed_used [PORTS][CONNS];
   logic [127:0]      holding_value;
   bit                holding_known;
-  logic [31:0]       seed_low_model;
-  bit                seed_low_known;
   int                core_epoch;
   int                fabric_epoch;
 
@@ -600,7 +598,6 @@ module ecru_pgv_tb;
   bit     known_core;
   bit     known_fabric;
   longint fabric_low_edge;
-  longint core_release_ps;
   longint fabric_release_edge;
   bit     background_stop;
   bit     background_running;
@@ -1303,8 +1300,6 @@ module ecru_pgv_tb;
       ahb_wait_cycles = 0;
       holding_value = '0;
       holding_known = 1;
-      seed_low_model = 0;
-      seed_low_known = 1;
 
       // A transfer offered here is seen first at the edge after the release
       data_phase = ahb_address_item != null;
@@ -1405,13 +1400,6 @@ module ecru_pgv_tb;
     while (!item.done) @(negedge fabric_clk);
   endtask
 
-  task automatic ahb_write(logic [15:0] address, logic [31:0] data, output bit error);
-    AhbTransfer item;
-    item = new(address, 1, data);
-    ahb_run(item);
-    error = item.error || item.aborted;
-  endtask
-
   task automatic ahb_read(logic [15:0] address, output logic [31:0] data, output bit error);
     AhbTransfer item;
     item = new(address, 0, 32'h0);
@@ -1464,7 +1452,6 @@ module ecru_pgv_tb;
     logic [15:0] address;
     int epoch;
     expect_write(ahb_random.chance(50) ? 16'h0010 : seed_address(p, c, 0), seed[31:0], 0, "seed low");
-    seed_low_model = seed[31:0];
     epoch = core_epoch;
     address = seed_address(p, c, 1);
     high = new(address, 1, seed[63:32]);
@@ -1587,17 +1574,6 @@ module ecru_pgv_tb;
       txp_ready_percent[p] = txp_percent;
       vrd_ready_percent[p] = vrd_percent;
     end
-  endtask
-
-  // Resets
-
-  task automatic pulse_resets(bit core, bit fabric, real length_ns = 32.0);
-    if (core) core_rst_n = 0;
-    if (fabric) fabric_rst_n = 0;
-    #(length_ns * 1ns);
-    if (core) core_rst_n = 1;
-    if (fabric) fabric_rst_n = 1;
-    if (core) core_release_ps = now_ps();
   endtask
 
   // Traffic generation
@@ -1796,7 +1772,6 @@ module ecru_pgv_tb;
     #(length_ps * 1ps);
     if (core) core_rst_n = 1;
     if (fabric) fabric_rst_n = 1;
-    if (core) core_release_ps = now_ps();
   endtask
 
   // Wait for an AHB address phase at address, seen from the negedge after it is driven
@@ -2762,8 +2737,6 @@ module ecru_pgv_tb;
     fabric_release_edge = 0;
     core_release_plan = 0;
     holding_known = 0;
-    seed_low_model = 0;
-    seed_low_known = 0;
     for (int p = 0; p < PORTS; p++) begin
       rx_valid[p] = 0;
       rx_data[p] = '0;
@@ -2827,7 +2800,6 @@ module ecru_pgv_tb;
     fabric_rst_n = 1;
     #7.3;
     core_rst_n = 1;
-    core_release_ps = now_ps();
     phase("reset released");
     wait_core_ready();
     phase("core ready");
@@ -2853,7 +2825,7 @@ module ecru_pgv_tb;
   // Watchdog
   initial begin
     real limit_ns;
-    if (!$value$plusargs("watchdog_ns=%f", limit_ns)) limit_ns = 400000.0;
+    if (!$value$plusargs("watchdog_ns=%f", limit_ns)) limit_ns = 150000.0;
     #(limit_ns * 1ns);
     if (!finished) begin
       $display("[%0t] ERROR watchdog: the run did not finish in %0.0f ns", $realtime, limit_ns);
