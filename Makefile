@@ -56,6 +56,30 @@ all: gds-pgv_port
 
 include tools/flow.mk
 -include tools/ecru_pgv.mk
+-include tools/sim.mk
+
+.PHONY: check-shapes check-slvt check-bad-inputs model model-tests
+
+# Withdrawn macro shape in both levels' synthesized netlists
+check-shapes: $(PORT_BUILD)/synth/synth.v $(TOP_EARLY_INPUT)
+	@$(PYTHON) scripts/check_shapes.py $^
+
+# SLVT share of the newest placed partition, and of the placed top when it exists
+PORT_LATEST_DEF = $(or $(firstword $(wildcard $(PORT_BUILD)/final.def $(PORT_BUILD)/5_route.def $(PORT_BUILD)/4_cts.def $(PORT_BUILD)/3_place.def)),$(PORT_BUILD)/2_gpl.def)
+check-slvt:
+	@$(PYTHON) scripts/check_slvt.py $(PORT_LATEST_DEF) $(wildcard $(BUILD)/ecru_pgv/2_place.def)
+
+# Every own check on its bad input
+check-bad-inputs:
+	@$(PYTHON) tests/checks/run_bad_inputs.py --make "$(MAKE) --no-print-directory"
+
+# Reference model tests
+model-tests:
+	@$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# Window protocol models, outside CI
+model:
+	@MURPHI_OUT=$(BUILD)/murphi bash formal/murphi/run.sh
 
 # Macro views without the withdrawn shape
 macros: $(MACRO_STAMP)
