@@ -2619,6 +2619,7 @@ module ecru_pgv_tb;
   // Cost of counter polling and of configuration writes at the maximum segment rate
   task automatic cost_runs();
     int reads;
+    int absorbed;
     int writes;
     longint baseline;
     logic [127:0] value;
@@ -2637,16 +2638,20 @@ module ecru_pgv_tb;
     max_rate_traffic(600, 0);
     measure = 1;
     reads = 0;
+    absorbed = 0;
     while (rx_plan[0].size() > 0) begin
       counter_read(0, reads % 8, value, error);
       if (error) fail("AHB: counter poll answered ERROR");
       reads++;
+      if (rx_stall_cycles[0] == 0) absorbed = reads;
     end
     drain();
     measure = 0;
-    phase($sformatf("config: %0d counter reads cost port 0 %0d RX cycles", reads, rx_stall_cycles[0]));
-    $display("FIGURE poll_cost_cycles %0d", (rx_stall_cycles[0] + reads / 2) / (reads > 0 ? reads : 1));
-    $display("FIGURE poll_stall_cycles %0d", rx_stall_cycles[0]);
+
+    // Report the cost per read once the record queue is full, and how many reads it absorbed before that
+    phase($sformatf("config: %0d counter reads cost port 0 %0d RX cycles, the first %0d for free", reads, rx_stall_cycles[0], absorbed));
+    $display("FIGURE poll_cost_cycles %0d", (rx_stall_cycles[0] + (reads - absorbed) / 2) / (reads > absorbed ? reads - absorbed : 1));
+    $display("FIGURE poll_absorbed_reads %0d", absorbed);
 
     phase("config: window writes at the maximum segment rate");
     max_rate_traffic(600, 0);
@@ -2660,7 +2665,6 @@ module ecru_pgv_tb;
     measure = 0;
     phase($sformatf("config: %0d window writes cost port 0 %0d RX cycles", writes, rx_stall_cycles[0]));
     $display("FIGURE cfg_write_cost_cycles %0d", (rx_stall_cycles[0] + writes / 2) / (writes > 0 ? writes : 1));
-    $display("FIGURE cfg_write_stall_cycles %0d", rx_stall_cycles[0]);
     if (rx_stall_cycles[0] > writes) fail($sformatf("window writes cost %0d RX cycles for %0d writes, more than one each", rx_stall_cycles[0], writes));
     latency_exact = 1;
   endtask
