@@ -1,6 +1,8 @@
 // Checksum folder
 
-module pgv_csum_fold (
+module pgv_csum_fold #(
+  parameter bit BEAT_REGISTER = 1'b1
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         enable,
@@ -56,20 +58,28 @@ module pgv_csum_fold (
 
   assign beat_total = {1'b0, sums_4[0]} + {1'b0, sums_4[1]};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-      beat_first <= 1'b0;
-      beat_swap <= 1'b0;
-      beat_sum <= '0;
-    end else if (enable) begin
-      beat_valid <= in_valid;
-      if (in_valid) begin
-        beat_first <= in_first;
-        beat_swap <= in_swap;
-        beat_sum <= beat_total;
+  // Register the beat's sum, or fold it in the cycle it arrives
+  if (BEAT_REGISTER) begin : g_beat_register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        beat_valid <= 1'b0;
+        beat_first <= 1'b0;
+        beat_swap <= 1'b0;
+        beat_sum <= '0;
+      end else if (enable) begin
+        beat_valid <= in_valid;
+        if (in_valid) begin
+          beat_first <= in_first;
+          beat_swap <= in_swap;
+          beat_sum <= beat_total;
+        end
       end
     end
+  end else begin : g_beat_direct
+    assign beat_valid = in_valid;
+    assign beat_first = in_first;
+    assign beat_swap = in_swap;
+    assign beat_sum = beat_total;
   end
 
   // Split the beat at bit 16, since 2**16 is 1 in ones' complement

@@ -402,8 +402,6 @@ module pgv_front (
   logic         take_push;
   logic         tx_read;
   logic [7:0]   take_conn;
-  logic [31:0]  take_seq;
-  logic [15:0]  take_len;
   logic         take_clk;
 
   assign txd_ready = txd_ready_q;
@@ -419,11 +417,9 @@ module pgv_front (
 
   always_ff @(posedge take_clk) begin
     take_conn <= txd_conn;
-    take_seq <= txd_seq;
-    take_len <= txd_len;
   end
 
-  // Read the seed in the cycle after the accept, and queue the descriptor with it one cycle later
+  // Read the seed in the cycle after the accept, and queue the key one cycle later
   assign tx_read = take_valid & take_reading;
   assign take_push = take_valid & ~take_reading;
   assign take_valid_next = txd_accept | tx_read;
@@ -445,30 +441,45 @@ module pgv_front (
   logic [63:0] queue_key [QUEUE_DEPTH];
   logic [31:0] queue_seq [QUEUE_DEPTH];
   logic [15:0] queue_len [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_fill;
   logic [QUEUE_BITS-1:0] queue_write;
   logic [QUEUE_BITS-1:0] queue_read;
   logic [QUEUE_BITS:0]   queue_count;
   logic [QUEUE_BITS:0]   queue_count_next;
   logic        queue_pop;
 
+  // An entry takes the descriptor at its accept and the key two cycles later. The ready rule counts
+  // the descriptor in flight, so the entry it fills is always free.
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    logic        entry_clk;
+    logic        descriptor_clk;
+    logic        key_clk;
     logic [63:0] key_q;
     logic [31:0] seq_q;
     logic [15:0] len_q;
 
-    pgv_clock_gate u_gate (
+    pgv_clock_gate u_descriptor_gate (
+      .clk        (clk),
+      .enable     (txd_accept && queue_fill == QUEUE_BITS'(entry)),
+      .force_open (~rst_n),
+      .scan_en    (scan_en),
+      .gclk       (descriptor_clk)
+    );
+
+    pgv_clock_gate u_key_gate (
       .clk        (clk),
       .enable     (take_push && queue_write == QUEUE_BITS'(entry)),
       .force_open (~rst_n),
       .scan_en    (scan_en),
-      .gclk       (entry_clk)
+      .gclk       (key_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge descriptor_clk) begin
+      seq_q <= txd_seq;
+      len_q <= txd_len;
+    end
+
+    always_ff @(posedge key_clk) begin
       key_q <= seed_tx_rdata;
-      seq_q <= take_seq;
-      len_q <= take_len;
     end
 
     assign queue_key[entry] = key_q;
@@ -480,10 +491,12 @@ module pgv_front (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      queue_fill <= '0;
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
     end else begin
+      queue_fill <= queue_fill + QUEUE_BITS'(txd_accept);
       queue_write <= queue_write + QUEUE_BITS'(take_push);
       queue_read <= queue_read + QUEUE_BITS'(queue_pop);
       queue_count <= queue_count_next;
@@ -497,6 +510,7 @@ module pgv_front (
   logic        issue_more;
   logic        issue_load;
   logic        issue_clk;
+  logic        issue_key_clk;
   logic [16:0] issue_remaining;
   logic [3:0]  issue_low;
   logic        issue_first;
@@ -526,6 +540,14 @@ module pgv_front (
     .gclk       (issue_clk)
   );
 
+  pgv_clock_gate u_issue_key_gate (
+    .clk        (clk),
+    .enable     (queue_pop),
+    .force_open (~rst_n),
+    .scan_en    (scan_en),
+    .gclk       (issue_key_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gen_valid <= 1'b0;
@@ -543,14 +565,17 @@ module pgv_front (
       issue_first <= 1'b0;
       issue_last <= next_remaining <= 17'd16;
     end else begin
-      gen_key <= queue_key[queue_read];
       gen_block <= head_seq[31:4];
       issue_remaining <= head_remaining;
       issue_low <= head_seq[3:0];
       issue_first <= 1'b1;
       issue_last <= head_remaining <= 17'd16;
-      issue_swap <= head_seq[0];
     end
+  end
+
+  always_ff @(posedge issue_key_clk) begin
+    gen_key <= queue_key[queue_read];
+    issue_swap <= head_seq[0];
   end
 
   // Keep the lanes from the start lane up to the last payload byte
@@ -565,14 +590,20 @@ module pgv_front (
   logic [16:0] take_total;
   logic [12:0] take_beats;
   logic [15:0] backlog;
+  logic [15:0] backlog_added;
   logic [15:0] backlog_next;
+  logic        backlog_room;
   logic        beat_issue;
 
-  // Count the beats accepted but not yet issued
-  assign take_total = {13'h0000, take_seq[3:0]} + {1'b0, take_len};
+  // Count the beats accepted but not yet issued; the descriptor in flight sits in the write entry
+  assign take_total = {13'h0000, queue_seq[queue_write][3:0]} + {1'b0, queue_len[queue_write]};
   assign take_beats = (take_total == 17'd0) ? 13'd1 : 13'((take_total + 17'd15) >> 4);
   assign beat_issue = gen_enable & (issue_more | issue_load);
-  assign backlog_next = backlog + (tx_read ? {3'b000, take_beats} : 16'h0000) - {15'h0000, beat_issue};
+  assign backlog_added = backlog + (tx_read ? {3'b000, take_beats} : 16'h0000);
+  assign backlog_next = backlog_added - {15'h0000, beat_issue};
+
+  // Decide the limit on both outcomes of the issue, which depends on txp_ready late in the cycle
+  assign backlog_room = beat_issue ? (backlog_added <= 16'(BACKLOG_LIMIT + 1)) : (backlog_added <= 16'(BACKLOG_LIMIT));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -588,7 +619,7 @@ module pgv_front (
     if (!rst_n) begin
       txd_ready_q <= 1'b0;
     end else begin
-      txd_ready_q <= ~clearing & ~txd_accept & (backlog_next <= 16'(BACKLOG_LIMIT))
+      txd_ready_q <= ~clearing & ~txd_accept & backlog_room
                    & ((queue_count_next + (QUEUE_BITS+1)'(take_valid_next)) < (QUEUE_BITS+1)'(QUEUE_DEPTH));
     end
   end
@@ -610,11 +641,20 @@ module pgv_front (
   assign side_swap[0] = issue_swap;
 
   for (genvar stage = 0; stage < LANE_STAGES; stage++) begin : g_side
+    logic        side_clk;
     logic        valid_q;
     logic [15:0] keep_q;
     logic        first_q;
     logic        last_q;
     logic        swap_q;
+
+    pgv_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (gen_enable & side_valid[stage]),
+      .force_open (~rst_n),
+      .scan_en    (scan_en),
+      .gclk       (side_clk)
+    );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -624,13 +664,11 @@ module pgv_front (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (gen_enable && side_valid[stage]) begin
-        keep_q <= side_keep[stage];
-        first_q <= side_first[stage];
-        last_q <= side_last[stage];
-        swap_q <= side_swap[stage];
-      end
+    always_ff @(posedge side_clk) begin
+      keep_q <= side_keep[stage];
+      first_q <= side_first[stage];
+      last_q <= side_last[stage];
+      swap_q <= side_swap[stage];
     end
 
     assign side_valid[stage+1] = valid_q;
@@ -641,86 +679,34 @@ module pgv_front (
   end
 
   //--------------------------------------------------------------------------
-  // TX beat formation and checksum
+  // TX payload register on the ports
   //--------------------------------------------------------------------------
 
-  logic         form_valid;
-  logic [127:0] form_data;
-  logic [15:0]  form_keep;
-  logic         form_first;
-  logic         form_last;
-  logic         form_clk;
+  logic         head_valid;
+  logic         head_load;
+  logic         head_clk;
   logic [127:0] keep_bits;
+
+  // Move the pipeline only when the payload register is free or leaves in this cycle. This takes
+  // txp_ready into the lanes' clock enables, which the port budget leaves time for.
+  assign gen_enable = ~head_valid | txp_ready;
+  assign head_load = gen_enable & side_valid[LANE_STAGES];
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_keep_bits
     assign keep_bits[8*lane +: 8] = {8{side_keep[LANE_STAGES][lane]}};
   end
 
+  // Fold each beat into the checksum as it moves to the ports
   assign tx_sum_valid = side_valid[LANE_STAGES];
   assign tx_sum_first = side_first[LANE_STAGES];
   assign tx_sum_swap = side_swap[LANE_STAGES];
   assign tx_sum_mask = side_keep[LANE_STAGES];
 
-  pgv_clock_gate u_form_gate (
-    .clk        (clk),
-    .enable     (gen_enable & side_valid[LANE_STAGES]),
-    .force_open (~rst_n),
-    .scan_en    (scan_en),
-    .gclk       (form_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      form_valid <= 1'b0;
-    end else if (gen_enable) begin
-      form_valid <= side_valid[LANE_STAGES];
-    end
-  end
-
-  // Zero every byte without keep
-  always_ff @(posedge form_clk) begin
-    form_data <= gen_words & keep_bits;
-    form_keep <= side_keep[LANE_STAGES];
-    form_first <= side_first[LANE_STAGES];
-    form_last <= side_last[LANE_STAGES];
-  end
-
-  //--------------------------------------------------------------------------
-  // TX payload queue: a head register on the ports and one spare entry
-  //--------------------------------------------------------------------------
-
-  logic         head_valid;
-  logic         spare_valid;
-  logic         payload_push;
-  logic         payload_pop;
-  logic         head_load;
-  logic         spare_load;
-  logic         head_clk;
-  logic         spare_clk;
-  logic [15:0]  push_csum;
-  logic [127:0] spare_data;
-  logic [15:0]  spare_keep;
-  logic         spare_first;
-  logic         spare_last;
-  logic [15:0]  spare_csum;
-
-  // Stop the TX pipeline while the spare entry is taken
-  assign gen_enable = ~spare_valid;
-  assign payload_push = gen_enable & form_valid;
-  assign payload_pop = head_valid & txp_ready;
-  assign push_csum = form_last ? tx_sum_next : 16'h0000;
-
-  // Refill the head from the spare entry first; park a new beat there while the head waits
-  assign head_load = payload_pop ? (spare_valid | payload_push) : (~head_valid & payload_push);
-  assign spare_load = payload_push & head_valid & ~payload_pop;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      spare_valid <= 1'b0;
     end else begin
-      head_valid <= head_load | (head_valid & ~payload_pop);
-      spare_valid <= spare_load | (spare_valid & ~payload_pop);
+      head_valid <= head_load | (head_valid & ~txp_ready);
     end
   end
 
@@ -732,15 +718,8 @@ module pgv_front (
     .gclk       (head_clk)
   );
 
-  pgv_clock_gate u_spare_gate (
-    .clk        (clk),
-    .enable     (spare_load),
-    .force_open (~rst_n),
-    .scan_en    (scan_en),
-    .gclk       (spare_clk)
-  );
-
-  // Clear the head at reset, so the payload outputs are known from the start
+  // Clear the register at reset, so the payload outputs are known from the start. Every byte without
+  // keep is zero.
   always_ff @(posedge head_clk) begin
     if (!rst_n) begin
       txp_data <= '0;
@@ -748,27 +727,13 @@ module pgv_front (
       txp_first <= 1'b0;
       txp_last <= 1'b0;
       txp_csum <= '0;
-    end else if (spare_valid) begin
-      txp_data <= spare_data;
-      txp_keep <= spare_keep;
-      txp_first <= spare_first;
-      txp_last <= spare_last;
-      txp_csum <= spare_csum;
     end else begin
-      txp_data <= form_data;
-      txp_keep <= form_keep;
-      txp_first <= form_first;
-      txp_last <= form_last;
-      txp_csum <= push_csum;
+      txp_data <= gen_words & keep_bits;
+      txp_keep <= side_keep[LANE_STAGES];
+      txp_first <= side_first[LANE_STAGES];
+      txp_last <= side_last[LANE_STAGES];
+      txp_csum <= side_last[LANE_STAGES] ? tx_sum_next : 16'h0000;
     end
-  end
-
-  always_ff @(posedge spare_clk) begin
-    spare_data <= form_data;
-    spare_keep <= form_keep;
-    spare_first <= form_first;
-    spare_last <= form_last;
-    spare_csum <= push_csum;
   end
 
   assign txp_valid = head_valid;

@@ -262,7 +262,10 @@ module pgv_port #(
     .done_offset   (done_offset)
   );
 
-  pgv_csum_fold u_tx_csum (
+  // TX beats fold in the cycle they move to the payload register
+  pgv_csum_fold #(
+    .BEAT_REGISTER (1'b0)
+  ) u_tx_csum (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
     .enable   (gen_enable),

@@ -18,12 +18,18 @@ module tb_pgv_csum_fold;
   logic [15:0]  in_mask;
   logic [15:0]  sum;
   logic [15:0]  sum_next;
+  logic [15:0]  direct_sum;
+  logic [15:0]  direct_sum_next;
 
   beat_t        pending [$];
+  beat_t        pending_direct [$];
   int           mismatches;
+  int           direct_mismatches;
   int           segments;
   bit           check_sum;
+  bit           check_direct;
   logic [15:0]  want_sum;
+  logic [15:0]  want_direct;
 
   always #5 clk = ~clk;
 
@@ -38,6 +44,22 @@ module tb_pgv_csum_fold;
     .in_mask  (in_mask),
     .sum      (sum),
     .sum_next (sum_next)
+  );
+
+  // The same beats into a folder without the beat register, as TX uses
+  pgv_csum_fold #(
+    .BEAT_REGISTER (1'b0)
+  ) dut_direct (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .enable   (enable),
+    .in_valid (in_valid),
+    .in_first (in_first),
+    .in_swap  (in_swap),
+    .in_data  (in_data),
+    .in_mask  (in_mask),
+    .sum      (direct_sum),
+    .sum_next (direct_sum_next)
   );
 
   // Check the sum of each segment as its last beat is folded, and once more from the register
@@ -64,6 +86,28 @@ module tb_pgv_csum_fold;
     end
   end
 
+  always @(posedge clk) begin
+    if (check_direct) begin
+      check_direct <= 1'b0;
+      if (direct_sum !== want_direct) begin
+        direct_mismatches <= direct_mismatches + 1;
+        $display("direct: registered sum %h, expected %h", direct_sum, want_direct);
+      end
+    end
+    if (rst_n && enable && in_valid) begin
+      beat_t beat;
+      beat = pending_direct.pop_front();
+      if (beat.last) begin
+        check_direct <= 1'b1;
+        want_direct <= beat.sum;
+        if (direct_sum_next !== beat.sum) begin
+          direct_mismatches <= direct_mismatches + 1;
+          $display("direct: folded sum %h, expected %h", direct_sum_next, beat.sum);
+        end
+      end
+    end
+  end
+
   task automatic report(input string name, input bit ok);
     if (ok) $display("PASS %s", name);
     else $display("FAIL %s", name);
@@ -78,6 +122,7 @@ module tb_pgv_csum_fold;
     in_first = first;
     in_swap = swap;
     pending.push_back('{last: last, sum: expected});
+    pending_direct.push_back('{last: last, sum: expected});
     do begin
       enable = ($urandom_range(99) < enable_pct);
       @(negedge clk);
@@ -157,8 +202,10 @@ module tb_pgv_csum_fold;
     in_data = '0;
     in_mask = '0;
     mismatches = 0;
+    direct_mismatches = 0;
     segments = 0;
     check_sum = 1'b0;
+    check_direct = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
@@ -167,27 +214,27 @@ module tb_pgv_csum_fold;
     random_payload(payload, 0, 0);
     send_packed(payload, 100, 0);
     settle();
-    report("empty_is_zero", mismatches == 0 && sum == 16'h0000);
+    report("empty_is_zero", mismatches + direct_mismatches == 0 && sum == 16'h0000 && direct_sum == 16'h0000);
 
     random_payload(payload, 64, 0);
     send_packed(payload, 100, 0);
     settle();
-    report("zero_bytes_are_zero", mismatches == 0 && sum == 16'h0000);
+    report("zero_bytes_are_zero", mismatches + direct_mismatches == 0 && sum == 16'h0000 && direct_sum == 16'h0000);
 
     random_payload(payload, 1460, 255);
     send_packed(payload, 100, 0);
     settle();
-    report("all_ones_keep_every_carry", mismatches == 0 && sum == 16'hffff);
+    report("all_ones_keep_every_carry", mismatches + direct_mismatches == 0 && sum == 16'hffff && direct_sum == 16'hffff);
 
     payload = '{8'h00, 8'h01, 8'hff, 8'hff};
     send_packed(payload, 100, 0);
     settle();
-    report("end_around_carry", mismatches == 0 && sum == 16'h0001);
+    report("end_around_carry", mismatches + direct_mismatches == 0 && sum == 16'h0001 && direct_sum == 16'h0001);
 
     payload = '{8'h45};
     send_packed(payload, 100, 0);
     settle();
-    report("odd_byte_padded", mismatches == 0 && sum == 16'h4500);
+    report("odd_byte_padded", mismatches + direct_mismatches == 0 && sum == 16'h4500 && direct_sum == 16'h4500);
 
     // Carry out of the first fold: 0xffff, then 0x8000 + 0x8000 in the next beat
     random_payload(payload, 32, 0);
@@ -197,10 +244,10 @@ module tb_pgv_csum_fold;
     payload[18] = 8'h80;
     send_packed(payload, 100, 0);
     settle();
-    report("carry_out_of_first_fold", mismatches == 0 && sum == 16'h0001);
+    report("carry_out_of_first_fold", mismatches + direct_mismatches == 0 && sum == 16'h0001 && direct_sum == 16'h0001);
 
     // Match the packed sum at every stream alignment
-    earlier = mismatches;
+    earlier = mismatches + direct_mismatches;
     for (int start = 0; start < 32; start++) begin
       for (int length = 0; length < 40; length++) begin
         random_payload(payload, length, -1);
@@ -208,17 +255,17 @@ module tb_pgv_csum_fold;
       end
     end
     settle();
-    report("aligned_swap_every_offset", mismatches == earlier);
+    report("aligned_swap_every_offset", mismatches + direct_mismatches == earlier);
 
     // Stream back to back segments with gaps and a random enable
-    earlier = mismatches;
+    earlier = mismatches + direct_mismatches;
     for (int count = 0; count < 2000; count++) begin
       random_payload(payload, $urandom_range(100), $urandom_range(1) ? -1 : -2);
       if ($urandom_range(1)) send_packed(payload, 60, 30);
       else send_aligned(payload, $urandom, 60);
     end
     settle();
-    report("random_segments_and_stalls", mismatches == earlier && pending.size() == 0);
+    report("random_segments_and_stalls", mismatches + direct_mismatches == earlier && pending.size() == 0 && pending_direct.size() == 0);
     report("all_segments_checked", segments == 6 + 32 * 40 + 2000);
 
     $display("DONE");
