@@ -743,53 +743,43 @@ module pgv_front (
   //--------------------------------------------------------------------------
 
   logic        cfg_ready_q;
-  logic        cfg_accept;
-  logic [7:0]  hold_conn;
-  logic [63:0] hold_data;
-  logic        hold_clk;
+  logic        request;
   logic        seed_rx_pending;
   logic        seed_tx_pending;
   logic        window_pending;
-  logic        seed_rx_pending_next;
-  logic        seed_tx_pending_next;
-  logic        window_pending_next;
+  logic        seed_rx_done;
+  logic        seed_tx_done;
+  logic        window_done;
   logic        rx_read;
   logic        seed_rx_grant;
   logic        seed_tx_grant;
   logic        window_grant;
+  logic        write_waiting;
 
   assign cfg_ready = cfg_ready_q;
-  assign cfg_accept = cfg_valid & cfg_ready_q;
 
-  pgv_clock_gate u_hold_gate (
-    .clk        (clk),
-    .enable     (cfg_accept),
-    .force_open (~rst_n),
-    .scan_en    (scan_en),
-    .gclk       (hold_clk)
-  );
+  // Apply an offered request straight from the ports, then take it in the cycle after its last write.
+  // The request holds its payload until it is taken, so no copy is kept. Operations 2 and 3 are
+  // taken without a write.
+  assign request = cfg_valid & ~cfg_ready_q & ~clearing;
+  assign seed_rx_pending = request & (cfg_op == 2'd0) & ~seed_rx_done;
+  assign seed_tx_pending = request & (cfg_op == 2'd0) & ~seed_tx_done;
+  assign window_pending = request & (cfg_op == 2'd1) & ~window_done;
+  assign write_waiting = (seed_rx_pending & ~seed_rx_grant) | (seed_tx_pending & ~seed_tx_grant)
+                         | (window_pending & ~window_grant);
 
-  always_ff @(posedge hold_clk) begin
-    hold_conn <= cfg_conn;
-    hold_data <= cfg_data;
-  end
-
-  // Write each seed copy in its own free slot; operations 2 and 3 are dropped
-  assign seed_rx_pending_next = cfg_accept ? (cfg_op == 2'd0) : seed_rx_pending & ~seed_rx_grant;
-  assign seed_tx_pending_next = cfg_accept ? (cfg_op == 2'd0) : seed_tx_pending & ~seed_tx_grant;
-  assign window_pending_next = cfg_accept ? (cfg_op == 2'd1) : window_pending & ~window_grant;
-
+  // Write each seed copy in its own free slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seed_rx_pending <= 1'b0;
-      seed_tx_pending <= 1'b0;
-      window_pending <= 1'b0;
+      seed_rx_done <= 1'b0;
+      seed_tx_done <= 1'b0;
+      window_done <= 1'b0;
       cfg_ready_q <= 1'b0;
     end else begin
-      seed_rx_pending <= seed_rx_pending_next;
-      seed_tx_pending <= seed_tx_pending_next;
-      window_pending <= window_pending_next;
-      cfg_ready_q <= ~clearing & ~seed_rx_pending_next & ~seed_tx_pending_next & ~window_pending_next;
+      seed_rx_done <= ~cfg_ready_q & (seed_rx_done | seed_rx_grant);
+      seed_tx_done <= ~cfg_ready_q & (seed_tx_done | seed_tx_grant);
+      window_done <= ~cfg_ready_q & (window_done | window_grant);
+      cfg_ready_q <= request & ~write_waiting;
     end
   end
 
@@ -805,15 +795,15 @@ module pgv_front (
   // Give the RX read its fixed slot, then a configuration write, a write-back, the clearing sweep
   assign wb_taken = wb_valid & ~rx_read & ~window_pending;
   assign cfgw_valid = window_grant;
-  assign cfgw_conn = hold_conn;
+  assign cfgw_conn = cfg_conn;
 
   assign window_ce = rx_read | window_pending | wb_valid | clearing;
   assign window_we = ~rx_read;
   assign window_addr = rx_read        ? port_conn :
-                       window_pending ? hold_conn :
+                       window_pending ? cfg_conn  :
                        wb_valid       ? wb_conn   :
                                         clear_count[7:0];
-  assign window_wdata = window_pending ? {96'h0, hold_data[31:0]} :
+  assign window_wdata = window_pending ? {96'h0, cfg_data[31:0]} :
                         wb_valid       ? wb_data                  :
                                          128'h0;
 
@@ -821,16 +811,16 @@ module pgv_front (
   assign seed_rx_ce = rx_read | seed_rx_pending | clearing;
   assign seed_rx_we = ~rx_read;
   assign seed_rx_addr = rx_read         ? port_conn :
-                        seed_rx_pending ? hold_conn :
+                        seed_rx_pending ? cfg_conn  :
                                           clear_count[7:0];
-  assign seed_rx_wdata = seed_rx_pending ? hold_data : 64'h0;
+  assign seed_rx_wdata = seed_rx_pending ? cfg_data : 64'h0;
 
   // Give the TX seed read its slot, then a seed write, the clearing sweep
   assign seed_tx_ce = tx_read | seed_tx_pending | clearing;
   assign seed_tx_we = ~tx_read;
   assign seed_tx_addr = tx_read         ? take_conn :
-                        seed_tx_pending ? hold_conn :
+                        seed_tx_pending ? cfg_conn  :
                                           clear_count[7:0];
-  assign seed_tx_wdata = seed_tx_pending ? hold_data : 64'h0;
+  assign seed_tx_wdata = seed_tx_pending ? cfg_data : 64'h0;
 
 endmodule

@@ -163,6 +163,7 @@ module tb_pgv_front;
   logic [7:0] read_conn;
   bit     expect_alloc;
   bit     header_held;
+  bit     request_seen;
   logic [31:0] expect_seq;
   logic [15:0] expect_len;
   bit     expect_last;
@@ -266,6 +267,20 @@ module tb_pgv_front;
 
     // Hold rx_ready low without a free context and after a one-beat segment
     if (rx_ready && (!ctx_available || one_beat_taken)) errors_ready++;
+
+    // Apply a configuration request in free slots from the cycle it is first offered, before it is taken
+    if (cfg_valid && !request_seen && !clearing) begin
+      request_seen = 1'b1;
+      if (cfg_op == 2'd0) begin
+        seed_rx_due.push_back('{conn: cfg_conn, data: {64'h0, cfg_data}});
+        seed_tx_due.push_back('{conn: cfg_conn, data: {64'h0, cfg_data}});
+      end else if (cfg_op == 2'd1) begin
+        window_due.push_back('{conn: cfg_conn, data: {96'h0, cfg_data[31:0]}});
+      end
+    end
+    if (cfg_valid && cfg_ready && (window_due.size() != 0 || seed_rx_due.size() != 0 || seed_tx_due.size() != 0)) begin
+      slot_error("configuration request taken before its writes");
+    end
 
     // Read the RX copy and both window macros for a segment start
     if (expect_read) begin
@@ -379,12 +394,7 @@ module tb_pgv_front;
       end
     end
     if (cfg_taken) begin
-      if (cfg_op == 2'd0) begin
-        seed_rx_due.push_back('{conn: cfg_conn, data: {64'h0, cfg_data}});
-        seed_tx_due.push_back('{conn: cfg_conn, data: {64'h0, cfg_data}});
-      end else if (cfg_op == 2'd1) begin
-        window_due.push_back('{conn: cfg_conn, data: {96'h0, cfg_data[31:0]}});
-      end
+      request_seen = 1'b0;
     end
   endtask
 

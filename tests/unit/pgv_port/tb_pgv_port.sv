@@ -464,6 +464,7 @@ module tb_pgv_port;
 
   initial begin
     int  ready_edge;
+    int  config_edge;
     bit  cleared;
     int  earlier;
 
@@ -491,14 +492,25 @@ module tb_pgv_port;
     repeat (40) @(negedge core_clk);
     report("outputs_known_in_reset", !$isunknown(outputs()) && !rx_ready && !txd_ready && !cfg_ready
                                      && !txp_valid && !vrd_valid && !stat_valid);
+    // Offer an ignored configuration request from the release; it is taken only once the memories are clear
+    cfg_valid = 1'b1;
+    cfg_op = 2'd2;
     core_rst_n = 1'b1;
     ready_edge = -1;
-    for (int count = 0; count < 400 && ready_edge < 0; count++) begin
+    config_edge = -1;
+    for (int count = 0; count < 400 && (ready_edge < 0 || config_edge < 0); count++) begin
       @(negedge core_clk);
-      if (rx_ready || txd_ready || cfg_ready) ready_edge = count;
+      if ((rx_ready || txd_ready) && ready_edge < 0) ready_edge = count;
+      if (cfg_ready && config_edge < 0) begin
+        config_edge = count;
+        @(posedge core_clk);
+        #1;
+        cfg_valid = 1'b0;
+      end
     end
     #1;
-    report("ready_after_clearing", ready_edge >= 256 && ready_edge < 300 && rx_ready && txd_ready && cfg_ready);
+    report("ready_after_clearing", ready_edge >= 256 && ready_edge < 300 && rx_ready && txd_ready);
+    report("configuration_taken_after_clearing", config_edge >= 256 && config_edge < 300 && !cfg_ready);
     cleared = 1'b1;
     for (int address = 0; address < 256; address++) begin
       if (dut.u_seed_tx.u_macro.mem[address] !== 64'h0 || dut.u_seed_rx.u_macro.mem[address] !== 64'h0
