@@ -15,6 +15,7 @@ module ecru_pgv_tb;
   localparam int SETTLE_CYCLES = 64;
   localparam int MOST_OUTSTANDING = 20;
   localparam int AHB_WAIT_LIMIT = 3000;
+  localparam int RELEASE_EDGES = 3;
   localparam logic [31:0] ID_VALUE = 32'h5047_5631;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
@@ -1321,6 +1322,7 @@ module ecru_pgv_tb;
     end else begin
       fabric_low_edge = -1;
       if (known_fabric && $isunknown({ahb_hreadyout, ahb_hresp})) fail("AHB: unknown hreadyout or hresp");
+      if (known_fabric && fabric_cycle == fabric_release_edge && ahb_hreadyout !== 1'b0) fail("AHB: hreadyout high in the first cycle after the fabric reset");
       if (ready) begin
         if (ahb_data_item != null) begin
           if (response && !ahb_error_first) fail($sformatf("AHB: ERROR at %h without its first cycle", ahb_data_item.address));
@@ -1356,7 +1358,8 @@ module ecru_pgv_tb;
       end else begin
         // A comparison with null inside a longer condition is avoided, because the simulator's C++ gets it wrong
         data_phase = ahb_data_item != null;
-        if (known_fabric && ahb_hreadyout === 1'b0 && !data_phase) begin
+        // The slave leaves its reset at the fourth or fifth edge after the release, with hreadyout low until then
+        if (known_fabric && ahb_hreadyout === 1'b0 && !data_phase && fabric_cycle - fabric_release_edge > RELEASE_EDGES) begin
           if (ahb_data_idle) fail("AHB: wait state on an IDLE or BUSY transfer");
           else fail("AHB: hreadyout low with no transfer in its data phase");
         end
@@ -1823,6 +1826,9 @@ module ecru_pgv_tb;
         fail($sformatf("AHB: window write in the first cycle after the %s reset answered OKAY after %0d cycles, expected ERROR",
                        fabric ? "core and fabric" : "core", first_access.done_edge - first_access.address_edge));
       end
+    end else if (first_access.address_edge - fabric_release_edge > RELEASE_EDGES + 1) begin
+      fail($sformatf("AHB: transfer offered in the first cycle after the fabric reset taken %0d edges after the release",
+                     first_access.address_edge - fabric_release_edge + 1));
     end else if (first_access.error || first_access.rdata !== ID_VALUE) begin
       fail($sformatf("AHB: ID read in the first cycle after the fabric reset answered %s with %h", first_access.error ? "ERROR" : "OKAY",
                      first_access.rdata));
