@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - R10
      - Two-beat segments every second cycle fill the window macros with reads and write-backs and the statistics bank with read-modify-writes, so each configuration write or counter read takes a slot that is never returned while that rate holds.
      - serious
-     - None beyond a stated cost. Single-port macros at the specification's maximum segment rate are fully used, and the requirements fix both the macros and the rate. The cost is one RX cycle per configuration write and one record slot per counter read behind a 16-entry queue, and nothing below the maximum rate.
+     - None beyond a stated cost. Single-port macros at the specification's maximum segment rate are fully used, and the requirements fix both the macros and the rate. The cost is one RX cycle per configuration write (66 cycles for 67 writes in ``test=config``), and, once the 16-entry record queue is full, 2 RX cycles per counter read (18 reads absorbed first), and nothing below the maximum rate.
      - Counter polling and configuration writes at the maximum rate in ``test=config``, which prints their cost.
    * - R11
      - The stage budget left out the flops (about 740 ps of logic remain, not 800), two mixer rounds take 680 to 780 ps in RVT, and U1 from raw macro data needed an add before its compare.

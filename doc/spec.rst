@@ -191,7 +191,7 @@ After a core reset every macro is cleared to zero, one address per cycle, in 256
 Statistics
 ==========
 
-Bank ``p`` of the top holds the 256 counters of port ``p``, each 128 bits across two macros (``u_stats_p<p>_lo`` holds bits 63:0). Each verdict brings a statistics record (connection, new bytes, retransmitted bytes, flags), which the bank adds by read-modify-write in two of its slots, with forwarding between back-to-back updates of one connection. Records wait in a 16-entry queue per port, and a full queue holds the partition's ``stat_ready`` low. An AHB read of a counter takes one bank slot, so at the maximum segment rate each counter read delays that port's records by one slot, and below that rate it costs nothing. The counter fields are in the interface specification.
+Bank ``p`` of the top holds the 256 counters of port ``p``, each 128 bits across two macros (``u_stats_p<p>_lo`` holds bits 63:0). Each verdict brings a statistics record (connection, new bytes, retransmitted bytes, flags), which the bank adds by read-modify-write in two of its slots, with forwarding between back-to-back updates of one connection. Records wait in a 16-entry queue per port, and a full queue holds the partition's ``stat_ready`` low. An AHB read of a counter takes one bank slot. At the maximum segment rate the record queue absorbs the first reads, and once it is full each further read holds the RX stream back (the bench's polling run measured 18 reads absorbed and then 2 RX cycles per read). Below that rate a read costs nothing. The counter fields are in the interface specification.
 
 Clocks, resets and modes
 ========================
