@@ -17,12 +17,12 @@ The plan was reviewed against the requirements before design work, by working co
      - Two-beat segments every second cycle at ``seq mod 4 = 1`` need nine words in two cycles, and four verifying lanes give eight, so the stream falls behind by a cycle every four segments or the latency passes 10.
      - serious
      - A fifth verifying lane, so every beat has its words in its own cycle and the RX pipeline has a fixed length of 8 cycles. This departs from the four verifying lanes of the requirements to meet their throughput target, as the specification explains.
-     - Back-to-back two-beat segments at every alignment in ``test=align``; the figures of ``test=workload``.
+     - Back-to-back two-beat segments at every ``seq mod 4`` in ``test=directed``, which fails on any RX stall; the figures of ``test=workload`` (latency 8, 100% of beats).
    * - R2
      - Bytes 0x45, 0x00 at seq 1001 sum to 0x4500 on RX (packed) and to 0x0045 on TX (stream-aligned), so a swap on both sides or on neither gives different checksums.
      - serious
      - Pairs are lanes 2j (high byte) and 2j+1. Only the TX folder swaps, and only for an odd start.
-     - TX-to-RX loopback with ``txp_csum`` equal to ``vrd_csum`` at every alignment in ``test=align``; the reference model's checksum vectors.
+     - TX-to-RX loopback with ``txp_csum`` equal to ``vrd_csum`` at every alignment in ``test=directed``; the reference model's checksum vectors.
    * - R3
      - A 48-bit counter at 0x0000_FFFF_FFF0 is read word by word while a record adds 32, so software reads 0x1_FFFF_FFF0.
      - serious
@@ -32,7 +32,7 @@ The plan was reviewed against the requirements before design work, by working co
      - A write-back that lands on its successor's read slot frees its context in the same edge, so the successor finds neither fresh data nor a live context, and its own write-back erases the update.
      - serious
      - A context is freed two cycles after its write-back.
-     - The window pipeline model (Murphi); gaps of 2 to 14 cycles between segments of one connection in ``test=align``.
+     - The window pipeline model (Murphi); gaps of 2 to 14 cycles between segments of one connection and the write-back hold case in ``test=directed``.
    * - R5
      - A window write to a connection with a segment in flight is undone when that segment forwards its state or writes back.
      - serious
@@ -42,17 +42,17 @@ The plan was reviewed against the requirements before design work, by working co
      - A reset of one clock domain alone replays a request, invents a completion, or leaves an AHB transfer waiting through a long core reset.
      - serious
      - Each reset is synchronized into the other domain, both halves of the crossing stay in reset while either is asserted, and an access that needs the core while it is in reset gets ERROR.
-     - Reset runs: each reset alone, both, at the minimum length, in each cycle of a crossing transfer.
+     - ``test=resets`` and its run from a random start state: each reset alone, both, at the minimum length, in each cycle of a crossing transfer; the crossing's unit test.
    * - R7
      - A zero-length TX descriptor at seq 0x1000 has no beat and no ``txp_last``, and a zero-length RX segment is taken as a length error.
      - serious
      - Both sides use ``max(1, ...)`` beats. A zero-length descriptor is one beat with keep 0 and checksum 0, and a zero-length segment gets a normal verdict with zero counts.
-     - Zero-length and one-byte segments and descriptors at every alignment in ``test=corners``.
+     - Zero-length and one-byte segments and descriptors at every alignment in ``test=limits``.
    * - R8
      - A flop behind a clock gate whose enable is held low by reset never sees a clock edge in reset and stays unknown.
      - minor
      - The clock gate wrapper is held open while its domain's reset is asserted.
-     - The four-state simulation after reset, in which no control output is unknown.
+     - The four-state reset check (``make xcheck``), in which no control output of the block is unknown after a minimum-length reset.
    * - R9
      - An unbalanced clock trunk of about 240 ps to the east partition, plus 180 ps inside it, measured against a mean over the top's west registers, leaves TX and verdict outputs 68 ps short.
      - serious
@@ -72,12 +72,12 @@ The plan was reviewed against the requirements before design work, by working co
      - A two-beat segment followed two cycles later by a one-beat segment retires in consecutive cycles, so two records and two write-backs arrive together.
      - minor
      - Records and write-backs are sized for consecutive retires (a 16-entry record queue, write-backs waiting in their contexts).
-     - Mixed one- and two-beat segments at the maximum rate with counters checked, in ``test=workload`` and ``test=config``.
+     - Mixed one- and two-beat segments at the maximum rate in ``test=directed``, with every verdict and record checked; counters in ``test=config``.
    * - R13
      - The first mismatch offset was computed but carried by no port.
      - minor
      - ``vrd_offset`` carries it.
-     - Single-byte corruption at every byte position of a segment in ``test=align``.
+     - Single-byte corruption at every byte position of a segment in ``test=directed``.
    * - R14
      - (27,000 x 0.17 + 4 x 702) / 0.53 = 13,960 um2 against a 143 x 98 um partition leaves 0.4% margin.
      - minor
@@ -87,7 +87,7 @@ The plan was reviewed against the requirements before design work, by working co
      - A 1,460-byte segment at edge 1,000 is lost and later segments arrive in order. A range with a 16-bit length is full after 44 segments (about 5 us), and with a 50 us round trip over 450,000 bytes can't be recorded, so the edge stops near 131,000 after the retransmission.
      - serious
      - Each range stores its start and end as their low 24 bits, expanded against the edge, in the same 128 bits. Ranges reach 16 MiB.
-     - A lost segment followed by more than 44 full segments, then the retransmission, in ``test=corners``; the reference model's tests; the window rules model.
+     - A hole followed by 56 segments of 1,460 bytes, then the retransmission, in ``test=limits``; the reference model's tests; the window rules model.
    * - S2
      - With an odd number of completed requests, a fabric reset alone clears the request toggle while its reset reaches the core through another synchronizer. If the toggle settles first, the core sees a new request and rewrites a window in mid-traffic.
      - serious
@@ -97,12 +97,12 @@ The plan was reviewed against the requirements before design work, by working co
      - A one-beat segment accepted after a stall is followed by its duplicate in the next cycle, so the duplicate's U1 runs before the first segment's U2 and it is marked new. One-beat TX descriptors every cycle leave the TX seed copy no slot for seed writes.
      - serious
      - The block never accepts a first beat in the cycle after another first beat (``rx_ready`` low after a one-beat segment), and accepts TX descriptors at most every second cycle.
-     - A one-beat segment with its duplicate offered in the next cycle in ``test=align``; seed writes under one-beat descriptors in ``test=config``.
+     - A one-beat segment with its duplicate offered in the next cycle in ``test=directed``; seed writes with segments and descriptors in flight in ``test=config``.
    * - S4
      - After a core reset of this block alone in mid-segment, the next beat is taken as a first beat, its data read as a header, and another connection's window changed. The packet engine joins the next descriptor's payload to an unfinished segment.
      - serious
      - ``rx_first`` and ``txp_first`` were added. After a reset, and after any beat that should start a segment but lacks ``rx_first``, RX beats are dropped until ``rx_first``.
-     - A core reset in mid-segment in the reset runs, and the hunting cases in ``test=corners``.
+     - A core reset in mid-segment and mid-descriptor, and stray beats without ``rx_first``, in ``test=limits``.
    * - S5
      - The plan let synthesis resize the outline and fixed it only at RTL freeze, so 15% more cell area would have locked a block 52 um longer than its slot.
      - serious
