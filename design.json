@@ -65,7 +65,9 @@
       "+test=directed",
       "+test=limits",
       "+test=config",
-      "+test=resets"
+      "+test=resets",
+      "+test=resets +seed=6 +short +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=limits +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"
   },
