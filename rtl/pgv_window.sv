@@ -123,8 +123,7 @@ module pgv_window #(
   logic [CONTEXTS-1:0] length_error;
   logic [CONTEXTS-1:0] superseded;
   logic [CONTEXTS-1:0] complete;
-  logic [CONTEXTS-1:0] verdict_sent;
-  logic [CONTEXTS-1:0] stat_sent;
+  logic [CONTEXTS-1:0] retired;
   logic [CONTEXTS-1:0] releasable;
 
   // Ring pointers, all moving in segment order; the one-hot ones also steer the data muxes
@@ -132,8 +131,7 @@ module pgv_window #(
   logic [CONTEXTS-1:0]   alloc_onehot;
   logic [CONTEXTS-1:0]   last_onehot;
   logic [CONTEXTS-1:0]   done_onehot;
-  logic [CONTEXTS-1:0]   verdict_onehot;
-  logic [CONTEXTS-1:0]   stat_onehot;
+  logic [CONTEXTS-1:0]   retire_onehot;
   logic [CONTEXTS-1:0]   writeback_onehot;
   logic [CONTEXTS-1:0]   free_onehot;
   logic [COUNT_BITS-1:0] used_count;
@@ -550,9 +548,16 @@ module pgv_window #(
     assign context_csum[i] = csum;
   end
 
-  // Verdict and statistics outputs, each read straight from the oldest context it has not sent.
+  // Verdict and statistics record, both read straight from the oldest context that has not retired.
   // A context is complete from the edge after done_valid, so an idle output shows the verdict at edge 8.
+  // The context retires once both have left, so a record that waits holds back the next verdict.
 
+  logic        retire_ready;
+  logic        retire_fire;
+  logic        verdict_taken;
+  logic        stat_taken;
+  logic        verdict_pop;
+  logic        stat_pop;
   logic        verdict_dead;
   logic        verdict_rx_error;
   logic        verdict_length_error;
@@ -562,20 +567,23 @@ module pgv_window #(
   logic [15:0] verdict_csum;
   logic [15:0] verdict_new;
   logic [15:0] verdict_retx;
-  logic        stat_dead;
-  logic        stat_mismatch;
-  logic        stat_not_recorded;
-  logic [15:0] stat_new_bytes;
-  logic [15:0] stat_retx_bytes;
-  logic        stat_rx_error;
-  logic        stat_length_error;
-  logic        verdict_pop;
-  logic        stat_pop;
 
-  assign vrd_valid = (verdict_onehot & allocated & complete & ~verdict_sent) != '0;
-  assign stat_valid = (stat_onehot & allocated & complete & ~stat_sent) != '0;
+  assign retire_ready = (retire_onehot & allocated & complete & ~retired) != '0;
+  assign vrd_valid = retire_ready & ~verdict_taken;
+  assign stat_valid = retire_ready & ~stat_taken;
   assign verdict_pop = vrd_valid & vrd_ready;
   assign stat_pop = stat_valid & stat_ready;
+  assign retire_fire = retire_ready & (verdict_taken | verdict_pop) & (stat_taken | stat_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_taken <= 1'b0;
+      stat_taken <= 1'b0;
+    end else begin
+      verdict_taken <= ~retire_fire & (verdict_taken | verdict_pop);
+      stat_taken <= ~retire_fire & (stat_taken | stat_pop);
+    end
+  end
 
   always_comb begin
     vrd_conn = '0;
@@ -590,17 +598,17 @@ module pgv_window #(
     verdict_rx_error = 1'b0;
     verdict_length_error = 1'b0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      vrd_conn = vrd_conn | ({8{verdict_onehot[i]}} & context_conn[i]);
-      vrd_seq = vrd_seq | ({32{verdict_onehot[i]}} & context_seq[i]);
-      vrd_len = vrd_len | ({16{verdict_onehot[i]}} & context_length[i]);
-      verdict_new = verdict_new | ({16{verdict_onehot[i]}} & context_new[i]);
-      verdict_retx = verdict_retx | ({16{verdict_onehot[i]}} & context_retx[i]);
-      verdict_not_recorded = verdict_not_recorded | (verdict_onehot[i] & context_not_recorded[i]);
-      verdict_mismatch = verdict_mismatch | (verdict_onehot[i] & context_mismatch[i]);
-      verdict_offset = verdict_offset | ({16{verdict_onehot[i]}} & context_offset[i]);
-      verdict_csum = verdict_csum | ({16{verdict_onehot[i]}} & context_csum[i]);
-      verdict_rx_error = verdict_rx_error | (verdict_onehot[i] & rx_error[i]);
-      verdict_length_error = verdict_length_error | (verdict_onehot[i] & length_error[i]);
+      vrd_conn = vrd_conn | ({8{retire_onehot[i]}} & context_conn[i]);
+      vrd_seq = vrd_seq | ({32{retire_onehot[i]}} & context_seq[i]);
+      vrd_len = vrd_len | ({16{retire_onehot[i]}} & context_length[i]);
+      verdict_new = verdict_new | ({16{retire_onehot[i]}} & context_new[i]);
+      verdict_retx = verdict_retx | ({16{retire_onehot[i]}} & context_retx[i]);
+      verdict_not_recorded = verdict_not_recorded | (retire_onehot[i] & context_not_recorded[i]);
+      verdict_mismatch = verdict_mismatch | (retire_onehot[i] & context_mismatch[i]);
+      verdict_offset = verdict_offset | ({16{retire_onehot[i]}} & context_offset[i]);
+      verdict_csum = verdict_csum | ({16{retire_onehot[i]}} & context_csum[i]);
+      verdict_rx_error = verdict_rx_error | (retire_onehot[i] & rx_error[i]);
+      verdict_length_error = verdict_length_error | (retire_onehot[i] & length_error[i]);
     end
   end
 
@@ -613,29 +621,10 @@ module pgv_window #(
   assign vrd_offset = verdict_dead ? 16'd0 : verdict_offset;
   assign vrd_csum = verdict_dead ? 16'd0 : verdict_csum;
 
-  always_comb begin
-    stat_conn = '0;
-    stat_new_bytes = '0;
-    stat_retx_bytes = '0;
-    stat_not_recorded = 1'b0;
-    stat_mismatch = 1'b0;
-    stat_rx_error = 1'b0;
-    stat_length_error = 1'b0;
-    for (int i = 0; i < CONTEXTS; i++) begin
-      stat_conn = stat_conn | ({8{stat_onehot[i]}} & context_conn[i]);
-      stat_new_bytes = stat_new_bytes | ({16{stat_onehot[i]}} & context_new[i]);
-      stat_retx_bytes = stat_retx_bytes | ({16{stat_onehot[i]}} & context_retx[i]);
-      stat_not_recorded = stat_not_recorded | (stat_onehot[i] & context_not_recorded[i]);
-      stat_mismatch = stat_mismatch | (stat_onehot[i] & context_mismatch[i]);
-      stat_rx_error = stat_rx_error | (stat_onehot[i] & rx_error[i]);
-      stat_length_error = stat_length_error | (stat_onehot[i] & length_error[i]);
-    end
-  end
-
-  assign stat_dead = stat_rx_error | stat_length_error;
-  assign stat_new = stat_dead ? 16'd0 : stat_new_bytes;
-  assign stat_retx = stat_dead ? 16'd0 : stat_retx_bytes;
-  assign stat_flags = {!stat_dead && stat_not_recorded, stat_length_error, stat_rx_error, !stat_dead && stat_mismatch};
+  assign stat_conn = vrd_conn;
+  assign stat_new = vrd_new;
+  assign stat_retx = vrd_retx;
+  assign stat_flags = {vrd_status, vrd_mismatch};
 
   // Write back in order, offering the context itself to the macro slot
 
@@ -705,13 +694,11 @@ module pgv_window #(
   // Context flags and pointers
 
   logic [CONTEXTS-1:0] release_hit;
-  logic [CONTEXTS-1:0] verdict_hit;
-  logic [CONTEXTS-1:0] stat_hit;
+  logic [CONTEXTS-1:0] retire_hit;
   logic [CONTEXTS-1:0] free_hit;
   logic                free_fire;
 
-  assign verdict_hit = {CONTEXTS{verdict_pop}} & verdict_onehot;
-  assign stat_hit = {CONTEXTS{stat_pop}} & stat_onehot;
+  assign retire_hit = {CONTEXTS{retire_fire}} & retire_onehot;
 
   // A written context becomes releasable one cycle after its write edge and is freed at the next, so
   // a segment whose macro read came before the write still matches it.
@@ -719,8 +706,8 @@ module pgv_window #(
                        | ({CONTEXTS{writeback_skip}} & writeback_onehot)
                        | ({CONTEXTS{stage_drop}} & held_onehot);
 
-  // A record that leaves in this cycle counts as sent, so a context can be freed with its last record
-  assign free_fire = (free_onehot & allocated & releasable & (verdict_sent | verdict_hit) & (stat_sent | stat_hit)) != '0;
+  // A context can be freed in the cycle it retires
+  assign free_fire = (free_onehot & allocated & releasable & (retired | retire_hit)) != '0;
   assign free_hit = {CONTEXTS{free_fire}} & free_onehot;
 
   always_ff @(posedge clk) begin
@@ -730,8 +717,7 @@ module pgv_window #(
       length_error <= '0;
       superseded <= '0;
       complete <= '0;
-      verdict_sent <= '0;
-      stat_sent <= '0;
+      retired <= '0;
       releasable <= '0;
     end else begin
       for (int i = 0; i < CONTEXTS; i++) begin
@@ -741,8 +727,7 @@ module pgv_window #(
           length_error[i] <= 1'b0;
           superseded[i] <= 1'b0;
           complete[i] <= 1'b0;
-          verdict_sent[i] <= 1'b0;
-          stat_sent[i] <= 1'b0;
+          retired[i] <= 1'b0;
           releasable[i] <= 1'b0;
         end
         if (free_hit[i]) begin
@@ -760,11 +745,8 @@ module pgv_window #(
         if (done_hit[i]) begin
           complete[i] <= 1'b1;
         end
-        if (verdict_hit[i]) begin
-          verdict_sent[i] <= 1'b1;
-        end
-        if (stat_hit[i]) begin
-          stat_sent[i] <= 1'b1;
+        if (retire_hit[i]) begin
+          retired[i] <= 1'b1;
         end
         if (release_hit[i]) begin
           releasable[i] <= 1'b1;
@@ -779,8 +761,7 @@ module pgv_window #(
       alloc_onehot <= CONTEXTS'(1);
       last_onehot <= CONTEXTS'(1);
       done_onehot <= CONTEXTS'(1);
-      verdict_onehot <= CONTEXTS'(1);
-      stat_onehot <= CONTEXTS'(1);
+      retire_onehot <= CONTEXTS'(1);
       writeback_onehot <= CONTEXTS'(1);
       free_onehot <= CONTEXTS'(1);
       used_count <= '0;
@@ -796,11 +777,8 @@ module pgv_window #(
       if (done_valid) begin
         done_onehot <= rotate(done_onehot);
       end
-      if (verdict_pop) begin
-        verdict_onehot <= rotate(verdict_onehot);
-      end
-      if (stat_pop) begin
-        stat_onehot <= rotate(stat_onehot);
+      if (retire_fire) begin
+        retire_onehot <= rotate(retire_onehot);
       end
       if (writeback_load || writeback_skip) begin
         writeback_onehot <= rotate(writeback_onehot);

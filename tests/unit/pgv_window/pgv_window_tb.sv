@@ -705,8 +705,8 @@ module pgv_window_tb;
       cover_superseded += int'(dut.supersede_hit != '0);
       cover_drop += int'(dut.stage_drop);
       cover_skip += int'(dut.writeback_skip);
-      cover_verdict_full += int'(vrd_valid && !vrd_ready && (dut.complete & ~dut.verdict_sent & ~dut.verdict_onehot) != '0);
-      cover_stat_full += int'(stat_valid && !stat_ready && (dut.complete & ~dut.stat_sent & ~dut.stat_onehot) != '0);
+      cover_verdict_full += int'(vrd_valid && !vrd_ready && (dut.complete & ~dut.retired & ~dut.retire_onehot) != '0);
+      cover_stat_full += int'(stat_valid && !stat_ready && (dut.complete & ~dut.retired & ~dut.retire_onehot) != '0);
       if (!in_reset && !ctx_available) begin
         cover_context_low++;
       end
