@@ -319,12 +319,33 @@ module pgv_front (
   logic [1:0]   ver_shift;
   logic [4:0]   ver_count;
   logic [127:0] ver_data;
+  logic [27:0]  ver_block;
+  logic [27:0]  ver_block_next;
+  logic [1:0]   ver_low [4];
+  logic [3:1]   ver_carry;
+
+  // The five words of a beat lie in two aligned blocks of four, so keep both block numbers and let
+  // each lane pick one: lane 0 always takes the first, lane 4 the second, lanes 1 to 3 as they carry.
+  for (genvar lane = 0; lane < 5; lane++) begin : g_ver_index
+    if (lane == 0) begin : g_first
+      assign ver_index[29:0] = {ver_block, ver_low[0]};
+    end else if (lane == 4) begin : g_second
+      assign ver_index[149:120] = {ver_block_next, ver_low[0]};
+    end else begin : g_either
+      assign ver_index[30*lane +: 30] = {ver_carry[lane] ? ver_block_next : ver_block, ver_low[lane]};
+    end
+  end
 
   // Take the key from the seed copy on a first beat and hold it for the rest
   always_ff @(posedge ver_clk) begin
     ver_key <= stage1_first ? seed_rx_rdata : ver_key;
-    for (int lane = 0; lane < 5; lane++) begin
-      ver_index[30*lane +: 30] <= stage1_base + 30'(lane);
+    ver_block <= stage1_base[29:2];
+    ver_block_next <= stage1_base[29:2] + 28'd1;
+    for (int lane = 0; lane < 4; lane++) begin
+      ver_low[lane] <= stage1_base[1:0] + 2'(lane);
+    end
+    for (int lane = 1; lane < 4; lane++) begin
+      ver_carry[lane] <= {1'b0, stage1_base[1:0]} + 3'(lane) >= 3'd4;
     end
     ver_first <= stage1_first;
     ver_last <= stage1_last;
