@@ -8,3 +8,5 @@ ecru_pgv-drop-1,ecru_pgv,detailed placement,67.3,0,3.6,,,3763,21457
 ecru_pgv-place-3,ecru_pgv,detailed placement,67.3,0,3.6,,,3763,21457
 pgv_port-route-1,pgv_port,global route,6.7,0,6.9,0,,4873,30607
 pgv_port-route-1,pgv_port,sign-off,22.0,0,6.6,0,0,4927,31142
+pgv_port-route-2,pgv_port,global route,9.5,0,5.0,0,,4826,30462
+pgv_port-route-2,pgv_port,sign-off,23.6,0,5.8,0,0,4875,30981

@@ -7,15 +7,15 @@ pgv_port,bench_rx_beat_pct,100
 pgv_port,bench_rx_latency_cycles,8
 pgv_port,bench_tx_beat_pct,100
 pgv_port,bench_tx_first_beat_cycles,9
-pgv_port,cell_area_um2,4927.34
+pgv_port,cell_area_um2,4875.11
 pgv_port,core_area_um2,13460.7
 pgv_port,die_area_um2,14014
 pgv_port,excepted_endpoints,0
 pgv_port,exceptions,1
-pgv_port,hold_slack_ns,0.006608
+pgv_port,hold_slack_ns,0.00576
 pgv_port,period_ns,0.941
-pgv_port,power_mw,30.6622
-pgv_port,setup_slack_ns,0.022011
-pgv_port,synth_cells,25825
-pgv_port,timed_endpoints,26174
-pgv_port,wire_length_um,169518
+pgv_port,power_mw,30.3006
+pgv_port,setup_slack_ns,0.0236
+pgv_port,synth_cells,25546
+pgv_port,timed_endpoints,25710
+pgv_port,wire_length_um,169080
