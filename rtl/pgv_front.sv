@@ -291,6 +291,7 @@ module pgv_front (
   //--------------------------------------------------------------------------
 
   logic         ver_clk;
+  logic         ver_key_clk;
   logic [LANE_STAGES:0]       delay_valid;
   logic [LANE_STAGES:0]       delay_first;
   logic [LANE_STAGES:0]       delay_last;
@@ -337,8 +338,19 @@ module pgv_front (
   end
 
   // Take the key from the seed copy on a first beat and hold it for the rest
+  pgv_clock_gate u_ver_key_gate (
+    .clk        (clk),
+    .enable     (stage1_valid & stage1_first),
+    .force_open (~rst_n),
+    .scan_en    (scan_en),
+    .gclk       (ver_key_clk)
+  );
+
+  always_ff @(posedge ver_key_clk) begin
+    ver_key <= seed_rx_rdata;
+  end
+
   always_ff @(posedge ver_clk) begin
-    ver_key <= stage1_first ? seed_rx_rdata : ver_key;
     ver_block <= stage1_base[29:2];
     ver_block_next <= stage1_base[29:2] + 28'd1;
     for (int lane = 0; lane < 4; lane++) begin
