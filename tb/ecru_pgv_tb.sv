@@ -2319,6 +2319,66 @@ module ecru_pgv_tb;
     end
   endtask
 
+  // Connections c and c + 128 of a port, which differ only in the top address bit of every macro
+  task automatic upper_half_cases();
+    int low_conn [PORTS];
+    int high_conn [PORTS];
+    logic [31:0] low_edge [PORTS];
+    logic [31:0] high_edge [PORTS];
+
+    phase("directed: connections c and c + 128 with their own seeds, windows and counters");
+    for (int p = 0; p < PORTS; p++) begin
+      low_conn[p] = 37 + 27 * p;
+      high_conn[p] = low_conn[p] + 128;
+      low_edge[p] = test_random.next();
+      high_edge[p] = low_edge[p] + 32'h0002_0000 + 32'(test_random.range(0, 4000));
+      must_seed(p, low_conn[p], test_random.next64());
+      must_window(p, low_conn[p], low_edge[p]);
+      must_seed(p, high_conn[p], test_random.next64());
+      must_window(p, high_conn[p], high_edge[p]);
+    end
+    core_cycles(SETTLE_CYCLES + 8);
+
+    // Give each connection of a pair its own ranges, edge moves and retransmissions, next to the other's segments
+    for (int step = 0; step < 4; step++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        case (step)
+          0: begin
+            queue_segment(p, 8'(low_conn[p]), low_edge[p], 100);
+            queue_segment(p, 8'(high_conn[p]), high_edge[p] + 1000, 80);
+            queue_descriptor(p, 8'(low_conn[p]), low_edge[p] + 3, 70);
+            queue_descriptor(p, 8'(high_conn[p]), high_edge[p] + 5, 90);
+          end
+          1: begin
+            queue_segment(p, 8'(low_conn[p]), low_edge[p] + 300, 50);
+            queue_segment(p, 8'(high_conn[p]), high_edge[p], 40);
+            queue_descriptor(p, 8'(high_conn[p]), test_random.next(), 33);
+            queue_descriptor(p, 8'(low_conn[p]), test_random.next(), 1);
+          end
+          2: begin
+            queue_segment(p, 8'(low_conn[p]), low_edge[p] + 100, 200);
+            queue_segment(p, 8'(high_conn[p]), high_edge[p], 40);
+            queue_segment(p, 8'(high_conn[p]), high_edge[p] + 1000, 80);
+          end
+          default: begin
+            queue_segment(p, 8'(high_conn[p]), high_edge[p] + 1040, 60);
+            queue_segment(p, 8'(low_conn[p]), low_edge[p] + 340, 20);
+            queue_segment(p, 8'(low_conn[p]), low_edge[p] + 500, 20, 0, 7);
+          end
+        endcase
+      end
+      drain();
+    end
+
+    // Read both counters of every pair
+    core_cycles(SETTLE_CYCLES + 8);
+    for (int p = 0; p < PORTS; p++) begin
+      counter_check(p, low_conn[p]);
+      counter_check(p, high_conn[p]);
+    end
+    phase($sformatf("directed: counters of %0d pairs read back", PORTS));
+  endtask
+
   // Directed cases at the maximum rate
 
   task automatic test_directed();
@@ -2428,6 +2488,7 @@ module ecru_pgv_tb;
       end
     end
     drain();
+    upper_half_cases();
     check_counters(0, 8);
   endtask
 
