@@ -7,7 +7,6 @@
     "rtl/pgv_csum_fold.sv",
     "rtl/pgv_align.sv",
     "rtl/pgv_window_update.sv",
-    "rtl/pgv_window_queue.sv",
     "rtl/pgv_window.sv",
     "rtl/pgv_front.sv",
     "rtl/pgv_port.sv",

@@ -91,7 +91,7 @@ TX rules
 Configuration and statistics ports
 ----------------------------------
 
-A seed write sets the connection's seed in both the TX and RX copies. A window write sets the connection's edge to ``cfg_data[31:0]`` and empties its ranges. Requests are applied in the order accepted, and ``cfg_ready`` is low while the partition is in reset or clears its memories. Each statistics record is held at ``stat_*`` until ``stat_ready``, and a record that can't leave holds back the verdicts and then ``rx_ready``.
+A seed write sets the connection's seed in both the TX and RX copies. A window write sets the connection's edge to ``cfg_data[31:0]`` and empties its ranges. Requests are applied in the order offered. A request is written to its macros while it is offered, and ``cfg_ready`` takes it in the cycle after its last write, so ``cfg_ready`` is low while no request is offered and while the partition is in reset or clears its memories. A verdict and its statistics record are offered together and each is held until taken, so a record that can't leave holds back the verdicts, a verdict that can't leave holds back the records, and either then holds back ``rx_ready``.
 
 Top ports
 =========

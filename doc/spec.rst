@@ -21,7 +21,7 @@ Byte ``n`` of a connection's stream is byte ``n mod 4`` of word ``W(n >> 2)``, w
        w = (w + rotl(w, ROT[i])) mod 2**32
    W  = w
 
-with ``ROT = (7, 13, 19, 5, 11, 23)``. There is no final whitening. The mixer input wraps with the sequence number, so content is defined at every 32-bit sequence value and wraps with it. Two rounds form one pipeline stage, so a mixer lane (``pgv_mix_lane``) has three stages and accepts one word per cycle. A lane carries its key down the pipeline with the word, so consecutive words of different connections need no bubble.
+with ``ROT = (7, 13, 19, 5, 11, 23)``. There is no final whitening. The mixer input wraps with the sequence number, so content is defined at every 32-bit sequence value and wraps with it. Two rounds form one pipeline stage, so a mixer lane has three stages and accepts one word per cycle. The lanes of one direction work on the words of one beat and sit in one ``pgv_mix_lane`` group (four generating lanes, five verifying lanes). One key travels down each group's pipeline with the beat, so consecutive beats of different connections need no bubble.
 
 For example, with seed ``0x0123456789abcdef`` the words at indices 0, 1 and ``0x3fffffff`` are ``0x28e04055``, ``0x125d6cec`` and ``0x28366202``. The reference model (``model/pgv_model.py``) computes the same function, and its tests hold it to these vectors.
 
@@ -37,7 +37,7 @@ TX path
 
 A TX descriptor (connection, sequence, length) reads the TX seed copy one cycle after it is accepted. The four generating lanes then produce the four words of one stream-aligned beat each cycle. Byte lane ``i`` of a beat carries the byte at the offset whose low four bits are ``i``. The first beat of a descriptor starts at lane ``seq mod 16``, and a descriptor takes ``max(1, ceil((seq mod 16 + len) / 16))`` beats. ``txp_keep`` marks the payload bytes, and every byte without keep is zero. A zero-length descriptor gives one beat with ``txp_keep`` all zero, ``txp_first`` and ``txp_last`` set, and a checksum of zero.
 
-Descriptors are accepted at most every second cycle, and a queue behind ``txd_ready`` holds the next ones, so any mix of descriptors of two or more beats keeps ``txp_valid`` high in every cycle. Descriptors of one beat give one beat every second cycle, which is the segment rate of the specification. A full payload queue stops the lanes through their clock enables, so ``txp_ready`` can be low for any number of cycles without loss.
+Descriptors are accepted at most every second cycle, and a queue behind ``txd_ready`` holds the next ones, so any mix of descriptors of two or more beats keeps ``txp_valid`` high in every cycle. Descriptors of one beat give one beat every second cycle, which is the segment rate of the specification. The payload leaves from one port register fed straight by the generating lanes, and ``txp_ready`` reaches the lanes' clock enables in the same cycle, so ``txp_ready`` can be low for any number of cycles without loss.
 
 RX path
 =======
@@ -46,7 +46,7 @@ RX data is packed. Lane 0 of the first beat holds the byte at ``rx_seq``, and ``
 
 .. note::
 
-   The requirements name four verifying lanes. Four lanes of one word a cycle give eight words in two cycles, but a two-beat segment at an unaligned start needs nine, so four lanes can't hold one beat per cycle at the maximum segment rate. The fifth lane (about 1,300 instances) meets the throughput and latency targets instead.
+   The requirements name four verifying lanes. Four lanes of one word a cycle give eight words in two cycles, but a two-beat segment at an unaligned start needs nine, so four lanes can't hold one beat per cycle at the maximum segment rate. The fifth lane (about 1,150 instances) meets the throughput and latency targets instead.
 
 The pipeline is counted in clock edges from the edge that accepts a beat:
 
@@ -58,8 +58,8 @@ edge      stage
 2         seed and window state registered from the macros, range ends expanded on the way (first beat); lane inputs registered
 3 to 5    verifying lanes, stages 1 to 3; window stages U1 and U2 of a first beat at edges 3 and 4
 6         expected bytes aligned to the beat and compared bytewise under the valid mask
-7         mismatch flag, first mismatch offset and RX checksum accumulated; context complete
-8         verdict register (``vrd_valid``)
+7         mismatch flag, first mismatch offset and RX checksum accumulated
+8         results written into the context, which is then complete; ``vrd_valid`` rises from it
 ========  ============================================================================
 
 The RX latency, from the edge that accepts the last beat to the edge that raises ``vrd_valid`` with no verdict ahead of it, is 8 cycles against the specification's limit of 10. A fourth lane stage, if placed timing needs it, makes it 9.
@@ -145,9 +145,9 @@ Whenever data is lost (a segment not recorded, or an old ``R2`` replaced), the v
 Contexts and forwarding
 -----------------------
 
-The tracker keeps ``CONTEXTS`` in-flight segment contexts (8, legal range 4 to 16). A context is allocated at edge 1 of a first beat, holds the connection, sequence, length, updated state, counts and the running compare and checksum results, retires when its verdict is registered, writes its state back in the next free slot of the window macros, and is freed two cycles after that write. A later segment whose macro read was issued before the write therefore still finds the context, so no update is lost.
+The tracker keeps ``CONTEXTS`` in-flight segment contexts (8, legal range 4 to 16). A context is allocated at edge 1 of a first beat, holds the connection, sequence, length, updated state, counts and the running compare and checksum results, writes its state back in the next free slot of the window macros once its compare results are in, retires when its verdict and its statistics record have both left, and is freed two cycles after its write but not before it retires. A later segment whose macro read was issued before the write therefore still finds the context, so no update is lost.
 
-The forwarding loop has two stages. U1 selects the state of a new segment from the registered macro data, from the youngest live context of the same connection (matched one cycle earlier from the connection alone), or from the U2 result of the segment just before it, and makes every modular compare of ``s`` and ``e`` against the edge, the reach and the four range ends. U2 applies the update rule above and registers the new state. A segment that follows its predecessor of the same connection by two cycles takes that predecessor's U2 register into its U1 in the next cycle. That path, a 32-bit modular compare and a select from registered data, must fit in one 941 ps cycle. The counts are taken one stage later, outside the loop.
+The forwarding loop has two stages. U1 selects the state of a new segment from the registered macro data, from the youngest live context of the same connection (matched one cycle earlier from the connection alone), or from the U2 result of the segment just before it, and makes every modular compare of ``s`` and ``e`` against the edge, the reach and the four range ends. U2 applies the update rule above and registers the new state. A segment that follows its predecessor of the same connection by two cycles takes that predecessor's U2 register into its U1 in the next cycle. That path, a 32-bit modular compare and a select from registered data, must fit in one 941 ps cycle. The counts are summed in the U2 cycle and written into the context at the U2 edge, outside the loop.
 
 A dead segment's context is marked dead when its last beat arrives, which is always before the U1 stage of the next segment, so it never forwards and never writes back. A configuration write to a connection's window marks every live context of that connection as superseded, so it neither forwards nor writes back, and the configured state holds for every later segment.
 
@@ -217,7 +217,7 @@ The block's slot in the chip floorplan was fixed before the memory release and d
 ===============================  ==============================================================
 item                             size
 ===============================  ==============================================================
-partition standard cells         27,000 instances x 0.17 um2 (with scan) = 4,590 um2
+partition standard cells         27,000 instances x 0.17 um2 (with scan) = 4,590 um2 planned; 26,078 placed cells and 4,277 um2 measured (run pgv_port-area-1)
 partition macros                 4 x 702 um2 = 2,809 um2
 partition at 53% utilization     (4,590 + 2,809) / 0.53 = 13,960 um2, placed as 143 x 98 um
 partition row                    4 x 143 um + 3 channels x 6 um = 590 um

@@ -10,3 +10,4 @@ pgv_port-route-1,pgv_port,global route,6.7,0,6.9,0,,4873,30607
 pgv_port-route-1,pgv_port,sign-off,22.0,0,6.6,0,0,4927,31142
 pgv_port-route-2,pgv_port,global route,9.5,0,5.0,0,,4826,30462
 pgv_port-route-2,pgv_port,sign-off,23.6,0,5.8,0,0,4875,30981
+pgv_port-area-1,pgv_port,detailed placement,42.7,0,16.9,,,4277,26078
