@@ -11,7 +11,6 @@ import sys
 # Targets of the specification, section Floorplan, and of its clocks and modes
 DIE = (143.0, 98.0)
 UTILIZATION_PCT = 53.0
-UTILIZATION_SLACK_PCT = 3.0
 TOP_LAYER = "M6"
 CHAINS = 16
 MACRO = "fakeram_256x64"
@@ -262,8 +261,8 @@ def check_design(settings, design, sizes, findings):
     findings.check(not missing, f"sizes of every master known ({len(missing)} missing)", "sizes")
     core_area = (core_right - core[0]) * (core[3] - core[1])
     utilization = 100.0 * cell_area / core_area
-    findings.check(utilization <= UTILIZATION_PCT + UTILIZATION_SLACK_PCT,
-                   f"utilization {utilization:.1f}%, at most {UTILIZATION_PCT + UTILIZATION_SLACK_PCT:.1f}%", "utilization")
+    findings.check(utilization <= UTILIZATION_PCT,
+                   f"utilization {utilization:.1f}%, at most {UTILIZATION_PCT:.1f}%", "utilization")
 
     # Pin sides and layers
     margin = float(settings.get("pin_span_margin", "0"))
