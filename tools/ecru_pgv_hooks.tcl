@@ -1,0 +1,12 @@
+# Router commands of its own, for the top's layout scripts
+
+# Route the given nets on a range of layers, as far as pins allow
+proc route_nets_on_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# Repair buffers only for limits and timing, not against neighbours' noise or for sharper edges at blocks:
+# at the top those cures took thousands of buffers that no limit asks for
+proc plain_repairs {} {
+  set_signoff_parts -noise_cures 0 -block_copies 0
+}
