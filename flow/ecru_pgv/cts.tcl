@@ -1,6 +1,287 @@
-# Top clock tree
+# Top clock trees and the partitions' clock spine
 
+set timing_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source $here/arrivals.tcl
 load_stage 2_place $sdc
+plain_repairs
+set block [ord::get_db_block]
+set db [ord::get_db]
 
-flow_fail "the top's clock spine and tree are not written yet"
+# Take the partitions' and the SRAMs' clock pins off the clock while the register trees are built.
+# The partitions get a spine of their own below, and the SRAMs hang on the register tree, as in the partition.
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set port_pins {}
+foreach inst [instances_of $port_master] {
+  set pin [$inst findITerm core_clk]
+  if {[$pin getNet] ne $core_clock_net} { flow_fail "[$inst getName]/core_clk is not on the core_clk port's net" }
+  $pin disconnect
+  lappend port_pins $pin
+}
+set macro_clocks {}
+foreach inst [instances_of $macro_master] {
+  set pin [$inst findITerm $macro_clock_pin]
+  lappend macro_clocks $inst [$pin getNet]
+  $pin disconnect
+}
+
+# Build the register trees of both clocks, with clock wires on M5
+set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters -apply_ndr half
+set_propagated_clock [all_clocks]
+
+# Hang each SRAM on the ungated tree beside the register or clock gate nearest its clock pin. Most of the
+# statistics banks' registers sit behind clock gates, so a gate's net stands for a leaf there: the SRAM's own
+# buffer then takes the place of the gate, as it takes that of the leaf buffer above a register.
+proc ungated_sink_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|ICG)} $master] && $net ni $found} {
+        lappend found $net
+      }
+    }
+  }
+  return $found
+}
+
+foreach {inst root} $macro_clocks {
+  set pin [$inst findITerm $macro_clock_pin]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_kind ""
+  set best_distance 0
+  foreach net [ungated_sink_nets $root] {
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(SDF|ICG)} $master -> kind] || ![$iterm isInputSignal]} continue
+      set sink_box [[$iterm getInst] getBBox]
+      set distance [expr {abs([$sink_box xMin] - $pin_x) + abs([$sink_box yMin] - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_kind $kind
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { flow_fail "no ungated net of the register tree for [$inst getName]" }
+  set driver [$best getFirstOutput]
+  if {$best_kind eq "SDF" && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set best [[[$driver getInst] findITerm A] getNet]
+  }
+  $pin connect $best
+  set step [dbu $macro_clock_buffer_offset]
+  set buffer_x [um [expr {[$inst getOrient] eq "MY" ? $pin_x + $step : $pin_x - $step}]]
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list "[$inst getName]/$macro_clock_pin"] \
+    -location [list $buffer_x [um $pin_y]] -buffer_name [string map {. _} [$inst getName]]_clock
+  flow_note "[$inst getName] clocked from [$best getName], beside a [expr {$best_kind eq "SDF" ? "register" : "clock gate"}] [format %.1f [um $best_distance]] um away"
+}
+
+# The loads of the clock pin's net are now the top tree's roots alone
+set top_roots {}
+foreach iterm [$core_clock_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend top_roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+}
+if {![llength $top_roots]} { flow_fail "the top's core_clk tree has no root on the clock pin's net" }
+
+# Place one spine buffer on the strip, driven by a net, and return its output net
+proc spine_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  lappend ::spine_cells $name
+  lappend ::spine_nets ${name}_net
+  return $output
+}
+
+# Partition clock pins, west to east
+set pin_places {}
+foreach pin $port_pins {
+  set box [$pin getBBox]
+  lappend pin_places [list $pin [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+}
+set pin_places [lsort -real -index 1 $pin_places]
+lassign [lmap place $pin_places { lindex $place 1 }] x0 x1 x2 x3
+set centre [expr {($x1 + $x2) / 2.0}]
+
+# Trunk from the clock pin to the middle of the row, one strong buffer a step
+set spine_cells {}
+set spine_nets {}
+set net $core_clock_net
+set x [expr {[um [[$block getCoreArea] xMin]] + 1.0}]
+set stage 0
+set trunk_nets {}
+while {$x < $centre - 1.0} {
+  set net [spine_buffer core_clk_spine_trunk_$stage $spine_buffer $x $spine_y $net]
+  lappend trunk_nets $net
+  set x [expr {min($x + $spine_trunk_step, $centre)}]
+  incr stage
+}
+set centre_net [spine_buffer core_clk_spine_centre $spine_buffer $centre $spine_y $net]
+
+# Equal branches: the middle feeds one buffer in the middle of each pair, through a repeater where that is over
+# one and a half steps away, and each of those feeds one buffer under each pin
+set west_mid [expr {($x0 + $x1) / 2.0}]
+set east_mid [expr {($x2 + $x3) / 2.0}]
+set west_net $centre_net
+set east_net $centre_net
+if {$centre - $west_mid > 1.5 * $spine_trunk_step} {
+  set west_net [spine_buffer core_clk_spine_west_repeater $spine_buffer [expr {($centre + $west_mid) / 2.0}] $spine_y $centre_net]
+  set east_net [spine_buffer core_clk_spine_east_repeater $spine_buffer [expr {($centre + $east_mid) / 2.0}] $spine_y $centre_net]
+}
+set west_net [spine_buffer core_clk_spine_west $spine_buffer $west_mid $spine_y $west_net]
+set east_net [spine_buffer core_clk_spine_east $spine_buffer $east_mid $spine_y $east_net]
+foreach place $pin_places branch [list $west_net $west_net $east_net $east_net] {
+  lassign $place pin pin_x
+  set name [[$pin getInst] getName]
+  set leaf [spine_buffer core_clk_spine_$name $spine_leaf_buffer $pin_x $spine_leaf_y $branch]
+  $pin connect $leaf
+}
+flow_note "spine: [llength $spine_cells] buffers, trunk of $stage, centre at x = [format %.1f $centre] um, pins at [format {%.1f %.1f %.1f %.1f} $x0 $x1 $x2 $x3] um"
+
+# Keep the spine as built, on the top layers
+detailed_placement
+foreach name $spine_cells {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+route_nets_on_layers [get_nets $spine_nets] $spine_layers
+global_connect
+
+# Budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the top's tree until its mean arrival meets that at the partitions' registers. One buffer gives the step at
+# each corner, and the count is the one that leaves the smaller of the two corners' worst gaps.
+proc insert_balance_buffer {} {
+  set head [insert_buffer -buffer_cell $::balance_buffer -load_pins $::top_roots \
+    -buffer_name core_clk_balance_$::balance -net_name core_clk_balance_$::balance]
+  lappend ::balance_cells $head
+  set ::top_roots [list "[get_full_name $head]/A"]
+  incr ::balance
+  estimate_parasitics -placement
+}
+# Tap the top tree's root off the spine's trunk, at the last stage that leaves the top tree no later than the
+# partitions. The two then share the trunk, whose variation the timing takes as common to both.
+if {[llength $top_roots] != 1} { flow_fail "the top's core_clk tree has [llength $top_roots] roots, not one" }
+set root [$block findInst [string range [lindex $top_roots 0] 0 [expr {[string last / [lindex $top_roots 0]] - 1}]]]
+set root_input [$root findITerm A]
+set tap -1
+for {set stage 0} {$stage < [llength $trunk_nets]} {incr stage} {
+  set net [lindex $trunk_nets $stage]
+  $root_input disconnect
+  $root_input connect $net
+  set next [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && [$iterm getInst] ne $root ? [$iterm getInst] : [continue]} }] 0] getLocation]
+  $root setLocation [expr {[lindex $next 0] + [dbu 2.0]}] [expr {[lindex $next 1] + [dbu 2.0]}]
+  estimate_parasitics -placement
+  if {[dict get [report_partition_arrivals core_clk $build/reports/cts_arrivals_tap.txt] slow] < 0} break
+  set tap $stage
+}
+if {$tap < 0} {
+  $root_input disconnect
+  $root_input connect $core_clock_net
+} else {
+  set net [lindex $trunk_nets $tap]
+  $root_input disconnect
+  $root_input connect $net
+  set next [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && [$iterm getInst] ne $root ? [$iterm getInst] : [continue]} }] 0] getLocation]
+  $root setLocation [expr {[lindex $next 0] + [dbu 2.0]}] [expr {[lindex $next 1] + [dbu 2.0]}]
+}
+estimate_parasitics -placement
+flow_note "top tree root [$root getName] on the spine after trunk stage $tap"
+
+set before [report_partition_arrivals core_clk $build/reports/cts_arrivals_unbalanced.txt]
+set balance 0
+set balance_cells {}
+if {[dict get $before slow] > 0} {
+  insert_balance_buffer
+  set after [report_partition_arrivals core_clk $build/reports/cts_arrivals_balance.txt]
+  set best 1
+  set best_gap inf
+  for {set count 0} {$count <= $balance_limit} {incr count} {
+    set worst 0.0
+    foreach corner {slow fast} {
+      set step [expr {[dict get $before $corner] - [dict get $after $corner]}]
+      set worst [expr {max($worst, abs([dict get $before $corner] - $count * $step))}]
+    }
+    if {$worst < $best_gap} {
+      set best $count
+      set best_gap $worst
+    }
+  }
+  if {$best == $balance_limit} { flow_fail "$balance_limit buffers ahead of the top tree still leave it early" }
+  while {$balance < $best} { insert_balance_buffer }
+
+  # Take the trial buffer out again if the tap alone comes nearest
+  if {$best == 0} {
+    set buffer [$block findInst [get_full_name [lindex $balance_cells 0]]]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    $root_input disconnect
+    $root_input connect $input_net
+    odb::dbNet_destroy $output_net
+    set balance_cells {}
+    set balance 0
+    estimate_parasitics -placement
+  }
+}
+foreach cell $balance_cells { set_dont_touch $cell }
+foreach name $spine_cells { set_dont_touch [get_cells $name] }
+set_dont_touch [get_nets $spine_nets]
+detailed_placement
+estimate_parasitics -placement
+report_partition_arrivals core_clk $build/reports/cts_partition_arrivals_before_repair.txt
+flow_note "top tree delayed by $balance buffers; worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# Setup at the slow corner, then hold at both
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+global_connect
+
+# Checks
+check_placement
+check_macros $macro_master
+check_supply_pins
+check_supply_grid $supply_nets
+estimate_parasitics -placement
+check_constrained $build/reports/cts_constrained.txt
+
+# Reports at both corners
+report_cts -out_file $build/reports/cts_tree.txt
+report_clock_skew > $build/reports/cts_skew.txt
+report_clock_arrivals core_clk $build/reports/cts_arrivals.txt
+report_partition_arrivals core_clk $build/reports/cts_partition_arrivals.txt
+foreach corner $timing_corners {
+  report_clock_latency -corner $corner > $build/reports/cts_latency_$corner.txt
+  report_checks -path_delay max -corner $corner -group_path_count 10 -format end > $build/reports/cts_setup_$corner.txt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -format end > $build/reports/cts_hold_$corner.txt
+}
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $build/reports/cts_paths.txt
+report_placement_figures $build/reports/cts_figures.txt
+flow_note "clock tree: worst slack [format %.1f [sta::worst_slack -max]] ps, total [format %.0f [sta::total_negative_slack -max]] ps"
+flow_note "clock tree: worst hold slack [format %.1f [sta::worst_slack -min]] ps over both corners"
+
+save_stage 3_cts

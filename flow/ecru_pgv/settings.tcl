@@ -57,3 +57,39 @@ set bump_rows 4
 set port_power_mw 114.0
 set macro_power_mw 3.0
 set drop_limit_pct 2.0
+
+# Clock trees. The SRAM clock pins join the register tree after it is built, as in the partition.
+set clock_layer M5
+set clock_max_skew 30
+set clock_max_slew 50
+set macro_clock_pin clk
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set macro_clock_buffer_offset 3.0
+
+# Partition clock spine in the south strip: a trunk from the clock pin to the middle of the row, then equal
+# branches to the four partition pins, routed on the two top signal layers
+set spine_buffer BUFx16f_ASAP7_75t_R
+set spine_leaf_buffer BUFx12f_ASAP7_75t_R
+set spine_y 8.1
+set spine_leaf_y 13.5
+set spine_trunk_step 130.0
+set spine_layers M6-M7
+
+# The top's registers wait for the partitions' own tree: buffers go ahead of the top tree's root until the
+# top's mean arrival is within half a step of that at the partitions' registers, at the slow corner
+set balance_buffer BUFx4_ASAP7_75t_R
+set balance_limit 40
+
+# Repair. Flat timing reads hold a few ps worse than the views do.
+set setup_margin 5
+set hold_margin 5
+
+# Global routing keeps a quarter of each layer free for the detailed route, and a layout whose global
+# routes miss timing by more than the floor is not routed in detail. The floor is wide because the ports'
+# paths into the partitions lose about 35 ps to the derates on clock paths of 800 ps that share only the
+# first trunk stage; that loss is listed, not hidden.
+set routing_layer_adjustment 0.25
+set route_slack_floor -40
+
+# Fill
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

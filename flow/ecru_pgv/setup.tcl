@@ -9,6 +9,7 @@ set sdc constraints/ecru_pgv.func.sdc
 
 source $here/../common.tcl
 source $here/settings.tcl
+source $::env(TOP_LAYOUT_HOOKS)
 
 # Technology, cells, the statistics macro and the partition's abstract
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -18,11 +19,36 @@ foreach vt {R L SL} {
 read_lef $::env(MACRO_DIR)/lef/$macro_master.lef
 read_lef $views/$port_master.lef
 
-# Slow corner, macros last
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
+# Slow corner, macros last. Stages from the clock tree on load the fast corner too, for hold.
+if {[info exists timing_corners] && [llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+
+  # The kit's newer fast RVT library has arcs on XOR and XNOR that the slow one lacks; the timer passes them by
+  suppress_message STA 1122
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [file join [file dirname $lib] [string map {_SS_ _FF_} [file tail $lib]]]
+  }
+
+  # The SRAM has one view, which the fast corner takes under a library name of its own
+  set handle [open $::env(MACRO_DIR)/lib/$macro_master.lib]
+  set view [read $handle]
+  close $handle
+  regsub {library\s*\(\s*([A-Za-z0-9_]+)\s*\)} $view {library (\1_fast)} view
+  file mkdir $build
+  set handle [open $build/${macro_master}_fast.lib w]
+  puts -nonewline $handle $view
+  close $handle
+  read_liberty -corner slow $::env(MACRO_DIR)/lib/$macro_master.lib
+  read_liberty -corner fast $build/${macro_master}_fast.lib
+  read_liberty -corner slow $views/${port_master}_SS.lib
+  read_liberty -corner fast $views/${port_master}_FF.lib
+} else {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+  read_liberty $::env(MACRO_DIR)/lib/$macro_master.lib
+  read_liberty $views/${port_master}_SS.lib
 }
-read_liberty $::env(MACRO_DIR)/lib/$macro_master.lib
-read_liberty $views/${port_master}_SS.lib
 
 file mkdir $build/reports
