@@ -50,7 +50,8 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all macros synth-pgv_port floorplan-pgv_port gpl-pgv_port place-pgv_port cts-pgv_port route-pgv_port finish-pgv_port gds-pgv_port eco-pgv_port ci-flow feed-points-pgv_port \
-        eqcheck-pgv_port early early-pgv_port early-ecru_pgv check-floorplan check-gds signoff signoff-pgv_port clean-pgv_port
+        eqcheck-pgv_port early early-pgv_port early-ecru_pgv check-floorplan check-gds signoff signoff-pgv_port signoff-ecru_pgv \
+        clean-pgv_port
 
 all: gds-pgv_port
 
@@ -190,6 +191,12 @@ signoff: signoff-pgv_port
 
 signoff-pgv_port: gds-pgv_port
 	@signoff run signoff/pgv_port.toml -j $(THREADS) -D port_build=$(PORT_BUILD)
+
+# The top's run needs the partition's whole run on the same GDS and RTL first
+signoff: signoff-ecru_pgv
+
+signoff-ecru_pgv: gds-ecru_pgv
+	@signoff run signoff/ecru_pgv.toml -j $(THREADS) --out $(BUILD)/signoff/ecru_pgv
 
 clean-pgv_port:
 	rm -rf $(PORT_BUILD)
