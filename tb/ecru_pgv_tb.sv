@@ -7,6 +7,7 @@ module ecru_pgv_tb;
   import pgv_tb_pkg::*;
 
   localparam int CORE_GRACE = 16;
+  localparam int RESET_REACH = 4;
   localparam int FABRIC_GRACE = 6;
   localparam int CLEAR_CYCLES = 256;
   localparam int READY_WITHIN = 300;
@@ -591,12 +592,12 @@ module ecru_pgv_tb;
   longint core_low_edge;
   longint core_release_edge;
   bit     core_flushed;
-  bit     core_quiet;
+  bit     port_quiet [PORTS];
   longint ready_block_until;
   longint ready_due_edge;
   bit     rx_ready_seen [PORTS];
   bit     txd_ready_seen [PORTS];
-  bit     known_core;
+  bit     port_judged [PORTS];
   bit     known_fabric;
   longint fabric_low_edge;
   longint fabric_release_edge;
@@ -1021,13 +1022,22 @@ module ecru_pgv_tb;
     // Reset windows
     if (!core_rst_n) begin
       if (core_low_edge < 0) core_low_edge = core_cycle;
+
+      // Judge port p, and hold it quiet, from the edge by which its reset must have arrived.
+      // The partition's reset falls p + 3 edges after the pin (two synchronizer stages and p + 1 strip stages),
+      // RESET_REACH adds one edge for a late synchronizer, and until then the partition may show its power-up state.
+      for (int p = 0; p < PORTS; p++) begin
+        if (core_cycle - core_low_edge >= RESET_REACH + p) begin
+          port_judged[p] = 1;
+          port_quiet[p] = 1;
+        end
+      end
+
       if (core_cycle - core_low_edge >= CORE_GRACE) begin
         if (!core_flushed) begin
           flush_core();
           core_flushed = 1;
         end
-        core_quiet = 1;
-        known_core = 1;
         ready_block_until = NEVER;
       end
     end else begin
@@ -1036,7 +1046,7 @@ module ecru_pgv_tb;
         ready_block_until = core_cycle - 1 + CLEAR_CYCLES;
         ready_due_edge = core_cycle - 1 + READY_WITHIN;
         core_low_edge = -1;
-        core_quiet = 0;
+        for (int p = 0; p < PORTS; p++) port_quiet[p] = 0;
       end
       core_flushed = 0;
     end
@@ -1050,7 +1060,7 @@ module ecru_pgv_tb;
       logic [179:0] payload;
 
       // Unknown control outputs after reset
-      if (known_core) begin
+      if (port_judged[p]) begin
         if ($isunknown({rx_ready[p], txd_ready[p], txp_valid[p], vrd_valid[p]})) begin
           fail($sformatf("port %0d: unknown control output rx_ready %b txd_ready %b txp_valid %b vrd_valid %b", p, rx_ready[p],
                          txd_ready[p], txp_valid[p], vrd_valid[p]));
@@ -1062,15 +1072,15 @@ module ecru_pgv_tb;
           fail($sformatf("port %0d: unknown verdict field while vrd_valid is high", p));
       end
 
-      // Nothing the design drives is judged before the first reset has acted
-      rx_taken = known_core && rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1;
-      txd_taken = known_core && txd_valid[p] === 1'b1 && txd_ready[p] === 1'b1;
-      txp_taken = known_core && txp_valid[p] === 1'b1 && txp_ready[p] === 1'b1;
-      vrd_taken = known_core && vrd_valid[p] === 1'b1 && vrd_ready[p] === 1'b1;
+      // Take no transfer of a port before its first reset has reached it
+      rx_taken = port_judged[p] && rx_valid[p] === 1'b1 && rx_ready[p] === 1'b1;
+      txd_taken = port_judged[p] && txd_valid[p] === 1'b1 && txd_ready[p] === 1'b1;
+      txp_taken = port_judged[p] && txp_valid[p] === 1'b1 && txp_ready[p] === 1'b1;
+      vrd_taken = port_judged[p] && vrd_valid[p] === 1'b1 && vrd_ready[p] === 1'b1;
 
       // Readiness around resets
-      if (known_core) begin
-        if (core_quiet && (rx_ready[p] !== 1'b0 || txd_ready[p] !== 1'b0 || txp_valid[p] !== 1'b0 || vrd_valid[p] !== 1'b0)) begin
+      if (port_judged[p]) begin
+        if (port_quiet[p] && (rx_ready[p] !== 1'b0 || txd_ready[p] !== 1'b0 || txp_valid[p] !== 1'b0 || vrd_valid[p] !== 1'b0)) begin
           fail($sformatf("port %0d: activity during core reset: rx_ready %b txd_ready %b txp_valid %b vrd_valid %b", p, rx_ready[p],
                          txd_ready[p], txp_valid[p], vrd_valid[p]));
         end
@@ -1091,7 +1101,7 @@ module ecru_pgv_tb;
         rx_valid_cycles[p]++;
         if (!rx_taken) rx_stall_cycles[p]++;
       end
-      if (known_core && rx_single_edge[p] == core_cycle - 1 && rx_ready[p] === 1'b1) begin
+      if (port_judged[p] && rx_single_edge[p] == core_cycle - 1 && rx_ready[p] === 1'b1) begin
         fail($sformatf("port %0d: rx_ready high in the cycle after a one-beat segment", p));
       end
       if (rx_taken) begin
@@ -1210,7 +1220,7 @@ module ecru_pgv_tb;
           tx_last_stream_edge[p] = core_cycle;
         end
       end
-      txp_was_valid[p] = known_core && txp_valid[p] === 1'b1;
+      txp_was_valid[p] = port_judged[p] && txp_valid[p] === 1'b1;
       txp_was_taken[p] = txp_taken;
       txp_was[p] = payload;
       txp_ready[p] <= sink_random.chance(txp_ready_percent[p]);
@@ -1221,9 +1231,9 @@ module ecru_pgv_tb;
       if (vrd_was_valid[p] && !vrd_was_taken[p] && core_low_edge < 0) begin
         if (vrd_valid[p] !== 1'b1 || verdict !== vrd_was[p]) fail($sformatf("port %0d: verdict dropped or changed before vrd_ready", p));
       end
-      if (known_core && vrd_valid[p] === 1'b1 && (!vrd_was_valid[p] || vrd_was_taken[p])) vrd_shown_edge[p] = core_cycle - 1;
+      if (port_judged[p] && vrd_valid[p] === 1'b1 && (!vrd_was_valid[p] || vrd_was_taken[p])) vrd_shown_edge[p] = core_cycle - 1;
       if (vrd_taken) check_verdict(p, verdict);
-      vrd_was_valid[p] = known_core && vrd_valid[p] === 1'b1;
+      vrd_was_valid[p] = port_judged[p] && vrd_valid[p] === 1'b1;
       vrd_was_taken[p] = vrd_taken;
       vrd_was[p] = verdict;
       vrd_ready[p] <= sink_random.chance(vrd_ready_percent[p]);
@@ -2794,10 +2804,8 @@ module ecru_pgv_tb;
     core_low_edge = -1;
     core_release_edge = -1;
     core_flushed = 0;
-    core_quiet = 0;
     ready_block_until = -1;
     ready_due_edge = -1;
-    known_core = 0;
     known_fabric = 0;
     fabric_low_edge = -1;
     core_epoch = 0;
@@ -2844,6 +2852,8 @@ module ecru_pgv_tb;
       loopback[p] = 0;
       rx_ready_seen[p] = 0;
       txd_ready_seen[p] = 0;
+      port_judged[p] = 0;
+      port_quiet[p] = 0;
       rx_valid_cycles[p] = 0;
       rx_taken_beats[p] = 0;
       rx_stall_cycles[p] = 0;
