@@ -74,7 +74,7 @@ $(TOP_BUILD)/3_cts.odb: $(TOP_BUILD)/2_place.odb flow/ecru_pgv/cts.tcl flow/ecru
 # Global route, judged, then detailed route on M2 to M7
 route-ecru_pgv: $(TOP_BUILD)/4_route.odb
 
-$(TOP_BUILD)/4_route.odb: $(TOP_BUILD)/3_cts.odb flow/ecru_pgv/route.tcl
+$(TOP_BUILD)/4_route.odb: $(TOP_BUILD)/3_cts.odb flow/ecru_pgv/route.tcl tools/ecru_pgv_hooks.tcl
 	@$(call layout,ecru_pgv,route)
 
 # Fill, checks, and the final database, DEF and netlist
@@ -106,12 +106,23 @@ FLAT_CORNERS := slow fast
 
 flat-timing: $(TOP_BUILD)/5_final.odb $(PORT_BUILD)/final.odb
 	@mkdir -p $(FLAT_BUILD)
-	@echo "flat timing of ecru_pgv with four pgv_port copies"
-	@BLOCK_BUILD=$(TOP_BUILD) PORT_BUILD=$(PORT_BUILD) FLAT_BUILD=$(FLAT_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-	MACRO_DIR=$(MACRO_DIR) SLOW_LIBS="$(SLOW_LIBS)" FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
-	laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(FLAT_BUILD)/flat.log flow/ecru_pgv/flat_timing.tcl \
-	> $(FLAT_BUILD)/flat.out 2>&1; status=$$?; grep -h "^flat:" $(FLAT_BUILD)/flat.out; \
-	if [ $$status -ne 0 ]; then tail -20 $(FLAT_BUILD)/flat.out; echo "flat timing failed, see $(FLAT_BUILD)/flat.out"; exit 1; fi
+	@echo "flat timing of ecru_pgv with four pgv_port copies, in $(FLAT_MODES) at $(FLAT_CORNERS)"
+	@for level in ecru_pgv pgv_port; do \
+		if [ $$level = ecru_pgv ]; then db=$(TOP_BUILD)/5_final.odb; else db=$(PORT_BUILD)/final.odb; fi; \
+		SPEF_DB=$$db SPEF_OUT=$(FLAT_BUILD)/$$level.spef PORT_LEF=$(PORT_VIEWS)/pgv_port.lef \
+		PORT_LIB=$(PORT_VIEWS)/pgv_port_SS.lib PLATFORM_DIR=$(PLATFORM_DIR) MACRO_DIR=$(MACRO_DIR) SLOW_LIBS="$(SLOW_LIBS)" \
+		laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(FLAT_BUILD)/spef_$$level.log flow/ecru_pgv/flat_spef.tcl \
+		> $(FLAT_BUILD)/spef_$$level.out 2>&1 || { tail -20 $(FLAT_BUILD)/spef_$$level.out; echo "flat timing: wires of $$level failed"; exit 1; }; \
+		grep -h "^flat:" $(FLAT_BUILD)/spef_$$level.out; \
+	done
+	@failed=0; for mode in $(FLAT_MODES); do \
+		BLOCK_BUILD=$(TOP_BUILD) PORT_BUILD=$(PORT_BUILD) FLAT_BUILD=$(FLAT_BUILD) FLAT_MODE=$$mode FLAT_CORNERS="$(FLAT_CORNERS)" \
+		PLATFORM_DIR=$(PLATFORM_DIR) MACRO_DIR=$(MACRO_DIR) SLOW_LIBS="$(SLOW_LIBS)" \
+		laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(FLAT_BUILD)/$$mode.log flow/ecru_pgv/flat_timing.tcl \
+		> $(FLAT_BUILD)/$$mode.out 2>&1; status=$$?; grep -h "^flat:" $(FLAT_BUILD)/$$mode.out; \
+		if [ $$status -ne 0 ]; then failed=1; grep -q "^flat: FAIL" $(FLAT_BUILD)/$$mode.out || tail -20 $(FLAT_BUILD)/$$mode.out; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat timing failed, see $(FLAT_BUILD)"; exit 1; fi; echo "flat timing: no negative slack"
 
 clean-ecru_pgv:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/synth.v $(TOP_BUILD)/[0-9]_* $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(FLAT_BUILD)

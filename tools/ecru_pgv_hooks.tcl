@@ -10,3 +10,9 @@ proc route_nets_on_layers {nets layers} {
 proc plain_repairs {} {
   set_signoff_parts -noise_cures 0 -block_copies 0
 }
+
+# Repair setup and hold on extracted wires, routing each round's changes
+proc repair_on_routes {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
