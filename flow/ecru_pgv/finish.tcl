@@ -30,9 +30,6 @@ save_stage 5_final
 
 # Timing on extracted wires at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-foreach corner $timing_corners {
-  write_spef -corner $corner $build/5_final_$corner.spef
-}
 check_constrained $build/reports/final_constrained.txt
 report_clock_arrivals core_clk $build/reports/final_arrivals.txt
 report_partition_arrivals core_clk $build/reports/final_partition_arrivals.txt

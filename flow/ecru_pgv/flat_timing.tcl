@@ -35,14 +35,14 @@ foreach corner $corners {
 # Both levels' final netlists, linked flat
 read_verilog $::env(PORT_BUILD)/final.v
 read_verilog $::env(BLOCK_BUILD)/5_final.v
-link_design ecru_pgv
+link_design -hier ecru_pgv
 
 # The top's wires, and each partition copy's under its instance
 read_spef $flat/ecru_pgv.spef
 foreach port $ports {
   read_spef -path $port $flat/pgv_port.spef
 }
-puts "flat: $mode mode, [llength [get_cells -hierarchical *]] cells, wires of the top and of [llength $ports] partition copies"
+puts "flat: $mode mode, wires of the top and of [llength $ports] partition copies"
 
 # Constraints of the mode, with the trees built
 set ::clock_tree_built 1

@@ -142,6 +142,49 @@ if {$setup_slack < $route_slack_floor || $hold_slack < $route_slack_floor} {
 # Detailed route
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
+
+# Balance once more on the extracted wires, which read the trees otherwise than the global routes: add delay
+# buffers ahead of the top tree's root while that brings the gap nearer, by the step of one that stands
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set gap [report_partition_arrivals core_clk $build/reports/route_arrivals_unbalanced.txt]
+set step {}
+set sample [lindex [lmap inst [$block getInsts] { expr {[string match core_clk_balance_* [$inst getName]] ? [$inst getName] : [continue]} }] 0]
+foreach corner $timing_corners {
+  dict set step $corner [expr {$sample eq "" ? 0.0 : [pin_clock_arrival [get_pins $sample/Y] $corner core_clk] - [pin_clock_arrival [get_pins $sample/A] $corner core_clk]}]
+}
+set added 0
+while {$sample ne ""} {
+  set foreseen [dict map {corner value} $gap { expr {$value - ($added + 1) * [dict get $step $corner]} }]
+  set now [dict map {corner value} $gap { expr {$value - $added * [dict get $step $corner]} }]
+  if {[dict get $now slow] <= 0 || [worst_gap $foreseen] >= [worst_gap $now]} break
+  incr added
+}
+if {$added} {
+  global_route -start_incremental
+  set kept [$root isDoNotTouch]
+  $root setDoNotTouch 0
+  set input_net [[$root findITerm A] getNet]
+  $input_net setDoNotTouch 0
+  for {set count 0} {$count < $added} {incr count} {
+    set head [insert_buffer -buffer_cell $balance_buffer -load_pins [list "[$root getName]/A"] \
+      -buffer_name core_clk_balance_routed_$count -net_name core_clk_balance_routed_$count]
+    set_dont_touch $head
+    set root [$block findInst [get_full_name $head]]
+  }
+  $input_net setDoNotTouch [string match core_clk_spine_* [$input_net getName]]
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/route_balance_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
+report_partition_arrivals core_clk $build/reports/route_arrivals.txt
+flow_note "routed: $added delay buffers added ahead of the top tree; worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# Repair on the extracted wires
+repair_on_routes $setup_margin $hold_margin $platform/rcx_patterns.rules
 check_antennas -report_file $build/reports/route_antennas.txt
+flow_note "repaired on the routes: worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 save_stage 4_route
