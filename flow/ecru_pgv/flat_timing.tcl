@@ -57,8 +57,8 @@ puts $handle "mode corner setup_ps hold_ps setup_endpoint hold_endpoint"
 foreach corner $corners {
   set setup [sta::worst_slack -max -corner $corner]
   set hold [sta::worst_slack -min -corner $corner]
-  set setup_path [lindex [find_timing_paths -path_delay max -corner $corner -group_path_count 1] 0]
-  set hold_path [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0]
+  set setup_path [lindex [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -sort_by_slack] 0]
+  set hold_path [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack] 0]
   set setup_end [expr {$setup_path eq "" ? "-" : [get_full_name [get_property $setup_path endpoint]]}]
   set hold_end [expr {$hold_path eq "" ? "-" : [get_full_name [get_property $hold_path endpoint]]}]
   puts $handle [format "%s %s %.1f %.1f %s %s" $mode $corner $setup $hold $setup_end $hold_end]
