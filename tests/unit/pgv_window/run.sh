@@ -47,6 +47,26 @@ for contexts in $contexts_list; do
   done
 done
 
+# Run each test once in the four-state simulator when SIMULATOR holds its command
+if [ -n "${SIMULATOR:-}" ]; then
+  echo "-- four-state run, CONTEXTS=8"
+  for test in $tests; do
+    log="$build/four_state.$test.log"
+    timeout 300 $SIMULATOR --timescale 1ns/1ps -GCONTEXTS=8 -f tests/unit/pgv_window/files.f --top pgv_window_tb \
+      --seed 1 +test="$test" +seed=1 > "$log" 2>&1
+    result=$(grep '^RESULT ' "$log" | tail -1)
+    if echo "$result" | grep -q ' PASS$'; then
+      passed=$((passed + 1))
+      echo "PASS four-state $test"
+    else
+      failed=$((failed + 1))
+      missed="$missed four-state/$test"
+      echo "FAIL four-state $test (see $log)"
+      grep -m 5 '^ERROR' "$log" | sed 's/^/    /'
+    fi
+  done
+fi
+
 if [ -n "$missed" ]; then
   echo "missed:$missed"
 fi
