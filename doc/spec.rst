@@ -205,7 +205,7 @@ fabric_clk     fabric_clk  2.0 ns, setup uncertainty 60 ps, hold 8 ps     10 ns
 
 The two clocks are asynchronous in both modes. The core clock is the 53.125 GBd lane rate divided by 50. The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` held at 1). Every flop is a scan flop, every clock below the root is gated by ``pgv_clock_gate`` (the kit's integrated clock gate with its test enable on ``scan_en``), and every reset is synchronous. Each partition has 16 scan chains and the top has 8. No chain mixes clock domains or ends on a synchronizer's first stage.
 
-``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the block's pins. Each is synchronized in its own domain at the west edge (``pgv_reset``) and used synchronously from there. The pins reach nothing but these synchronizers. The AHB slave and the crossing's fabric half take the synchronized fabric reset through one more register, so they enter and leave reset three fabric_clk edges after the pin changes. The core reset reaches partition ``p`` through ``p + 1`` register stages along the south strip, so the partition's ``core_rst_n`` pin is synchronous to ``core_clk``. A clock gate is held open while its domain's reset is asserted, so every flop behind it sees the reset.
+``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous at the block's pins. Each is synchronized in its own domain at the west edge (``pgv_reset``) and used synchronously from there. The pins reach nothing but these synchronizers. The AHB slave and the crossing's fabric half take the synchronized fabric reset through one more register, so they enter and leave reset three fabric_clk edges after the pin changes. The core reset reaches partition ``p`` through ``p + 1`` register stages along the south strip, so the partition's ``core_rst_n`` pin is synchronous to ``core_clk`` and follows the block's pin by ``p + 3`` core_clk edges (one more when the synchronizer resolves late). A clock gate is held open while its domain's reset is asserted, so every flop behind it sees the reset.
 
 Each reset must be held low for at least 32 ns (16 fabric_clk periods). That covers the synchronizers, the reset pipeline to the partitions, and the crossing's exchange in which each half confirms the other's reset (see the interface specification for what each reset alone does). After the core reset is released, the memories are cleared and the partitions accept traffic within 300 core_clk cycles.
 
