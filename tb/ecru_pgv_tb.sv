@@ -549,7 +549,6 @@ module ecru_pgv_tb;
   bit          txp_was_taken [PORTS];
   logic [179:0] txp_was [PORTS];
   longint      txp_ready_low_edge [PORTS];
-  longint      tx_last_beat_edge [PORTS];
   bit          latency_exact;
   int          worst_rx_latency;
   int          worst_tx_first;
@@ -883,7 +882,9 @@ module ecru_pgv_tb;
         descriptor.alive.push_back(1);
         descriptor.sums.push_back(content_checksum(descriptor.seeds[index], descriptor.seq, descriptor.len));
       end
-      if (descriptor.unobstructed && txp_ready_low_edge[p] < descriptor.accept_edge) begin
+      // Hold every descriptor to the limit while txp_ready stays high, also behind a long one, because
+      // the backlog rule on txd_ready is what keeps a queued descriptor's first beat within it
+      if (txp_ready_low_edge[p] < descriptor.accept_edge) begin
         int delay;
         delay = int'(core_cycle - descriptor.accept_edge);
         if (delay > worst_tx_first) worst_tx_first = delay;
@@ -1182,7 +1183,6 @@ module ecru_pgv_tb;
         descriptor.accept_ps = now_ps();
         descriptor.beats = tx_beats(txd_seq[p], txd_len[p]);
         descriptor.beat_index = 0;
-        descriptor.unobstructed = tx_expect[p].size() == 0 && tx_last_beat_edge[p] < core_cycle;
         tx_expect[p].push_back(descriptor);
       end
       if (txd_valid[p] !== 1'b1 || txd_taken) begin
@@ -1213,7 +1213,6 @@ module ecru_pgv_tb;
       if (txp_ready[p] !== 1'b1) txp_ready_low_edge[p] = core_cycle;
       if (txp_taken) begin
         check_payload(p, txp_data[p], txp_keep[p], txp_first[p], txp_last[p], txp_csum[p]);
-        tx_last_beat_edge[p] = core_cycle;
         if (measure) begin
           if (tx_beats_seen[p] == 0) tx_first_beat_edge[p] = core_cycle;
           tx_beats_seen[p]++;
@@ -2846,7 +2845,6 @@ module ecru_pgv_tb;
       txp_was_valid[p] = 0;
       txp_was_taken[p] = 0;
       txp_ready_low_edge[p] = 0;
-      tx_last_beat_edge[p] = 0;
       txp_ready_percent[p] = 100;
       vrd_ready_percent[p] = 100;
       loopback[p] = 0;

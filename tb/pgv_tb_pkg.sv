@@ -272,7 +272,6 @@ package pgv_tb_pkg;
     logic [15:0] len;
     longint      accept_edge;
     longint      accept_ps;
-    bit          unobstructed;
     int          beats;
     int          beat_index;
     logic [63:0] seeds [$];
