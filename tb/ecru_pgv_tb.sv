@@ -2640,18 +2640,17 @@ module ecru_pgv_tb;
     end
   endtask
 
-  // Two-beat segments back to back on port 0, count cycles in which rx_ready held a beat back
-  task automatic max_rate_traffic(int segments, int first_conn);
+  // Two-beat segments back to back on one port, count cycles in which rx_ready held a beat back
+  task automatic max_rate_traffic(int p, int segments, int first_conn);
     @(negedge core_clk);
-    rx_stall_cycles[0] = 0;
+    rx_stall_cycles[p] = 0;
     for (int index = 0; index < segments; index++) begin
       int c;
       int len;
-      logic [31:0] seq;
       c = first_conn + index % 8;
-      len = port_random[0].range(17, 32);
-      queue_segment(0, 8'(c), stream_front[0][c], len);
-      stream_front[0][c] += 32'(len);
+      len = port_random[p].range(17, 32);
+      queue_segment(p, 8'(c), stream_front[p][c], len);
+      stream_front[p][c] += 32'(len);
     end
   endtask
 
@@ -2697,51 +2696,93 @@ module ecru_pgv_tb;
     int reads;
     int absorbed;
     int writes;
+    int port_writes [PORTS];
+    bit waiting;
     longint baseline;
+    logic [31:0] history_start [PORTS][8];
     logic [127:0] value;
     bit error;
 
     phase("config: port 0 at the maximum segment rate with no AHB traffic");
     for (int c = 0; c < 8; c++) stream_front[0][c] = traffic_window(0, c).inorder_edge;
-    max_rate_traffic(400, 0);
+    max_rate_traffic(0, 400, 0);
     measure = 1;
     drain();
     measure = 0;
     baseline = rx_stall_cycles[0];
     if (baseline != 0) fail($sformatf("port 0: rx_ready low in %0d cycles at the maximum segment rate with no AHB traffic", baseline));
 
-    phase("config: counter polling at the maximum segment rate");
-    max_rate_traffic(600, 0);
-    measure = 1;
-    reads = 0;
-    absorbed = 0;
-    while (rx_plan[0].size() > 0) begin
-      counter_read(0, reads % 8, value, error);
-      if (error) fail("AHB: counter poll answered ERROR");
-      reads++;
-      if (rx_stall_cycles[0] == 0) absorbed = reads;
+    // Poll each port in turn until its record queue is full, so records wait in every span of its path
+    for (int p = 0; p < PORTS; p++) begin
+      phase($sformatf("config: counter polling of port %0d at the maximum segment rate", p));
+      for (int c = 0; c < 8; c++) stream_front[p][c] = traffic_window(p, c).inorder_edge;
+      max_rate_traffic(p, 600, 0);
+      measure = 1;
+      reads = 0;
+      absorbed = 0;
+      while (rx_plan[p].size() > 0) begin
+        counter_read(p, reads % 8, value, error);
+        if (error) fail("AHB: counter poll answered ERROR");
+        reads++;
+        if (rx_stall_cycles[p] == 0) absorbed = reads;
+      end
+      drain();
+      measure = 0;
+
+      // Report the cost per read once the record queue is full, and how many reads it absorbed before that
+      phase($sformatf("config: %0d counter reads cost port %0d %0d RX cycles, the first %0d for free", reads, p, rx_stall_cycles[p], absorbed));
+      if (p == 0) begin
+        $display("FIGURE poll_cost_cycles %0d", (rx_stall_cycles[0] + (reads - absorbed) / 2) / (reads > absorbed ? reads - absorbed : 1));
+        $display("FIGURE poll_absorbed_reads %0d", absorbed);
+      end
     end
-    drain();
-    measure = 0;
 
-    // Report the cost per read once the record queue is full, and how many reads it absorbed before that
-    phase($sformatf("config: %0d counter reads cost port 0 %0d RX cycles, the first %0d for free", reads, rx_stall_cycles[0], absorbed));
-    $display("FIGURE poll_cost_cycles %0d", (rx_stall_cycles[0] + (reads - absorbed) / 2) / (reads > absorbed ? reads - absorbed : 1));
-    $display("FIGURE poll_absorbed_reads %0d", absorbed);
-
-    phase("config: window writes at the maximum segment rate");
-    max_rate_traffic(600, 0);
+    // Window writes to other connections take the window slots that write-backs wait for, on every port
+    phase("config: window writes at the maximum segment rate on every port");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 8; c++) begin
+        stream_front[p][c] = traffic_window(p, c).inorder_edge;
+        history_start[p][c] = stream_front[p][c];
+      end
+      max_rate_traffic(p, 600, 0);
+      port_writes[p] = 0;
+    end
     measure = 1;
     writes = 0;
-    while (rx_plan[0].size() > 0) begin
-      must_window(0, 100 + writes % 100, test_random.next());
+    waiting = 1;
+    while (waiting && writes < PORTS * 100) begin
+      must_window(writes % PORTS, 100 + writes / PORTS, test_random.next());
+      port_writes[writes % PORTS]++;
       writes++;
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) if (rx_plan[p].size() > 0) waiting = 1;
     end
     drain();
     measure = 0;
-    phase($sformatf("config: %0d window writes cost port 0 %0d RX cycles", writes, rx_stall_cycles[0]));
-    $display("FIGURE cfg_write_cost_cycles %0d", (rx_stall_cycles[0] + writes / 2) / (writes > 0 ? writes : 1));
-    if (rx_stall_cycles[0] > writes) fail($sformatf("window writes cost %0d RX cycles for %0d writes, more than one each", rx_stall_cycles[0], writes));
+    for (int p = 0; p < PORTS; p++) begin
+      phase($sformatf("config: %0d window writes cost port %0d %0d RX cycles", port_writes[p], p, rx_stall_cycles[p]));
+      if (rx_stall_cycles[p] > port_writes[p]) fail($sformatf("port %0d: window writes cost %0d RX cycles for %0d writes, more than one each", p,
+                                                              rx_stall_cycles[p], port_writes[p]));
+    end
+    $display("FIGURE cfg_write_cost_cycles %0d", (rx_stall_cycles[0] + port_writes[0] / 2) / (port_writes[0] > 0 ? port_writes[0] : 1));
+
+    // Send each connection's stream of that run again: every byte must count as retransmitted, so a
+    // write-back lost behind a window write shows as new bytes
+    phase("config: the streams of the window write run sent again");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < 8; c++) begin
+        logic [31:0] seq;
+        seq = history_start[p][c];
+        while (seq_before(seq, stream_front[p][c])) begin
+          int len;
+          len = int'(stream_front[p][c] - seq);
+          if (len > 1400) len = 1400;
+          queue_segment(p, 8'(c), seq, len);
+          seq += 32'(len);
+        end
+      end
+    end
+    drain();
     latency_exact = 1;
   endtask
 
@@ -2758,7 +2799,7 @@ module ecru_pgv_tb;
     murphi_window_cases();
     counter_read_sweep();
     cost_runs();
-    check_counters(0, 23);
+    check_counters(0, 23, PORTS * 23);
   endtask
 
   // Main
