@@ -1,8 +1,8 @@
 -- RX window pipeline
 
--- Three contexts are used. With four, the safety checks pass over about 6.9 million
--- states in six minutes, but the check that every segment can retire then runs far
--- past five minutes, so four contexts are left out of the regular run.
+-- Three contexts are used. With four, the safety checks pass over 9.3 million
+-- states in eleven minutes, and the check that every segment can retire would take
+-- far longer, so four contexts are left out of the regular run.
 const
   CONTEXTS: 3;
   CONNS: 2;
@@ -14,9 +14,11 @@ const
   FRESH_CONFIG: FIELDS + 1;
   NONE: CONTEXTS;
 
--- A window state is abstract. Every U2 result and every configuration write makes a
--- new value, named by a tag that is renumbered into first-use order after each edge.
--- A context's stage counts the edges since its segment's first beat, up to 5.
+-- A window state is abstract. Every U2 result that changes the state and every
+-- configuration write makes a new value, named by a tag that is renumbered into
+-- first-use order after each edge. A context's stage counts the edges since its
+-- segment's first beat, up to 5, and its results are in (complete) VERDICT edges
+-- after its last beat.
 type
   slot_t: 0..CONTEXTS-1;
   index_t: 0..CONTEXTS;
@@ -35,9 +37,11 @@ type
     since_last: wait_t;
     dead: boolean;
     superseded: boolean;
-    retired: boolean;
+    changed: boolean;
     written: boolean;
+    skipped: boolean;
     hold: hold_t;
+    retired: boolean;
     match: index_t;
     data: tag_t;
     input: tag_t;
@@ -71,9 +75,11 @@ begin
   c.since_last := 0;
   c.dead := false;
   c.superseded := false;
-  c.retired := false;
+  c.changed := false;
   c.written := false;
+  c.skipped := false;
   c.hold := 0;
+  c.retired := false;
   c.match := NONE;
   c.data := 0;
   c.input := 0;
@@ -105,6 +111,38 @@ end;
 function live(c: context_t): boolean;
 begin
   return c.busy & !c.dead & !c.superseded;
+end;
+
+function complete(c: context_t): boolean;
+begin
+  return c.busy & (c.retired | (c.last & c.since_last = VERDICT));
+end;
+
+function oldest_unretired(): index_t;
+begin
+  for i: slot_t do
+    if ctx[i].busy & !ctx[i].retired then
+      return i;
+    endif;
+  end;
+  return NONE;
+end;
+
+function offered(): boolean;
+var r: index_t;
+begin
+  r := oldest_unretired();
+  return r != NONE & complete(ctx[r]);
+end;
+
+function u2_due(): boolean;
+begin
+  for i: slot_t do
+    if ctx[i].busy & ctx[i].stage = 3 then
+      return true;
+    endif;
+  end;
+  return false;
 end;
 
 procedure visit(t: tag_t; var map: tagmap_t; var next: map_t);
@@ -149,10 +187,54 @@ begin
   ctx := packed;
 end;
 
+-- Connections are interchangeable. Exchange connection 0 with the one of the oldest
+-- segment in flight, so a state and its mirror image are stored once. Traces can
+-- therefore swap the two connections between steps.
+procedure exchange(c: conn_t);
+var t: tag_t;
+begin
+  for i: slot_t do
+    if ctx[i].busy & ctx[i].conn = c then
+      ctx[i].conn := 0;
+    elsif ctx[i].busy & ctx[i].conn = 0 then
+      ctx[i].conn := c;
+    endif;
+  end;
+  if front_valid & front_conn = c then
+    front_conn := 0;
+  elsif front_valid & front_conn = 0 then
+    front_conn := c;
+  endif;
+  if cfg_pending & cfg_conn = c then
+    cfg_conn := 0;
+  elsif cfg_pending & cfg_conn = 0 then
+    cfg_conn := c;
+  endif;
+  t := mem[0];
+  mem[0] := mem[c];
+  mem[c] := t;
+  t := ref[0];
+  ref[0] := ref[c];
+  ref[c] := t;
+end;
+
+procedure mirror();
+begin
+  if ctx[0].busy then
+    exchange(ctx[0].conn);
+  elsif front_valid then
+    exchange(front_conn);
+  elsif cfg_pending then
+    exchange(cfg_conn);
+  endif;
+end;
+
 procedure renumber();
 var
   map: tagmap_t;
   next: map_t;
+  keep_input: array [slot_t] of boolean;
+  keep_out: array [slot_t] of boolean;
 begin
   for t: tag_t do
     map[t] := TAGS;
@@ -161,14 +243,20 @@ begin
 
   -- drop values no longer read
   for i: slot_t do
+    keep_input[i] := ctx[i].busy & ctx[i].stage >= 3 & live(ctx[i])
+                     & !ctx[i].written & !ctx[i].skipped;
+    keep_out[i] := ctx[i].busy & ctx[i].stage >= 4 & live(ctx[i]);
     if ctx[i].stage >= 3 then
       ctx[i].data := 0;
     endif;
-    if ctx[i].stage < 3 | ctx[i].written then
+    if !keep_input[i] then
       ctx[i].input := 0;
     endif;
-    if ctx[i].stage < 4 then
+    if !keep_out[i] then
       ctx[i].out := 0;
+    endif;
+    if !live(ctx[i]) | ctx[i].written | ctx[i].skipped then
+      ctx[i].changed := false;
     endif;
     if ctx[i].retired then
       ctx[i].since_last := 0;
@@ -183,16 +271,14 @@ begin
     visit(ref[c], map, next);
   end;
   for i: slot_t do
-    if ctx[i].busy then
-      if ctx[i].stage < 3 then
-        visit(ctx[i].data, map, next);
-      endif;
-      if ctx[i].stage >= 3 & !ctx[i].written then
-        visit(ctx[i].input, map, next);
-      endif;
-      if ctx[i].stage >= 4 then
-        visit(ctx[i].out, map, next);
-      endif;
+    if ctx[i].busy & ctx[i].stage < 3 then
+      visit(ctx[i].data, map, next);
+    endif;
+    if keep_input[i] then
+      visit(ctx[i].input, map, next);
+    endif;
+    if keep_out[i] then
+      visit(ctx[i].out, map, next);
     endif;
   end;
   assert next <= FIELDS "more live window values than fields";
@@ -202,16 +288,14 @@ begin
     ref[c] := map[ref[c]];
   end;
   for i: slot_t do
-    if ctx[i].busy then
-      if ctx[i].stage < 3 then
-        ctx[i].data := map[ctx[i].data];
-      endif;
-      if ctx[i].stage >= 3 & !ctx[i].written then
-        ctx[i].input := map[ctx[i].input];
-      endif;
-      if ctx[i].stage >= 4 then
-        ctx[i].out := map[ctx[i].out];
-      endif;
+    if ctx[i].busy & ctx[i].stage < 3 then
+      ctx[i].data := map[ctx[i].data];
+    endif;
+    if keep_input[i] then
+      ctx[i].input := map[ctx[i].input];
+    endif;
+    if keep_out[i] then
+      ctx[i].out := map[ctx[i].out];
     endif;
   end;
 end;
@@ -237,24 +321,15 @@ begin
   cfg_conn := 0;
 end;
 
--- Clock
-
--- beat: 0 none, 1 one-beat segment, 2 first of two beats, 3 last beat
--- config: 0 for none, or one more than the connection of a new configuration write
--- stall: the verdict output does not take a verdict at this edge
-ruleset beat: 0..3 do
-ruleset conn: conn_t do
-ruleset dead: boolean do
-ruleset config: 0..CONNS do
-ruleset stall: boolean do
-rule "clock"
-  (beat = 0 -> (conn = 0 & !dead)) &
-  (beat = 2 -> !dead) &
-  (beat = 3 -> conn = 0) &
-  ((beat = 1 | beat = 2) -> (!segment_open() & !front_valid & busy_count() < CONTEXTS)) &
-  (beat = 3 -> segment_open()) &
-  (config > 0 -> !cfg_pending)
-==>
+-- One clock edge. beat: 0 none, 1 one-beat segment, 2 first of two beats, 3 last
+-- beat. config: 0 for none, or one more than the connection of a new configuration
+-- write. stall: an output holds back the oldest verdict or its record at this edge.
+-- change: the segment in U2 changes its connection's state.
+-- A verdict and its record are offered together, and the context retires at the
+-- first edge by which both have left. One stall input therefore covers every order
+-- in which the two outputs take them.
+procedure clock(beat: 0..3; conn: conn_t; dead: boolean; config: 0..CONNS;
+                stall: boolean; change: boolean);
 var
   old: contexts_t;
   old_ref: array [conn_t] of tag_t;
@@ -263,6 +338,7 @@ var
   m: index_t;
   r: index_t;
   k: index_t;
+  slot_free: boolean;
   u2_next: boolean;
   u2_next_ctx: slot_t;
 begin
@@ -272,25 +348,23 @@ begin
   u2_next := false;
   u2_next_ctx := 0;
 
-  -- age the contexts and free those whose hold ends
+  -- age the contexts
   for i: slot_t do
     if ctx[i].busy then
       if ctx[i].stage < 5 then
         ctx[i].stage := ctx[i].stage + 1;
       endif;
-      if ctx[i].last & ctx[i].since_last < VERDICT then
+      if ctx[i].last & ctx[i].since_last < VERDICT & !ctx[i].retired then
         ctx[i].since_last := ctx[i].since_last + 1;
       endif;
-      if ctx[i].written then
+      if ctx[i].written & ctx[i].hold > 0 then
         ctx[i].hold := ctx[i].hold - 1;
-        if ctx[i].hold = 0 then
-          blank(ctx[i]);
-        endif;
       endif;
     endif;
   end;
 
-  -- use the macro slot: read at edge 1, configuration write or write-back
+  -- use the macro slot: read at edge 1, then a configuration write
+  slot_free := false;
   if front_valid then
     ctx[n].busy := true;
     ctx[n].conn := front_conn;
@@ -309,18 +383,26 @@ begin
     end;
     cfg_pending := false;
   else
-    w := NONE;
-    for i: slot_t do
-      if w = NONE & ctx[i].busy & ctx[i].retired & !ctx[i].written then
-        w := i;
-      endif;
-    end;
-    if w != NONE then
+    slot_free := true;
+  endif;
+
+  -- write back the oldest complete context in a free slot, or skip it if it is dead,
+  -- superseded or unchanged
+  w := NONE;
+  for i: slot_t do
+    if w = NONE & ctx[i].busy & !ctx[i].written & !ctx[i].skipped then
+      w := i;
+    endif;
+  end;
+  if w != NONE & complete(old[w]) then
+    if !live(ctx[w]) | !ctx[w].changed then
+      ctx[w].skipped := true;
+    elsif slot_free then
       assert !ctx[w].written "second write-back from one context";
       assert !ctx[w].dead & !ctx[w].superseded "write-back from a dead or superseded context";
       for j: slot_t do
         if j < w then
-          assert !(live(ctx[j]) & ctx[j].conn = ctx[w].conn & !ctx[j].written)
+          assert !(live(ctx[j]) & ctx[j].conn = ctx[w].conn & !ctx[j].written & !ctx[j].skipped)
             "write-backs of one connection out of segment order";
         endif;
       end;
@@ -362,11 +444,12 @@ begin
         endif;
       elsif old[i].stage = 3 then
         -- edge 4, U2
-        ctx[i].out := FRESH_SEGMENT;
+        ctx[i].changed := change;
+        ctx[i].out := change ? FRESH_SEGMENT : ctx[i].input;
         u2_next := true;
         u2_next_ctx := i;
         if ctx[i].last & !ctx[i].dead & !ctx[i].superseded then
-          ref[ctx[i].conn] := FRESH_SEGMENT;
+          ref[ctx[i].conn] := ctx[i].out;
         endif;
       endif;
     endif;
@@ -384,6 +467,9 @@ begin
     ctx[k].last := true;
     ctx[k].dead := dead;
     ctx[k].since_last := 0;
+    if dead then
+      assert !ctx[k].written "write-back from a segment that turns out dead";
+    endif;
     if ctx[k].stage >= 4 & !dead & !ctx[k].superseded then
       ref[ctx[k].conn] := ctx[k].out;
     endif;
@@ -395,26 +481,20 @@ begin
   front_last := beat = 1;
   front_dead := beat = 1 & dead;
 
-  -- retire the oldest segment when its verdict is registered, VERDICT edges after
-  -- its last beat or later if the verdict output stalls
-  r := NONE;
-  for i: slot_t do
-    if r = NONE & ctx[i].busy & !ctx[i].retired then
-      r := i;
-    endif;
-  end;
-  if r != NONE & !stall then
-    if ctx[r].last & ctx[r].since_last = VERDICT then
+  -- retire the oldest complete context unless an output holds it back
+  r := oldest_unretired();
+  if r != NONE & complete(old[r]) then
+    if !stall then
       ctx[r].retired := true;
     endif;
   endif;
 
-  -- free retired contexts that will never write
-  for i: slot_t do
-    if ctx[i].busy & ctx[i].retired & !ctx[i].written & (ctx[i].dead | ctx[i].superseded) then
-      blank(ctx[i]);
-    endif;
-  end;
+  -- free the oldest context two edges after its write, once it has retired
+  if ctx[0].busy & ctx[0].retired & (ctx[0].skipped | (ctx[0].written & ctx[0].hold = 0)) then
+    assert ctx[0].retired "context freed before its verdict and record left";
+    assert ctx[0].written | ctx[0].skipped "context freed before its write-back";
+    blank(ctx[0]);
+  endif;
 
   -- accept a configuration write
   if config > 0 then
@@ -423,10 +503,61 @@ begin
   endif;
 
   compact();
+  mirror();
   renumber();
 end;
+
+-- Inputs and outputs of an edge that do not depend on the RX beat
+function edge_allowed(config: 0..CONNS; stall: boolean; change: boolean): boolean;
+begin
+  return (config > 0 -> !cfg_pending) &
+         (stall -> offered()) &
+         (!change -> u2_due());
 end;
+
+function first_allowed(): boolean;
+begin
+  return !segment_open() & !front_valid & busy_count() < CONTEXTS;
 end;
+
+-- Clock
+
+ruleset config: 0..CONNS do
+ruleset stall: boolean do
+ruleset change: boolean do
+
+  rule "no beat"
+    edge_allowed(config, stall, change)
+  ==>
+    clock(0, 0, false, config, stall, change);
+  end;
+
+  ruleset conn: conn_t do
+  ruleset dead: boolean do
+    rule "one-beat segment"
+      first_allowed() & edge_allowed(config, stall, change)
+    ==>
+      clock(1, conn, dead, config, stall, change);
+    end;
+  end;
+  end;
+
+  ruleset conn: conn_t do
+    rule "first of two beats"
+      first_allowed() & edge_allowed(config, stall, change)
+    ==>
+      clock(2, conn, false, config, stall, change);
+    end;
+  end;
+
+  ruleset dead: boolean do
+    rule "last beat"
+      segment_open() & edge_allowed(config, stall, change)
+    ==>
+      clock(3, 0, dead, config, stall, change);
+    end;
+  end;
+
 end;
 end;
 end;
