@@ -1,8 +1,9 @@
 -- RX window pipeline
 
--- Three contexts are used. With four, the safety checks pass over 9.3 million
--- states in eleven minutes, and the check that every segment can retire would take
--- far longer, so four contexts are left out of the regular run.
+-- Three contexts are used. With four, the safety checks alone pass over 9.3 million
+-- states in eleven minutes, and at three the check that every segment can retire
+-- takes four times as long as the safety checks, so four contexts are left out of
+-- the regular run.
 const
   CONTEXTS: 3;
   CONNS: 2;
