@@ -151,22 +151,22 @@ The forwarding loop has two stages. U1 selects the state of a new segment from t
 
 A dead segment's context is marked dead when its last beat arrives, which is always before the U1 stage of the next segment, so it never forwards and never writes back. A configuration write to a connection's window marks every live context of that connection as superseded, so it neither forwards nor writes back, and the configured state holds for every later segment.
 
-A context lives from edge 1 of its first beat until two cycles after its write at edge 10 of its last beat at the earliest, so back-to-back two-beat segments keep eight contexts busy. With seven, the window's unit test at the maximum rate held back 113 of 600 first beats, so ``CONTEXTS`` is 8, the smallest count that sustains the rate. A context whose segment changed nothing (zero length, wholly below the edge, or not recorded without other change) skips its write-back, which leaves the macro contents the same and saves a slot.
+A context lives from edge 1 of its first beat until two cycles after its write, which lands at edge 9 of its last beat at the earliest, so back-to-back two-beat segments keep eight contexts busy. With seven, the window's unit test at the maximum rate held back 113 of 600 first beats, so ``CONTEXTS`` is 8, the smallest count that sustains the rate. A context whose segment changed nothing (zero length, wholly below the edge, or not recorded without other change) skips its write-back, which leaves the macro contents the same and saves a slot.
 
 Window protocol models
 ----------------------
 
-Two Murphi models check the window protocol (``make model``, outside CI). The first applies the classification and update rules to segments in a sequence space of 32 values with 3-bit stored range ends, sent in order, out of order, duplicated, lost and retransmitted. It checks the state invariants, that the stored ends always expand back exactly, that every byte received and not reported lost is below the edge or inside a range, and that the not-recorded bit is set exactly when data is dropped. The second runs the RX pipeline cycle by cycle with two connections, three contexts, segments of one or two beats, the single-port window macro with its fixed read slot, write-back slots, configuration writes, dead segments and verdict stalls. It checks that each segment's U1 state equals the state that the earlier live segments of its connection left, that no dead or superseded context writes back, that write-backs of a connection land in order, and that every segment can retire.
+Two Murphi models check the window protocol (``make model``, outside CI). The first applies the classification and update rules to segments in a sequence space of 32 values with 3-bit stored range ends, sent in order, out of order, duplicated, lost and retransmitted. It checks the state invariants, that the stored ends always expand back exactly, that every byte received and not reported lost is below the edge or inside a range, and that the not-recorded bit is set exactly when data is dropped. The second runs the RX pipeline cycle by cycle with two connections, three contexts, segments of one or two beats, the single-port window macro with its fixed read slot, write-back slots, configuration writes, dead segments, segments that change nothing, and verdicts and statistics records held back by their outputs. It checks that each segment's U1 state equals the state that the earlier live segments of its connection left, that no dead or superseded context writes back, that no context writes back before its last beat or is freed before its verdict and record have left, that write-backs of a connection land in order, and that every segment can retire.
 
-Both models pass. Wrong pipelines fail them, and each of those counterexamples is a directed case of the testbench. They settled these points of the design:
+Both models pass. Wrong pipelines fail them. The counterexamples of an earlier context order, in which a context wrote back after its verdict left, are directed cases of the testbench. Two that only the present order allows are not: a write-back before a late last beat, and a window write that lands between a context's write-back and its retire. They settled these points of the design:
 
-* superseding must also cover a context that has retired but not yet written back;
+* superseding must cover every context of the connection, both one that has retired but not yet written back and one that has written back but not yet retired;
 * write-backs are taken oldest first;
-* a dead or superseded context is freed at retire (or when superseded, if that is later) and never writes;
+* a dead, superseded or unchanged context skips its write-back and is freed when it retires, and no context writes back before its last beat has arrived;
 * a hold of one cycle after the write-back would suffice in this pipeline, and none loses the update, so the two cycles leave one of margin;
 * the priority of configuration writes over write-backs is needed only for the stated RX cost, not for correctness.
 
-The models leave out four or more contexts (the safety checks pass with four, but the retire check did not finish in ten minutes), segments longer than two beats, and the counts of segments in flight across a window write, for which the interface specification allows either state.
+The models leave out four or more contexts (the safety checks alone pass with four over 9.3 million states in eleven minutes, and the retire check was not run there), segments longer than two beats, and the counts of segments in flight across a window write, for which the interface specification allows either state.
 
 Memories
 ========
