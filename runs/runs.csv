@@ -11,3 +11,6 @@ pgv_port-route-1,pgv_port,sign-off,22.0,0,6.6,0,0,4927,31142
 pgv_port-route-2,pgv_port,global route,9.5,0,5.0,0,,4826,30462
 pgv_port-route-2,pgv_port,sign-off,23.6,0,5.8,0,0,4875,30981
 pgv_port-area-1,pgv_port,detailed placement,42.7,0,16.9,,,4277,26078
+ecru_pgv-route-1,ecru_pgv,clock tree,-2.6,-9,-31.5,,,4154,26043
+ecru_pgv-route-1,ecru_pgv,global route,-34.8,-1331,-3.3,0,,,31848
+ecru_pgv-route-1,ecru_pgv,sign-off,-6.3,-13,-23.6,0,0,4735,32999
