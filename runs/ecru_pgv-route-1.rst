@@ -126,5 +126,7 @@ Not checked
 The partition's run under build/signoff/pgv_port was made on the same GDS, but it says FAIL on rows of its own
 (mutants, a netlist simulation row since removed, and its record), so the levels check fails here. It ran before
 the partition RTL dropped its unused window queue (commit 01d813a), which changes no cell. The top's figures were
-recorded afterwards by a run of the checks that give them, so the record check fails in this run only.
+recorded afterwards (``--only bench,size,design,placement,routing,power,slack,exceptions --record``, on the same
+layout), so the record check fails in this run only. The bench had changed in between, and its first TX beat came
+two cycles later there (10 cycles against 8).
 The drop of each partition inside its own grid is not in the top's IR figure.
