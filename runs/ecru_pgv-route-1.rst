@@ -129,4 +129,5 @@ the partition RTL dropped its unused window queue (commit 01d813a), which change
 recorded afterwards (``--only bench,size,design,placement,routing,power,slack,exceptions --record``, on the same
 layout), so the record check fails in this run only. The bench had changed in between, and its first TX beat came
 two cycles later there (10 cycles against 8).
+
 The drop of each partition inside its own grid is not in the top's IR figure.
