@@ -107,4 +107,4 @@ The plan was reviewed against the requirements before design work, by working co
      - The plan let synthesis resize the outline and fixed it only at RTL freeze, so 15% more cell area would have locked a block 52 um longer than its slot.
      - serious
      - The slot is fixed now at 690 x 115 um from the plan before the release, and every floorplan is checked against it.
-     - The floorplan check in CI, which fails on any other outline.
+     - The partition's floorplan check in CI, which fails on any outline other than 143 x 98 um; the top's routed outline of 690 x 115 um in its sign-off run (ecru_pgv-route-1).
