@@ -59,7 +59,7 @@ include tools/flow.mk
 -include tools/ecru_pgv.mk
 -include tools/sim.mk
 
-.PHONY: check-shapes check-slvt check-bad-inputs model model-tests
+.PHONY: check-shapes check-slvt check-bad-inputs check-channels own-checks model model-tests
 
 # Withdrawn macro shape in both levels' synthesized netlists
 check-shapes: $(PORT_BUILD)/synth/synth.v $(TOP_EARLY_INPUT)
@@ -70,9 +70,16 @@ PORT_LATEST_DEF = $(or $(firstword $(wildcard $(PORT_BUILD)/final.def $(PORT_BUI
 check-slvt:
 	@$(PYTHON) scripts/check_slvt.py $(PORT_LATEST_DEF) $(wildcard $(BUILD)/ecru_pgv/2_place.def)
 
-# Every own check on its bad input
+# Every own check on its bad input; the channel check must reject a 12 um channel
 check-bad-inputs:
 	@$(PYTHON) tests/checks/run_bad_inputs.py --make "$(MAKE) --no-print-directory"
+	@if $(PYTHON) scripts/check_channels.py --def tests/checks/wide_channel.def --lef tests/checks/pgv_port_outline.lef; then \
+		echo "check_channels: the 12 um channel was not rejected"; exit 1; else echo "check_channels: bad input rejected"; fi
+
+# Channels between the partitions in the newest top layout
+TOP_LATEST_DEF = $(firstword $(wildcard $(BUILD)/ecru_pgv/5_final.def $(BUILD)/ecru_pgv/4_route.def $(BUILD)/ecru_pgv/3_cts.def $(BUILD)/ecru_pgv/2_place.def $(BUILD)/ecru_pgv/1_floorplan.def))
+check-channels:
+	@$(PYTHON) scripts/check_channels.py --def $(or $(TOP_LATEST_DEF),$(BUILD)/ecru_pgv/1_floorplan.def) --lef $(PORT_VIEWS)/pgv_port.lef
 
 # Reference model tests
 model-tests:
@@ -195,8 +202,14 @@ signoff-pgv_port: gds-pgv_port
 # The top's run needs the partition's whole run on the same GDS and RTL first
 signoff: signoff-ecru_pgv
 
-signoff-ecru_pgv: gds-ecru_pgv
+signoff-ecru_pgv: gds-ecru_pgv | signoff-pgv_port
 	@signoff run signoff/ecru_pgv.toml -j $(THREADS) --out $(BUILD)/signoff/ecru_pgv
+
+# The project's own checks of what sign-off does not measure, on the final layouts
+signoff: own-checks
+
+own-checks: gds-pgv_port gds-ecru_pgv
+	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-channels check-floorplan flat-timing
 
 clean-pgv_port:
 	rm -rf $(PORT_BUILD)
