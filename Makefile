@@ -50,7 +50,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all macros synth-pgv_port floorplan-pgv_port gpl-pgv_port place-pgv_port cts-pgv_port route-pgv_port finish-pgv_port gds-pgv_port eco-pgv_port ci-flow feed-points-pgv_port \
-        eqcheck-pgv_port early early-pgv_port early-ecru_pgv check-floorplan check-gds signoff signoff-pgv_port signoff-ecru_pgv \
+        equivalence-pgv_port early early-pgv_port early-ecru_pgv check-floorplan check-gds signoff signoff-pgv_port signoff-ecru_pgv \
         clean-pgv_port
 
 all: gds-pgv_port
@@ -171,8 +171,8 @@ feed-points-pgv_port: $(PORT_BUILD)/1_floorplan.odb scripts/feed_points.py
 		--out signoff/pgv_port.sources.toml
 
 # Equivalence of the stitched netlist with the RTL
-eqcheck-pgv_port: MACRO_LIBS = $(PORT_MACRO_LIBS)
-eqcheck-pgv_port: $(PORT_BUILD)/2_gpl.odb
+equivalence-pgv_port: MACRO_LIBS = $(PORT_MACRO_LIBS)
+equivalence-pgv_port: $(PORT_BUILD)/2_gpl.odb
 	@$(call equivalence,pgv_port,$(PORT_RTL),$(PORT_BUILD)/2_gpl.v,$(PORT_BUILD)/equivalence)
 
 # Constraints and taps before routing
