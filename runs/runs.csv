@@ -14,3 +14,4 @@ pgv_port-area-1,pgv_port,detailed placement,42.7,0,16.9,,,4277,26078
 ecru_pgv-route-1,ecru_pgv,clock tree,-2.6,-9,-31.5,,,4154,26043
 ecru_pgv-route-1,ecru_pgv,global route,-34.8,-1331,-3.3,0,,,31848
 ecru_pgv-route-1,ecru_pgv,sign-off,-6.3,-13,-23.6,0,0,4735,32999
+pgv_port-route-3,pgv_port,sign-off,20.1,0,7.0,0,0,4638,30152

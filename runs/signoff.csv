@@ -19,22 +19,21 @@ ecru_pgv,setup_slack_ns,-0.006313
 ecru_pgv,synth_cells,15663
 ecru_pgv,wire_length_um,375178
 pgv_port,bench_cfg_write_cost_cycles,1
-pgv_port,bench_cfg_write_stall_cycles,66
-pgv_port,bench_poll_cost_cycles,1
-pgv_port,bench_poll_stall_cycles,47
+pgv_port,bench_poll_absorbed_reads,18
+pgv_port,bench_poll_cost_cycles,2
 pgv_port,bench_rx_beat_pct,100
 pgv_port,bench_rx_latency_cycles,8
 pgv_port,bench_tx_beat_pct,100
-pgv_port,bench_tx_first_beat_cycles,9
-pgv_port,cell_area_um2,4875.11
+pgv_port,bench_tx_first_beat_cycles,10
+pgv_port,cell_area_um2,4638.23
 pgv_port,core_area_um2,13460.7
 pgv_port,die_area_um2,14014
 pgv_port,excepted_endpoints,0
 pgv_port,exceptions,1
-pgv_port,hold_slack_ns,0.00576
+pgv_port,hold_slack_ns,0.006986
 pgv_port,period_ns,0.941
-pgv_port,power_mw,30.3006
-pgv_port,setup_slack_ns,0.0236
-pgv_port,synth_cells,25546
-pgv_port,timed_endpoints,25710
-pgv_port,wire_length_um,169080
+pgv_port,power_mw,29.8527
+pgv_port,setup_slack_ns,0.020077
+pgv_port,synth_cells,24530
+pgv_port,timed_endpoints,23526
+pgv_port,wire_length_um,161459
