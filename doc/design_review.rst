@@ -1,6 +1,6 @@
-=====================
+======================
 Ecru-PGV design review
-=====================
+======================
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
 

@@ -244,7 +244,7 @@ window U1                     a select and one 32-bit compare                   
 SRAM read to register         218 ps clock-to-output plus 10% (typical-only view)       about 30 ps of wire to the edge-2 register
 RX input path                 941 - 330 - 28 = 583 ps to the port registers             the MAC/parser abuts the block
 RX latency                    8 cycles (9 with a fourth lane stage)                     limit 10
-clock insertion               at most about 450 ps at SS to the partitions' port flops  5% derate on it costs about 23 ps
+clock insertion               about 450 ps at SS to the partitions' port flops         5% derate on it costs about 23 ps
 static IR drop                2.0% top and 1.0% partition, 3% in all per rail           3 mW per fakeram_256x64
 SLVT                          at most 32% of cells                                      LVT for lanes, RVT elsewhere
 cell count ceilings           54,000 partition, 30,000 top                              twice the estimates
