@@ -5,6 +5,12 @@ proc route_nets_on_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
 
+# Route the given nets first, each within a length, and all to the length of the longest within a tolerance
+proc route_nets_matched {nets max_length tolerance} {
+  set_net_routing -max_length $max_length $nets
+  set_net_routing -match_length $tolerance $nets
+}
+
 # Repair buffers only for limits and timing, not against neighbours' noise or for sharper edges at blocks:
 # at the top those cures took thousands of buffers that no limit asks for
 proc plain_repairs {} {
@@ -15,4 +21,9 @@ proc plain_repairs {} {
 proc repair_on_routes {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
+}
+
+# Make the estimates on global routes foretell the extraction from its rules
+proc estimate_as_extracted {rules} {
+  set_extraction_rules_file $rules
 }
