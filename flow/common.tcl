@@ -12,8 +12,19 @@ proc flow_fail {text} {
 # Read the constraints and wire values for a stage
 proc read_timing_setup {sdc} {
   read_sdc $sdc
+  apply_flow_input_delays
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE)
+}
+
+# Time some inputs in the flow against tighter budgets than the constraints', where a level's settings list them
+# as {clock -max|-min delay ports}. Sign-off and the level's views read the constraints alone.
+proc apply_flow_input_delays {} {
+  if {![info exists ::flow_input_delays]} return
+  foreach entry $::flow_input_delays {
+    lassign $entry clock side delay patterns
+    set_input_delay {*}[at_mean_arrival $clock] $side $delay [get_ports $patterns]
+  }
 }
 
 # Restart from a saved stage

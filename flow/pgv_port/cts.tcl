@@ -74,6 +74,7 @@ foreach {inst root} $macro_clocks {
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc
+apply_flow_input_delays
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $build/reports/cts_skew_before_repair.txt

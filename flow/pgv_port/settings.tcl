@@ -63,6 +63,16 @@ set hold_margin 5
 set setup_margin 5
 set eco_hold_margin 5
 
+# At the top, the 5% derates on the clock paths that the top's registers and a partition's don't share take 30 to
+# 40 ps from each path between the levels, for setup and for hold. The flow therefore repairs the engine inputs
+# 40 ps past their budget, and the engine and RX inputs for hold as if their data came 25 ps early, so that the
+# views leave the top that room.
+set flow_input_delays {
+  {core_clk -max 505 {txd_valid txd_conn* txd_seq* txd_len* txp_ready vrd_ready}}
+  {core_clk -min -25 {txd_valid txd_conn* txd_seq* txd_len* txp_ready vrd_ready}}
+  {core_clk -min -25 {rx_valid rx_data* rx_first rx_last rx_error rx_conn* rx_seq* rx_len*}}
+}
+
 # Global routing keeps a quarter of each layer free for the detailed route, and a layout whose global
 # routes miss timing by more than the floor is not routed in detail
 set routing_layer_adjustment 0.25
