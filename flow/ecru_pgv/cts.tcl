@@ -160,6 +160,17 @@ foreach name $spine_cells {
   [$block findInst $name] setPlacementStatus FIRM
 }
 route_nets_on_layers [get_nets $spine_nets] $spine_layers
+
+# Keep two free tracks each side of the spine's wires. The west half of the strip carries most of the buses
+# to the west region, and their coupling clocked the west pair 30 ps after the east pair.
+create_ndr -name spine_spacing -spacing [list [string map {- :} $spine_layers] *3]
+foreach net $spine_nets {
+  assign_ndr -ndr spine_spacing -net $net
+}
+
+# Route the two pair branches first and to equal lengths
+set branch_length [expr {1.1 * ($x1 - $x0) + 10.0}]
+route_nets_matched [get_nets {core_clk_spine_west_net core_clk_spine_east_net}] $branch_length 2.0
 global_connect
 
 # Budgets count from the tree's mean arrival
@@ -168,8 +179,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Delay the top's tree until its mean arrival meets that at the partitions' registers. One buffer gives the step at
-# each corner, and the count is the one that leaves the smaller of the two corners' worst gaps.
+# Delay the top's tree until its mean arrival meets that at the partitions' registers
 proc insert_balance_buffer {} {
   set head [insert_buffer -buffer_cell $::balance_buffer -load_pins $::top_roots \
     -buffer_name core_clk_balance_$::balance -net_name core_clk_balance_$::balance]
@@ -178,71 +188,88 @@ proc insert_balance_buffer {} {
   incr ::balance
   estimate_parasitics -placement
 }
-# Tap the top tree's root off the spine's trunk, at the last stage that leaves the top tree no later than the
-# partitions. The two then share the trunk, whose variation the timing takes as common to both.
-if {[llength $top_roots] != 1} { flow_fail "the top's core_clk tree has [llength $top_roots] roots, not one" }
-set root [$block findInst [string range [lindex $top_roots 0] 0 [expr {[string last / [lindex $top_roots 0]] - 1}]]]
-set root_input [$root findITerm A]
-set tap -1
-for {set stage 0} {$stage < [llength $trunk_nets]} {incr stage} {
-  set net [lindex $trunk_nets $stage]
-  $root_input disconnect
-  $root_input connect $net
-  set next [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && [$iterm getInst] ne $root ? [$iterm getInst] : [continue]} }] 0] getLocation]
-  $root setLocation [expr {[lindex $next 0] + [dbu 2.0]}] [expr {[lindex $next 1] + [dbu 2.0]}]
-  estimate_parasitics -placement
-  if {[dict get [report_partition_arrivals core_clk $build/reports/cts_arrivals_tap.txt] slow] < 0} break
-  set tap $stage
-}
-if {$tap < 0} {
-  $root_input disconnect
-  $root_input connect $core_clock_net
-} else {
-  set net [lindex $trunk_nets $tap]
-  $root_input disconnect
-  $root_input connect $net
-  set next [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && [$iterm getInst] ne $root ? [$iterm getInst] : [continue]} }] 0] getLocation]
-  $root setLocation [expr {[lindex $next 0] + [dbu 2.0]}] [expr {[lindex $next 1] + [dbu 2.0]}]
-}
-estimate_parasitics -placement
-flow_note "top tree root [$root getName] on the spine after trunk stage $tap"
 
-set before [report_partition_arrivals core_clk $build/reports/cts_arrivals_unbalanced.txt]
-set balance 0
-set balance_cells {}
-if {[dict get $before slow] > 0} {
-  insert_balance_buffer
-  set after [report_partition_arrivals core_clk $build/reports/cts_arrivals_balance.txt]
-  set best 1
+# Take the newest delay buffer out again
+proc remove_balance_buffer {} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst [get_full_name [lindex $::balance_cells end]]]
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  $::root_input disconnect
+  $::root_input connect $input_net
+  odb::dbNet_destroy $output_net
+  set ::balance_cells [lrange $::balance_cells 0 end-1]
+  set ::top_roots [list "[$::root getName]/A"]
+  incr ::balance -1
+  estimate_parasitics -placement
+}
+
+# Hang the top tree's root on one stage of the spine's trunk, beside the stage's next buffer
+proc hang_root {stage} {
+  set net [lindex $::trunk_nets $stage]
+  $::root_input disconnect
+  $::root_input connect $net
+  set next [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && [$iterm getInst] ne $::root ? [$iterm getInst] : [continue]} }] 0] getLocation]
+  $::root setLocation [expr {[lindex $next 0] + [dbu 2.0]}] [expr {[lindex $next 1] + [dbu 2.0]}]
+  estimate_parasitics -placement
+}
+
+# The worst of the two corners' gaps that a count of delay buffers leaves, and that count
+proc balanced_gap {gap step} {
+  set best 0
   set best_gap inf
-  for {set count 0} {$count <= $balance_limit} {incr count} {
+  for {set count 0} {$count <= $::balance_limit} {incr count} {
     set worst 0.0
     foreach corner {slow fast} {
-      set step [expr {[dict get $before $corner] - [dict get $after $corner]}]
-      set worst [expr {max($worst, abs([dict get $before $corner] - $count * $step))}]
+      set worst [expr {max($worst, abs([dict get $gap $corner] - $count * [dict get $step $corner]))}]
     }
     if {$worst < $best_gap} {
       set best $count
       set best_gap $worst
     }
   }
-  if {$best == $balance_limit} { flow_fail "$balance_limit buffers ahead of the top tree still leave it early" }
-  while {$balance < $best} { insert_balance_buffer }
+  list $best_gap $best
+}
 
-  # Take the trial buffer out again if the tap alone comes nearest
-  if {$best == 0} {
-    set buffer [$block findInst [get_full_name [lindex $balance_cells 0]]]
-    set input_net [[$buffer findITerm A] getNet]
-    set output_net [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    $root_input disconnect
-    $root_input connect $input_net
-    odb::dbNet_destroy $output_net
-    set balance_cells {}
-    set balance 0
-    estimate_parasitics -placement
+if {[llength $top_roots] != 1} { flow_fail "the top's core_clk tree has [llength $top_roots] roots, not one" }
+set root [$block findInst [string range [lindex $top_roots 0] 0 [expr {[string last / [lindex $top_roots 0]] - 1}]]]
+set root_input [$root findITerm A]
+set balance 0
+set balance_cells {}
+
+# Read the gap with the root on each stage of the trunk, and the step of one delay buffer on the first
+set gaps {}
+for {set stage 0} {$stage < [llength $trunk_nets]} {incr stage} {
+  hang_root $stage
+  lappend gaps [report_partition_arrivals core_clk $build/reports/cts_arrivals_tap_$stage.txt]
+  if {$stage == 0} {
+    insert_balance_buffer
+    set after [report_partition_arrivals core_clk $build/reports/cts_arrivals_balance.txt]
+    set step [dict map {corner value} $after { expr {[dict get [lindex $gaps 0] $corner] - $value} }]
+    remove_balance_buffer
   }
 }
+
+# Take the stage that leaves the smallest gap once balanced, and of those within a few ps of it the latest,
+# since the stages that the two trees share count as common to both in the timing
+set best_gap inf
+foreach gap $gaps {
+  set best_gap [expr {min($best_gap, [lindex [balanced_gap $gap $step] 0])}]
+}
+set tap 0
+for {set stage 0} {$stage < [llength $gaps]} {incr stage} {
+  if {[lindex [balanced_gap [lindex $gaps $stage] $step] 0] <= $best_gap + 3.0} { set tap $stage }
+}
+hang_root $tap
+set count [lindex [balanced_gap [lindex $gaps $tap] $step] 1]
+
+# Route the root's own net, which runs back west to the top's registers, on the spine's layers
+set root_net [[$root findITerm Y] getNet]
+route_nets_on_layers [get_nets [$root_net getName]] $spine_layers
+if {$count >= $balance_limit} { flow_fail "$balance_limit buffers ahead of the top tree still leave it early" }
+while {$balance < $count} { insert_balance_buffer }
+flow_note "top tree root [$root getName] on the spine after trunk stage $tap, behind $count delay buffers"
 foreach cell $balance_cells { set_dont_touch $cell }
 foreach name $spine_cells { set_dont_touch [get_cells $name] }
 set_dont_touch [get_nets $spine_nets]
@@ -250,6 +277,118 @@ detailed_placement
 estimate_parasitics -placement
 report_partition_arrivals core_clk $build/reports/cts_partition_arrivals_before_repair.txt
 flow_note "top tree delayed by $balance buffers; worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# The top's own registers that a port reaches or is reached from, the scan chains' ends among them
+proc port_registers {} {
+  set found {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in [list core_clk fabric_clk $::scan_enable_port]} continue
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+  }
+  lsort -unique $found
+}
+
+# Nets of the ungated register tree below a net, the net itself among them
+proc tree_nets {root} {
+  set found [list $root]
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL" && $output ni $found} {
+        lappend found $output
+        lappend nets $output
+      }
+    }
+  }
+  return $found
+}
+
+# Sign-off bounds the skew of the port registers against the mean arrival. Give each core_clk port register that
+# the tree clocks far from the mean a buffer of its own beside it, driven from the net of the tree nearby whose
+# arrival then comes nearest the mean. Five nets are tried, in order of the arrival foreseen, and the best is kept
+# if it gains at least 10 ps.
+set times [dict values [dict get [::clock_arrival::sinks core_clk] slow]]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set net_places {}
+foreach net [tree_nets [[[$block findInst clkbuf_0_core_clk] findITerm Y] getNet]] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set arrival [pin_clock_arrival [get_pins "[[$driver getInst] getName]/Y"] slow core_clk]
+  lappend net_places [list $net [[$driver getInst] getLocation] $arrival]
+}
+set moved 0
+foreach inst [port_registers] {
+  if {[clock_source $inst] ne "core_clk"} continue
+  set pin [$inst findITerm CLK]
+  set old_net [$pin getNet]
+  set before [pin_clock_arrival [get_pins [$inst getName]/CLK] slow core_clk]
+  if {abs($before - $mean) <= $port_register_skew} continue
+  lassign [$inst getLocation] x y
+  set candidates {}
+  foreach place $net_places {
+    lassign $place net location arrival
+    if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) > [dbu $port_register_reach]} continue
+    lappend candidates [list $net [expr {abs($arrival + $port_clock_buffer_delay - $mean)}]]
+  }
+  set best ""
+  set best_gap [expr {abs($before - $mean)}]
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 4] {
+    set buffer [odb::dbInst_create $block [$db findMaster $port_clock_buffer] port_clock_trial]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block port_clock_trial_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $candidate 0]
+    [$buffer findITerm Y] connect $output
+    $pin disconnect
+    $pin connect $output
+    estimate_parasitics -placement
+    set after [pin_clock_arrival [get_pins [$inst getName]/CLK] slow core_clk]
+    $pin disconnect
+    $pin connect $old_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    if {abs($after - $mean) < $best_gap - 10.0} {
+      set best [lindex $candidate 0]
+      set best_gap [expr {abs($after - $mean)}]
+    }
+  }
+  if {$best eq ""} {
+    estimate_parasitics -placement
+    flow_note "[$inst getName] kept at [format %+.1f [expr {$before - $mean}]] ps from the mean: no net of the tree nearby gives less"
+    continue
+  }
+  set name port_clock_$moved
+  set buffer [odb::dbInst_create $block [$db findMaster $port_clock_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $output
+  $pin disconnect
+  $pin connect $output
+  estimate_parasitics -placement
+  set after [pin_clock_arrival [get_pins [$inst getName]/CLK] slow core_clk]
+  flow_note "[$inst getName] clocked by $name from [$best getName]: [format %+.1f [expr {$before - $mean}]] ps from the mean before, [format %+.1f [expr {$after - $mean}]] ps after"
+  incr moved
+}
+detailed_placement
+estimate_parasitics -placement
+flow_note "$moved port registers given buffers of their own nearer the mean arrival"
 
 # Setup at the slow corner, then hold at both
 read_sdc $sdc

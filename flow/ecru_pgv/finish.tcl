@@ -30,6 +30,7 @@ save_stage 5_final
 
 # Timing on extracted wires at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+refresh_budgets
 check_constrained $build/reports/final_constrained.txt
 report_clock_arrivals core_clk $build/reports/final_arrivals.txt
 report_partition_arrivals core_clk $build/reports/final_partition_arrivals.txt
@@ -40,6 +41,8 @@ foreach corner $timing_corners {
   report_checks -path_delay min -corner $corner -group_path_count 10 -format end > $build/reports/final_hold_$corner.txt
 }
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $build/reports/final_paths.txt
+unset_case_analysis [get_ports $scan_enable_port]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt
+refresh_budgets
 report_placement_figures $build/reports/final_figures.txt
 flow_note "final: worst slack [format %.1f [sta::worst_slack -max]] ps, total [format %.0f [sta::total_negative_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"

@@ -9,7 +9,7 @@ read_timing_setup $sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Place and fix a macro; the partitions reach the die's north edge, past the last row, which place_macro refuses
+# Place and fix a macro
 proc place_fixed {inst x y orient} {
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
@@ -26,11 +26,12 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# Partitions, one row west to east, north edges on the block's north edge
+# Partitions, one row west to east, on a row boundary below the north strip that holds the RX port buffers
 set port_master_view [$db findMaster $port_master]
 set port_width [um [$port_master_view getWidth]]
 set port_height [um [$port_master_view getHeight]]
-set port_y [expr {$die_height - $port_height}]
+set core_bottom [um [[$block getCoreArea] yMin]]
+set port_y [expr {$core_bottom + [snap_down [expr {$die_height - $north_strip - $port_height - $core_bottom}] $row_height]}]
 set x $west_width
 set port_spans {}
 set port_names [lsort -dictionary [lmap inst [instances_of $port_master] { $inst getName }]]
@@ -83,7 +84,7 @@ foreach bank {0 1 2 3} {
 check_macros $macro_master
 
 # Rows, cut round every macro
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 1.0
+cut_rows -halo_width_x $macro_halo -halo_width_y $row_halo -row_min_width 1.0
 
 # Drop the row pieces that lie inside a box, so that it carries routing only
 proc clear_rows {llx lly urx ury} {
@@ -99,21 +100,20 @@ proc clear_rows {llx lly urx ury} {
   return $dropped
 }
 
-# Keep the channels between partitions and the east margin free of cells
+# Keep the channels between partitions and the east margin beside them free of cells
+set port_top [expr {$port_y + $port_height + $row_halo}]
 set channel_rows 0
 foreach left [lrange $port_spans 0 end-1] right [lrange $port_spans 1 end] {
-  incr channel_rows [clear_rows [lindex $left 1] $port_y [lindex $right 0] $die_height]
+  incr channel_rows [clear_rows [lindex $left 1] $port_y [lindex $right 0] $port_top]
 }
-incr channel_rows [clear_rows $east_edge $port_y $die_width $die_height]
+incr channel_rows [clear_rows $east_edge $port_y $die_width $port_top]
 flow_note "$channel_rows row pieces dropped from the channels and the east margin"
 
-# Taps
+# Taps. The rows are cut already, and a y halo here would take the north strip's rows off as well.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y 0
 
-# Place a top pin on the edge, on the layer and at the x of the partition pin that its net reaches.
-# A pin on the north edge lies wholly inside the partition's pin, its length rounded down to an even number of database
-# units: one unit beyond it would touch the partition's obstruction, which the router takes as a short.
+# Place a top pin on the edge, on the layer and at the x of the partition pin that its net reaches
 proc place_at_partition {port edge} {
   set bterm [[ord::get_db_block] findBTerm $port]
   foreach iterm [[$bterm getNet] getITerms] {
@@ -128,11 +128,10 @@ proc place_at_partition {port edge} {
         set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
         set width [expr {[$rect xMax] - [$rect xMin]}]
         set die [[ord::get_db_block] getDieArea]
+        set length [expr {([$rect yMax] - [$rect yMin] + 1) / 2 * 2}]
         if {$edge eq "north"} {
-          set length [expr {([$rect yMax] - [$rect yMin]) / 2 * 2}]
           set y [expr {[$die yMax] - $length / 2}]
         } else {
-          set length [expr {([$rect yMax] - [$rect yMin] + 1) / 2 * 2}]
           set y [expr {[$die yMin] + $length / 2}]
         }
         place_pin -pin_name $port -layer [$layer getName] \
@@ -144,8 +143,8 @@ proc place_at_partition {port edge} {
   return 0
 }
 
-# RX pins lie right on their partitions' pins at the north edge, and TX, verdict and partition scan pins
-# straight south of theirs, so that every wire across the south strip is straight
+# RX pins lie straight north of their partitions' pins, and TX, verdict and partition scan pins straight south of
+# theirs, so that every wire across the two strips is straight
 set north [ports_matching {rx_p?_*}]
 set south [ports_matching {txd_p?_* txp_p?_* vrd_p?_* scan_p?_*}]
 set north_placed 0

@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Statistics macros: their M4 supply bars meet the M5 straps that cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master -halo [lrepeat 4 $macro_halo]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master -halo [list $macro_halo $row_halo $macro_halo $row_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
 # Partitions: their M6 pins meet the M7 straps that cross them

@@ -4,42 +4,13 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 1_floorplan $sdc
 set block [ord::get_db_block]
 
-# Keep every RX net as it is: it joins a north pin to the partition pin right under it, with no room for a buffer
-set rx_ports [ports_matching {rx_p?_*}]
-foreach port $rx_ports {
-  [[$block findBTerm $port] getNet] setDoNotTouch 1
-}
-flow_note "[llength $rx_ports] RX nets left unbuffered"
-
-# Port buffers on the west and south ports, in RVT like the rest of the top
+# Port buffers on every port, in RVT like the rest of the top; the RX ports' buffers go to the north strip
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
 # Timing-driven placement at the slow corner
 global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement
 flow_note "global placement: worst slack [format %.1f [sta::worst_slack -max]] ps, total [format %.0f [sta::total_negative_slack -max]] ps"
-
-# The clock port that a flop's clock comes from, back through clock gates and buffers
-proc clock_source {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} break
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|CKINVDC|INV)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  return ""
-}
 
 # Stitch one clock domain's flops into its chains: flops sorted west to east into equal columns, each chain running
 # north along its column's west half and back south along its east half. ASAP7's scan flops have only QN, so every

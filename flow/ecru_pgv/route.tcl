@@ -8,114 +8,33 @@ load_stage 3_cts $sdc
 plain_repairs
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_layer
+estimate_as_extracted $platform/rcx_patterns.rules
 
-# Global route on M2 to M7; M8 and M9 carry only the grid
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# Global route on M2 to M7; M8 and M9 carry only the grid. Clock nets keep to M5 and above, as the tree's
+# estimates assumed.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_layer_adjustment
 
 # The global router stops with an error on any overflow, so a route that returns has none
 global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 flow_note "global route: no overflow on $min_routing_layer to $max_routing_layer"
 estimate_parasitics -global_routing
+refresh_budgets
 flow_note "global route: worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
-
-# Balance the top tree against the partitions again on the global routes, which read the top tree slower than
-# the placement's estimate did
-proc tap_root {net} {
-  set input [$::root findITerm A]
-  set old_net [$input getNet]
-  global_route -start_incremental
-  set kept [$::root isDoNotTouch]
-  $::root setDoNotTouch 0
-  $old_net setDoNotTouch 0
-  $net setDoNotTouch 0
-  $input disconnect
-  $input connect $net
-  $::root setDoNotTouch $kept
-  $old_net setDoNotTouch [string match core_clk_spine_* [$old_net getName]]
-  $net setDoNotTouch [string match core_clk_spine_* [$net getName]]
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
 
 proc worst_gap {gap} {
   expr {max(abs([dict get $gap slow]), abs([dict get $gap fast]))}
 }
 
-set block [ord::get_db_block]
-set trunk_nets [list [[$block findBTerm core_clk] getNet]]
-for {set stage 0} {[set net [$block findNet core_clk_spine_trunk_${stage}_net]] ne "NULL"} {incr stage} {
-  lappend trunk_nets $net
-}
-set root ""
-foreach net $trunk_nets {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match core_clk_spine_* [[$iterm getInst] getName]]} {
-      set root [$iterm getInst]
-      set tap [lsearch $trunk_nets $net]
-    }
-  }
-}
-if {$root eq ""} { flow_fail "no root of the top's core_clk tree on the spine's trunk" }
-set first_tap $tap
-set gap [report_partition_arrivals core_clk $build/reports/groute_arrivals_unbalanced.txt]
-
-# First take out the buffers that delay the top tree while that brings it nearer, which keeps the trunk that
-# the two trees share
-proc drop_balance_buffer {} {
-  set buffer $::root
-  set input_net [[$buffer findITerm A] getNet]
-  set output_net [[$buffer findITerm Y] getNet]
-  set next [lindex [lmap iterm [$output_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-  global_route -start_incremental
-  set kept [[$next getInst] isDoNotTouch]
-  [$next getInst] setDoNotTouch 0
-  $input_net setDoNotTouch 0
-  $buffer setDoNotTouch 0
-  $output_net setDoNotTouch 0
-  $next disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
-  $next connect $input_net
-  [$next getInst] setDoNotTouch $kept
-  $input_net setDoNotTouch [string match core_clk_spine_* [$input_net getName]]
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  set ::root [$next getInst]
-}
-set dropped 0
-while {[dict get $gap slow] < 0 && [string match core_clk_balance_* [$root getName]]} {
-  set foreseen {}
-  foreach corner $timing_corners {
-    set delay [expr {[pin_clock_arrival [get_pins [$root getName]/Y] $corner core_clk] - [pin_clock_arrival [get_pins [$root getName]/A] $corner core_clk]}]
-    dict set foreseen $corner [expr {[dict get $gap $corner] + $delay}]
-  }
-  if {[worst_gap $foreseen] >= [worst_gap $gap]} break
-  drop_balance_buffer
-  incr dropped
-  set gap [report_partition_arrivals core_clk $build/reports/groute_arrivals_drop.txt]
-}
-
-# Then move the root up the trunk, if the top is still late
-while {[dict get $gap slow] < 0 && $tap > 0} {
-  tap_root [lindex $trunk_nets [expr {$tap - 1}]]
-  set earlier [report_partition_arrivals core_clk $build/reports/groute_arrivals_tap.txt]
-  if {[worst_gap $earlier] >= [worst_gap $gap]} {
-    tap_root [lindex $trunk_nets $tap]
-    break
-  }
-  incr tap -1
-  set gap $earlier
-}
-
-set gap [report_partition_arrivals core_clk $build/reports/groute_arrivals_balanced.txt]
-flow_note "top tree root [$root getName] moved from trunk stage $first_tap to $tap, $dropped delay buffers taken out"
-
 # Repair on the global routes, then route the changed nets again
+set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
+# The constraints hold scan_en constant, so its nets would carry no slew: free it for the design repair
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin 20 -cap_margin 10 -case_ports
+refresh_budgets
+with_partition_margin { repair_timing -setup -setup_margin $setup_margin }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
@@ -143,47 +62,111 @@ if {$setup_slack < $route_slack_floor || $hold_slack < $route_slack_floor} {
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
 
-# Balance once more on the extracted wires, which read the trees otherwise than the global routes: add delay
-# buffers ahead of the top tree's root while that brings the gap nearer, by the step of one that stands
+# Balance the top tree against the partitions on the extracted wires, which the global routes' estimates miss
+# by up to 90 ps on the spine. One delay buffer ahead of the top tree's root moves the partitions' registers
+# against the top's by its delay at each corner, which trades setup into the partitions at the slow corner against
+# setup out of them, and hold out of them at the fast corner against hold into them. The count taken is the one
+# that leaves the best of the worst of these four slacks.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-set gap [report_partition_arrivals core_clk $build/reports/route_arrivals_unbalanced.txt]
+refresh_budgets
+report_partition_arrivals core_clk $build/reports/route_arrivals_unbalanced.txt
+set block [ord::get_db_block]
+set root [[[[[$block findInst clkbuf_0_core_clk] findITerm A] getNet] getFirstOutput] getInst]
+set balance_names [lmap inst [$block getInsts] { expr {[string match core_clk_balance_* [$inst getName]] ? [$inst getName] : [continue]} }]
 set step {}
-set sample [lindex [lmap inst [$block getInsts] { expr {[string match core_clk_balance_* [$inst getName]] ? [$inst getName] : [continue]} }] 0]
+set sample [lindex $balance_names 0]
 foreach corner $timing_corners {
   dict set step $corner [expr {$sample eq "" ? 0.0 : [pin_clock_arrival [get_pins $sample/Y] $corner core_clk] - [pin_clock_arrival [get_pins $sample/A] $corner core_clk]}]
 }
-set added 0
-while {$sample ne ""} {
-  set foreseen [dict map {corner value} $gap { expr {$value - ($added + 1) * [dict get $step $corner]} }]
-  set now [dict map {corner value} $gap { expr {$value - $added * [dict get $step $corner]} }]
-  if {[dict get $now slow] <= 0 || [worst_gap $foreseen] >= [worst_gap $now]} break
-  incr added
+
+# Worst slack of the paths into and out of the partitions, at a corner
+set partition_inputs {}
+set partition_outputs {}
+foreach inst [get_cells -filter "ref_name == $port_master" *] {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend partition_outputs $pin
+    } elseif {![sta::is_clock $pin]} {
+      lappend partition_inputs $pin
+    }
+  }
 }
-if {$added} {
+proc class_slack {side corner args} {
+  set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 {*}$args]
+  if {![llength $paths]} { flow_fail "no $side path at the $corner corner for $args" }
+  get_property [lindex $paths 0] slack
+}
+set into_setup [class_slack max slow -to $partition_inputs]
+set out_setup [class_slack max slow -from $partition_outputs]
+set into_hold [class_slack min fast -to $partition_inputs]
+set out_hold [class_slack min fast -from $partition_outputs]
+flow_note "between the levels: setup into the partitions [format %.1f $into_setup], out of them [format %.1f $out_setup]; hold into them [format %.1f $into_hold], out of them [format %.1f $out_hold] ps"
+
+# A buffer added makes the top's registers and port budgets later against the partitions, one taken out earlier
+set change 0
+set best -inf
+for {set count -[llength $balance_names]} {$sample ne "" && $count <= $balance_limit} {incr count} {
+  set slow_shift [expr {$count * [dict get $step slow]}]
+  set fast_shift [expr {$count * [dict get $step fast]}]
+  set worst [expr {min($into_setup - $slow_shift, $out_setup + $slow_shift, $into_hold + $fast_shift, $out_hold - $fast_shift)}]
+  if {$worst > $best + 1.0 || ($count == 0 && $worst >= $best - 1.0)} {
+    set best $worst
+    set change $count
+  }
+}
+# Change the chain of delay buffers at its head, next to the top tree's root, and route the changed nets again
+if {$change} {
+  # The old extraction lacks the changed pins until the wires are extracted again below
+  suppress_message STA 3192
   global_route -start_incremental
-  set kept [$root isDoNotTouch]
-  $root setDoNotTouch 0
-  set input_net [[$root findITerm A] getNet]
-  $input_net setDoNotTouch 0
-  for {set count 0} {$count < $added} {incr count} {
+  for {set count 0} {$count < $change} {incr count} {
+    set input_net [[$root findITerm A] getNet]
+    $root setDoNotTouch 0
+    $input_net setDoNotTouch 0
     set head [insert_buffer -buffer_cell $balance_buffer -load_pins [list "[$root getName]/A"] \
       -buffer_name core_clk_balance_routed_$count -net_name core_clk_balance_routed_$count]
+    $input_net setDoNotTouch [string match core_clk_spine_* [$input_net getName]]
     set_dont_touch $head
     set root [$block findInst [get_full_name $head]]
   }
-  $input_net setDoNotTouch [string match core_clk_spine_* [$input_net getName]]
+  for {set count 0} {$count > $change} {incr count -1} {
+    set input_net [[$root findITerm A] getNet]
+    set output_net [[$root findITerm Y] getNet]
+    set next [lindex [lmap iterm [$output_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    foreach object [list $root [$next getInst] $input_net $output_net] { $object setDoNotTouch 0 }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $output_net
+    $next connect $input_net
+    $input_net setDoNotTouch [string match core_clk_spine_* [$input_net getName]]
+    set root [$next getInst]
+    if {[string match core_clk_balance_* [$root getName]]} { $root setDoNotTouch 1 }
+    if {[$input_net getWire] ne "NULL"} { odb::dbWire_destroy [$input_net getWire] }
+  }
   detailed_placement
   global_connect
   global_route -end_incremental
   detailed_route -output_drc $build/reports/route_balance_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  refresh_budgets
+  unsuppress_message STA 3192
 }
 report_partition_arrivals core_clk $build/reports/route_arrivals.txt
-flow_note "routed: $added delay buffers added ahead of the top tree; worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+flow_note "routed: [expr {abs($change)}] delay buffers [expr {$change < 0 ? "taken out" : "added"}] ahead of the top tree; worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
-# Repair on the extracted wires
-repair_on_routes $setup_margin $hold_margin $platform/rcx_patterns.rules
+# Repair on the extracted wires, then slew once more with the scan enable's nets, which sit under case analysis
+with_partition_margin { repair_on_routes $setup_margin $hold_margin $platform/rcx_patterns.rules }
+global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin 10 -case_ports
+refresh_budgets
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $build/reports/route_slew_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+refresh_budgets
 check_antennas -report_file $build/reports/route_antennas.txt
 flow_note "repaired on the routes: worst slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 

@@ -5,16 +5,19 @@ set die_width 690.0
 set die_height 115.0
 set core_margin 0.54
 
-# Partitions, one row east of the west region
+# Partitions, one row east of the west region. The north strip holds the RX port buffers in three rows.
 set port_master pgv_port
 set west_width 90.0
 set channel 6.0
+set north_strip 1.87
+set row_height 0.27
 
 # Statistics macros, two rows of four in the west region
 set macro_master fakeram_256x64
 set bank_channel 10.0
 set back_gap 1.5
 set macro_halo 2.0
+set row_halo 0.27
 
 # Macro x positions step by 0.432 um, a multiple of the site and of the M3 and M5 pitches, and y by the M4 pitch
 set x_step 0.432
@@ -62,6 +65,10 @@ set drop_limit_pct 2.0
 set clock_layer M5
 set clock_max_skew 30
 set clock_max_slew 50
+set port_register_skew 25
+set port_register_reach 150
+set port_clock_buffer BUFx6f_ASAP7_75t_R
+set port_clock_buffer_delay 30
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set macro_clock_buffer_offset 3.0
@@ -71,7 +78,7 @@ set macro_clock_buffer_offset 3.0
 set spine_buffer BUFx16f_ASAP7_75t_R
 set spine_leaf_buffer BUFx12f_ASAP7_75t_R
 set spine_y 8.1
-set spine_leaf_y 13.5
+set spine_leaf_y 10.53
 set spine_trunk_step 130.0
 set spine_layers M6-M7
 
@@ -80,16 +87,18 @@ set spine_layers M6-M7
 set balance_buffer BUFx4_ASAP7_75t_R
 set balance_limit 40
 
-# Repair. Flat timing reads hold a few ps worse than the views do.
+# Repair. Flat timing reads hold a few ps worse than the views do, and setup from the top's registers into the
+# partitions up to 80 ps worse.
 set setup_margin 5
 set hold_margin 5
+set partition_input_margin 100
 
 # Global routing keeps a quarter of each layer free for the detailed route, and a layout whose global
-# routes miss timing by more than the floor is not routed in detail. The floor is wide because the ports'
-# paths into the partitions lose about 35 ps to the derates on clock paths of 800 ps that share only the
-# first trunk stage; that loss is listed, not hidden.
+# routes miss timing by more than the floor is not routed in detail. The floor is wide because the global
+# routes' estimates read the spine up to 90 ps slower than the extracted wires, and the balance of the two
+# trees is settled only after extraction.
 set routing_layer_adjustment 0.25
-set route_slack_floor -40
+set route_slack_floor -60
 
 # Fill
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -52,3 +52,49 @@ if {[info exists timing_corners] && [llength $timing_corners] > 1} {
 }
 
 file mkdir $build/reports
+
+# The clock port that a flop's clock comes from, back through clock gates and buffers
+proc clock_source {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CKINVDC|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Read the constraints again, so that the port budgets count from the mean clock arrival on the present wires
+proc refresh_budgets {} {
+  read_sdc $::sdc
+  set_propagated_clock [all_clocks]
+}
+
+# The partitions' views leave the 5% derates out of the partitions' own paths, and flat timing read the paths from
+# the top's registers into a partition up to 80 ps worse than the views did. Setup repairs run inside this proc
+# give those paths that margin; sign-off and the reports read the constraints alone. The clock, the scan enable
+# under case analysis and the reset, which also passes through to outputs, stay out of it.
+proc with_partition_margin {script} {
+  set pins {}
+  foreach inst [get_cells -filter "ref_name == $::port_master" *] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_name $pin] ni {core_clk core_rst_n scan_en}} { lappend pins $pin }
+    }
+  }
+  set registers [all_registers -clock core_clk]
+  set required [expr {[get_property [get_clocks core_clk] period] - $::partition_input_margin}]
+  set_max_delay $required -from $registers -to $pins
+  uplevel 1 $script
+  unset_path_exceptions -setup -from $registers -to $pins
+}
