@@ -316,19 +316,51 @@ proc tree_nets {root} {
   return $found
 }
 
-# Sign-off bounds the skew of the port registers against the mean arrival. Give each core_clk port register that
-# the tree clocks far from the mean a buffer of its own beside it, driven from the net of the tree nearby whose
-# arrival then comes nearest the mean. Five nets are tried, in order of the arrival foreseen, and the best is kept
-# if it gains at least 10 ps.
+# Hang a port register on a chain of clock buffers beside it, from a net of the tree, and return the arrival at
+# its clock pin; an empty chain puts the register back on its own net
+proc hang_on_chain {inst net count old_net} {
+  set block [ord::get_db_block]
+  set pin [$inst findITerm CLK]
+  foreach old [$block getInsts] {
+    if {[string match port_clock_trial_* [$old getName]]} {
+      set output [[$old findITerm Y] getNet]
+      odb::dbInst_destroy $old
+      if {$output ne "NULL" && $output ne [$pin getNet]} { odb::dbNet_destroy $output }
+    }
+  }
+  set trial [[$pin getNet] getName]
+  $pin disconnect
+  if {[string match port_clock_trial_* $trial]} { odb::dbNet_destroy [$block findNet $trial] }
+  if {!$count} {
+    $pin connect $old_net
+    estimate_parasitics -placement
+    return [pin_clock_arrival [get_pins [$inst getName]/CLK] slow core_clk]
+  }
+  lassign [$inst getLocation] x y
+  set input $net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_clock_buffer] port_clock_trial_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block port_clock_trial_${stage}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set input $output
+  }
+  $pin connect $input
+  estimate_parasitics -placement
+  return [pin_clock_arrival [get_pins [$inst getName]/CLK] slow core_clk]
+}
+
+# Sign-off bounds the skew of the port registers against the mean arrival. A core_clk port register that the tree
+# clocks far from the mean gets a chain of clock buffers beside it, from one of the three nets of the tree nearest
+# it that arrive early, long enough to come nearest a little before the mean: the routes clocked such a register
+# about 25 ps later than the placement's estimate did.
 set times [dict values [dict get [::clock_arrival::sinks core_clk] slow]]
 set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-set net_places {}
-foreach net [tree_nets [[[$block findInst clkbuf_0_core_clk] findITerm Y] getNet]] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set arrival [pin_clock_arrival [get_pins "[[$driver getInst] getName]/Y"] slow core_clk]
-  lappend net_places [list $net [[$driver getInst] getLocation] $arrival]
-}
+set target [expr {$mean - $port_register_lead}]
+set tree [tree_nets [[[$block findInst clkbuf_0_core_clk] findITerm Y] getNet]]
 set moved 0
 foreach inst [port_registers] {
   if {[clock_source $inst] ne "core_clk"} continue
@@ -337,53 +369,39 @@ foreach inst [port_registers] {
   set before [pin_clock_arrival [get_pins [$inst getName]/CLK] slow core_clk]
   if {abs($before - $mean) <= $port_register_skew} continue
   lassign [$inst getLocation] x y
-  set candidates {}
-  foreach place $net_places {
-    lassign $place net location arrival
-    if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) > [dbu $port_register_reach]} continue
-    lappend candidates [list $net [expr {abs($arrival + $port_clock_buffer_delay - $mean)}]]
+  set nearby {}
+  foreach net $tree {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set arrival [pin_clock_arrival [get_pins "[[$driver getInst] getName]/Y"] slow core_clk]
+    if {$arrival > $target} continue
+    lassign [[$driver getInst] getLocation] net_x net_y
+    lappend nearby [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
   }
-  set best ""
-  set best_gap [expr {abs($before - $mean)}]
-  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 4] {
-    set buffer [odb::dbInst_create $block [$db findMaster $port_clock_buffer] port_clock_trial]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block port_clock_trial_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $candidate 0]
-    [$buffer findITerm Y] connect $output
-    $pin disconnect
-    $pin connect $output
-    estimate_parasitics -placement
-    set after [pin_clock_arrival [get_pins [$inst getName]/CLK] slow core_clk]
-    $pin disconnect
-    $pin connect $old_net
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    if {abs($after - $mean) < $best_gap - 10.0} {
-      set best [lindex $candidate 0]
-      set best_gap [expr {abs($after - $mean)}]
+  set best {"" 0}
+  set best_gap [expr {abs($before - $target)}]
+  foreach candidate [lrange [lsort -integer -index 1 $nearby] 0 2] {
+    for {set count 1} {$count <= $port_chain_limit} {incr count} {
+      set after [hang_on_chain $inst [lindex $candidate 0] $count $old_net]
+      if {abs($after - $target) < $best_gap} {
+        set best [list [lindex $candidate 0] $count]
+        set best_gap [expr {abs($after - $target)}]
+      }
+      if {$after > $target} break
     }
   }
-  if {$best eq ""} {
-    estimate_parasitics -placement
-    flow_note "[$inst getName] kept at [format %+.1f [expr {$before - $mean}]] ps from the mean: no net of the tree nearby gives less"
+  hang_on_chain $inst "" 0 $old_net
+  lassign $best net count
+  if {$net eq "" || abs($before - $mean) - $best_gap < 10.0} {
+    flow_note "[$inst getName] kept at [format %+.1f [expr {$before - $mean}]] ps from the mean: no chain from the tree nearby gives less"
     continue
   }
-  set name port_clock_$moved
-  set buffer [odb::dbInst_create $block [$db findMaster $port_clock_buffer] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $output
-  $pin disconnect
-  $pin connect $output
-  estimate_parasitics -placement
-  set after [pin_clock_arrival [get_pins [$inst getName]/CLK] slow core_clk]
-  flow_note "[$inst getName] clocked by $name from [$best getName]: [format %+.1f [expr {$before - $mean}]] ps from the mean before, [format %+.1f [expr {$after - $mean}]] ps after"
+  set after [hang_on_chain $inst $net $count $old_net]
+  foreach stage [lsort -integer -decreasing [lmap buffer [$block getInsts] { expr {[string match port_clock_trial_* [$buffer getName]] ? [string range [$buffer getName] 17 end] : [continue]} }]] {
+    [$block findInst port_clock_trial_$stage] rename port_clock_${moved}_$stage
+    [$block findNet port_clock_trial_${stage}_net] rename port_clock_${moved}_${stage}_net
+  }
+  flow_note "[$inst getName] clocked through a chain of $count from [$net getName]: [format %+.1f [expr {$before - $mean}]] ps from the mean before, [format %+.1f [expr {$after - $mean}]] ps after"
   incr moved
 }
 detailed_placement

@@ -66,9 +66,9 @@ set clock_layer M5
 set clock_max_skew 30
 set clock_max_slew 50
 set port_register_skew 25
-set port_register_reach 150
-set port_clock_buffer BUFx6f_ASAP7_75t_R
-set port_clock_buffer_delay 30
+set port_register_lead 15
+set port_clock_buffer BUFx2_ASAP7_75t_R
+set port_chain_limit 8
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set macro_clock_buffer_offset 3.0
