@@ -354,13 +354,12 @@ proc hang_on_chain {inst net count old_net} {
 }
 
 # Sign-off bounds the skew of the port registers against the mean arrival. A core_clk port register that the tree
-# clocks far from the mean gets a chain of clock buffers beside it, from one of the three nets of the tree nearest
-# it that arrive early, long enough to come nearest a little before the mean: the routes clocked such a register
-# about 25 ps later than the placement's estimate did.
+# clocks far from the mean gets a chain of clock buffers beside it, from one of the three nets nearest it that
+# arrive early and lie behind the same clock gate, long enough to come nearest a little before the mean: the
+# routes clocked such a register about 25 ps later than the placement's estimate did.
 set times [dict values [dict get [::clock_arrival::sinks core_clk] slow]]
 set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 set target [expr {$mean - $port_register_lead}]
-set tree [tree_nets [[[$block findInst clkbuf_0_core_clk] findITerm Y] getNet]]
 set moved 0
 foreach inst [port_registers] {
   if {[clock_source $inst] ne "core_clk"} continue
@@ -369,11 +368,18 @@ foreach inst [port_registers] {
   set before [pin_clock_arrival [get_pins [$inst getName]/CLK] slow core_clk]
   if {abs($before - $mean) <= $port_register_skew} continue
   lassign [$inst getLocation] x y
+
+  # Stay below the register's own clock gate, if it has one: the chain may start only on a net of the same
+  # gated or ungated part of the tree
+  set head $old_net
+  while {[set driver [$head getFirstOutput]] ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+    set head [[[$driver getInst] findITerm A] getNet]
+  }
   set nearby {}
-  foreach net $tree {
+  foreach net [tree_nets $head] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    set arrival [pin_clock_arrival [get_pins "[[$driver getInst] getName]/Y"] slow core_clk]
+    set arrival [pin_clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slow core_clk]
     if {$arrival > $target} continue
     lassign [[$driver getInst] getLocation] net_x net_y
     lappend nearby [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
