@@ -2,7 +2,7 @@
 Ecru-PGV design review
 ======================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, and the top's first routed runs added S6 and S7, which change its floorplan and clocking. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +108,13 @@ The plan was reviewed against the requirements before design work, by working co
      - serious
      - The slot is fixed now at 690 x 115 um from the plan before the release, and every floorplan is checked against it.
      - The partition's floorplan check in CI, which fails on any outline other than 143 x 98 um; the top's routed outline of 690 x 115 um in its sign-off run (ecru_pgv-route-1).
+   * - S6
+     - With the partitions' north edges on the block's north edge, each RX port's pin stands on its partition's pin. The 756 RX nets have no wire and no port buffer, and at FF their hold misses by 24 ps with no room for a buffer (run ecru_pgv-route-1).
+     - serious
+     - A north strip of three rows above the partitions holds one port buffer for each RX port and any hold buffers. The partitions stand 1.87 um lower, and the south strip is 15.1 um tall.
+     - The top's sign-off parasitics, port buffer and hold checks (run ecru_pgv-route-2).
+   * - S7
+     - The top's registers and the partitions' registers share only the first stages of the clock, so the 5% derates on about 600 ps of unshared clock path on each side take 30 to 40 ps from every path between the levels, for setup and for hold at once. Balancing the two trees cannot give both.
+     - serious
+     - The partition's flow repairs its engine inputs against a 505 ps budget, and its engine and RX inputs for hold as if data came 25 ps early, so its views leave that room. The top tree hangs on the spine after its second trunk stage, and the count of delay buffers ahead of it is settled on the extracted wires by the worst of the four slacks between the levels.
+     - The top's setup and hold at SS, TT and FF in its sign-off run, and flat timing (run ecru_pgv-route-2).

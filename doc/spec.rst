@@ -223,10 +223,10 @@ partition at 53% utilization     (4,590 + 2,809) / 0.53 = 13,960 um2, placed as 
 partition row                    4 x 143 um + 3 channels x 6 um = 590 um
 west region                      90 um (eight macros in two rows of four, 4 x 16.72 um wide each row)
 east margin                      10 um
-block                            90 + 590 + 10 = 690 um by 98 + 17 = 115 um
+block                            90 + 590 + 10 = 690 um by 1.87 + 98 + 15.13 = 115 um
 ===============================  ==============================================================
 
-The west region holds the AHB slave, the crossing, the reset synchronizers, the clock entry, the four statistics banks with their eight macros and the verdict arbiter. The four partitions sit in one row east of it, with their north edges on the block's north edge, so RX pins run straight into them. The channels between partitions are 6 um of routing with no cells. A south strip 17 um tall under the partitions holds the register slices of the configuration and statistics paths (one per partition span), the core clock spine, the reset pipeline and the scan enable tree. TX, verdict and scan wires cross it straight to the south pins.
+The west region holds the AHB slave, the crossing, the reset synchronizers, the clock entry, the four statistics banks with their eight macros and the verdict arbiter. The four partitions sit in one row east of it, 1.87 um below the block's north edge. That north strip has three rows of cells, which hold a port buffer for each RX port straight above its partition's pin, and the hold buffers of those nets. The channels between partitions are 6 um of routing with no cells. A south strip 15.1 um tall under the partitions holds the register slices of the configuration and statistics paths (one per partition span), the core clock spine, the reset pipeline and the scan enable tree. TX, verdict and scan wires cross it straight to the south pins.
 
 Inside a partition, the two window macros stand at its west edge, mirrored so that their pins face east, and the two seed copies stand at its east edge in R0 with pins facing west (the RX copy north, the TX copy south). RX logic fills the north half of the centre and TX logic the south half, and verdict and statistics logic sit next to the south pins. A partition has about 190 RX pins on its north edge and about 500 pins on its south edge.
 
@@ -244,12 +244,28 @@ window U1                     a select and one 32-bit compare                   
 SRAM read to register         218 ps clock-to-output plus 10% (typical-only view)       about 30 ps of wire to the edge-2 register
 RX input path                 941 - 330 - 28 = 583 ps to the port registers             the MAC/parser abuts the block
 RX latency                    8 cycles (9 with a fourth lane stage)                     limit 10
-clock insertion               about 450 ps at SS to the partitions' port flops         5% derate on it costs about 23 ps
+clock insertion               about 620 ps at SS to the partitions' port flops         5% derate on its 520 ps not shared costs 26 ps
 static IR drop                2.0% top and 1.0% partition, 3% in all per rail           3 mW per fakeram_256x64
 SLVT                          at most 32% of cells                                      LVT for lanes, RVT elsewhere
 cell count ceilings           54,000 partition, 30,000 top                              twice the estimates
 ============================  =======================================================  =================================================
 
-The partition's port budgets follow from the top's budgets and the top's own wires. RX pins abut the block's north edge, and the top's port buffer and wire add about 40 ps, so the partition allows 370 ps for its RX inputs. TX, payload and verdict ports cross the 17 um south strip through a port buffer, so the partition allows 465 ps for them. Configuration, statistics and reset pins are driven or taken by register slices directly below the partition, which leaves 300 ps outside it. In shift mode every port has 2.0 ns.
+The partition's port budgets follow from the top's budgets and the top's own wires. RX pins cross the north strip through a port buffer, which with its wire adds about 40 ps, so the partition allows 370 ps for its RX inputs. TX, payload and verdict ports cross the south strip through a port buffer, so the partition allows 465 ps for them. Configuration, statistics and reset pins are driven or taken by register slices directly below the partition, which leaves 300 ps outside it. In shift mode every port has 2.0 ns.
 
 The clock spine delivers the same arrival to the four partitions' clock pins, and the top's own core registers are balanced to the partitions' internal latency, so the mean arrival that the port budgets count from is the arrival at the partitions' port registers.
+
+The two levels share only the first two stages of the spine's trunk, and each has about 600 ps of clock path of its own at SS. The 5% derates on those paths take 30 to 40 ps from every path between the levels, for setup and for hold at once, which no balance of the two trees can give back. The partition's layout flow therefore repairs its engine inputs against 505 ps in place of 465 ps, and its engine and RX inputs for hold as if their data came 25 ps early. Its sign-off run and its timing views use the budgets above. At the top, the count of delay buffers ahead of the top tree is settled on the extracted wires, by the worst of four slacks: setup into and out of the partitions at SS, and hold into and out of them at FF.
+
+RTL freeze
+==========
+
+The RTL is frozen. Its last change was the partition's area reduction (run pgv_port-area-1), and the layout and sign-off runs since (pgv_port-route-3 and route-4, ecru_pgv-route-1 and route-2) closed their misses in the constraints and the layout scripts without one. A later change to the RTL needs a reason from a report, a review or a failing test, and is taken through both levels' whole sign-off runs again.
+
+==============  ========================  ============  =============  ==============================================
+level           standard cells            macros        outline        utilization
+==============  ========================  ============  =============  ==============================================
+pgv_port        30,116 cells, 4,634 um2   4 x 702 um2   143 x 98 um    52.5% placed, 55.6% routed (pgv_port-route-4)
+ecru_pgv, own   32,256 cells, 4,669 um2   8 x 702 um2   690 x 115 um   84.8% of its own rows (ecru_pgv-route-2)
+==============  ========================  ============  =============  ==============================================
+
+At 53% the partition's standard cells and macros need (4,634 + 2,809) / 0.53 = 14,043 um2, which at 143 um wide is 98.2 um tall, 0.2% more than the fixed 143 x 98 um outline. The block's slot of 690 x 115 um is 6.0 to 1.

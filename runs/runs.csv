@@ -15,3 +15,7 @@ ecru_pgv-route-1,ecru_pgv,clock tree,-2.6,-9,-31.5,,,4154,26043
 ecru_pgv-route-1,ecru_pgv,global route,-34.8,-1331,-3.3,0,,,31848
 ecru_pgv-route-1,ecru_pgv,sign-off,-6.3,-13,-23.6,0,0,4735,32999
 pgv_port-route-3,pgv_port,sign-off,20.1,0,7.0,0,0,4638,30152
+pgv_port-route-4,pgv_port,sign-off,26.9,0,6.0,0,0,4634,30116
+ecru_pgv-route-2,ecru_pgv,clock tree,33.8,0,6.5,,,4166,26487
+ecru_pgv-route-2,ecru_pgv,global route,15.2,0,-0.8,0,,,
+ecru_pgv-route-2,ecru_pgv,sign-off,19.8,0,10.9,0,0,4669,32256
