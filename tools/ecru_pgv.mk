@@ -18,7 +18,7 @@ PORT_ABSTRACT_CLOCKS ?= ideal
 PORT_CORNERS := SS TT FF
 
 .PHONY: abstract-pgv_port synth-ecru_pgv floorplan-ecru_pgv place-ecru_pgv drop-ecru_pgv cts-ecru_pgv route-ecru_pgv \
-        finish-ecru_pgv gds-ecru_pgv flat-timing clean-ecru_pgv
+        eco-ecru_pgv finish-ecru_pgv gds-ecru_pgv flat-timing clean-ecru_pgv
 
 abstract-pgv_port: $(foreach corner,$(PORT_CORNERS),$(PORT_VIEWS)/pgv_port_$(corner).lib) $(PORT_VIEWS)/pgv_port.lef
 
@@ -77,10 +77,16 @@ route-ecru_pgv: $(TOP_BUILD)/4_route.odb
 $(TOP_BUILD)/4_route.odb: $(TOP_BUILD)/3_cts.odb flow/ecru_pgv/route.tcl tools/ecru_pgv_hooks.tcl
 	@$(call layout,ecru_pgv,route)
 
+# ECO on the routed database: hold buffers that the final clocks no longer need, taken out
+eco-ecru_pgv: $(TOP_BUILD)/4_eco.odb
+
+$(TOP_BUILD)/4_eco.odb: $(TOP_BUILD)/4_route.odb flow/ecru_pgv/eco.tcl
+	@$(call layout,ecru_pgv,eco)
+
 # Fill, checks, and the final database, DEF and netlist
 finish-ecru_pgv: $(TOP_BUILD)/5_final.odb
 
-$(TOP_BUILD)/5_final.odb: $(TOP_BUILD)/4_route.odb flow/ecru_pgv/finish.tcl
+$(TOP_BUILD)/5_final.odb: $(TOP_BUILD)/4_eco.odb flow/ecru_pgv/finish.tcl
 	@$(call layout,ecru_pgv,finish)
 
 # GDS with the kit's cells, the four partitions' own GDS and the SRAMs as black boxes, and a picture
