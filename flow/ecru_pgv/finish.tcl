@@ -4,7 +4,7 @@ set timing_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $here/arrivals.tcl
-load_stage 4_route $sdc
+load_stage 4_eco $sdc
 set_propagated_clock [all_clocks]
 
 # Fill every gap in the rows with filler of the neighbours' threshold voltage

@@ -93,6 +93,11 @@ set setup_margin 5
 set hold_margin 5
 set partition_input_margin 100
 
+# ECO: hold buffers ahead of output ports with less setup slack than the floor are taken out while every path
+# through them keeps the hold margin and the reserve
+set eco_setup_floor 60
+set eco_hold_reserve 20
+
 # Global routing keeps a quarter of each layer free for the detailed route, and a layout whose global
 # routes miss timing by more than the floor is not routed in detail. The floor is wide because the global
 # routes' estimates read the spine up to 90 ps slower than the extracted wires, and the balance of the two
