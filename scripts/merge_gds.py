@@ -81,6 +81,8 @@ def main():
     # Write the top cell and what it holds
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # Leave the dates out, so that the same layout always gives the same file
+    save.gds2_write_timestamps = False
     save.clear_cells()
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
