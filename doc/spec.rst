@@ -259,13 +259,13 @@ The two levels share only the first two stages of the spine's trunk, and each ha
 RTL freeze
 ==========
 
-The RTL is frozen. Its last change was the partition's area reduction (run pgv_port-area-1), and the layout and sign-off runs since (pgv_port-route-3 and route-4, ecru_pgv-route-1 and route-2) closed their misses in the constraints and the layout scripts without one. A later change to the RTL needs a reason from a report, a review or a failing test, and is taken through both levels' whole sign-off runs again.
+The RTL is frozen. Its last change was the partition's area reduction (run pgv_port-area-1), and the layout and sign-off runs since (pgv_port-route-3 and route-4, ecru_pgv-route-1 and route-2) closed their misses in the constraints, the layout scripts and an ECO stage on the routed top, without one. A later change to the RTL needs a reason from a report, a review or a failing test, and is taken through both levels' whole sign-off runs again.
 
 ==============  ========================  ============  =============  ==============================================
 level           standard cells            macros        outline        utilization
 ==============  ========================  ============  =============  ==============================================
 pgv_port        30,116 cells, 4,634 um2   4 x 702 um2   143 x 98 um    52.5% placed, 55.6% routed (pgv_port-route-4)
-ecru_pgv, own   32,256 cells, 4,669 um2   8 x 702 um2   690 x 115 um   84.8% of its own rows (ecru_pgv-route-2)
+ecru_pgv, own   31,646 cells, 4,620 um2   8 x 702 um2   690 x 115 um   84.8% of its own rows (ecru_pgv-route-2)
 ==============  ========================  ============  =============  ==============================================
 
 At 53% the partition's standard cells and macros need (4,634 + 2,809) / 0.53 = 14,043 um2, which at 143 um wide is 98.2 um tall, 0.2% more than the fixed 143 x 98 um outline. The block's slot of 690 x 115 um is 6.0 to 1.

@@ -71,15 +71,39 @@ The flow's own timing on the final wires, worst of each class::
 
     setup into the partitions 26.1, out of them 18.0; hold into them 33.3, out of them 27.6 ps
 
+ECO
+---
+
+The first whole run of this layout gave SIGNOFF PASS (setup +19.8 ps at SS, hold +10.9 ps at FF), but flat
+timing missed setup by 20.2 ps at ``rx_p0_ready``. That path, from the top's reset pipeline through partition 0's
+gate from ``core_rst_n`` to ``rx_ready``, carried four hold buffers (126 ps at SS) that the repairs had placed
+before the last balance of the two trees; on the final wires the output kept 81 ps of hold at FF. The ECO stage
+(flow/ecru_pgv/eco.tcl, on the routed database) takes such buffers out, nearest the port first, on every output
+port with less than 60 ps of setup, while every path through them keeps the 5 ps hold margin and a 20 ps reserve,
+and routes the changed nets again in place::
+
+    flow: 610 hold buffers taken out ahead of 377 output ports
+    flow: eco: worst slack 10.9 ps, hold 11.3 ps
+
+========================================  ==================  ==================
+figure                                    before ECO          after ECO
+========================================  ==================  ==================
+setup out of the partitions, SS (flow)    +14.3 ps            +47.9 ps
+hold out of the partitions, FF (flow)     +25.0 ps            +26.5 ps
+flat timing, func at SS: setup / hold     -20.2 / +19.1 ps    +14.2 / +19.1 ps
+flat timing, func at FF: setup / hold     +219.6 / +6.4 ps    +219.7 / +6.4 ps
+placed cells (no taps or fill)            32,256              31,646
+========================================  ==================  ==================
+
 Sign-off
 --------
 
-The whole run, ``signoff run signoff/ecru_pgv.toml -j 6 --out build/signoff/ecru_pgv --record``, after the
-partition's own whole run on the same GDS and RTL (pgv_port-route-4). It renewed the top's rows in
-runs/signoff.csv. Its last lines::
+The whole run after the ECO, ``signoff run signoff/ecru_pgv.toml -j 8 --out build/signoff/ecru_pgv --record``,
+followed the partition's own whole run on the same GDS and RTL (pgv_port-route-4) and renewed the top's rows in
+runs/signoff.csv. The run before the ECO had also passed, with the same setup and hold. The last lines::
 
-    PASS  mutants      2 of 2 items passed, 1876 s
-    PASS  drc          3 of 3 items passed, 2182 s
+    PASS  mutants      2 of 2 items passed, 1525 s
+    PASS  drc          3 of 3 items passed, 1823 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -87,7 +111,7 @@ runs/signoff.csv. Its last lines::
     SIGNOFF PASS ecru_pgv: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 =================================  ============================  ============================
-figure                             route-1                       route-2
+figure                             route-1                       route-2, after the ECO
 =================================  ============================  ============================
 setup WNS, SS / TT / FF            -6.3 ps (SS)                  +19.8 / +164.5 / +235.4 ps
 hold WNS, FF / TT / SS             -23.6 / -12.1 ps (FF, TT)     +10.9 / +19.3 / +25.6 ps
@@ -95,24 +119,20 @@ RX nets without wire               756                           0
 slew over the limit                22 pins                       0
 port skew, core_clk at SS          within 47 ps                  45.9 ps
 static IR drop, VDD / VSS          1.37%                         1.36% / 1.26%
-placed cells (no taps or fill)     32,999                        32,256
-cell area                          4,735 um2                     4,669 um2
+placed cells (no taps or fill)     32,999                        31,646
+cell area                          4,735 um2                     4,620 um2
 power                              170.4 mW                      170.5 mW
 DRC / router violations            0 / 0                         0 / 0
 coverage (lines, branches)                                       99.8% / 99.2%
 mutants (all, control)             26 of 30, 19 of 20            26 of 30, 19 of 20
+flat timing, setup / hold          -26.5 / -24.2 ps              +14.2 / +6.4 ps
 =================================  ============================  ============================
 
 Not met
 -------
 
-Flat timing (``make flat-timing``) passes hold in both modes and setup in shift mode, and misses setup in func
-mode at SS by 20.2 ps at ``rx_p0_ready``. The path runs from the top's reset pipeline through partition 0's gate
-from ``core_rst_n`` to ``rx_ready``, and then through four hold buffers that the repair placed before the tree
-was balanced; on the final wires that output keeps 81 ps of hold at FF. Flat timing counts the port budgets from
-a register near the mean over all 28,651 registers, about 35 ps before the register that the top's sign-off uses,
-where the path has +26 ps. The item stands in signoff/pending as flat_timing.
-
-The top's own rows are 84.8% used. A few repair and clock buffers of the west region were legalized into the
-north strip over the first two partitions. The reset synchronizer's first stage is 45.9 ps from the mean at SS,
-against sign-off's bound of 47 ps. The DRC deck judged its sampled windows only.
+Nothing that sign-off or the project's checks judge. The top's own rows are 84.8% used. A few repair and clock
+buffers of the west region were legalized into the north strip over the first two partitions. The last
+register of scan chain 1, a port register through ``scan_out[1]``, is 45.9 ps from the mean at SS, against
+sign-off's bound of 47 ps. The partitions' views carry no derate on the partitions' own paths; the top's repair margin and
+flat timing cover that. The DRC deck judged its sampled windows only.

@@ -54,6 +54,10 @@ Sign-off's last lines::
     PASS  mutants      2 of 2 items passed, 840 s
     SIGNOFF PASS pgv_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+The GDS merge was later changed to leave the header dates out, so that the same layout always gives the same
+file. The partition's GDS was merged again from the same database (its DEF hash unchanged), and the whole run
+repeated on it with the same figures and verdict, so that the top's levels check finds a run on that GDS.
+
 Not met
 -------
 

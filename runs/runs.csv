@@ -19,3 +19,5 @@ pgv_port-route-4,pgv_port,sign-off,26.9,0,6.0,0,0,4634,30116
 ecru_pgv-route-2,ecru_pgv,clock tree,33.8,0,6.5,,,4166,26487
 ecru_pgv-route-2,ecru_pgv,global route,15.2,0,-0.8,0,,,
 ecru_pgv-route-2,ecru_pgv,sign-off,19.8,0,10.9,0,0,4669,32256
+ecru_pgv-route-2,ecru_pgv,eco,10.9,0,11.3,0,,4620,31646
+ecru_pgv-route-2,ecru_pgv,sign-off after eco,19.8,0,10.9,0,0,4620,31646

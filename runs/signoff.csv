@@ -6,19 +6,19 @@ ecru_pgv,bench_rx_beat_pct,100
 ecru_pgv,bench_rx_latency_cycles,8
 ecru_pgv,bench_tx_beat_pct,100
 ecru_pgv,bench_tx_first_beat_cycles,10
-ecru_pgv,cell_area_um2,4668.59
+ecru_pgv,cell_area_um2,4620.47
 ecru_pgv,core_area_um2,78304.8
 ecru_pgv,die_area_um2,79350
 ecru_pgv,excepted_endpoints,1512
 ecru_pgv,exceptions,5
-ecru_pgv,hold_slack_ns,0.010875
+ecru_pgv,hold_slack_ns,0.010864
 ecru_pgv,max_delays_ns,0.941
 ecru_pgv,period_ns,0.941
-ecru_pgv,power_mw,170.493
-ecru_pgv,setup_slack_ns,0.0198
+ecru_pgv,power_mw,170.49
+ecru_pgv,setup_slack_ns,0.019843
 ecru_pgv,synth_cells,15658
 ecru_pgv,timed_endpoints,32726
-ecru_pgv,wire_length_um,371360
+ecru_pgv,wire_length_um,370641
 pgv_port,bench_cfg_write_cost_cycles,1
 pgv_port,bench_poll_absorbed_reads,18
 pgv_port,bench_poll_cost_cycles,2
