@@ -86,3 +86,8 @@ min = 100
 [[goal]]
 figure = "bench_tx_beat_pct"
 min = 100
+
+# The block's fixed slot in the chip floorplan, 690 x 115 um (6:1)
+[[goal]]
+figure = "die_area_um2"
+max = 79350

@@ -25,3 +25,8 @@ macro_mw.fakeram_256x64 = 3.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 143 x 98 um, the cells and macros at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14014
