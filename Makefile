@@ -58,6 +58,7 @@ all: gds-pgv_port
 include tools/flow.mk
 -include tools/ecru_pgv.mk
 -include tools/sim.mk
+-include tools/docs.mk
 
 .PHONY: check-shapes check-slvt check-bad-inputs check-channels own-checks model model-tests
 
