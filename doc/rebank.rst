@@ -2,39 +2,42 @@
 Ecru-PGV rebank note
 =====================
 
-The memory release withdrew the fakeram_256x128 shape, on which the window state and the statistics were planned. Both stores now sit on the released fakeram_256x64 shape, with the same connections, bits and one-cycle read latency. No netlist of the block contains the withdrawn shape: the build copies the platform's macro views without it, so an instance of it can't link.
+The memory release withdrew the fakeram_256x128 shape, on which the window state and the statistics were planned. Both stores now sit on the released fakeram_256x64 shape, with the same connections, bits and one-cycle read latency. The build copies the platform's macro views without the withdrawn shape, so an instance of it can't link, and neither final layout contains one.
 
 Shapes
 ======
 
-===============  ==================  =============  ==============
-shape            size (um)           words x bits   status
-===============  ==================  =============  ==============
-fakeram_256x128  16.72 x 84.0        256 x 128      withdrawn
-fakeram_256x64   16.72 x 42.0        256 x 64       released, used
-===============  ==================  =============  ==============
+=================  ============  ==========  ============  ======================  ==========
+shape              size (um)     area (um2)  words x bits  read data               status
+=================  ============  ==========  ============  ======================  ==========
+fakeram_256x128    16.72 x 84.0  1,404       256 x 128     one cycle, 218 ps       withdrawn
+fakeram_256x64     16.72 x 42.0  702         256 x 64      one cycle, 218 ps       released
+=================  ============  ==========  ============  ======================  ==========
 
-Macro counts
-============
+Both shapes are single-port and return read data one cycle after the address edge. The 218 ps is the clock-to-output of their typical views, the only views that either shape has.
 
-======================  =============  ===========================  ===========================  ===========
-store                   bits           before the release           after the release            instances
-======================  =============  ===========================  ===========================  ===========
-seed table, TX copy     256 x 64       1 x 256x64 per partition     1 x 256x64 per partition     4
-seed table, RX copy     256 x 64       1 x 256x64 per partition     1 x 256x64 per partition     4
-window state            256 x 128      1 x 256x128 per partition    2 x 256x64 per partition     8
-statistics              1,024 x 128    4 x 256x128 at the top       8 x 256x64 at the top        8
-all                                    8 x 256x64 + 8 x 256x128     24 x 256x64                  24
-======================  =============  ===========================  ===========================  ===========
+Stores
+======
 
-How the bits are split
-======================
+=======================  ================  ===============================  ===========================  =============
+store                    bits              withdrawn plan                   released plan                read latency
+=======================  ================  ===============================  ===========================  =============
+window state             256 x 128         1 x 256x128 in each partition    2 x 256x64 in each           one cycle
+                         per partition                                      partition, one address
+statistics               1,024 x 128       4 x 256x128 at the top           8 x 256x64 at the top,       one cycle
+                                                                            two per port
+seed tables (unchanged)  2 x 256 x 64      2 x 256x64 in each partition     2 x 256x64 in each           one cycle
+                         per partition                                      partition
+all                                        16 macros (8 of each shape)      24 macros of one shape
+=======================  ================  ===============================  ===========================  =============
 
-A window-state word is 128 bits at one address. ``u_window_lo`` holds bits 63:0 and ``u_window_hi`` bits 127:64, and both macros are read and written together, so a word is never torn and the read latency stays one cycle. The word holds the 32-bit in-order edge and the low 24 bits of each end of the two out-of-order ranges (the Ecru-PGV specification, section Window tracker).
+A window-state word is 128 bits at one address. ``u_window_lo`` holds bits 63:0 and ``u_window_hi`` bits 127:64, and both macros are read and written together in the same slot, so a word is never torn and the RX pipeline keeps its timing (address captured at edge 1 of a first beat, state registered at edge 2). A statistics counter is 128 bits as well, with ``u_stats_p<p>_lo`` holding bits 63:0 and ``u_stats_p<p>_hi`` bits 127:64 of port ``p``'s counters, again at one address. A counter update is a read-modify-write in two of the bank's slots, as planned. The field layouts are in the Ecru-PGV specification, section Window tracker, and the Ecru-PGV interface specification, section Counter fields.
 
-A statistics counter is 128 bits. ``u_stats_p<p>_lo`` holds bits 63:0 and ``u_stats_p<p>_hi`` bits 127:64 of port ``p``'s counters, again at one address and in one slot.
+Final layouts
+=============
 
-Area and floorplan
-==================
+The final DEFs of runs ecru_pgv-route-2 and pgv_port-route-4, read by ``make integration-figures``, hold 8 fakeram_256x64 at the top and 4 in each of the 4 partitions, 24 in all, and no fakeram_256x128.
 
-Two 256x64 macros take the same area as one 256x128 (1,404 um2), so the slot and the partition outline keep their size. A partition now has four macros of 42 um height in place of three, placed as two columns of two (window macros at the west edge, seed copies at the east edge), which leaves the centre of the partition, where RX pins run north to south, free of macros.
+Two 256x64 macros take the same area as one 256x128, so the slot and the partition outline kept their size. A partition has four macros of 42 um height in place of three, placed as two columns of two: the window macros at its west edge, mirrored so that their pins face east, and the seed copies at its east edge. This leaves the centre of the partition, where the RX pins run north to south, free of macros. At the top, each statistics bank's pair faces a channel between its two macros, where the bank's logic sits.
+
+The SRAM timing at SS and FF is the typical view with a 10% derate, late and early, so every path into or out of a macro is an estimate at those corners, with either shape.
