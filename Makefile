@@ -53,14 +53,14 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
         equivalence-pgv_port early early-pgv_port early-ecru_pgv check-floorplan check-gds signoff signoff-pgv_port signoff-ecru_pgv \
         clean-pgv_port
 
-all: gds-pgv_port
+all: gds-pgv_port gds-ecru_pgv
 
 include tools/flow.mk
 -include tools/ecru_pgv.mk
 -include tools/sim.mk
 -include tools/docs.mk
 
-.PHONY: check-shapes check-slvt check-bad-inputs check-channels own-checks model model-tests
+.PHONY: check-shapes check-slvt check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
 
 # Withdrawn macro shape in both levels' synthesized netlists
 check-shapes: $(PORT_BUILD)/synth/synth.v $(TOP_EARLY_INPUT)
@@ -74,6 +74,7 @@ check-slvt:
 # Every own check on its bad input; the channel check must reject a 12 um channel
 check-bad-inputs:
 	@$(PYTHON) tests/checks/run_bad_inputs.py --make "$(MAKE) --no-print-directory"
+	@$(PYTHON) tests/flow/run_strip_inputs.py
 	@if $(PYTHON) scripts/check_channels.py --def tests/checks/wide_channel.def --lef tests/checks/pgv_port_outline.lef; then \
 		echo "check_channels: the 12 um channel was not rejected"; exit 1; else echo "check_channels: bad input rejected"; fi
 
@@ -210,7 +211,19 @@ signoff-ecru_pgv: gds-ecru_pgv | signoff-pgv_port
 signoff: own-checks
 
 own-checks: gds-pgv_port gds-ecru_pgv
-	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-channels check-floorplan flat-timing
+	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-channels check-floorplan check-north-strip flat-timing
+
+# The top's north strip holds the RX ports' buffers alone
+check-north-strip: gds-ecru_pgv
+	@$(PYTHON) scripts/check_north_strip.py --def $(BUILD)/ecru_pgv/5_final.def
+
+# Placed cells of each level by class: synthesized, clock tree, port buffers, repairs
+CLASS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+cell-classes: gds-pgv_port gds-ecru_pgv
+	@echo "pgv_port, $(PORT_BUILD)/final.v"
+	@$(PYTHON) scripts/cell_classes.py --netlist $(PORT_BUILD)/final.v $(addprefix --lef ,$(CLASS_LEFS))
+	@echo "ecru_pgv, $(BUILD)/ecru_pgv/5_final.v"
+	@$(PYTHON) scripts/cell_classes.py --netlist $(BUILD)/ecru_pgv/5_final.v $(addprefix --lef ,$(CLASS_LEFS) $(PORT_BUILD)/abstract/pgv_port.lef)
 
 clean-pgv_port:
 	rm -rf $(PORT_BUILD)

@@ -290,6 +290,167 @@ proc stitch_scan_chains {chains scan_in scan_out avoid_last} {
   flow_note "scan stitch: $total flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 }
 
+# Scan chains stitched again once the clock tree stands, so that neighbours in a chain share a clock leaf.
+# Links between flops of unlike leaves took a hold buffer in two of five cases, links within a leaf none.
+# The leaves are sorted west to east by their flops' centre and cut into equal columns as at the first stitch,
+# and each chain runs north through the west half of its column's leaves and back south through the east half.
+proc restitch_by_leaf {flops chains avoid_last} {
+  set block [ord::get_db_block]
+  set total [llength $flops]
+  set count [llength $chains]
+  if {$total < $count} { flow_fail "$total scan flops for $count chains" }
+
+  # Each chain's head net, from its scan_in pin through any buffers
+  set members [dict create]
+  foreach flop $flops { dict set members [$flop getName] 1 }
+  set heads {}
+  foreach chain $chains {
+    set net [[$block findBTerm "$::scan_in_port\[$chain\]"] getNet]
+    set head ""
+    for {set depth 0} {$depth < 8 && $head eq ""} {incr depth} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [dict exists $members [$inst getName]]} {
+          set head $net
+        } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+      if {$head eq ""} {
+        if {$next eq ""} break
+        set net $next
+      }
+    }
+    if {$head eq ""} { flow_fail "no scan flop behind $::scan_in_port\[$chain\]" }
+    lappend heads $head
+  }
+
+  # Flops by leaf net, with each leaf's centre
+  set leaves [dict create]
+  foreach flop $flops {
+    set box [$flop getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $flop $x $y]
+  }
+  set groups {}
+  dict for {leaf entries} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set size [llength $entries]
+    lappend groups [list [expr {$sum_x / $size}] [expr {$sum_y / $size}] [lsort -integer -index 1 $entries]]
+  }
+  set groups [lsort -integer -index 0 $groups]
+
+  # Leaves in x order, each leaf's flops in x order, cut into equal columns
+  set sequence {}
+  foreach group $groups {
+    foreach entry [lindex $group 2] { lappend sequence [list {*}$entry [lindex $group 0] [lindex $group 1] [llength $sequence]] }
+  }
+  set lengths {}
+  set crossings 0
+  set old_nets {}
+  foreach chain $chains head $heads index [lsort -integer [lmap chain $chains { lsearch $chains $chain }]] {
+    set column [lrange $sequence [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+
+    # The column's part of each leaf, north on the west half and south on the east half
+    set parts [dict create]
+    foreach entry $column { dict lappend parts "[lindex $entry 3],[lindex $entry 4]" $entry }
+    set part_list {}
+    dict for {key entries} $parts { lappend part_list [list {*}[split $key ,] $entries] }
+    set part_list [lsort -integer -index 0 $part_list]
+    set middle [expr {[llength $part_list] / 2}]
+    set north [lsort -integer -index 1 [lrange $part_list 0 [expr {$middle - 1}]]]
+    set south [lsort -integer -decreasing -index 1 [lrange $part_list $middle end]]
+
+    # Within a leaf, the nearest flop next
+    set order {}
+    set at_x [lindex $column 0 1]
+    set at_y 0
+    foreach part [concat $north $south] {
+      set left [lindex $part 2]
+      while {[llength $left]} {
+        set best 0
+        set best_distance -1
+        for {set i 0} {$i < [llength $left]} {incr i} {
+          lassign [lindex $left $i] flop x y
+          set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+          }
+        }
+        lassign [lindex $left $best] flop at_x at_y
+        lappend order $flop
+        set left [lreplace $left $best $best]
+      }
+    }
+
+    # Keep a synchronizer's first stage off the end of a chain
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [lindex $order $end] in $avoid_last} { incr end -1 }
+    if {$end < [llength $order] - 1} {
+      set moved [lindex $order $end]
+      set order [concat [lreplace $order $end $end] [list $moved]]
+    }
+
+    # Link the head, the flops and the scan_out buffer
+    set previous $head
+    set previous_leaf ""
+    foreach flop $order {
+      set data [$flop findITerm SI]
+      set old [$data getNet]
+      if {$old ne "NULL"} {
+        lappend old_nets $old
+        $data disconnect
+      }
+      $data connect $previous
+      set leaf [[$flop findITerm CLK] getNet]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr crossings }
+      set previous_leaf $leaf
+      set previous [output_net $flop QN]
+    }
+    # The buffer next to the old last flop, back from the scan_out pin, takes the new one
+    set buffer ""
+    set net [[$block findBTerm "$::scan_out_port\[$chain\]"] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set buffer [$driver getInst]
+      set net [[$buffer findITerm A] getNet]
+      set source [$net getFirstOutput]
+      if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
+    }
+    if {$buffer eq ""} { flow_fail "no buffer ahead of $::scan_out_port\[$chain\]" }
+    set input [$buffer findITerm A]
+    lappend old_nets [$input getNet]
+    $input disconnect
+    $input connect $previous
+    lappend lengths [llength $order]
+  }
+
+  # Buffers that fed the old links and now drive nothing
+  set removed 0
+  foreach net [lsort -unique $old_nets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      set before [llength [$block getInsts]]
+      release_driver $net
+      incr removed [expr {$before - [llength [$block getInsts]]}]
+    }
+  }
+  flow_note "scan restitch by leaf: [dict size $leaves] leaves, $crossings links between leaves, $removed unused buffers taken out"
+  return $lengths
+}
+
 # Cell count, area, utilization and threshold-voltage shares of a placed block
 proc report_placement_figures {report} {
   set block [ord::get_db_block]

@@ -31,6 +31,20 @@ estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters -apply_ndr half
 set_propagated_clock [all_clocks]
 
+# Chains again by clock domain, neighbours on one clock leaf
+set domains {}
+foreach flop [scan_flops] {
+  dict lappend domains [clock_source $flop] $flop
+}
+dict for {clock chains} $scan_chains {
+  set flops [dict get $domains $clock]
+  set avoid [lsearch -all -inline -regexp [lmap flop $flops { $flop getName }] $::sync_first_stage]
+  set avoid [lmap name $avoid { $block findInst $name }]
+  set lengths [restitch_by_leaf $flops $chains $avoid]
+  flow_note "scan stitch: [llength $flops] $clock flops in chains $chains of [join $lengths {, }]"
+}
+detailed_placement
+
 # Hang each SRAM on the ungated tree beside the register or clock gate nearest its clock pin. Most of the
 # statistics banks' registers sit behind clock gates, so a gate's net stands for a leaf there: the SRAM's own
 # buffer then takes the place of the gate, as it takes that of the leaf buffer above a register.

@@ -113,6 +113,21 @@ flow_note "$channel_rows row pieces dropped from the channels and the east margi
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y 0
 
+# Fence the north strip over the partitions for the RX port buffers alone. Repair and clock buffers join no
+# group, so the legalizer keeps them out of it.
+set strip_bottom inf
+foreach row [$block getRows] {
+  set row_y [um [lindex [$row getOrigin] 1]]
+  if {$row_y >= $port_y + $port_height && $row_y < $strip_bottom} { set strip_bottom $row_y }
+}
+if {$strip_bottom == inf} { flow_fail "no row above the partitions for the north strip" }
+set core [$block getCoreArea]
+set strip_region [odb::dbRegion_create $block north_strip]
+$strip_region setRegionType EXCLUSIVE
+odb::dbBox_create $strip_region [dbu [lindex $port_spans 0 0]] [dbu $strip_bottom] [$core xMax] [$core yMax]
+odb::dbGroup_create $strip_region north_strip_cells
+flow_note "north strip fenced from x = [lindex $port_spans 0 0], y = $strip_bottom um to the core's north-east corner"
+
 # Place a top pin on the edge, on the layer and at the x of the partition pin that its net reaches
 proc place_at_partition {port edge} {
   set bterm [[ord::get_db_block] findBTerm $port]

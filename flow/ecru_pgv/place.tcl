@@ -7,6 +7,25 @@ set block [ord::get_db_block]
 # Port buffers on every port, in RVT like the rest of the top; the RX ports' buffers go to the north strip
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
+# The RX port buffers join the north strip's fence
+set strip_group [$block findGroup north_strip_cells]
+if {$strip_group eq "NULL"} { flow_fail "the floorplan has no north strip fence" }
+set fenced 0
+foreach port [ports_matching {rx_p?_*}] {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $strip_group addInst $inst
+      incr fenced
+    }
+  }
+}
+if {$fenced != [llength [ports_matching {rx_p?_*}]]} {
+  flow_fail "$fenced port buffers for [llength [ports_matching {rx_p?_*}]] RX ports"
+}
+flow_note "$fenced RX port buffers in the north strip's fence"
+
 # Timing-driven placement at the slow corner
 global_placement -timing_driven -density $placement_density
 estimate_parasitics -placement

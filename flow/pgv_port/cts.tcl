@@ -71,6 +71,17 @@ foreach {inst root} $macro_clocks {
   flow_note "[$inst getName] clocked from [$best getName], above a leaf with a register [format %.1f [um $best_distance]] um away"
 }
 
+# Chains again, neighbours on one clock leaf
+set avoid {}
+foreach flop [scan_flops] {
+  if {[string match $sync_first_stage [$flop getName]]} { lappend avoid $flop }
+}
+set chain_ids {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend chain_ids $chain }
+set lengths [restitch_by_leaf [scan_flops] $chain_ids $avoid]
+flow_note "scan stitch: [llength [scan_flops]] flops in $scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+detailed_placement
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc
