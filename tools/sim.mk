@@ -43,8 +43,12 @@ scan_shift = \
 scan-shift: scan-shift-pgv_port $(if $(wildcard $(BUILD)/ecru_pgv/2_place.v),scan-shift-ecru_pgv)
 	@$(if $(wildcard $(BUILD)/ecru_pgv/2_place.v),,echo "scan_shift: the top has no stitched netlist yet, so only the partition was shifted")
 
+# The chains are stitched again by clock leaf once the tree is built; before that the first stitch stands
+port_stitch = $(if $(wildcard $(BUILD)/pgv_port/4_cts.v),cts 4_cts,gpl 2_gpl)
+top_stitch = $(if $(wildcard $(BUILD)/ecru_pgv/3_cts.v),cts 3_cts,place 2_place)
+
 scan-shift-pgv_port:
-	@$(call scan_shift,pgv_port,gpl,2_gpl,16,core_clk)
+	@$(call scan_shift,pgv_port,$(word 1,$(port_stitch)),$(word 2,$(port_stitch)),16,core_clk)
 
 scan-shift-ecru_pgv:
-	@$(call scan_shift,ecru_pgv,place,2_place,8,core_clk fabric_clk,--stub-from $(BUILD)/pgv_port/2_gpl.v)
+	@$(call scan_shift,ecru_pgv,$(word 1,$(top_stitch)),$(word 2,$(top_stitch)),8,core_clk fabric_clk,--stub-from $(BUILD)/pgv_port/2_gpl.v)
