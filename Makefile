@@ -58,6 +58,7 @@ all: gds-pgv_port gds-ecru_pgv
 include tools/flow.mk
 -include tools/ecru_pgv.mk
 -include tools/sim.mk
+-include tools/handoff.mk
 -include tools/docs.mk
 
 .PHONY: check-shapes check-slvt check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests

@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+# Good and bad inputs of the hand-off read-back checks
+
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+
+HERE = "tests/checks"
+
+
+# Draw the small GDS that holds the instances of handoff_cells.v, with two vias beside them
+def draw_cells(python, path):
+    script = f"""
+import klayout.db as db
+layout = db.Layout()
+layout.dbu = 0.00025
+top = layout.create_cell("handoff_cells")
+layer = layout.layer(19, 0)
+for name, count in (("INVx1_ASAP7_75t_R", 2), ("BUFx2_ASAP7_75t_R", 1), ("TAPCELL_ASAP7_75t_R", 1), ("VIA_VIA12", 2)):
+    cell = layout.create_cell(name)
+    cell.shapes(layer).insert(db.Box(0, 0, 400, 400))
+    for index in range(count):
+        top.insert(db.CellInstArray(cell.cell_index(), db.Trans(2000 * index, 0)))
+layout.write({path!r})
+"""
+    subprocess.run([python, "-c", script], check=True)
+
+
+def cases(args):
+    cells_gds = os.path.join(args.out, "handoff_cells.gds")
+    timing = {"READ_BACK_LEF": f"{HERE}/handoff_block.lef", "READ_BACK_LIB": f"{HERE}/handoff_block.lib",
+              "READ_BACK_BOUNDARY": f"{HERE}/handoff_block_boundary.sdc", "READ_BACK_CORNER": "SS",
+              "READ_BACK_FLAT": f"{HERE}/handoff_block_flat.txt", "READ_BACK_BLOCK": "handoff_block"}
+
+    def read_back(name, **changes):
+        settings = dict(timing, READ_BACK_OUT=os.path.join(args.out, name), **changes)
+        return shlex.split(args.make) + ["handoff-read-back"] + [f"{key}={value}" for key, value in settings.items()]
+
+    def instances(netlist):
+        return [args.klayout_python, "scripts/check_handoff.py", "instances", "--top", "handoff_cells",
+                "--gds", cells_gds, "--netlist", f"{HERE}/{netlist}"]
+
+    def spef(netlist, parasitics):
+        return [sys.executable, "scripts/check_handoff.py", "spef", "--top", "handoff_cells",
+                "--netlist", f"{HERE}/{netlist}", "--spef", f"{HERE}/{parasitics}"]
+
+    yield "timing, good view", read_back("good"), 0, "timing: pass"
+    yield "timing, setup check 100 ps long", read_back("late", READ_BACK_LIB=f"{HERE}/handoff_block_late.lib"), 1, \
+        "din setup slack 530.0 ps in the view, 630.0 ps flat"
+    yield "timing, LEF pin without a timing port", read_back("extra_pin", READ_BACK_LEF=f"{HERE}/handoff_block_extra_pin.lef"), 1, \
+        "LEF pins have no port"
+    yield "timing, no timing view", read_back("missing", READ_BACK_LIB=f"{HERE}/handoff_block_none.lib"), 1, \
+        "read_back_SS failed"
+    yield "instances, good netlist", instances("handoff_cells.v"), 0, "instances: pass"
+    yield "instances, spare cell not in the GDS", instances("handoff_cells_extra.v"), 1, \
+        "2 BUFx2_ASAP7_75t_R in the netlist, 1 in the GDS"
+    yield "instances, netlist cut short", instances("handoff_cells_cut.v"), 1, "has no endmodule"
+    yield "spef, good parasitics", spef("handoff_cells.v", "handoff_cells.spef"), 0, "spef: pass"
+    yield "spef, net n2 missing", spef("handoff_cells.v", "handoff_cells_missing.spef"), 1, "n2 (2 pins) has no parasitics"
+    yield "spef, net n1 with its driver alone", spef("handoff_cells.v", "handoff_cells_partial.spef"), 1, \
+        "n1 has 2 pins in the netlist and 1 in its parasitics"
+    yield "spef, no parasitics", spef("handoff_cells.v", "handoff_cells_none.spef"), 1, "cannot read"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the hand-off read-back checks on good and bad inputs")
+    parser.add_argument("--make", default="make --no-print-directory")
+    parser.add_argument("--klayout-python", default=os.environ.get("PYTHON_EXE") or "python3")
+    parser.add_argument("--out", default="build/handoff_tests")
+    args = parser.parse_args()
+
+    os.makedirs(args.out, exist_ok=True)
+    draw_cells(args.klayout_python, os.path.join(args.out, "handoff_cells.gds"))
+    passed = failed = 0
+    for name, command, status, expected in cases(args):
+        result = subprocess.run(command, capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        if (result.returncode == 0) == (status == 0) and expected in output:
+            passed += 1
+            print(f"handoff input '{name}': exit {result.returncode} as expected, '{expected}'", flush=True)
+        else:
+            failed += 1
+            print(f"handoff input '{name}': exit {result.returncode}, wanted {'0' if status == 0 else 'non-zero'} with '{expected}'")
+            print(output[-2000:])
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
