@@ -66,9 +66,11 @@ set eco_hold_margin 5
 # At the top, the 5% derates on the clock paths that the top's registers and a partition's don't share take 30 to
 # 40 ps from each path between the levels, for setup and for hold. The flow therefore repairs the engine inputs
 # 40 ps past their budget, and the engine and RX inputs for hold as if their data came 25 ps early, so that the
-# views leave the top that room.
+# views leave the top that room. The two ready inputs get 75 ps: the top counts its budgets from its own
+# registers, which the tree clocks up to 30 ps after the partitions', and at 40 ps they missed by 18 ps there.
 set flow_input_delays {
-  {core_clk -max 505 {txd_valid txd_conn* txd_seq* txd_len* txp_ready vrd_ready}}
+  {core_clk -max 505 {txd_valid txd_conn* txd_seq* txd_len*}}
+  {core_clk -max 540 {txp_ready vrd_ready}}
   {core_clk -min -25 {txd_valid txd_conn* txd_seq* txd_len* txp_ready vrd_ready}}
   {core_clk -min -25 {rx_valid rx_data* rx_first rx_last rx_error rx_conn* rx_seq* rx_len*}}
 }
