@@ -81,7 +81,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--area-lef", action="append", default=[], help="LEFs whose SIZE gives cell areas")
+    parser.add_argument("--def", dest="def_file", help="the same layout's DEF, for the rows' utilization")
     args = parser.parse_args()
 
     directions = pin_directions(args.lef)
@@ -143,6 +143,25 @@ def main():
     for label in CLASSES:
         print(f"{label:34s} {counts[label]:8d} {areas[label]:10.1f}")
     print(f"{'all placed cells':34s} {total:8d} {sum(areas.values()):10.1f}")
+
+    # Rows' utilization: cells, taps included, over the rows' area
+    if args.def_file:
+        text = open(args.def_file).read()
+        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        rows = re.findall(r"^ROW \S+ (\S+) -?\d+ -?\d+ \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+        if not units or not rows:
+            fail(f"no units or rows in {args.def_file}")
+        scale = int(units.group(1))
+        height = {"asap7sc7p5t": 0.27}
+        row_area = 0.0
+        for site, columns, lines, step_x, _ in rows:
+            if site not in height:
+                fail(f"unknown site {site}")
+            row_area += int(columns) * int(lines) * int(step_x) / scale * height[site]
+        taps = sum(sizes[master] for name, (master, _) in instances.items()
+                   if name.startswith(("TAP_", "PHY_EDGE_ROW")) and master in sizes)
+        used = sum(areas.values()) + taps
+        print(f"rows {row_area:.1f} um2, cells and taps {used:.1f} um2, rows {100.0 * used / row_area:.1f}% used")
 
 
 if __name__ == "__main__":
