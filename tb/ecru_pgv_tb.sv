@@ -2200,6 +2200,28 @@ module ecru_pgv_tb;
     end
   endtask
 
+  // Two-beat segment A of connection 5 whose last beat is taken late cycles after its first, then B and C
+  // kind: 0 rx_error on the last beat, 1 a third beat (length error), 2 clean
+  function automatic void late_last_beat(int p, int kind, int late);
+    logic [31:0] base;
+    base = traffic_window(p, 5).inorder_edge;
+    queue_segment(p, 8'd5, base, 32, 0, -1, kind == 0, kind == 1 ? 1 : 0);
+    rx_plan[p][rx_plan[p].size() - 1].gap = 16'(kind == 1 ? late - 2 : late - 1);
+    if (kind < 2) begin
+      pin(p, 5, base, 32, 0, 0, kind == 0 ? 3'b001 : 3'b010);
+      queue_segment(p, 8'd5, base, 16, 0, -1, 0, 0, 0, 1);
+      pin(p, 5, base, 16, 16, 0, 0);
+      queue_segment(p, 8'd5, base + 16, 16, 20, -1, 0, 0, 0, 1);
+      pin(p, 5, base + 16, 16, 16, 0, 0);
+    end else begin
+      pin(p, 5, base, 32, 32, 0, 0);
+      queue_segment(p, 8'd5, base + 16, 16, 0, -1, 0, 0, 0, 1);
+      pin(p, 5, base + 16, 16, 0, 16, 0);
+      queue_segment(p, 8'd5, base + 32, 16, 20, -1, 0, 0, 0, 1);
+      pin(p, 5, base + 32, 16, 16, 0, 0);
+    end
+  endfunction
+
   task automatic murphi_cases();
     phase("directed: dead segments never forward");
     for (int variant = 0; variant < 4; variant++) begin
@@ -2250,6 +2272,16 @@ module ecru_pgv_tb;
         pin(p, 5, 1016, 16, 16, 0, 0);
       end
       pinned_drain();
+    end
+
+    // A dead segment's update has been in its context since U2, long before a late last beat kills it, so
+    // a context that wrote back as soon as its results were in would hand B a state that no live segment left
+    phase("directed: write-back before a late last beat, the last beat 2 to 14 cycles behind the first");
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int late = 2; late <= 14; late++) begin
+        for (int p = 0; p < PORTS; p++) late_last_beat(p, kind, late);
+        pinned_drain();
+      end
     end
 
     phase("directed: a replaced R2 and a segment starting at B1");
