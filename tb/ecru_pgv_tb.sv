@@ -2358,6 +2358,39 @@ module ecru_pgv_tb;
       join
       pinned_drain();
     end
+
+    // Hold A's verdict so that its written-back context stays live, then let the window write land on it.
+    // B is taken 64 cycles after the write, when only the written state is allowed, and a context left out
+    // of the supersede would hand B its own older state.
+    phase("config: window write landing between a context's write-back and its retire");
+    for (int shape = 0; shape < 4; shape++) begin
+      int length;
+      length = shape % 2 == 0 ? 16 : 32;
+      window_at(5, 1000);
+      set_sinks(100, 0);
+      for (int p = 0; p < PORTS; p++) begin
+        queue_segment(p, 8'd5, 1000, length);
+        pin(p, 5, 1000, length, length, 0, 0);
+      end
+      core_cycles(shape < 2 ? 12 : 40);
+      for (int p = 0; p < PORTS; p++) must_window(p, 5, 5000);
+      core_cycles(SETTLE_CYCLES + 8);
+      for (int p = 0; p < PORTS; p++) begin
+        queue_segment(p, 8'd5, 4990, 16);
+        pin(p, 5, 4990, 16, 6, 10, 0);
+      end
+      core_cycles(30);
+      for (int p = 0; p < PORTS; p++) begin
+        if (rx_expect[p].size() != 2 || rx_in_segment[p] || rx_plan[p].size() > 0)
+          fail($sformatf("port %0d: %0d segments waiting with vrd_ready low, the case needs A and B", p, rx_expect[p].size()));
+      end
+      set_sinks(100, 100);
+      for (int p = 0; p < PORTS; p++) begin
+        queue_segment(p, 8'd5, 5006, 16, 20);
+        pin(p, 5, 5006, 16, 16, 0, 0);
+      end
+      pinned_drain();
+    end
   endtask
 
   // Connections c and c + 128 of a port, which differ only in the top address bit of every macro
