@@ -2649,6 +2649,50 @@ module ecru_pgv_tb;
     drain();
   endtask
 
+  // Neither AHB-Lite nor the interface specification defines ahb_hrdata while hreadyout is low, so the bench
+  // leaves it unchecked. The surviving mutant that loads the crossing's held response into it during a counter
+  // read's wait states (u_ahb.ahb_hrdata) changes nothing else, and is left without a test.
+
+  // Transfers queued together, so each address phase falls in the data phase of the one before
+  task automatic pipelined_transfers();
+    AhbTransfer items [6];
+    logic [63:0] seed;
+    logic [15:0] address;
+
+    phase("config: SEED_LOW read in the data phase of its own write, and a seed written in two back-to-back words");
+    seed = test_random.next64();
+    address = seed_address(1, 200, 0);
+    items[0] = new(16'h0010, 1, 32'h2468_ace1);
+    items[1] = new(16'h0010, 0, 32'h0);
+    items[2] = new(address, 1, 32'h1357_0246);
+    items[3] = new(16'h0010, 0, 32'h0);
+    address = seed_address(2, 78, 0);
+    items[4] = new(address, 1, seed[31:0]);
+    address = seed_address(2, 78, 1);
+    items[5] = new(address, 1, seed[63:32]);
+    @(negedge fabric_clk);
+    foreach (items[index]) ahb_queue.push_back(items[index]);
+    while (!items[5].done) @(negedge fabric_clk);
+    if (items[1].error || items[1].rdata !== 32'h2468_ace1)
+      fail($sformatf("AHB: SEED_LOW read behind its write answered %s with %h, expected 2468ace1", items[1].error ? "ERROR" : "OKAY", items[1].rdata));
+    if (items[3].error || items[3].rdata !== 32'h1357_0246)
+      fail($sformatf("AHB: SEED_LOW read behind a SEED low word answered %s with %h, expected 13570246", items[3].error ? "ERROR" : "OKAY",
+                     items[3].rdata));
+    foreach (items[index]) begin
+      if (items[index].write && items[index].error) fail($sformatf("AHB: pipelined write at %h answered ERROR", items[index].address));
+    end
+    if (!items[5].error) seed_log_add(2, 78, seed, items[5].address_ps, items[5].done_ps);
+
+    // Both seed copies must hold the seed of the two words
+    core_cycles(SETTLE_CYCLES + 4);
+    queue_segment(2, 8'd78, traffic_window(2, 78).inorder_edge, 64);
+    queue_descriptor(2, 8'd78, test_random.next(), 64);
+    drain();
+    if (rx_seed_used[2][78] !== seed || tx_seed_used[2][78] !== seed) begin
+      fail($sformatf("seed written in back-to-back words: RX uses %h and TX %h, expected %h", rx_seed_used[2][78], tx_seed_used[2][78], seed));
+    end
+  endtask
+
   // A window write landing in each cycle of a segment's life
   task automatic window_write_sweep();
     logic [31:0] old_edge;
@@ -2859,6 +2903,7 @@ module ecru_pgv_tb;
     set_sinks(100, 100);
     latency_exact = 1;
     register_map();
+    pipelined_transfers();
     window_write_sweep();
     seed_write_sweep();
     murphi_window_cases();
