@@ -1975,6 +1975,16 @@ module ecru_pgv_tb;
     end
   endtask
 
+  // What no port shows while each reset is held for its 32 ns minimum with both clocks running.
+  // Each half of the crossing is held while either reset is asserted, and their confirmation exchange
+  // ends well inside the minimum, so the core half never waits in CORE_RESET once its hold has ended (the
+  // else arm of its exit test in pgv_cdc). Only a power-up state, before the first reset has acted, gets there.
+  // For the same reason a synchronizer of fabric_held with one stage, or stuck high (u_cdc.u_fabric_held_sync),
+  // only lets the core half confirm and drop its acknowledge a few cycles earlier at the start of a hold.
+  // The fabric half sees that acknowledge no earlier than the reset, which already holds it.
+  // A slice whose data clock gate stays shut in reset (u_verdict_arb.g_port[1].g_span[0]) keeps old data in
+  // registers that are invalid then and are loaded again before their valid rises.
+  // Sign-off's mutants of these three kinds survive, and no test is written for them.
   task automatic test_resets(bit short_sweep);
     int cycles;
     int sweep_kinds [3] = '{1, 0, 2};
@@ -2719,6 +2729,13 @@ module ecru_pgv_tb;
       end
     end
   endtask
+
+  // The crossing lets one request into the configuration path at a time, and the next follows only after
+  // the acknowledge and the falling request level have crossed both ways, more than ten core cycles later.
+  // No partition holds a request for more than three, so slice 0 always has room and the core half never
+  // offers a write that the path refuses (the else arm of cfg_ready in pgv_cdc). A partition that takes a seed
+  // write a cycle late (the surviving mutant of write_waiting in u_port3) only empties its own slice later,
+  // which no port shows, because the AHB write completes when slice 0 takes the request.
 
   // Seed writes with segments and descriptors of the connection in flight
   task automatic seed_write_sweep();
