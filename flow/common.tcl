@@ -415,16 +415,20 @@ proc restitch_by_leaf {flops chains avoid_last} {
       set previous_leaf $leaf
       set previous [output_net $flop QN]
     }
-    # The buffer next to the old last flop, back from the scan_out pin, takes the new one
+    # Back from the scan_out pin through buffers that drive nothing else, the last of them takes the new last
+    # flop. A repair buffer that also drives the old flop's functional loads stays where it is.
     set buffer ""
     set net [[$block findBTerm "$::scan_out_port\[$chain\]"] getNet]
     for {set depth 0} {$depth < 8} {incr depth} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$buffer ne "" && ($loads != 1 || [llength [$net getBTerms]])} break
       set buffer [$driver getInst]
       set net [[$buffer findITerm A] getNet]
-      set source [$net getFirstOutput]
-      if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
     }
     if {$buffer eq ""} { flow_fail "no buffer ahead of $::scan_out_port\[$chain\]" }
     set input [$buffer findITerm A]
