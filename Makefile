@@ -196,17 +196,19 @@ check-floorplan: $(PORT_BUILD)/2_gpl.odb
 check-gds: $(MACRO_STAMP) scripts/merge_gds.py
 	@PLATFORM_DIR=$(PLATFORM_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(PYTHON) tests/flow/run_merge_inputs.py
 
-# Sign-off of every level; the top's include adds its own prerequisites
+# Sign-off of every level; the top's include adds its own prerequisites. SIGNOFF_ARGS=--record writes the
+# figures of each run to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: signoff-pgv_port
 
 signoff-pgv_port: gds-pgv_port
-	@signoff run signoff/pgv_port.toml -j $(THREADS) -D port_build=$(PORT_BUILD)
+	@signoff run signoff/pgv_port.toml -j $(THREADS) -D port_build=$(PORT_BUILD) --out $(BUILD)/signoff/pgv_port $(SIGNOFF_ARGS)
 
 # The top's run needs the partition's whole run on the same GDS and RTL first
 signoff: signoff-ecru_pgv
 
 signoff-ecru_pgv: gds-ecru_pgv | signoff-pgv_port
-	@signoff run signoff/ecru_pgv.toml -j $(THREADS) --out $(BUILD)/signoff/ecru_pgv
+	@signoff run signoff/ecru_pgv.toml -j $(THREADS) --out $(BUILD)/signoff/ecru_pgv $(SIGNOFF_ARGS)
 
 # The project's own checks of what sign-off does not measure, on the final layouts
 signoff: own-checks
