@@ -2403,6 +2403,36 @@ module ecru_pgv_tb;
     end
   endtask
 
+  // One-beat segments Y X X Y X of connections 24 (Y) and 25 (X) at the maximum rate, so the last X matches
+  // two older live contexts. Each round moves the pattern five contexts on, so over eight rounds it starts at
+  // every context, and in one of them the ring wraps between the second X and the last, where both older
+  // contexts lie above the new one and only the younger may be picked. The first X ends at an odd sequence
+  // number and the second adds one byte, so no mix of the two edges equals the younger.
+  task automatic youngest_context_cases();
+    logic [31:0] x_edge;
+    logic [31:0] y_edge;
+    int first_len;
+    phase("directed: the youngest of two live contexts of a connection, with the pattern at every context");
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        x_edge = traffic_window(p, 25).inorder_edge;
+        y_edge = traffic_window(p, 24).inorder_edge;
+        first_len = x_edge[0] ? 16 : 15;
+        queue_segment(p, 8'd24, y_edge, 16);
+        pin(p, 24, y_edge, 16, 16, 0, 0);
+        queue_segment(p, 8'd25, x_edge, first_len);
+        pin(p, 25, x_edge, first_len, first_len, 0, 0);
+        queue_segment(p, 8'd25, x_edge + 32'(first_len), 1);
+        pin(p, 25, x_edge + 32'(first_len), 1, 1, 0, 0);
+        queue_segment(p, 8'd24, y_edge + 16, 16);
+        pin(p, 24, y_edge + 16, 16, 16, 0, 0);
+        queue_segment(p, 8'd25, x_edge + 32'(first_len + 1), 16);
+        pin(p, 25, x_edge + 32'(first_len + 1), 16, 16, 0, 0);
+      end
+      pinned_drain();
+    end
+  endtask
+
   // Connections c and c + 128 of a port, which differ only in the top address bit of every macro
   task automatic upper_half_cases();
     int low_conn [PORTS];
@@ -2573,6 +2603,7 @@ module ecru_pgv_tb;
     end
     drain();
     upper_half_cases();
+    youngest_context_cases();
     check_counters(0, 8);
   endtask
 
