@@ -1981,7 +1981,7 @@ module ecru_pgv_tb;
   // else arm of its exit test in pgv_cdc). Only a power-up state, before the first reset has acted, gets there.
   // For the same reason a synchronizer of fabric_held with one stage, or stuck high (u_cdc.u_fabric_held_sync),
   // only lets the core half confirm and drop its acknowledge a few cycles earlier at the start of a hold.
-  // The fabric half sees that acknowledge no earlier than the reset, which already holds it.
+  // The fabric half sees the acknowledge fall no earlier than it sees the reset, which already holds it.
   // A slice whose data clock gate stays shut in reset (u_verdict_arb.g_port[1].g_span[0]) keeps old data in
   // registers that are invalid then and are loaded again before their valid rises.
   // Sign-off's mutants of these three kinds survive, and no test is written for them.
