@@ -23,3 +23,5 @@ ecru_pgv-route-2,ecru_pgv,eco,10.9,0,11.3,0,,4620,31646
 ecru_pgv-route-2,ecru_pgv,sign-off after eco,19.8,0,10.9,0,0,4620,31646
 pgv_port-route-5,pgv_port,sign-off,19.3,0,7.6,0,0,4579,29353
 ecru_pgv-route-3,ecru_pgv,sign-off,37.7,0,11.3,0,0,4211,26932
+release-1.0,pgv_port,sign-off,19.3,0,7.6,0,0,4579,29353
+release-1.0,ecru_pgv,sign-off,37.7,0,11.3,0,0,4211,26932
