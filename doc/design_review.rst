@@ -111,10 +111,10 @@ The plan was reviewed against the requirements before design work, by working co
    * - S6
      - With the partitions' north edges on the block's north edge, each RX port's pin stands on its partition's pin. The 756 RX nets have no wire and no port buffer, and at FF their hold misses by 24 ps with no room for a buffer (run ecru_pgv-route-1).
      - serious
-     - A north strip of three rows above the partitions holds one port buffer for each RX port and any hold buffers. The partitions stand 1.87 um lower, and the south strip is 15.1 um tall.
-     - The top's sign-off parasitics, port buffer and hold checks (run ecru_pgv-route-2).
+     - A north strip of three rows above the partitions holds one port buffer for each RX port and the hold buffers on those ports' nets, fenced so that no other cell is legalized there. The partitions stand 1.87 um lower, and the south strip is 15.1 um tall.
+     - The top's sign-off parasitics, port buffer and hold checks, and ``make check-north-strip`` on the final layout (run release-1.0).
    * - S7
      - The top's registers and the partitions' registers share only the first stages of the clock, so the 5% derates on about 600 ps of unshared clock path on each side take 30 to 40 ps from every path between the levels, for setup and for hold at once. Balancing the two trees cannot give both.
      - serious
-     - The partition's flow repairs its engine inputs against a 505 ps budget, and its engine and RX inputs for hold as if data came 25 ps early, so its views leave that room. The top tree hangs on the spine after its second trunk stage, and the count of delay buffers ahead of it is settled on the extracted wires by the worst of the four slacks between the levels.
-     - The top's setup and hold at SS, TT and FF in its sign-off run, and flat timing (run ecru_pgv-route-2).
+     - The partition's flow repairs its engine inputs against a 505 ps budget, its two ready inputs against 540 ps, and its engine and RX inputs for hold as if data came 25 ps early, so its views leave that room. The top tree hangs on the spine after its second trunk stage, and the count of delay buffers ahead of it is settled on the extracted wires by the worst of the four slacks between the levels.
+     - The top's setup and hold at SS, TT and FF in its sign-off run, flat timing, and the hand-off views' port timing at each corner (run release-1.0).

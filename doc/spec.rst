@@ -254,18 +254,18 @@ The partition's port budgets follow from the top's budgets and the top's own wir
 
 The clock spine delivers the same arrival to the four partitions' clock pins, and the top's own core registers are balanced to the partitions' internal latency, so the mean arrival that the port budgets count from is the arrival at the partitions' port registers.
 
-The two levels share only the first two stages of the spine's trunk, and each has about 600 ps of clock path of its own at SS. The 5% derates on those paths take 30 to 40 ps from every path between the levels, for setup and for hold at once, which no balance of the two trees can give back. The partition's layout flow therefore repairs its engine inputs against 505 ps in place of 465 ps, and its engine and RX inputs for hold as if their data came 25 ps early. Its sign-off run and its timing views use the budgets above. At the top, the count of delay buffers ahead of the top tree is settled on the extracted wires, by the worst of four slacks: setup into and out of the partitions at SS, and hold into and out of them at FF.
+The two levels share only the first two stages of the spine's trunk, and each has about 600 ps of clock path of its own at SS. The 5% derates on those paths take 30 to 40 ps from every path between the levels, for setup and for hold at once, which no balance of the two trees can give back. The partition's layout flow therefore repairs its engine inputs against 505 ps in place of 465 ps, and its engine and RX inputs for hold as if their data came 25 ps early. The two ready inputs (``txp_ready``, ``vrd_ready``) are repaired against 540 ps, because the top counts its budgets from its own registers, which the tree clocks up to 30 ps after the partitions', and at 505 ps they missed setup by up to 18 ps in the block's timing views. Its sign-off run and its timing views use the budgets above. At the top, the count of delay buffers ahead of the top tree is settled on the extracted wires, by the worst of four slacks: setup into and out of the partitions at SS, and hold into and out of them at FF.
 
 RTL freeze
 ==========
 
-The RTL is frozen. Its last change was the partition's area reduction (run pgv_port-area-1), and the layout and sign-off runs since (pgv_port-route-3 and route-4, ecru_pgv-route-1 and route-2) closed their misses in the constraints, the layout scripts and an ECO stage on the routed top, without one. A later change to the RTL needs a reason from a report, a review or a failing test, and is taken through both levels' whole sign-off runs again.
+The RTL is frozen. Its last change was the partition's area reduction (run pgv_port-area-1), and the layout and sign-off runs since (pgv_port-route-3 to route-5, ecru_pgv-route-1 to route-3 and release-1.0) closed their misses in the constraints, the layout scripts and an ECO stage on the routed top, without one. A later change to the RTL needs a reason from a report, a review or a failing test, and is taken through both levels' whole sign-off runs again. The outline of each level is a goal of its limits: at most 14,014 um2 for the partition and 79,350 um2 for the block.
 
 ==============  ========================  ============  =============  ==============================================
 level           standard cells            macros        outline        utilization
 ==============  ========================  ============  =============  ==============================================
-pgv_port        30,116 cells, 4,634 um2   4 x 702 um2   143 x 98 um    52.5% placed, 55.6% routed (pgv_port-route-4)
-ecru_pgv, own   31,646 cells, 4,620 um2   8 x 702 um2   690 x 115 um   84.8% of its own rows (ecru_pgv-route-2)
+pgv_port        29,353 cells, 4,579 um2   4 x 702 um2   143 x 98 um    53.0% placed, 55.2% routed (release-1.0)
+ecru_pgv, own   26,932 cells, 4,211 um2   8 x 702 um2   690 x 115 um   33.9% of its own rows (release-1.0)
 ==============  ========================  ============  =============  ==============================================
 
-At 53% the partition's standard cells and macros need (4,634 + 2,809) / 0.53 = 14,043 um2, which at 143 um wide is 98.2 um tall, 0.2% more than the fixed 143 x 98 um outline. The block's slot of 690 x 115 um is 6.0 to 1.
+At 53% the partition's standard cells and macros need (4,579 + 2,809) / 0.53 = 13,940 um2, which at 143 um wide is 97.5 um tall, within the fixed 143 x 98 um outline. The block's slot of 690 x 115 um is 6.0 to 1.
