@@ -2,7 +2,7 @@
 
 TOP_BUILD := $(BUILD)/ecru_pgv
 TOP_SDC := constraints/ecru_pgv.func.sdc
-TOP_SETUP := flow/common.tcl flow/ecru_pgv/setup.tcl flow/ecru_pgv/settings.tcl
+TOP_SETUP := flow/common.tcl tools/layout_hooks.tcl flow/ecru_pgv/setup.tcl flow/ecru_pgv/settings.tcl
 TOP_DESIGN := design.json
 
 # The top's sources without the partition, which synthesis takes as a black box with its abstract's views

@@ -1,5 +1,7 @@
 # Router commands of its own, for the top's layout scripts
 
+source [file join [file dirname [info script]] layout_hooks.tcl]
+
 # Route the given nets on a range of layers, as far as pins allow
 proc route_nets_on_layers {nets layers} {
   set_net_routing -layers $layers $nets
@@ -17,9 +19,9 @@ proc plain_repairs {} {
   set_signoff_parts -noise_cures 0 -block_copies 0
 }
 
-# Repair setup and hold on extracted wires, routing each round's changes
+# Repair setup and hold on extracted wires, routing each round's changes; hold as repair_hold does
 proc repair_on_routes {setup_margin hold_margin rules} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_args -hold_missed_only \
     -extract_args [list -ext_model_file $rules]
 }
 

@@ -23,7 +23,7 @@ layout = \
 	mkdir -p $(BUILD)/$(1)/logs && \
 	echo "$(2) of $(1)" && \
 	BLOCK_BUILD=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_DIR=$(MACRO_DIR) \
-	SLOW_LIBS="$(SLOW_LIBS)" DONT_USE="$(DONT_USE)" \
+	SLOW_LIBS="$(SLOW_LIBS)" DONT_USE="$(DONT_USE)" LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) \
 	laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(BUILD)/$(1)/logs/$(2).log flow/$(1)/$(2).tcl \
 	> $(BUILD)/$(1)/logs/$(2).out 2>&1 \
 	|| { tail -40 $(BUILD)/$(1)/logs/$(2).out; echo "$(2) of $(1) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }; \
