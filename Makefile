@@ -36,7 +36,7 @@ PORT_DESIGN := designs/pgv_port.json
 PORT_RTL = $(if $(wildcard $(PORT_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(PORT_DESIGN)),$(sort $(wildcard rtl/*.sv)))
 PORT_BUILD := $(BUILD)/pgv_port
 PORT_SDC := constraints/pgv_port.func.sdc
-PORT_SETUP := flow/common.tcl flow/pgv_port/setup.tcl flow/pgv_port/settings.tcl $(wildcard constraints/pgv_port.*.sdc)
+PORT_SETUP := flow/common.tcl tools/layout_hooks.tcl flow/pgv_port/setup.tcl flow/pgv_port/settings.tcl $(wildcard constraints/pgv_port.*.sdc)
 
 # Top level's synthesized netlist, made by tools/ecru_pgv.mk
 TOP_EARLY_INPUT ?= $(BUILD)/ecru_pgv/synth.v
@@ -61,16 +61,32 @@ include tools/flow.mk
 -include tools/handoff.mk
 -include tools/docs.mk
 
-.PHONY: check-shapes check-slvt check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
+.PHONY: check-shapes check-slvt check-slvt-placed check-macro-clocks power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
 
 # Withdrawn macro shape in both levels' synthesized netlists
 check-shapes: $(PORT_BUILD)/synth/synth.v $(TOP_EARLY_INPUT)
 	@$(PYTHON) scripts/check_shapes.py $^
 
-# SLVT share of the newest placed partition, and of the placed top when it exists
+# SLVT share of both levels' final layouts, and of the newest partition layout in CI, which places it only
+check-slvt: gds-pgv_port gds-ecru_pgv
+	@$(PYTHON) scripts/check_slvt.py $(PORT_BUILD)/final.def $(BUILD)/ecru_pgv/5_final.def
+
 PORT_LATEST_DEF = $(or $(firstword $(wildcard $(PORT_BUILD)/final.def $(PORT_BUILD)/5_route.def $(PORT_BUILD)/4_cts.def $(PORT_BUILD)/3_place.def)),$(PORT_BUILD)/2_gpl.def)
-check-slvt:
-	@$(PYTHON) scripts/check_slvt.py $(PORT_LATEST_DEF) $(wildcard $(BUILD)/ecru_pgv/2_place.def)
+check-slvt-placed:
+	@$(PYTHON) scripts/check_slvt.py $(PORT_LATEST_DEF)
+
+# Every SRAM clock pin driven through its wrapper's clock gate, in both levels' final netlists
+check-macro-clocks: gds-pgv_port gds-ecru_pgv
+	@$(PYTHON) scripts/check_macro_clocks.py --netlist $(PORT_BUILD)/final.v --expect 4 --netlist $(BUILD)/ecru_pgv/5_final.v --expect 8 \
+		$(addprefix --lef ,$(CLASS_LEFS) $(PORT_VIEWS)/pgv_port.lef)
+
+# Power at the typical corner on the workload, by class, from each level's sign-off run
+power-classes:
+	@$(PYTHON) scripts/power_classes.py --level pgv_port --signoff $(BUILD)/signoff/pgv_port \
+		--netlist $(PORT_BUILD)/final.v $(addprefix --lef ,$(CLASS_LEFS))
+	@$(PYTHON) scripts/power_classes.py --level ecru_pgv --signoff $(BUILD)/signoff/ecru_pgv \
+		--netlist $(BUILD)/ecru_pgv/5_final.v $(addprefix --lef ,$(CLASS_LEFS) $(PORT_VIEWS)/pgv_port.lef) \
+		--partition-signoff $(BUILD)/signoff/pgv_port
 
 # Every own check on its bad input; the channel check must reject a 12 um channel
 check-bad-inputs:
@@ -214,7 +230,7 @@ signoff-ecru_pgv: gds-ecru_pgv | signoff-pgv_port
 signoff: own-checks
 
 own-checks: gds-pgv_port gds-ecru_pgv
-	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-channels check-floorplan check-north-strip flat-timing
+	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-macro-clocks check-channels check-floorplan check-north-strip flat-timing
 
 # The top's north strip holds the RX ports' buffers alone
 check-north-strip: gds-ecru_pgv
