@@ -52,3 +52,12 @@ scan-shift-pgv_port:
 
 scan-shift-ecru_pgv:
 	@$(call scan_shift,ecru_pgv,$(word 1,$(top_stitch)),$(word 2,$(top_stitch)),8,core_clk fabric_clk,--stub-from $(BUILD)/pgv_port/2_gpl.v)
+
+# The SRAM wrapper's own checks in poppy, on two bad copies of the wrapper and on the real one. A bad copy's run
+# ends at its 100th error, because the ungated copy reports every SRAM on every edge (32 MB of log otherwise).
+.PHONY: wrapper-checks-bad-inputs
+
+wrapper-checks-bad-inputs:
+	@$(PYTHON) tests/checks/run_wrapper_bad.py --design design.json --wrapper rtl/pgv_sram_256x64.sv \
+		$(addprefix --model ,$(sort $(wildcard sim/*.v))) --out $(CHECKS_BUILD)/wrapper --time-limit 120 \
+		--simulator "$(FOUR_STATE_SIM) --stop-after-errors 100 -f {files} --top {top} --seed 1 {plusargs}"
