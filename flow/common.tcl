@@ -524,3 +524,66 @@ proc report_clock_arrivals {clock report} {
   close $handle
   flow_note "clock arrivals, farthest register from the mean: [join $spreads {, }] ps"
 }
+
+# The clock gate of an SRAM's wrapper, whose output drives the macro's clock pin alone
+proc macro_gate {inst} {
+  set name [regsub {u_macro$} [$inst getName] u_gate.u_icg]
+  set gate [[ord::get_db_block] findInst $name]
+  if {$gate eq "NULL"} { flow_fail "no clock gate $name beside [$inst getName]" }
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL" || $net ne [[$inst findITerm $::macro_clock_pin] getNet]} {
+    flow_fail "$name does not drive the clock pin of [$inst getName]"
+  }
+  return $gate
+}
+
+# Take each SRAM's clock gate off the clock while the register tree is built, and return {macro gate net} for each
+proc detach_macro_gates {master} {
+  set found {}
+  foreach inst [instances_of $master] {
+    set gate [macro_gate $inst]
+    set pin [$gate findITerm CLK]
+    lappend found $inst $gate [$pin getNet]
+    $pin disconnect
+  }
+  return $found
+}
+
+# The net one buffer nearer the root, or the net itself at the root
+proc net_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+# Hang an SRAM's clock gate on a net of the register tree, and drive the macro's clock pin from a strong
+# buffer in the room in front of it, with the gate beside the buffer. The pin has 25 fF, which the gate alone
+# can't drive within the clock slew limit.
+proc hang_macro_gate {inst gate net} {
+  set pin [$inst findITerm $::macro_clock_pin]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  [$gate findITerm CLK] connect $net
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set buffer_x [expr {$pin_x + $side * [dbu $::macro_clock_buffer_offset]}]
+  insert_buffer -buffer_cell $::macro_clock_buffer -load_pins [list "[$inst getName]/$::macro_clock_pin"] \
+    -location [list [um $buffer_x] [um $pin_y]] -buffer_name [string map {. _} [$inst getName]]_clock
+  $gate setLocation [expr {$buffer_x + $side * [dbu 2.0]}] $pin_y
+  $gate setPlacementStatus PLACED
+}
+
+# Clock arrivals at the SRAMs' clock pins at each corner, early and late
+proc report_macro_clocks {master report} {
+  set handle [open $report w]
+  puts $handle "corner macro pin_ps gate"
+  dict for {corner pins} [::clock_arrival::sinks core_clk] {
+    dict for {pin time} $pins {
+      set name [get_full_name $pin]
+      set inst [[ord::get_db_block] findInst [file dirname $name]]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
+      puts $handle [format "%s %s %.1f %s" $corner [$inst getName] $time [regsub {u_macro$} [$inst getName] u_gate.u_icg]]
+    }
+  }
+  close $handle
+}

@@ -8,7 +8,7 @@ plain_repairs
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Take the partitions' and the SRAMs' clock pins off the clock while the register trees are built.
+# Take the partitions' clock pins and the SRAMs' clock gates off the clock while the register trees are built.
 # The partitions get a spine of their own below, and the SRAMs hang on the register tree, as in the partition.
 set core_clock_net [[$block findBTerm core_clk] getNet]
 set port_pins {}
@@ -18,12 +18,7 @@ foreach inst [instances_of $port_master] {
   $pin disconnect
   lappend port_pins $pin
 }
-set macro_clocks {}
-foreach inst [instances_of $macro_master] {
-  set pin [$inst findITerm $macro_clock_pin]
-  lappend macro_clocks $inst [$pin getNet]
-  $pin disconnect
-}
+set macro_clocks [detach_macro_gates $macro_master]
 
 # Build the register trees of both clocks, with clock wires on M5
 set_wire_rc -clock -layer $clock_layer
@@ -45,9 +40,9 @@ dict for {clock chains} $scan_chains {
 }
 detailed_placement
 
-# Hang each SRAM on the ungated tree beside the register or clock gate nearest its clock pin. Most of the
-# statistics banks' registers sit behind clock gates, so a gate's net stands for a leaf there: the SRAM's own
-# buffer then takes the place of the gate, as it takes that of the leaf buffer above a register.
+# Hang each SRAM's clock gate on the ungated tree, one level above the register or clock gate nearest the
+# macro's clock pin. Most of the statistics banks' registers sit behind clock gates, so a gate's net stands for a
+# leaf there. The gate and the pin's strong buffer take the place of the leaf buffer and the one above it.
 proc ungated_sink_nets {root} {
   set found {}
   set nets [list $root]
@@ -67,7 +62,8 @@ proc ungated_sink_nets {root} {
   return $found
 }
 
-foreach {inst root} $macro_clocks {
+set macro_gates [lmap {inst gate root} $macro_clocks { set gate }]
+foreach {inst gate root} $macro_clocks {
   set pin [$inst findITerm $macro_clock_pin]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -79,6 +75,7 @@ foreach {inst root} $macro_clocks {
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
       if {![regexp {^(SDF|ICG)} $master -> kind] || ![$iterm isInputSignal]} continue
+      if {[$iterm getInst] in $macro_gates} continue
       set sink_box [[$iterm getInst] getBBox]
       set distance [expr {abs([$sink_box xMin] - $pin_x) + abs([$sink_box yMin] - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
@@ -89,16 +86,10 @@ foreach {inst root} $macro_clocks {
     }
   }
   if {$best eq ""} { flow_fail "no ungated net of the register tree for [$inst getName]" }
-  set driver [$best getFirstOutput]
-  if {$best_kind eq "SDF" && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set best [[[$driver getInst] findITerm A] getNet]
-  }
-  $pin connect $best
-  set step [dbu $macro_clock_buffer_offset]
-  set buffer_x [um [expr {[$inst getOrient] eq "MY" ? $pin_x + $step : $pin_x - $step}]]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list "[$inst getName]/$macro_clock_pin"] \
-    -location [list $buffer_x [um $pin_y]] -buffer_name [string map {. _} [$inst getName]]_clock
-  flow_note "[$inst getName] clocked from [$best getName], beside a [expr {$best_kind eq "SDF" ? "register" : "clock gate"}] [format %.1f [um $best_distance]] um away"
+  if {$best_kind eq "SDF"} { set best [net_above $best] }
+  set above [net_above $best]
+  hang_macro_gate $inst $gate $above
+  flow_note "[$inst getName] clocked through [$gate getName] from [$above getName], above a [expr {$best_kind eq "SDF" ? "register" : "clock gate"}] [format %.1f [um $best_distance]] um away"
 }
 
 # The loads of the clock pin's net are now the top tree's roots alone
@@ -433,7 +424,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 global_connect
@@ -450,6 +441,7 @@ check_constrained $build/reports/cts_constrained.txt
 report_cts -out_file $build/reports/cts_tree.txt
 report_clock_skew > $build/reports/cts_skew.txt
 report_clock_arrivals core_clk $build/reports/cts_arrivals.txt
+report_macro_clocks $macro_master $build/reports/cts_macro_clocks.txt
 report_partition_arrivals core_clk $build/reports/cts_partition_arrivals.txt
 foreach corner $timing_corners {
   report_clock_latency -corner $corner > $build/reports/cts_latency_$corner.txt

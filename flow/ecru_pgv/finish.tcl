@@ -33,7 +33,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 refresh_budgets
 check_constrained $build/reports/final_constrained.txt
 report_clock_arrivals core_clk $build/reports/final_arrivals.txt
+report_macro_clocks $macro_master $build/reports/final_macro_clocks.txt
 report_partition_arrivals core_clk $build/reports/final_partition_arrivals.txt
+report_partition_input_room core_clk $partition_input_groups $build/reports/final_partition_input_room.txt
 report_clock_skew > $build/reports/final_skew.txt
 foreach corner $timing_corners {
   report_clock_latency -corner $corner > $build/reports/final_latency_$corner.txt

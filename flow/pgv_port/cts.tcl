@@ -4,14 +4,9 @@ set timing_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 3_place $sdc
 
-# Take the SRAM clock pins off the clock while the tree is built. Left on, the builder gives the macros a
+# Take the SRAMs' clock gates off the clock while the tree is built. Left on, the builder gives the macros a
 # tree of their own, which clocks them well before the registers and costs hold buffers at their outputs.
-set macro_clocks {}
-foreach inst [instances_of $macro_master] {
-  set pin [$inst findITerm $macro_clock_pin]
-  lappend macro_clocks $inst [$pin getNet]
-  $pin disconnect
-}
+set macro_clocks [detach_macro_gates $macro_master]
 
 # Build the tree with clock wires on M5
 set_wire_rc -clock -layer $clock_layer
@@ -40,7 +35,7 @@ proc register_leaf_nets {root} {
   return $leaves
 }
 
-foreach {inst root} $macro_clocks {
+foreach {inst gate root} $macro_clocks {
   set pin [$inst findITerm $macro_clock_pin]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -60,15 +55,11 @@ foreach {inst root} $macro_clocks {
   }
   if {$best eq ""} { flow_fail "no leaf of the register tree for [$inst getName]" }
 
-  # Take the net one level above that leaf, and drive the pin from a strong buffer in the room in front of it.
-  # The pin has 25 fF, so the buffer's delay stands in for the leaf's and the long wire carries one small load.
-  set best [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  $pin connect $best
-  set step [dbu $macro_clock_buffer_offset]
-  set buffer_x [um [expr {[$inst getOrient] eq "MY" ? $pin_x + $step : $pin_x - $step}]]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list "[$inst getName]/$macro_clock_pin"] \
-    -location [list $buffer_x [um $pin_y]] -buffer_name [string map {. _} [$inst getName]]_clock
-  flow_note "[$inst getName] clocked from [$best getName], above a leaf with a register [format %.1f [um $best_distance]] um away"
+  # Hang the gate two levels above that leaf. The gate and the pin's strong buffer then stand in for the two
+  # buffers below, so the pin is clocked as a leaf's registers are.
+  set above [net_above [net_above $best]]
+  hang_macro_gate $inst $gate $above
+  flow_note "[$inst getName] clocked through [$gate getName] from [$above getName], above a leaf with a register [format %.1f [um $best_distance]] um away"
 }
 
 # Chains again, neighbours on one clock leaf
@@ -93,7 +84,7 @@ flow_note "tree built: worst slack [format %.1f [sta::worst_slack -max]] ps, hol
 
 # Setup at the slow corner, then hold at both, with margin for flat timing at the top
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 global_connect
@@ -110,6 +101,7 @@ check_constrained $build/reports/cts_constrained.txt
 report_cts -out_file $build/reports/cts_tree.txt
 report_clock_skew > $build/reports/cts_skew.txt
 report_clock_arrivals core_clk $build/reports/cts_arrivals.txt
+report_macro_clocks $macro_master $build/reports/cts_macro_clocks.txt
 foreach corner $timing_corners {
   report_clock_latency -corner $corner > $build/reports/cts_latency_$corner.txt
   report_checks -path_delay max -corner $corner -group_path_count 10 -format end > $build/reports/cts_setup_$corner.txt

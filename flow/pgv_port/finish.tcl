@@ -32,6 +32,7 @@ save_stage final
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 check_constrained $build/reports/final_constrained.txt
 report_clock_arrivals core_clk $build/reports/final_arrivals.txt
+report_macro_clocks $macro_master $build/reports/final_macro_clocks.txt
 report_clock_skew > $build/reports/final_skew.txt
 foreach corner $timing_corners {
   report_clock_latency -corner $corner > $build/reports/final_latency_$corner.txt
