@@ -70,3 +70,60 @@ proc report_partition_arrivals {clock report} {
   flow_note "partition registers against the top's mean arrival: [join $notes {, }] ps"
   return $gaps
 }
+
+# Earliest data arrival at a pin at a corner, launched by a rising clock edge
+proc pin_data_early {pin corner clock} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set earliest ""
+  foreach line [split $text \n] {
+    if {![string match "($clock ^)*" $line]} continue
+    foreach {edge times} [lrange $line 2 end] {
+      set early [lindex [split $times :] 0]
+      if {[string is double -strict $early] && ($earliest eq "" || $early < $earliest)} { set earliest $early }
+    }
+  }
+  if {$earliest eq ""} { flow_fail "no $clock data arrival at [get_full_name $pin] at the $corner corner" }
+  return $earliest
+}
+
+# Room for hold at the partitions' inputs: the earliest data arrival at each pin, less the latest clock arrival at
+# the partition's clock pin and its own tree to the mean register, from its view. A partition's flow may take a
+# group's least room, less a margin, as the -min input delay of its hold repair.
+proc report_partition_input_room {clock groups report} {
+  set views [dict create slow $::views/${::port_master}_SS.lib fast $::views/${::port_master}_FF.lib]
+  set handle [open $report w]
+  puts $handle [format "%-8s %-8s %-32s %9s %9s %9s %9s" corner group "least room at" data_ps clock_ps tree_ps room_ps]
+  set notes {}
+  foreach corner {slow fast} {
+    set side [expr {$corner eq "slow" ? "slew_max_rise" : "slew_min_rise"}]
+    dict for {group patterns} $groups {
+      set least ""
+      foreach inst [lsort -dictionary [lmap inst [instances_of $::port_master] { $inst getName }]] {
+        set clock_pin [get_pins $inst/$clock]
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $clock_pin]
+        if {![regexp "\\($clock \\^\\) r \[0-9.\]+:(\[0-9.\]+)" $text -> clock_late]} {
+          flow_fail "no rising $clock arrival at $inst/$clock at the $corner corner"
+        }
+        set slew [get_property $clock_pin $side]
+        set view [dict get $views $corner]
+        set tree [expr {([view_clock_tree_path $view min_clock_tree_path $slew] + [view_clock_tree_path $view max_clock_tree_path $slew]) / 2.0}]
+        foreach pattern $patterns {
+          foreach pin [get_pins -quiet $inst/$pattern] {
+            if {[get_property $pin direction] ne "input"} continue
+            set data [pin_data_early $pin $corner $clock]
+            set room [expr {$data - $clock_late - $tree}]
+            if {$least eq "" || $room < [lindex $least 0]} {
+              set least [list $room [get_full_name $pin] $data $clock_late $tree]
+            }
+          }
+        }
+      }
+      if {$least eq ""} { flow_fail "no partition input matches the group $group" }
+      lassign $least room name data clock_late tree
+      puts $handle [format "%-8s %-8s %-32s %9.1f %9.1f %9.1f %9.1f" $corner $group $name $data $clock_late $tree $room]
+      lappend notes "$group $corner [format %+.1f $room]"
+    }
+  }
+  close $handle
+  flow_note "room for hold at the partitions' inputs: [join $notes {, }] ps"
+}

@@ -35,7 +35,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin 20 -cap_margin 10 -case_ports
 refresh_budgets
 with_partition_margin { repair_timing -setup -setup_margin $setup_margin }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_repaired.rpt -verbose

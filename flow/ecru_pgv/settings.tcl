@@ -88,10 +88,17 @@ set balance_buffer BUFx4_ASAP7_75t_R
 set balance_limit 40
 
 # Repair. Flat timing reads hold a few ps worse than the views do, and setup from the top's registers into the
-# partitions up to 80 ps worse.
+# partitions up to 80 ps worse. The hold repair mends only the ends that miss its margin.
 set setup_margin 5
-set hold_margin 5
+set hold_margin 10
 set partition_input_margin 100
+
+# Partition inputs by where their data comes from, for the report of the room for hold at them
+set partition_input_groups {
+  rx     {rx_valid rx_data* rx_first rx_last rx_error rx_conn* rx_seq* rx_len*}
+  engine {txd_valid txd_conn* txd_seq* txd_len* txp_ready vrd_ready}
+  slice  {cfg_valid cfg_op* cfg_conn* cfg_data* stat_ready}
+}
 
 # ECO: hold buffers ahead of output ports with less setup slack than the floor are taken out while every path
 # through them keeps the hold margin and the reserve

@@ -14,7 +14,7 @@ flow_note "routed: worst slack [format %.1f [sta::worst_slack -max]] ps, hold [f
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -21,7 +21,7 @@ flow_note "global route: worst slack [format %.1f [sta::worst_slack -max]] ps, h
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_repaired.rpt -verbose

@@ -58,21 +58,28 @@ set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
 set macro_clock_buffer_offset 3.0
 
-# Repair. Flat timing read hold inside a partition a few ps worse than the partition alone.
-set hold_margin 5
+# Repair. Flat timing read hold inside a partition 4 to 6 ps worse than the partition alone, and the repair
+# mends only the ends that miss its margin, so the margin holds that room. The detailed route took another 6 ps
+# from the global routes' hold, which the repair on them keeps in hand.
+set hold_margin 10
+set route_hold_margin 16
 set setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # At the top, the 5% derates on the clock paths that the top's registers and a partition's don't share take 30 to
-# 40 ps from each path between the levels, for setup and for hold. The flow therefore repairs the engine inputs
-# 40 ps past their budget, and the engine and RX inputs for hold as if their data came 25 ps early, so that the
-# views leave the top that room. The two ready inputs get 75 ps: the top counts its budgets from its own
-# registers, which the tree clocks up to 30 ps after the partitions', and at 40 ps they missed by 18 ps there.
+# 40 ps from each path between the levels. The flow therefore repairs the engine inputs 40 ps past their setup
+# budget; the two ready inputs get 75 ps, because the top counts its budgets from its own registers, which the tree
+# clocks up to 30 ps after the partitions'. For hold, each group of inputs takes the least room that the top's
+# layout of release 1.0 left at either corner (its report of the room at the partitions' inputs): -30.1 ps for
+# RX, -30.2 for the engine inputs and -3.0 for the slice inputs, taken as -30 and -3 ps. The room counts no credit
+# for the clock path that both trees share (about 5 ps) nor the early derate on the partition's own reference
+# register (about 7 ps at the fast corner), which stand as the margin.
 set flow_input_delays {
   {core_clk -max 505 {txd_valid txd_conn* txd_seq* txd_len*}}
   {core_clk -max 540 {txp_ready vrd_ready}}
-  {core_clk -min -25 {txd_valid txd_conn* txd_seq* txd_len* txp_ready vrd_ready}}
-  {core_clk -min -25 {rx_valid rx_data* rx_first rx_last rx_error rx_conn* rx_seq* rx_len*}}
+  {core_clk -min -30 {rx_valid rx_data* rx_first rx_last rx_error rx_conn* rx_seq* rx_len*}}
+  {core_clk -min -30 {txd_valid txd_conn* txd_seq* txd_len* txp_ready vrd_ready}}
+  {core_clk -min -3 {cfg_valid cfg_op* cfg_conn* cfg_data* stat_ready}}
 }
 
 # Global routing keeps a quarter of each layer free for the detailed route, and a layout whose global

@@ -8,6 +8,7 @@ set sdc constraints/pgv_port.func.sdc
 
 source $here/../common.tcl
 source $here/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 # Technology, cells and macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef
