@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -14,16 +15,43 @@ HOLD = ("hold",)
 CLASSES = ("synthesized", "clock tree", "port buffers", "setup and slew repair",
            "hold repair, functional paths", "hold repair, shift-only paths", "other added")
 
+# Masters by kind
+SRAM = ("fakeram",)
+REGISTER = ("DFF", "SDF", "DHL", "DLL", "ASYNC_DFF")
+CLOCK_GATE = ("ICG",)
+
+HOLD_GROUPS = ("output ports", "partition input pins", "SRAM input pins", "register data pins",
+               "register scan inputs (shift-only)", "clock gate enables", "other", "several groups")
+PROGRAM = os.path.splitext(os.path.basename(sys.argv[0]))[0] or "cell_classes"
+
 
 def fail(message):
-    print(f"cell_classes: FAIL {message}")
+    print(f"{PROGRAM}: FAIL {message}")
     sys.exit(1)
+
+
+def kit_cell(master):
+    return "_ASAP7_" in master
+
+
+def sram_master(master):
+    return master.startswith(SRAM)
+
+
+def register_master(master):
+    return kit_cell(master) and master.startswith(REGISTER)
+
+
+def clock_gate_master(master):
+    return kit_cell(master) and master.startswith(CLOCK_GATE)
 
 
 def pin_directions(lef_files):
     directions = {}
     for path in lef_files:
         macro = pin = None
+        if not os.path.isfile(path):
+            fail(f"no LEF file {path}")
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -41,17 +69,24 @@ def pin_directions(lef_files):
     return directions
 
 
-def read_netlist(path, directions):
+def read_netlist(path, directions, ports=None, skipped=None):
     """Instances as name -> (master, {pin: [nets]}) from a flat structural netlist"""
-    text = open(path).read()
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"can't read the netlist ({error})")
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    if ports is not None:
+        ports.update(module_ports(text))
     instances = {}
     statement = re.compile(r"([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((.*?)\)\s*;", re.S)
     connection = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
     for match in statement.finditer(text):
         master, name, body = match.group(1), match.group(2), match.group(3)
         if master not in directions:
+            if skipped is not None and master != "module":
+                skipped.append((name.lstrip("\\").strip(), master))
             continue
         pins = {}
         for pin, expression in connection.findall(body.strip()):
@@ -67,6 +102,35 @@ def read_netlist(path, directions):
     return instances
 
 
+def module_ports(text):
+    """Port directions by net name, each bit of a bus as NAME[i] too"""
+    ports = {}
+    declaration = re.compile(r"^\s*(input|output|inout)\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);", re.M)
+    for direction, high, low, names in declaration.findall(text):
+        for name in names.split(","):
+            name = name.strip().lstrip("\\")
+            ports[name] = direction.upper()
+            if high:
+                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    ports[f"{name}[{bit}]"] = direction.upper()
+    return ports
+
+
+def bus_directions(directions):
+    """Pin directions of every master, with a bus named as a whole when its bits share a direction"""
+    masters = {}
+    for master, pins in directions.items():
+        bits = collections.defaultdict(set)
+        for pin, direction in pins.items():
+            if "[" in pin:
+                bits[pin.split("[")[0]].add(direction)
+        masters[master] = dict(pins)
+        for bus, found in bits.items():
+            if bus not in pins and len(found) == 1:
+                masters[master][bus] = found.pop()
+    return masters
+
+
 def prefix_class(name):
     for prefixes, label in ((PHYSICAL, None), (CLOCK, "clock tree"), (PORT, "port buffers"),
                             (REPAIR, "setup and slew repair"), (HOLD, "hold")):
@@ -77,11 +141,133 @@ def prefix_class(name):
     return "design"
 
 
+def load_group(master, pin):
+    if sram_master(master):
+        return "SRAM input pins"
+    if not kit_cell(master):
+        return "partition input pins"
+    if register_master(master) and pin == "D":
+        return "register data pins"
+    if register_master(master) and pin == "SI":
+        return "register scan inputs (shift-only)"
+    if clock_gate_master(master) and pin in ("ENA", "SE"):
+        return "clock gate enables"
+    return "other"
+
+
+def hold_paths(instances, directions, ports, skipped):
+    """Path group of every hold buffer, from the first loads past its chain that are not hold buffers, and the
+    number of hold buffers in each chain"""
+    if skipped:
+        name, master = skipped[0]
+        fail(f"{len(skipped)} instances of masters that no LEF gives, such as {name} ({master}), so their loads are unknown")
+    pins_of = bus_directions(directions)
+    holds = {name for name, (master, _) in instances.items() if prefix_class(name) == "hold" and kit_cell(master)}
+    port_buffers = {name for name, (master, _) in instances.items() if prefix_class(name) == "port buffers" and kit_cell(master)}
+
+    # Drivers, loads and pins of unknown direction, by net
+    loads = collections.defaultdict(list)
+    drivers = collections.defaultdict(list)
+    unknown = collections.defaultdict(list)
+    for name, (master, pins) in instances.items():
+        for pin, nets in pins.items():
+            direction = pins_of[master].get(pin)
+            for net in nets:
+                net = net.lstrip("\\")
+                if direction == "INPUT":
+                    loads[net].append((name, pin))
+                elif direction == "OUTPUT":
+                    drivers[net].append(name)
+                else:
+                    unknown[net].append(f"{name}/{pin}")
+
+    # One input and one output net on every hold and port buffer
+    input_net = {}
+    output_net = {}
+    for name in holds | port_buffers:
+        master, pins = instances[name]
+        inputs = [net.lstrip("\\") for pin, nets in pins.items() if pins_of[master].get(pin) == "INPUT" for net in nets]
+        outputs = [net.lstrip("\\") for pin, nets in pins.items() if pins_of[master].get(pin) == "OUTPUT" for net in nets]
+        if len(inputs) != 1 or len(outputs) != 1:
+            fail(f"buffer {name} ({master}) has {len(inputs)} input and {len(outputs)} output nets, not one of each")
+        input_net[name] = inputs[0]
+        output_net[name] = outputs[0]
+
+    # Groups at the end of each buffer's chain, walked forward through further hold buffers. A port's own buffer
+    # only carries the port's signal, so the walk goes on through it to what the port reaches.
+    ends = {}
+
+    def follow(name, trail):
+        if name in ends:
+            return ends[name]
+        net = output_net[name]
+        if unknown.get(net):
+            fail(f"{name} drives {net}, which reaches {unknown[net][0]} of unknown direction")
+        found = set()
+        if ports.get(net) == "OUTPUT":
+            found.add("output ports")
+        elif net in ports:
+            fail(f"{name} drives the {ports[net].lower()} port {net}")
+        if not loads.get(net) and not found:
+            fail(f"{name} drives {net}, which has no load and is no output port")
+        for load, pin in loads.get(net, []):
+            if load in trail:
+                fail(f"hold buffers loop through {load}")
+            if load in holds or load in port_buffers:
+                found |= follow(load, trail | {load})
+            else:
+                found.add(load_group(instances[load][0], pin))
+        ends[name] = found
+        return found
+
+    groups = collections.Counter()
+    for name in sorted(holds):
+        found = follow(name, {name})
+        groups[next(iter(found)) if len(found) == 1 else "several groups"] += 1
+
+    # Chains, each from a hold buffer that no hold buffer drives
+    lengths = collections.Counter()
+    buffers = collections.Counter()
+    branched = 0
+    members = 0
+    for head in sorted(holds):
+        feeders = drivers.get(input_net[head], [])
+        if any(feeder in holds for feeder in feeders):
+            continue
+        chain = set()
+        waiting = [head]
+        while waiting:
+            name = waiting.pop()
+            chain.add(name)
+            waiting.extend(load for load, _ in loads.get(output_net[name], []) if load in holds and load not in chain)
+        size = len(chain)
+        lengths["4+" if size >= 4 else str(size)] += 1
+        buffers["4+" if size >= 4 else str(size)] += size
+        branched += any(len([load for load, _ in loads.get(output_net[name], []) if load in holds]) > 1 for name in chain)
+        members += size
+    if members != len(holds):
+        fail(f"the chains hold {members} of {len(holds)} hold buffers, so a hold buffer is driven by several nets or by a loop")
+    return groups, lengths, buffers, branched, len(holds)
+
+
+def print_hold_paths(groups, lengths, buffers, branched, total):
+    print(f"{'hold buffers by path group':34s} {'buffers':>8s}")
+    for label in HOLD_GROUPS:
+        print(f"{label:34s} {groups[label]:8d}")
+    print(f"{'all hold buffers':34s} {total:8d}")
+    print(f"{'hold chains by length':34s} {'chains':>8s} {'buffers':>8s}")
+    for label in ("1", "2", "3", "4+"):
+        print(f"{label:34s} {lengths[label]:8d} {buffers[label]:8d}")
+    print(f"{'all chains':34s} {sum(lengths.values()):8d} {sum(buffers.values()):8d}")
+    print(f"chains that branch to several hold buffers: {branched}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--def", dest="def_file", help="the same layout's DEF, for the rows' utilization")
+    parser.add_argument("--hold-paths", action="store_true", help="also count hold buffers by what their chains lead to")
     args = parser.parse_args()
 
     directions = pin_directions(args.lef)
@@ -95,7 +281,9 @@ def main():
                 macro = words[1]
             elif words[:1] == ["SIZE"] and macro:
                 sizes[macro] = float(words[1]) * float(words[3])
-    instances = read_netlist(args.netlist, directions)
+    ports = {}
+    skipped = []
+    instances = read_netlist(args.netlist, directions, ports, skipped)
     print(f"cell_classes: {len(instances)} instances in {args.netlist}")
 
     # Loads of every net
@@ -162,6 +350,9 @@ def main():
                    if name.startswith(("TAP_", "PHY_EDGE_ROW")) and master in sizes)
         used = sum(areas.values()) + taps
         print(f"rows {row_area:.1f} um2, cells and taps {used:.1f} um2, rows {100.0 * used / row_area:.1f}% used")
+
+    if args.hold_paths:
+        print_hold_paths(*hold_paths(instances, directions, ports, skipped))
 
 
 if __name__ == "__main__":
