@@ -368,19 +368,27 @@ class Netlist:
             return f"; it comes from port {driver[1]} through {counted(len(inverters), 'inverter')} ({', '.join(inverters[:4])})"
         return ""
 
-    # Nets that a port reaches through buffers alone
+    # Nets that carry a port's value through buffers and pairs of inverters
     def buffered_from(self, port):
-        reached = {self.root(port)}
-        pending = [self.root(port)]
+        start = (self.root(port), 0)
+        reached = {start}
+        pending = [start]
         while pending:
-            net = pending.pop()
+            net, inverted = pending.pop()
             for load in self.loads.get(net, []):
-                if load[0] == "cell" and is_buffer(self.master(load[1])) and load[2] == "A":
-                    output = self.net_of(load[1], "Y")
-                    if output and output not in reached:
-                        reached.add(output)
-                        pending.append(output)
-        return reached
+                if load[0] != "cell" or load[2] != "A":
+                    continue
+                master = self.master(load[1])
+                if is_buffer(master):
+                    step = (self.net_of(load[1], "Y"), inverted)
+                elif master.startswith("INV"):
+                    step = (self.net_of(load[1], "Y"), 1 - inverted)
+                else:
+                    continue
+                if step[0] and step not in reached:
+                    reached.add(step)
+                    pending.append(step)
+        return {net for net, inverted in reached if not inverted}
 
 
 def check_macro(netlist, macro, clocks, scan_nets):
@@ -457,7 +465,7 @@ def check_macro(netlist, macro, clocks, scan_nets):
         driver, problem = netlist.source(gate, "SE")
         faults.append(f"SE of {gate} is on net {se_net} ("
                       + (problem if problem else f"driven by {netlist.describe(driver)}")
-                      + "), which the scan enable does not reach through buffers"
+                      + "), which the scan enable does not reach through buffers and inverter pairs"
                       + netlist.inverted_path(gate, "SE"))
     return buffer, gate, clock_net, faults
 
