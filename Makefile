@@ -91,6 +91,7 @@ power-classes:
 # Every own check on its bad input; the channel check must reject a 12 um channel
 check-bad-inputs:
 	@$(PYTHON) tests/checks/run_bad_inputs.py --make "$(MAKE) --no-print-directory"
+	@$(MAKE) --no-print-directory wrapper-checks-bad-inputs
 	@$(PYTHON) tests/flow/run_strip_inputs.py
 	@if $(PYTHON) scripts/check_channels.py --def tests/checks/wide_channel.def --lef tests/checks/pgv_port_outline.lef; then \
 		echo "check_channels: the 12 um channel was not rejected"; exit 1; else echo "check_channels: bad input rejected"; fi
