@@ -86,12 +86,13 @@ power-classes:
 		--netlist $(PORT_BUILD)/final.v $(addprefix --lef ,$(CLASS_LEFS))
 	@$(PYTHON) scripts/power_classes.py --level ecru_pgv --signoff $(BUILD)/signoff/ecru_pgv \
 		--netlist $(BUILD)/ecru_pgv/5_final.v $(addprefix --lef ,$(CLASS_LEFS) $(PORT_VIEWS)/pgv_port.lef) \
-		--partition-signoff $(BUILD)/signoff/pgv_port
+		--partition-signoff $(BUILD)/signoff/pgv_port --partition-netlist $(PORT_BUILD)/final.v
 
 # Every own check on its bad input; the channel check must reject a 12 um channel
 check-bad-inputs:
 	@$(PYTHON) tests/checks/run_bad_inputs.py --make "$(MAKE) --no-print-directory"
 	@$(MAKE) --no-print-directory wrapper-checks-bad-inputs
+	@$(PYTHON) tests/checks/run_class_inputs.py
 	@$(PYTHON) tests/flow/run_strip_inputs.py
 	@if $(PYTHON) scripts/check_channels.py --def tests/checks/wide_channel.def --lef tests/checks/pgv_port_outline.lef; then \
 		echo "check_channels: the 12 um channel was not rejected"; exit 1; else echo "check_channels: bad input rejected"; fi
