@@ -52,19 +52,16 @@ module pgv_sram_256x64 (
   end
 
   always @(posedge clk) begin
-    if (!scan_en && !$isunknown(ce) && !$isunknown(we)) begin
-      if (read_pending && $isunknown(rdata))
-        $error("%m: read data unknown in the cycle after a read");
-      if (checks_armed && !access_last && rdata !== rdata_last)
-        $error("%m: read data changed without an access");
-      read_pending <= ce & ~we;
-      access_last <= ce;
-      rdata_last <= rdata;
-      checks_armed <= 1'b1;
-    end else begin
-      read_pending <= 1'b0;
-      checks_armed <= 1'b0;
-    end
+    if (read_pending && $isunknown(rdata))
+      $error("%m: read data unknown in the cycle after a read");
+    if (checks_armed && !access_last && rdata !== rdata_last)
+      $error("%m: read data changed without an access");
+
+    // A shift edge counts as an access, since the gate is open and the macro drives unknown data
+    read_pending <= ce & ~we & ~scan_en;
+    access_last <= ce | scan_en;
+    rdata_last <= rdata;
+    checks_armed <= !$isunknown({ce, we, scan_en});
   end
 
   always @(posedge macro_clk) begin
