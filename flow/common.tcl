@@ -573,16 +573,19 @@ proc hang_macro_gate {inst gate net} {
   $gate setPlacementStatus PLACED
 }
 
-# Clock arrivals at the SRAMs' clock pins at each corner, early and late
+# Clock arrivals at the SRAMs' clock pins at each corner, and the setup slack at SS of each one's gate enable
 proc report_macro_clocks {master report} {
   set handle [open $report w]
-  puts $handle "corner macro pin_ps gate"
+  puts $handle "corner macro pin_ps gate enable_setup_ps"
   dict for {corner pins} [::clock_arrival::sinks core_clk] {
     dict for {pin time} $pins {
       set name [get_full_name $pin]
       set inst [[ord::get_db_block] findInst [file dirname $name]]
       if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
-      puts $handle [format "%s %s %.1f %s" $corner [$inst getName] $time [regsub {u_macro$} [$inst getName] u_gate.u_icg]]
+      set gate [regsub {u_macro$} [$inst getName] u_gate.u_icg]
+      set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins $gate/ENA]] 0]
+      if {$path eq ""} { flow_fail "no setup path to $gate/ENA" }
+      puts $handle [format "%s %s %.1f %s %.1f" $corner [$inst getName] $time $gate [get_property $path slack]]
     }
   }
   close $handle
