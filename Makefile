@@ -214,23 +214,28 @@ check-floorplan: $(PORT_BUILD)/2_gpl.odb
 check-gds: $(MACRO_STAMP) scripts/merge_gds.py
 	@PLATFORM_DIR=$(PLATFORM_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(PYTHON) tests/flow/run_merge_inputs.py
 
-# Sign-off of every level; the top's include adds its own prerequisites. SIGNOFF_ARGS=--record writes the
-# figures of each run to runs/signoff.csv.
+# Sign-off of every level and the own checks. Each part runs even when one before it fails, so that a run reports
+# all of them, and the target fails at the end if any did. SIGNOFF_ARGS=--record writes the figures of each run to
+# runs/signoff.csv; SIGNOFF_ARGS=--release applies sign-off's release bars.
 SIGNOFF_ARGS ?=
-signoff: signoff-pgv_port
+run_partition_signoff = signoff run signoff/pgv_port.toml -j $(THREADS) -D port_build=$(PORT_BUILD) --out $(BUILD)/signoff/pgv_port $(SIGNOFF_ARGS)
+run_top_signoff = signoff run signoff/ecru_pgv.toml -j $(THREADS) --out $(BUILD)/signoff/ecru_pgv $(SIGNOFF_ARGS)
+
+signoff: gds-pgv_port gds-ecru_pgv
+	@failed=""; \
+	$(run_partition_signoff) || failed="$$failed pgv_port"; \
+	$(run_top_signoff) || failed="$$failed ecru_pgv"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every part passed"
 
 signoff-pgv_port: gds-pgv_port
-	@signoff run signoff/pgv_port.toml -j $(THREADS) -D port_build=$(PORT_BUILD) --out $(BUILD)/signoff/pgv_port $(SIGNOFF_ARGS)
+	@$(run_partition_signoff)
 
-# The top's run needs the partition's whole run on the same GDS and RTL first
-signoff: signoff-ecru_pgv
-
+# The top's run reads the partition's whole run on the same GDS and RTL
 signoff-ecru_pgv: gds-ecru_pgv | signoff-pgv_port
-	@signoff run signoff/ecru_pgv.toml -j $(THREADS) --out $(BUILD)/signoff/ecru_pgv $(SIGNOFF_ARGS)
+	@$(run_top_signoff)
 
 # The project's own checks of what sign-off does not measure, on the final layouts
-signoff: own-checks
-
 own-checks: gds-pgv_port gds-ecru_pgv
 	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-macro-clocks check-channels check-floorplan check-north-strip flat-timing
 

@@ -68,3 +68,10 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The specification's partition utilization: cells and macros over the core. Sign-off's cell area leaves out the
+# taps, which add about 0.3 points.
+[[goal]]
+figure = "utilization_pct"
+value = "100 * (cell_area_um2 + macro_area_um2) / core_area_um2"
+max = 53

@@ -89,7 +89,24 @@ foreach {inst gate root} $macro_clocks {
   if {$best_kind eq "SDF"} { set best [net_above $best] }
   set above [net_above $best]
   hang_macro_gate $inst $gate $above
-  flow_note "[$inst getName] clocked through [$gate getName] from [$above getName], above a [expr {$best_kind eq "SDF" ? "register" : "clock gate"}] [format %.1f [um $best_distance]] um away"
+
+  # The top's tree stages carry long wires, and one can take twice the gate's delay or more. Where it does, the
+  # gate hangs on the lower net instead, whichever puts the pin nearer its arrival in release 1.0.
+  estimate_parasitics -placement
+  set gate_name [$gate getName]
+  set on_above [pin_clock_arrival [get_pins $gate_name/CLK] slow core_clk]
+  set through_gate [expr {[pin_clock_arrival [get_pins $gate_name/GCLK] slow core_clk] - $on_above}]
+  set sink [lindex [lmap iterm [$best getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+  set on_best [pin_clock_arrival [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] slow core_clk]
+  set stage [expr {$on_best - $on_above}]
+  set hung $above
+  if {$stage > 2 * $through_gate} {
+    set pin [$gate findITerm CLK]
+    $pin disconnect
+    $pin connect $best
+    set hung $best
+  }
+  flow_note "[$inst getName] clocked through [$gate getName] from [$hung getName], above a [expr {$best_kind eq "SDF" ? "register" : "clock gate"}] [format %.1f [um $best_distance]] um away; gate [format %.1f $through_gate] ps, stage above [format %.1f $stage] ps at SS"
 }
 
 # The loads of the clock pin's net are now the top tree's roots alone
