@@ -6,19 +6,19 @@ ecru_pgv,bench_rx_beat_pct,100
 ecru_pgv,bench_rx_latency_cycles,8
 ecru_pgv,bench_tx_beat_pct,100
 ecru_pgv,bench_tx_first_beat_cycles,10
-ecru_pgv,cell_area_um2,4211.26
+ecru_pgv,cell_area_um2,3888.65
 ecru_pgv,core_area_um2,78304.8
 ecru_pgv,die_area_um2,79350
 ecru_pgv,excepted_endpoints,1512
 ecru_pgv,exceptions,5
-ecru_pgv,hold_slack_ns,0.011269
+ecru_pgv,hold_slack_ns,0.009227
 ecru_pgv,max_delays_ns,0.941
 ecru_pgv,period_ns,0.941
-ecru_pgv,power_mw,170.393
-ecru_pgv,setup_slack_ns,0.037708
-ecru_pgv,synth_cells,15655
-ecru_pgv,timed_endpoints,32726
-ecru_pgv,wire_length_um,305054
+ecru_pgv,power_mw,105.273
+ecru_pgv,setup_slack_ns,0.047594
+ecru_pgv,synth_cells,15731
+ecru_pgv,timed_endpoints,32742
+ecru_pgv,wire_length_um,291909
 pgv_port,bench_cfg_write_cost_cycles,1
 pgv_port,bench_poll_absorbed_reads,18
 pgv_port,bench_poll_cost_cycles,2
@@ -26,15 +26,16 @@ pgv_port,bench_rx_beat_pct,100
 pgv_port,bench_rx_latency_cycles,8
 pgv_port,bench_tx_beat_pct,100
 pgv_port,bench_tx_first_beat_cycles,10
-pgv_port,cell_area_um2,4578.82
+pgv_port,cell_area_um2,4486.89
 pgv_port,core_area_um2,13460.7
 pgv_port,die_area_um2,14014
 pgv_port,excepted_endpoints,0
 pgv_port,exceptions,1
-pgv_port,hold_slack_ns,0.007584
+pgv_port,hold_slack_ns,0.011298
 pgv_port,period_ns,0.941
-pgv_port,power_mw,29.9438
-pgv_port,setup_slack_ns,0.019289
-pgv_port,synth_cells,24530
-pgv_port,timed_endpoints,23526
-pgv_port,wire_length_um,164685
+pgv_port,power_mw,19.0448
+pgv_port,setup_slack_ns,0.021526
+pgv_port,synth_cells,24419
+pgv_port,timed_endpoints,23534
+pgv_port,utilization_pct,54.201
+pgv_port,wire_length_um,163123
