@@ -2,7 +2,7 @@
 Ecru-PGV design review
 ======================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, and the top's first routed runs added S6 and S7, which change its floorplan and clocking. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, the top's first routed runs added S6 and S7, which change its floorplan and clocking, and the power and hold work of release 1.1 added S8 to S10. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -116,5 +116,20 @@ The plan was reviewed against the requirements before design work, by working co
    * - S7
      - The top's registers and the partitions' registers share only the first stages of the clock, so the 5% derates on about 600 ps of unshared clock path on each side take 30 to 40 ps from every path between the levels, for setup and for hold at once. Balancing the two trees cannot give both.
      - serious
-     - The partition's flow repairs its engine inputs against a 505 ps budget, its two ready inputs against 540 ps, and its engine and RX inputs for hold as if data came 25 ps early, so its views leave that room. The top tree hangs on the spine after its second trunk stage, and the count of delay buffers ahead of it is settled on the extracted wires by the worst of the four slacks between the levels.
+     - The partition's flow repairs its engine inputs against a 505 ps budget and its two ready inputs against 540 ps. For hold it takes each group of inputs at the least room that the top's layout leaves at its pins (-30 ps for the RX and engine inputs, -3 ps for the slice inputs, from release 1.0's top), so its views leave that room. The top tree hangs on the spine after its second trunk stage, and the count of delay buffers ahead of it is settled on the extracted wires by the worst of the four slacks between the levels.
      - The top's setup and hold at SS, TT and FF in its sign-off run, flat timing, and the hand-off views' port timing at each corner (run release-1.0).
+   * - S8
+     - With each SRAM's clock gated in its wrapper, the tree stage took the macro's clock pin off its net before building the tree and searched from that net for the nearest register leaf. The pin's net is now the gate's output, which has no other load, so the search finds nothing; searching from the core clock instead would hang the pin on the tree and bypass the gate.
+     - serious
+     - The tree stage takes the gate's clock input off the clock in place of the macro pin, hangs the gate on the register tree after the tree is built, and drives the pin from a strong buffer beside it, because the gate alone cannot drive the pin's 25 fF within the clock slew limit.
+     - ``make check-macro-clocks`` on both levels' final netlists, which requires each SRAM pin to be driven by one buffer from its own wrapper's gate on the register tree, and rejects ten bad netlists in ``make check-bad-inputs``; the wrapper's simulation checks under the bench and on two bad copies of the wrapper (run release-1.1).
+   * - S9
+     - The gate adds 20 to 30 ps at FF to the SRAM pin's clock. Each SRAM needs 50 ps of hold on its 74 input pins at every corner, so a pin clock that much later costs two or three more hold buffers on each, and shortens the window-state forwarding path (a 32-bit modular compare and select from registered macro data within 941 ps).
+     - serious
+     - The gate hangs one level higher on the tree than the pin did in release 1.0, so the gate and the pin's buffer stand in for the two buffers below. The pin arrivals of release 1.1 are within 20 ps of release 1.0's at SS and FF.
+     - The partition's and the top's hold at FF, TT and SS and setup at SS in their sign-off runs, and the tree stages' SRAM clock arrival reports, against release 1.0's (run release-1.1).
+   * - S10
+     - The top's output ports have 0 ps of hold budget from the mean arrival at the top's registers, and most are driven straight from partition registers. Clocking those registers later would move the same hold onto every path into them, four times over, with the top's output setup at SS close.
+     - serious
+     - None needed in the clocks. Replaying the top's global-route stage of release 1.0 showed every output already meeting the hold margin; the router's hold repair had padded ends that met it narrowly, with 3,539 buffers. The repair now mends only the ends that miss its margin, at both levels, with the kit's delay cells allowed for hold.
+     - The top's output hold at FF, TT and SS in its sign-off run, flat timing, and the hold buffers by path group of ``scripts/cell_classes.py --hold-paths`` (runs release-1.0-classes and release-1.1).

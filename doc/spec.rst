@@ -173,6 +173,8 @@ Memories
 
 Each macro is a single-port fakeram_256x64 behind the ``pgv_sram_256x64`` wrapper, which holds the chip enable low while ``scan_en`` is high, so scan shift never writes a memory. Reads return data one cycle after the address edge.
 
+The wrapper clocks its macro through the project's clock gate, which opens in a cycle that reads, writes or clears the macro and, like every other gate, in scan shift. The read data register holds while the clock is stopped, so a read's data stays valid from the cycle after the access until the next access, which covers every cycle that the design reads it in. The wrapper's simulation checks hold the bench to that: the data is known in the cycle after a read, it does not change without an access, and the macro's clock pin pulses only with an access or in scan shift. In the layout the gate hangs on the register tree, and a strong buffer beside the macro drives its clock pin, because the gate alone cannot drive the pin's 25 fF within the clock slew limit.
+
 ===============================  =========  ================  ==================  =============================
 store                            where      entries x bits    withdrawn plan      released plan
 ===============================  =========  ================  ==================  =============================
@@ -254,12 +256,14 @@ The partition's port budgets follow from the top's budgets and the top's own wir
 
 The clock spine delivers the same arrival to the four partitions' clock pins, and the top's own core registers are balanced to the partitions' internal latency, so the mean arrival that the port budgets count from is the arrival at the partitions' port registers.
 
-The two levels share only the first two stages of the spine's trunk, and each has about 600 ps of clock path of its own at SS. The 5% derates on those paths take 30 to 40 ps from every path between the levels, for setup and for hold at once, which no balance of the two trees can give back. The partition's layout flow therefore repairs its engine inputs against 505 ps in place of 465 ps, and its engine and RX inputs for hold as if their data came 25 ps early. The two ready inputs (``txp_ready``, ``vrd_ready``) are repaired against 540 ps, because the top counts its budgets from its own registers, which the tree clocks up to 30 ps after the partitions', and at 505 ps they missed setup by up to 18 ps in the block's timing views. Its sign-off run and its timing views use the budgets above. At the top, the count of delay buffers ahead of the top tree is settled on the extracted wires, by the worst of four slacks: setup into and out of the partitions at SS, and hold into and out of them at FF.
+The two levels share only the first two stages of the spine's trunk, and each has about 600 ps of clock path of its own at SS. The 5% derates on those paths take 30 to 40 ps from every path between the levels, for setup and for hold at once, which no balance of the two trees can give back. The partition's layout flow therefore repairs its engine inputs against 505 ps in place of 465 ps. For hold, it takes each group of inputs at the least room that the top's layout leaves at the partition's pins at either corner: the earliest data arrival at the pin, less the latest clock arrival at the partition's clock pin and the partition's own tree to its mean register. Release 1.0's top left -30.1 ps for the RX inputs, -30.2 ps for the engine inputs and -3.0 ps for the slice inputs, so the flow repairs them against -30, -30 and -3 ps. The room counts no credit for the clock path that both trees share (about 5 ps) nor the early derate on the partition's own reference register (about 7 ps at FF), which stand as the margin. The top's final stage reports the room again on each layout. The two ready inputs (``txp_ready``, ``vrd_ready``) are repaired against 540 ps, because the top counts its budgets from its own registers, which the tree clocks up to 30 ps after the partitions', and at 505 ps they missed setup by up to 18 ps in the block's timing views. Its sign-off run and its timing views use the budgets above. At the top, the count of delay buffers ahead of the top tree is settled on the extracted wires, by the worst of four slacks: setup into and out of the partitions at SS, and hold into and out of them at FF.
 
 RTL freeze
 ==========
 
-The RTL is frozen. Its last change was the partition's area reduction (run pgv_port-area-1), and the layout and sign-off runs since (pgv_port-route-3 to route-5, ecru_pgv-route-1 to route-3 and release-1.0) closed their misses in the constraints, the layout scripts and an ECO stage on the routed top, without one. A later change to the RTL needs a reason from a report, a review or a failing test, and is taken through both levels' whole sign-off runs again. The outline of each level is a goal of its limits: at most 14,014 um2 for the partition and 79,350 um2 for the block.
+The RTL is frozen. Up to release 1.0 its last change was the partition's area reduction (run pgv_port-area-1), and the layout and sign-off runs since (pgv_port-route-3 to route-5, ecru_pgv-route-1 to route-3 and release-1.0) closed their misses in the constraints, the layout scripts and an ECO stage on the routed top, without one. A later change to the RTL needs a reason from a report, a review or a failing test, and is taken through both levels' whole sign-off runs again.
+
+One change followed release 1.0. The power report of release 1.0 by class (run release-1.0-classes) showed each SRAM's clock pin drawing 2.86 mW on every core clock edge, 68.6 of the block's 170.4 mW, while the workload enables each macro in only 6% to 8% of its cycles. The SRAM wrapper now gates its macro's clock on the access (Memories, above). Both levels went through their whole sign-off runs again in release-1.1. The outline of each level is a goal of its limits: at most 14,014 um2 for the partition and 79,350 um2 for the block.
 
 ==============  ========================  ============  =============  ==============================================
 level           standard cells            macros        outline        utilization
