@@ -27,3 +27,5 @@ release-1.0,pgv_port,sign-off,19.3,0,7.6,0,0,4579,29353
 release-1.0,ecru_pgv,sign-off,37.7,0,11.3,0,0,4211,26932
 pgv_port-route-6,pgv_port,sign-off,21.5,0,11.3,0,0,4487,28179
 ecru_pgv-route-4,ecru_pgv,sign-off,47.6,0,9.2,0,0,3889,22959
+release-1.1,pgv_port,sign-off,21.5,0,11.3,0,0,4487,28179
+release-1.1,ecru_pgv,sign-off,47.6,0,9.2,0,0,3889,22959
