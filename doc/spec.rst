@@ -268,8 +268,8 @@ One change followed release 1.0. The power report of release 1.0 by class (run r
 ==============  ========================  ============  =============  ==============================================
 level           standard cells            macros        outline        utilization
 ==============  ========================  ============  =============  ==============================================
-pgv_port        29,353 cells, 4,579 um2   4 x 702 um2   143 x 98 um    53.0% placed, 55.2% routed (release-1.0)
-ecru_pgv, own   26,932 cells, 4,211 um2   8 x 702 um2   690 x 115 um   33.9% of its own rows (release-1.0)
+pgv_port        28,179 cells, 4,487 um2   4 x 702 um2   143 x 98 um    53.1% placed, 54.5% routed (release-1.1)
+ecru_pgv, own   22,959 cells, 3,889 um2   8 x 702 um2   690 x 115 um   31.4% of its own rows (release-1.1)
 ==============  ========================  ============  =============  ==============================================
 
-At 53% the partition's standard cells and macros need (4,579 + 2,809) / 0.53 = 13,940 um2, which at 143 um wide is 97.5 um tall, within the fixed 143 x 98 um outline. The block's slot of 690 x 115 um is 6.0 to 1.
+At 53% the partition's standard cells and macros need (4,487 + 2,809) / 0.53 = 13,766 um2, which at 143 um wide is 96.3 um tall, within the fixed 143 x 98 um outline. Its core is 13,461 um2, so the routed partition stands at 54.2% of it without the taps and 54.5% with them, an open item of release 1.1. The block's slot of 690 x 115 um is 6.0 to 1.
