@@ -26,7 +26,8 @@ macro_mw.fakeram_256x64 = 3.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# Outline at RTL freeze: 143 x 98 um, the cells and macros at 53% utilization
+# Outline: room for a core that holds release 1.1's cells, taps and macros at 52.5% on the row grid, inside the block's fixed slot
+# (143 x 98 um at RTL freeze, sized then on the die rather than the core)
 [[goal]]
 figure = "die_area_um2"
-max = 14014
+max = 14550
