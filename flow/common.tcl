@@ -88,6 +88,39 @@ proc ports_matching {patterns {except {}}} {
 }
 
 # Legal macros: placed, inside the core, on the manufacturing grid
+# Place pins where a pin map puts them (scripts/pin_map.py writes the map from a layout): each at its offset along
+# its edge, on its layer and at its size. Returns the pins placed; pins that the map leaves out are left for the
+# caller, and a map pin that the design lacks stops the flow.
+proc place_pins_from_map {path {only {}}} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set llx [um [$die xMin]]
+  set lly [um [$die yMin]]
+  set urx [um [$die xMax]]
+  set ury [um [$die yMax]]
+  set handle [open $path]
+  set placed {}
+  while {[gets $handle line] >= 0} {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} continue
+    if {[llength $line] != 6} { flow_fail "pin map $path: unread line '$line'" }
+    lassign $line name edge layer offset width length
+    if {[llength $only] && $name ni $only} continue
+    if {[$block findBTerm $name] eq "NULL"} { flow_fail "pin map $path names $name, which the design lacks" }
+    switch -- $edge {
+      north { set at [list $offset [expr {$ury - $length / 2.0}]]; set size [list $width $length] }
+      south { set at [list $offset [expr {$lly + $length / 2.0}]]; set size [list $width $length] }
+      west  { set at [list [expr {$llx + $length / 2.0}] $offset]; set size [list $length $width] }
+      east  { set at [list [expr {$urx - $length / 2.0}] $offset]; set size [list $length $width] }
+      default { flow_fail "pin map $path: $name on edge $edge" }
+    }
+    place_pin -pin_name $name -layer $layer -location $at -pin_size $size
+    lappend placed $name
+  }
+  close $handle
+  return $placed
+}
+
 proc check_macros {master} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

@@ -141,6 +141,11 @@ set pin_places [lsort -real -index 1 $pin_places]
 lassign [lmap place $pin_places { lindex $place 1 }] x0 x1 x2 x3
 set centre [expr {($x1 + $x2) / 2.0}]
 
+# The spine's rows at their depths below the partitions' south edge
+set port_south [um [[[[lindex $pin_places 0 0] getInst] getBBox] yMin]]
+set spine_y [expr {$port_south - $spine_depth}]
+set spine_leaf_y [expr {$port_south - $spine_leaf_depth}]
+
 # Trunk from the clock pin to the middle of the row, one strong buffer a step
 set spine_cells {}
 set spine_nets {}
@@ -174,7 +179,7 @@ foreach place $pin_places branch [list $west_net $west_net $east_net $east_net] 
   set leaf [spine_buffer core_clk_spine_$name $spine_leaf_buffer $pin_x $spine_leaf_y $branch]
   $pin connect $leaf
 }
-flow_note "spine: [llength $spine_cells] buffers, trunk of $stage, centre at x = [format %.1f $centre] um, pins at [format {%.1f %.1f %.1f %.1f} $x0 $x1 $x2 $x3] um"
+flow_note "spine: [llength $spine_cells] buffers at y = [format %.2f $spine_y] and [format %.2f $spine_leaf_y] um, trunk of $stage, centre at x = [format %.1f $centre] um, pins at [format {%.1f %.1f %.1f %.1f} $x0 $x1 $x2 $x3] um"
 
 # Keep the spine as built, on the top layers
 detailed_placement

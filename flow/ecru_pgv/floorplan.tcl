@@ -39,7 +39,7 @@ foreach name $port_names {
   set inst [$block findInst $name]
   set x [snap_up $x $x_step]
   place_fixed $inst $x $port_y R0
-  flow_note "[$inst getName] at ($x, $port_y), [format %.2f $port_width] x [format %.2f $port_height] um"
+  flow_note "[$inst getName] at ([format %.3f $x], [format %.3f $port_y]), [format %.2f $port_width] x [format %.2f $port_height] um"
   lappend port_spans [list $x [expr {$x + $port_width}]]
   set x [expr {$x + $port_width + $channel}]
 }
@@ -50,7 +50,7 @@ foreach left [lrange $port_spans 0 end-1] right [lrange $port_spans 1 end] {
   set gap [expr {[lindex $right 0] - [lindex $left 1]}]
   if {$gap > 10.0} { flow_fail "a channel of [format %.2f $gap] um is over 10 um" }
 }
-flow_note "partition south edges at y = $port_y um, east margin [format %.2f [expr {$die_width - $east_edge}]] um"
+flow_note "partition south edges at y = [format %.3f $port_y] um, east margin [format %.2f [expr {$die_width - $east_edge}]] um"
 
 # Statistics macros, two rows of four in the west region
 # Each bank's pair faces a channel between its two macros, where the bank's logic sits: the lo macro is mirrored
@@ -63,7 +63,7 @@ set lo_west [snap_up [um [$core xMin]] $x_step]
 set hi_west [snap_up [expr {$lo_west + $macro_width + $bank_channel}] $x_step]
 set lo_east [snap_up [expr {$hi_west + $macro_width + $back_gap}] $x_step]
 set hi_east [snap_up [expr {$lo_east + $macro_width + $bank_channel}] $x_step]
-set bottom_row [snap_down $port_y $y_step]
+set bottom_row [snap_down $macro_bottom_row $y_step]
 set top_row [snap_down [expr {[um [$core yMax]] - $macro_height}] $y_step]
 if {$hi_east + $macro_width > [lindex $port_spans 0 0] - 0.5} {
   flow_fail "the statistics macros reach the first partition"
@@ -171,15 +171,30 @@ if {$north_placed != [llength $north] || $south_placed != [llength $south]} {
 }
 flow_note "$north_placed pins on the north edge and $south_placed on the south edge, each over its partition pin"
 
-# The AHB slave's pins enter the west edge between the macro rows, the clocks, resets and the top's scan pins below them
-set band_bottom [format %.2f [expr {$bottom_row + $macro_height + $macro_halo}]]
-set band_top [format %.2f [expr {$top_row - $macro_halo}]]
-set ahb [ports_matching {ahb_*}]
-set west [ports_matching * [concat $north $south $ahb]]
-set_io_pin_constraint -pin_names $ahb -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names $west -region left:1.0-[format %.2f [expr {$bottom_row - $macro_halo}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1.0
-flow_note "[llength $ahb] AHB pins and [llength $west] clock, reset and scan pins on the west edge"
+# The AHB slave's pins enter the west edge between the macro rows, the clocks, resets and the top's scan pins below
+# them, each where the pin map puts it
+set west [ports_matching * [concat $north $south]]
+set west_placed [place_pins_from_map $pin_map $west]
+if {[llength $west_placed] != [llength $west]} {
+  flow_fail "the pin map places [llength $west_placed] of the [llength $west] west pins"
+}
+set band_bottom [expr {$bottom_row + $macro_height + $macro_halo}]
+set band_top [expr {$top_row - $macro_halo}]
+set ahb_astray 0
+set other_astray 0
+foreach port $west {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[string match ahb_* $port]} {
+    if {$y < $band_bottom || $y > $band_top} { incr ahb_astray }
+  } elseif {$y > $bottom_row - $macro_halo} {
+    incr other_astray
+  }
+}
+if {$ahb_astray || $other_astray} {
+  flow_fail "$ahb_astray AHB pins outside the band between the macro rows, $other_astray other west pins above the lower row"
+}
+flow_note "[llength $west_placed] west pins from $pin_map, the AHB pins between the macro rows and the rest below them"
 
 # Power grid
 source $here/pdn.tcl

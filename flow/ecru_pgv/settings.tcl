@@ -16,12 +16,19 @@ set row_height 0.27
 set macro_master fakeram_256x64
 set bank_channel 10.0
 set back_gap 1.5
+# The lower row stands where release 1.1 put it, at the partitions' south edge then, and the upper row under the
+# core's north edge; the west pins' bands between and below the rows stay with them
+set macro_bottom_row 15.12
 set macro_halo 2.0
 set row_halo 0.27
 
 # Macro x positions step by 0.432 um, a multiple of the site and of the M3 and M5 pitches, and y by the M4 pitch
 set x_step 0.432
 set y_step 0.048
+
+# Pins. Those on the north and south edges stand over their partitions' pins; the map, written from the layout of
+# release 1.1, holds every pin, and places those of the west edge.
+set pin_map flow/ecru_pgv/pins.map
 
 # Routing
 set min_routing_layer M2
@@ -77,8 +84,9 @@ set macro_clock_buffer_offset 3.0
 # branches to the four partition pins, routed on the two top signal layers
 set spine_buffer BUFx16f_ASAP7_75t_R
 set spine_leaf_buffer BUFx12f_ASAP7_75t_R
-set spine_y 8.1
-set spine_leaf_y 10.53
+# Depths of the trunk's and the leaf buffers' rows below the partitions' south edge, as in release 1.1
+set spine_depth 7.02
+set spine_leaf_depth 4.59
 set spine_trunk_step 130.0
 set spine_layers M6-M7
 

@@ -15,6 +15,14 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+# Pins where the pin map puts them, every one of them
+set placed [place_pins_from_map $pin_map]
+set ports [ports_matching *]
+if {[llength $placed] != [llength $ports]} {
+  flow_fail "the pin map places [llength $placed] of the design's [llength $ports] pins"
+}
+flow_note "[llength $placed] pins from $pin_map"
+
 # Macros flush with the core's west and east edges, on the site grid, and on the M4 track grid in y,
 # since their pins are M4 stubs that the router reaches only on a track
 set block [ord::get_db_block]

@@ -1,9 +1,12 @@
 # pgv_port settings
 
-# Outline
+# Outline. The width is the block slot's share; the height holds the core that the measured cells, taps and macros
+# need at about 52.5%, on the row grid: 364 rows of 2,638 sites, one row's margin all round (the specification's
+# section Floorplan derives it). The margin keeps the rows' rails, the taps and the M5 straps a row clear of the
+# edge pins, so each pin reaches its first via on its own layer.
 set die_width 143.0
-set die_height 98.0
-set core_margin 1.08
+set die_height 98.82
+set core_margin 0.27
 set utilization_target 53
 
 # Routing
@@ -26,9 +29,11 @@ set macro_halo 2.16
 # Room for hold buffers in front of the macro pins
 set pin_room_width 6.0
 
-# Pins on the north edge; all others go south
+# Pins on the north edge; all others go south. Each stands where the pin map puts it, written from the layout of
+# release 1.1, since the block's pins above and below them meet the neighbours' pins.
 set north_pins {rx_*}
 set pin_span_margin 21.0
+set pin_map flow/pgv_port/pins.map
 
 # Taps
 set tap_distance 25
@@ -38,6 +43,8 @@ set tap_master TAPCELL_ASAP7_75t_R
 # via stacks between them: an estimate at the slow corner read 3.8% at a 5.4 um pitch and 1.2% at 1.35 um.
 set supply_nets {VDD VSS}
 set m5_strap_pitch 1.35
+# The first M5 strap's x on the die, that of release 1.1, so that the straps keep their places against the pins
+set m5_strap_first 1.38
 set m6_strap_pitch 5.4
 
 # Placement
