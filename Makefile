@@ -36,6 +36,7 @@ PORT_DESIGN := designs/pgv_port.json
 PORT_RTL = $(if $(wildcard $(PORT_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(PORT_DESIGN)),$(sort $(wildcard rtl/*.sv)))
 PORT_BUILD := $(BUILD)/pgv_port
 PORT_SDC := constraints/pgv_port.func.sdc
+PORT_SOURCES := $(PORT_BUILD)/supply_sources.toml
 PORT_SETUP := flow/common.tcl tools/layout_hooks.tcl flow/pgv_port/setup.tcl flow/pgv_port/settings.tcl $(wildcard constraints/pgv_port.*.sdc)
 
 # Top level's synthesized netlist, made by tools/ecru_pgv.mk
@@ -50,7 +51,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: all macros synth-pgv_port floorplan-pgv_port gpl-pgv_port place-pgv_port cts-pgv_port route-pgv_port finish-pgv_port gds-pgv_port eco-pgv_port ci-flow feed-points-pgv_port \
-        equivalence-pgv_port early early-pgv_port early-ecru_pgv check-floorplan check-gds signoff signoff-pgv_port signoff-ecru_pgv \
+        equivalence-pgv_port equivalence-final-pgv_port equivalence-netlist-pgv_port equivalence-bad-input-pgv_port early early-pgv_port early-ecru_pgv check-floorplan check-gds signoff signoff-pgv_port signoff-ecru_pgv \
         clean-pgv_port
 
 all: gds-pgv_port gds-ecru_pgv
@@ -61,7 +62,7 @@ include tools/flow.mk
 -include tools/handoff.mk
 -include tools/docs.mk
 
-.PHONY: check-shapes check-slvt check-slvt-placed check-macro-clocks power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
+.PHONY: check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
 
 # Withdrawn macro shape in both levels' synthesized netlists
 check-shapes: $(PORT_BUILD)/synth/synth.v $(TOP_EARLY_INPUT)
@@ -93,9 +94,18 @@ check-bad-inputs:
 	@$(PYTHON) tests/checks/run_bad_inputs.py --make "$(MAKE) --no-print-directory"
 	@$(MAKE) --no-print-directory wrapper-checks-bad-inputs
 	@$(PYTHON) tests/checks/run_class_inputs.py
+	@$(PYTHON) tests/checks/run_pin_map_inputs.py
 	@$(PYTHON) tests/flow/run_strip_inputs.py
 	@if $(PYTHON) scripts/check_channels.py --def tests/checks/wide_channel.def --lef tests/checks/pgv_port_outline.lef; then \
 		echo "check_channels: the 12 um channel was not rejected"; exit 1; else echo "check_channels: bad input rejected"; fi
+
+# Pins of both levels' final layouts where the pin maps put them, and the partition's as placed in CI
+check-pin-map: gds-pgv_port gds-ecru_pgv
+	@$(PYTHON) scripts/pin_map.py check --def $(PORT_BUILD)/final.def --map flow/pgv_port/pins.map
+	@$(PYTHON) scripts/pin_map.py check --def $(BUILD)/ecru_pgv/5_final.def --map flow/ecru_pgv/pins.map
+
+check-pin-map-placed: $(PORT_BUILD)/2_gpl.odb
+	@$(PYTHON) scripts/pin_map.py check --def $(PORT_BUILD)/2_gpl.def --map flow/pgv_port/pins.map
 
 # Channels between the partitions in the newest top layout
 TOP_LATEST_DEF = $(firstword $(wildcard $(BUILD)/ecru_pgv/5_final.def $(BUILD)/ecru_pgv/4_route.def $(BUILD)/ecru_pgv/3_cts.def $(BUILD)/ecru_pgv/2_place.def $(BUILD)/ecru_pgv/1_floorplan.def))
@@ -170,7 +180,7 @@ $(PORT_BUILD)/final.odb: $(PORT_BUILD)/5_route.odb flow/pgv_port/finish.tcl
 	@$(call layout,pgv_port,finish)
 
 # GDS with the kit's cell layouts, the SRAMs as black boxes, and a picture of the routed partition
-gds-pgv_port: $(PORT_BUILD)/final.gds
+gds-pgv_port: $(PORT_BUILD)/final.gds $(PORT_SOURCES)
 
 $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb scripts/merge_gds.py
 	@$(KLAYOUT_PYTHON) scripts/merge_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -184,22 +194,42 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb scripts/merge_gds.py
 eco-pgv_port: $(PORT_BUILD)/final.odb
 	@$(call layout,pgv_port,eco)
 
-ci-flow: gpl-pgv_port
+ci-flow: gpl-pgv_port $(PORT_SOURCES)
 
-# Sign-off's supply feed points, where the top's M7 straps cross the partition's M6 pins
-feed-points-pgv_port: $(PORT_BUILD)/1_floorplan.odb scripts/feed_points.py
-	@$(PYTHON) scripts/feed_points.py --def $(PORT_BUILD)/1_floorplan.def --pitch 5.4 --offset 2.7 \
-		--out signoff/pgv_port.sources.toml
+# Sign-off's supply feed points, where the top's M7 straps (5.4 um apart) cross the partition's M6 pins, written from
+# the floorplan so that they follow its outline; the partition's sign-off configuration includes them
+feed-points-pgv_port: $(PORT_SOURCES)
+
+$(PORT_SOURCES): $(PORT_BUILD)/1_floorplan.odb scripts/feed_points.py
+	@$(PYTHON) scripts/feed_points.py --def $(PORT_BUILD)/1_floorplan.def --pitch 5.4 --offset 2.7 --out $@
 
 # Equivalence of the stitched netlist with the RTL
 equivalence-pgv_port: MACRO_LIBS = $(PORT_MACRO_LIBS)
 equivalence-pgv_port: $(PORT_BUILD)/2_gpl.odb
 	@$(call equivalence,pgv_port,$(PORT_RTL),$(PORT_BUILD)/2_gpl.v,$(PORT_BUILD)/equivalence)
 
+# Equivalence of the final netlist, with its clock tree and repair buffers, with the RTL: a proof of every compare
+# point, those that sign-off's own comparison leaves to random cycles included
+equivalence-final-pgv_port: MACRO_LIBS = $(PORT_MACRO_LIBS)
+equivalence-final-pgv_port: gds-pgv_port
+	@$(call equivalence,pgv_port,$(PORT_RTL),$(PORT_BUILD)/final.v,$(PORT_BUILD)/equivalence-final)
+
+# The same comparison of any netlist, for the check's bad inputs
+EQUIV_NETLIST ?= $(PORT_BUILD)/final.v
+EQUIV_OUT ?= $(BUILD)/tests/equivalence
+equivalence-netlist-pgv_port: MACRO_LIBS = $(PORT_MACRO_LIBS)
+equivalence-netlist-pgv_port: $(MACRO_STAMP)
+	@$(call equivalence,pgv_port,$(PORT_RTL),$(EQUIV_NETLIST),$(EQUIV_OUT))
+
+# The final netlist's comparison, seen to fail on a copy with two checksum bits' next states swapped
+equivalence-bad-input-pgv_port: gds-pgv_port
+	@$(PYTHON) tests/checks/run_equivalence_bad.py --netlist $(PORT_BUILD)/final.v --work $(BUILD)/tests/equivalence \
+		--make "$(MAKE) --no-print-directory"
+
 # Constraints and taps before routing
 early: early-pgv_port early-ecru_pgv
 
-early-pgv_port: $(PORT_BUILD)/2_gpl.odb
+early-pgv_port: $(PORT_BUILD)/2_gpl.odb $(PORT_SOURCES)
 	@signoff run signoff/pgv_port.toml --early $(PORT_BUILD)/2_gpl.def
 
 early-ecru_pgv: $(TOP_EARLY_INPUT)
@@ -237,7 +267,7 @@ signoff-ecru_pgv: gds-ecru_pgv | signoff-pgv_port
 
 # The project's own checks of what sign-off does not measure, on the final layouts
 own-checks: gds-pgv_port gds-ecru_pgv
-	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-macro-clocks check-channels check-floorplan check-north-strip flat-timing
+	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-macro-clocks check-pin-map check-channels check-floorplan check-north-strip flat-timing
 
 # The top's north strip holds the RX ports' buffers alone
 check-north-strip: gds-ecru_pgv

@@ -7,9 +7,13 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
-# Targets of the specification, section Floorplan, and of its clocks and modes
-DIE = (143.0, 98.0)
+# Targets of the specification, section Floorplan, and of its clocks and modes. The width is the partition's share
+# of the block's fixed slot; the height follows the settings, within the outline goal of the limits.
+DIE_WIDTH = 143.0
+ROW_HEIGHT = 0.27
+LIMITS = "signoff/pgv_port.limits.toml"
 UTILIZATION_PCT = 53.0
 TOP_LAYER = "M6"
 CHAINS = 16
@@ -163,11 +167,28 @@ def read_def(path):
     return design
 
 
-def check_settings(settings, findings):
+def outline_goal(path):
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise SystemExit(f"check_floorplan: cannot read {path}: {error}")
+    goals = [goal.get("max") for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or not isinstance(goals[0], (int, float)):
+        raise SystemExit(f"check_floorplan: {path} has no single outline goal (die_area_um2 max)")
+    return float(goals[0])
+
+
+def check_settings(settings, findings, goal):
     print("settings")
     width = float(settings.get("die_width", "nan"))
     height = float(settings.get("die_height", "nan"))
-    findings.check((width, height) == DIE, f"outline {width} x {height} um, the specification's {DIE[0]} x {DIE[1]}", "outline")
+    margin = float(settings.get("core_margin", "nan"))
+    findings.check(width == DIE_WIDTH, f"outline width {width} um, the slot's share of {DIE_WIDTH} um", "outline")
+    findings.check(width * height <= goal, f"outline {width} x {height} um, {width * height:,.1f} um2 within the goal of {goal:,.0f} um2", "outline")
+    rows = (height - 2 * margin) / ROW_HEIGHT
+    findings.check(margin >= 0 and abs(rows - round(rows)) < 1e-6,
+                   f"core of {rows:.2f} rows inside a {margin} um margin, whole rows", "outline")
     target = float(settings.get("utilization_target", "nan"))
     findings.check(target == UTILIZATION_PCT, f"utilization target {target}%, the specification's {UTILIZATION_PCT}%", "utilization_target")
     top = settings.get("max_routing_layer", "")
@@ -195,7 +216,8 @@ def check_design(settings, design, sizes, findings):
     print("placed design")
     components = design["components"]
     llx, lly, urx, ury = design["die"]
-    findings.check((urx - llx, ury - lly) == DIE, f"die {urx - llx} x {ury - lly} um", "die")
+    wanted = (float(settings.get("die_width", "nan")), float(settings.get("die_height", "nan")))
+    findings.check((urx - llx, ury - lly) == wanted, f"die {urx - llx} x {ury - lly} um, the settings' {wanted[0]} x {wanted[1]} um", "die")
 
     # Core from the rows
     site_width, row_height = 0.054, 0.27
@@ -356,12 +378,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF files with the sizes of cells and macros")
     parser.add_argument("--pending", help="the project's pending list, whose check_floorplan_ rows are listed misses")
+    parser.add_argument("--limits", default=LIMITS, help="the partition's limits, with its outline goal")
     args = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     lefs = args.lef or [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")] + [
         os.path.join("build/platform/lef", MACRO + ".lef")]
-    for path in [args.settings, args.def_file] + lefs:
+    for path in [args.settings, args.def_file, args.limits] + lefs:
         if not os.path.exists(path):
             print(f"check_floorplan: {path} is missing")
             return 1
@@ -369,7 +392,7 @@ def main():
     print(f"check_floorplan: {args.settings} and {args.def_file}")
     findings = Findings(read_pending(args.pending))
     settings = read_settings(args.settings)
-    check_settings(settings, findings)
+    check_settings(settings, findings, outline_goal(args.limits))
     design = read_def(args.def_file)
     check_design(settings, design, read_lef_sizes(lefs), findings)
     findings.stale()

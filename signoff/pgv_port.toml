@@ -1,6 +1,6 @@
 # pgv_port sign-off
 
-include = ["signoff/pgv_port.limits.toml", "signoff/pgv_port.sources.toml"]
+include = ["signoff/pgv_port.limits.toml", "$port_build/supply_sources.toml"]
 design = "designs/pgv_port.json"
 
 [vars]

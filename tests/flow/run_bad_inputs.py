@@ -44,6 +44,10 @@ def move_rx_pin(text):
     return re.sub(r"- rx_data\[5\] \+ NET.*?;", south, text, count=1, flags=re.S)
 
 
+def old_outline(text):
+    return re.sub(r"DIEAREA \( 0 0 \) \( 143000 \d+ \) ;", "DIEAREA ( 0 0 ) ( 143000 98000 ) ;", text)
+
+
 def cut_chain(text):
     return re.sub(r"\( (\S+) SI \)", "", text, count=1)
 
@@ -63,6 +67,9 @@ CASES = [
      "u_window_hi set to west R0"),
     ("seven_layers", lambda: settings_with("seven_layers", lambda t: t.replace("set max_routing_layer M6", "set max_routing_layer M7")),
      "signal routing up to M7"),
+    ("outline_over_goal", lambda: settings_with("outline_over_goal", lambda t: re.sub(r"set die_height \S+", "set die_height 102.06", t)),
+     "within the goal"),
+    ("old_outline", lambda: def_with("old_outline", old_outline), "die 143.0 x 98.0 um, the settings'"),
     ("turned_macro", lambda: def_with("turned_macro", turn_window), "u_window_lo.u_macro R0, wanted MY"),
     ("rx_pin_south", lambda: def_with("rx_pin_south", move_rx_pin), "RX pins north"),
     ("cut_chain", lambda: def_with("cut_chain", cut_chain), "chains traced"),
