@@ -267,7 +267,8 @@ signoff-ecru_pgv: gds-ecru_pgv | signoff-pgv_port
 
 # The project's own checks of what sign-off does not measure, on the final layouts
 own-checks: gds-pgv_port gds-ecru_pgv
-	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-macro-clocks check-pin-map check-channels check-floorplan check-north-strip flat-timing
+	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-macro-clocks check-pin-map check-channels check-floorplan check-north-strip flat-timing \
+		equivalence-final-pgv_port equivalence-bad-input-pgv_port
 
 # The top's north strip holds the RX ports' buffers alone
 check-north-strip: gds-ecru_pgv

@@ -2,7 +2,7 @@
 Ecru-PGV design review
 ======================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, the top's first routed runs added S6 and S7, which change its floorplan and clocking, and the power and hold work of release 1.1 added S8 to S10. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, the top's first routed runs added S6 and S7, which change its floorplan and clocking, the power and hold work of release 1.1 added S8 to S10, and the review of the plan to grow the partition's core for release 1.2 added Q1 to Q6. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +107,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The plan let synthesis resize the outline and fixed it only at RTL freeze, so 15% more cell area would have locked a block 52 um longer than its slot.
      - serious
      - The slot is fixed now at 690 x 115 um from the plan before the release, and every floorplan is checked against it.
-     - The partition's floorplan check in CI, which fails on any outline other than 143 x 98 um; the top's routed outline of 690 x 115 um in its sign-off run (ecru_pgv-route-1).
+     - The partition's floorplan check in CI, which holds the outline to the settings, its width to the slot's 143 um and its area to the limits' goal; the top's routed outline of 690 x 115 um in its sign-off run (ecru_pgv-route-1, and every run since).
    * - S6
      - With the partitions' north edges on the block's north edge, each RX port's pin stands on its partition's pin. The 756 RX nets have no wire and no port buffer, and at FF their hold misses by 24 ps with no room for a buffer (run ecru_pgv-route-1).
      - serious
@@ -133,3 +133,33 @@ The plan was reviewed against the requirements before design work, by working co
      - serious
      - None needed in the clocks. Replaying the top's global-route stage of release 1.0 showed every output already meeting the hold margin; the router's hold repair had padded ends that met it narrowly, with 3,539 buffers. The repair now mends only the ends that miss its margin, at both levels, with the kit's delay cells allowed for hold.
      - The top's output hold at FF, TT and SS in its sign-off run, flat timing, and the hold buffers by path group of ``scripts/cell_classes.py --hold-paths`` (runs release-1.0-classes and release-1.1).
+   * - Q1
+     - The plan's outline of 143 x 101.4 um is 14,500.2 um2 against a ceiling of 14,500, and the core is whole rows and sites, so 101.4 um gives 367 rows and 52.57% with the taps, not the 52.5% planned.
+     - serious
+     - The core is sized on the row and site grid (364 rows of 2,638 sites, 14,000 um2, inside a 0.27 um margin), which gives a 143 x 98.82 um outline of 14,131 um2. The outline goal is at most 14,550 um2.
+     - Sign-off's goals at both levels and ``make check-floorplan``, which rejects an outline over the goal and a die other than the settings' (run release-1.2).
+   * - Q2
+     - The south strip's room was counted on raw tracks at the wrong height. A 101.4 um partition leaves an 11.6 um strip, and after the rails, straps, the spine's spacing and the global router's 25% adjustment its busiest cut would need 95% of the tracks, M4 110% and M6 117%.
+     - serious
+     - A smaller core margin (1.08 to 0.27 um) gives most of the room inside the same outline, and only four rows (0.81 um) come from the strip, which is now 14.31 um tall. Width from the east margin was not taken.
+     - The top's global route at the new strip, which converged with no overflow, and the routed wires across the strip's busiest cut from ``scripts/cut_wires.py`` (473 wires at x = 144 um on 58% of the free tracks, against 479 at x = 157 um on 56% in release 1.1), in the run record of release 1.2.
+   * - Q3
+     - Sign-off's lock item compares the project's limit files with the locked ones, and the commits of release 1.0 and 1.1 hold the 14,014 um2 outline goal, so beside today's lock their rebuilds end with a lock failure.
+     - serious
+     - Each release is judged against the limit files of its own commit. The README says how to rebuild each and that, beside today's lock, the lock item reports that one file.
+     - The README's release sections.
+   * - Q4
+     - The top put the lower row of statistics macros at the partitions' south edge, so a taller partition would drop banks 0 and 1 and shrink the band of clock, reset and scan pins below them.
+     - minor
+     - The lower row stands at 15.12 um from the settings, as in release 1.1, and the west pins are placed from the top's pin map.
+     - ``make check-pin-map`` on the top's final layout (the 118 west pins as in release 1.1) and the top's floorplan log of the bank places (run release-1.2).
+   * - Q5
+     - The partition's pins were placed afresh after its first global placement, and the top places each block pin over its partition's pin, so a new outline would move the block's pins under the abutting MAC/parser and packet engine.
+     - minor
+     - The partition's pins are placed from a pin map written from release 1.1's layout, at their offsets along their edges, so the block's pins stay.
+     - ``make check-pin-map`` on both final layouts (694 and 2,394 pins, no difference), ``make check-pin-map-placed`` in CI, and four bad layouts rejected in ``make check-bad-inputs`` (run release-1.2).
+   * - Q6
+     - The CI floorplan check held a 143 x 98 um die, the spine's rows were fixed heights in the strip, and the partition's supply feed points were a committed list that stopped at y = 93.8 um, so a taller core's top straps would get no feed.
+     - minor
+     - The floorplan check takes the die from the settings and the goal from the limits, the spine's rows stand at fixed depths below the partitions, and the flow writes the feed points from the partition's floorplan.
+     - The CI floorplan check, which rejects release 1.1's 143 x 98 um die and an outline over the goal, and sign-off's IR item on the new layout, fed up to y = 97.98 um (run release-1.2).

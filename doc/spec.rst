@@ -219,16 +219,21 @@ The block's slot in the chip floorplan was fixed before the memory release and d
 ===============================  ==============================================================
 item                             size
 ===============================  ==============================================================
-partition standard cells         27,000 instances x 0.17 um2 (with scan) = 4,590 um2 planned; 26,078 placed cells and 4,277 um2 measured (run pgv_port-area-1)
+partition standard cells         27,000 instances x 0.17 um2 (with scan) = 4,590 um2 planned; 28,179 routed cells and 4,487 um2 measured (run release-1.1)
+partition taps                   about 42 um2
 partition macros                 4 x 702 um2 = 2,809 um2
-partition at 53% utilization     (4,590 + 2,809) / 0.53 = 13,960 um2, placed as 143 x 98 um
+partition core at 52.5%          (4,487 + 42 + 2,809) / 0.525 = 13,977 um2 of rows
+partition core on the grid       364 rows of 2,638 sites (0.27 x 0.054 um) = 14,000 um2
+partition outline                core and a 0.27 um margin: 143 x 98.82 um = 14,131 um2 (goal at most 14,550 um2)
 partition row                    4 x 143 um + 3 channels x 6 um = 590 um
 west region                      90 um (eight macros in two rows of four, 4 x 16.72 um wide each row)
 east margin                      10 um
-block                            90 + 590 + 10 = 690 um by 1.87 + 98 + 15.13 = 115 um
+block                            90 + 590 + 10 = 690 um by 1.87 + 98.82 + 14.31 = 115 um
 ===============================  ==============================================================
 
-The west region holds the AHB slave, the crossing, the reset synchronizers, the clock entry, the four statistics banks with their eight macros and the verdict arbiter. The four partitions sit in one row east of it, 1.87 um below the block's north edge. That north strip has three rows of cells, which hold a port buffer for each RX port straight above its partition's pin, and the hold buffers of those nets. The channels between partitions are 6 um of routing with no cells. A south strip 15.1 um tall under the partitions holds the register slices of the configuration and statistics paths (one per partition span), the core clock spine, the reset pipeline and the scan enable tree. TX, verdict and scan wires cross it straight to the south pins.
+Utilization counts the core, which is whole rows of sites, not the die. Up to release 1.1 the partition was sized on its die, (4,590 + 2,809) / 0.53 = 13,960 um2 placed as 143 x 98 um, with a 1.08 um margin that left a core of 354 rows of 2,608 sites (13,461 um2), so the routed partition stood at 54.2% without the taps and 54.5% with them. The core is now sized for the measured cells at about 52.5%, which leaves half a point for the new layout. Its margin is one row on every side, which keeps the rows' rails, the taps and the M5 straps clear of the edge pins, so each pin reaches its first via on its own layer (the pins are 37 to 84 nm long). That margin alone gives 360 rows (13,846 um2, 53.0% with the taps). The other four rows come from the south strip, which the top's global route shows has room (run release-1.2). Width from the east margin would have moved three partitions and their block pins, so the width stays. Every pin of both levels stands where the layout of release 1.1 put it, because the MAC/parser and the packet engine abut the block's pins: the flow places them from pin maps written from that layout (``flow/pgv_port/pins.map`` and ``flow/ecru_pgv/pins.map``), and the west region keeps its macro rows and pin bands.
+
+The west region holds the AHB slave, the crossing, the reset synchronizers, the clock entry, the four statistics banks with their eight macros and the verdict arbiter. The four partitions sit in one row east of it, 1.87 um below the block's north edge. That north strip has three rows of cells, which hold a port buffer for each RX port straight above its partition's pin, and the hold buffers of those nets. The channels between partitions are 6 um of routing with no cells. A south strip 14.3 um tall under the partitions holds the register slices of the configuration and statistics paths (one per partition span), the core clock spine, the reset pipeline and the scan enable tree. TX, verdict and scan wires cross it straight to the south pins.
 
 Inside a partition, the two window macros stand at its west edge, mirrored so that their pins face east, and the two seed copies stand at its east edge in R0 with pins facing west (the RX copy north, the TX copy south). RX logic fills the north half of the centre and TX logic the south half, and verdict and statistics logic sit next to the south pins. A partition has about 190 RX pins on its north edge and about 500 pins on its south edge.
 

@@ -40,7 +40,7 @@ def turn_window(text):
 
 def move_rx_pin(text):
     def south(match):
-        return re.sub(r"\+ PLACED \( (-?\d+) (-?\d+) \)", r"+ PLACED ( \1 18 )", match.group(0))
+        return re.sub(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", r"+ \1 ( \2 18 )", match.group(0))
     return re.sub(r"- rx_data\[5\] \+ NET.*?;", south, text, count=1, flags=re.S)
 
 
