@@ -262,12 +262,93 @@ def print_hold_paths(groups, lengths, buffers, branched, total):
     print(f"chains that branch to several hold buffers: {branched}")
 
 
+SHIFT_ROWS = ("same clock net, RVT launch", "same clock net, LVT launch", "same clock net, SLVT launch",
+              "other clock net, RVT launch", "other clock net, LVT launch", "other clock net, SLVT launch",
+              "scan input ports", "other launching cells")
+
+
+def shift_links(instances, directions, ports, shift_buffers):
+    """Links that shift-only hold buffers serve, by the launch's clock net and threshold voltage"""
+    pins_of = bus_directions(directions)
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for name, (master, pins) in instances.items():
+        for pin, nets in pins.items():
+            for net in nets:
+                if pins_of[master].get(pin) == "OUTPUT":
+                    drivers[net] = (name, pin)
+                elif pins_of[master].get(pin) == "INPUT":
+                    loads[net].append((name, pin))
+
+    def single(name, direction):
+        master, pins = instances[name]
+        nets = [net for pin, found in pins.items() if pins_of[master].get(pin) == direction for net in found]
+        if len(nets) != 1:
+            fail(f"hold buffer {name} ({master}) has {len(nets)} {direction.lower()} nets, not one")
+        return nets[0]
+
+    def clock_net(name):
+        nets = instances[name][1].get("CLK", [])
+        if len(nets) != 1:
+            fail(f"scan flop {name} has no clock net")
+        return nets[0]
+
+    links = collections.Counter()
+    buffers = collections.Counter()
+    for head in sorted(shift_buffers):
+        net = single(head, "INPUT")
+        if drivers.get(net, (None,))[0] in shift_buffers:
+            continue
+
+        # The chain and the scan inputs at its end
+        chain = set()
+        captures = []
+        waiting = [head]
+        while waiting:
+            name = waiting.pop()
+            chain.add(name)
+            for load, pin in loads.get(single(name, "OUTPUT"), []):
+                if load in shift_buffers:
+                    waiting.append(load)
+                elif pin == "SI":
+                    captures.append(load)
+
+        # The launch: a scan flop, a scan input port through its own buffer, or another cell
+        if net in drivers:
+            launch, pin = drivers[net]
+            master = instances[launch][0]
+            if master.startswith("SDF") and pin == "QN":
+                vt = {"R": "RVT", "L": "LVT", "SL": "SLVT"}[master.rsplit("_", 1)[1]]
+                same = all(clock_net(capture) == clock_net(launch) for capture in captures)
+                row = f"{'same' if same else 'other'} clock net, {vt} launch"
+            elif prefix_class(launch) == "port buffers" and ports.get(single(launch, "INPUT")) == "INPUT":
+                row = "scan input ports"
+            else:
+                row = "other launching cells"
+        elif ports.get(net) == "INPUT":
+            row = "scan input ports"
+        else:
+            fail(f"shift-only hold buffer {head} is fed by {net}, which has no driver")
+        links[row] += len(captures)
+        buffers[row] += len(chain)
+    return links, buffers
+
+
+def print_shift_links(links, buffers):
+    print(f"{'shift-only hold buffers by link':34s} {'links':>8s} {'buffers':>8s}")
+    for label in SHIFT_ROWS:
+        print(f"{label:34s} {links[label]:8d} {buffers[label]:8d}")
+    print(f"{'all shift-only links':34s} {sum(links.values()):8d} {sum(buffers.values()):8d}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--def", dest="def_file", help="the same layout's DEF, for the rows' utilization")
     parser.add_argument("--hold-paths", action="store_true", help="also count hold buffers by what their chains lead to")
+    parser.add_argument("--shift-links", action="store_true",
+                        help="also count shift-only hold buffers by the launch of the scan link they serve")
     args = parser.parse_args()
 
     directions = pin_directions(args.lef)
@@ -313,6 +394,7 @@ def main():
 
     counts = collections.Counter()
     areas = collections.Counter()
+    shift_buffers = set()
     for name, (master, pins) in instances.items():
         label = prefix_class(name)
         if label is None or "_ASAP7_" not in master:
@@ -323,6 +405,8 @@ def main():
             label = "synthesized"
         elif label == "hold":
             label = "hold repair, shift-only paths" if shift_only(name, {name}) else "hold repair, functional paths"
+            if label == "hold repair, shift-only paths":
+                shift_buffers.add(name)
         counts[label] += 1
         areas[label] += sizes[master]
 
@@ -353,6 +437,12 @@ def main():
 
     if args.hold_paths:
         print_hold_paths(*hold_paths(instances, directions, ports, skipped))
+
+    if args.shift_links:
+        links, buffers = shift_links(instances, directions, ports, shift_buffers)
+        if sum(buffers.values()) != len(shift_buffers):
+            fail(f"the shift-only links hold {sum(buffers.values())} of {len(shift_buffers)} shift-only hold buffers")
+        print_shift_links(links, buffers)
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power class and hold path reports on good and bad inputs"""
+"""Power class, hold path and shift link reports on good and bad inputs"""
 
 import os
 import re
@@ -31,6 +31,23 @@ def top_power(partition_run):
 
 def hold_paths(netlist):
     return ["cell_classes.py", "--hold-paths", "--netlist", netlist, "--lef", LEF]
+
+
+def shift_links(netlist):
+    return ["cell_classes.py", "--shift-links", "--netlist", netlist, "--lef", LEF]
+
+
+# Copy the good partition netlist with the scan input's hold buffer fed by a net that nothing drives
+def unfed_shift_buffer(folder):
+    with open(PORT_NETLIST) as handle:
+        text = handle.read()
+    good = "hold12 (.A(net12),"
+    if good not in text:
+        raise SystemExit(f"class reports: {PORT_NETLIST} has no line with {good!r} to cut")
+    path = os.path.join(folder, "shift_links_unfed.v")
+    with open(path, "w") as handle:
+        handle.write(text.replace(good, "hold12 (.A(net99),"))
+    return path
 
 
 # Copy the good partition run with one file replaced, or removed when the replacement is None
@@ -75,6 +92,10 @@ def cases(folder):
          [r"output ports +1\n", r"partition input pins +2\n", r"all chains +3 +3\n"]),
         ("hold paths, a chain cut after its first buffer", hold_paths(os.path.join(HERE, "power_classes_bad_hold.v")), 1,
          [r"FAIL hold10 drives net9, which has no load"]),
+        ("shift links, the partition", shift_links(PORT_NETLIST), 0,
+         [r"scan input ports +1 +1\n", r"same clock net, LVT launch +0 +0\n", r"all shift-only links +1 +1\n"]),
+        ("shift links, a shift-only buffer that nothing feeds", shift_links(unfed_shift_buffer(folder)), 1,
+         [r"FAIL shift-only hold buffer hold12 is fed by net99, which has no driver"]),
     ]
 
 
