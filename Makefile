@@ -278,7 +278,7 @@ check-north-strip: gds-ecru_pgv
 CLASS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 cell-classes: gds-pgv_port gds-ecru_pgv
 	@echo "pgv_port, $(PORT_BUILD)/final.v"
-	@$(PYTHON) scripts/cell_classes.py --netlist $(PORT_BUILD)/final.v --def $(PORT_BUILD)/final.def $(addprefix --lef ,$(CLASS_LEFS))
+	@$(PYTHON) scripts/cell_classes.py --netlist $(PORT_BUILD)/final.v --def $(PORT_BUILD)/final.def $(addprefix --lef ,$(CLASS_LEFS)) --shift-links
 	@echo "ecru_pgv, $(BUILD)/ecru_pgv/5_final.v"
 	@$(PYTHON) scripts/cell_classes.py --netlist $(BUILD)/ecru_pgv/5_final.v --def $(BUILD)/ecru_pgv/5_final.def $(addprefix --lef ,$(CLASS_LEFS) $(PORT_BUILD)/abstract/pgv_port.lef)
 

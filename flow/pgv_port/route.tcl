@@ -21,7 +21,20 @@ flow_note "global route: worst slack [format %.1f [sta::worst_slack -max]] ps, h
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold: every path to the tree stage's margin, then functional paths to the global routes' margin. Scan links keep
+# the smaller one: most of release 1.1's shift-only buffers sat on links within one clock leaf that met hold by 9 to
+# 17 ps, under the margin that stands for the detailed route's loss on functional paths. The exception only scopes
+# the repair, and is taken off at once.
+repair_hold $hold_margin
+set scan_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] eq "SI"} { lappend scan_inputs $pin }
+}
+set_false_path -hold -to $scan_inputs
 repair_hold $route_hold_margin
+unset_path_exceptions -hold -to $scan_inputs
+flow_note "hold repaired to $route_hold_margin ps on functional paths and $hold_margin ps on [llength $scan_inputs] scan inputs"
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_repaired.rpt -verbose
