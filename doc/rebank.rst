@@ -36,9 +36,9 @@ A window-state word is 128 bits at one address. ``u_window_lo`` holds bits 63:0 
 Final layouts
 =============
 
-The final DEFs of runs ecru_pgv-route-4 (the top) and pgv_port-route-6 (the partition), read by ``make integration-figures``, hold 8 fakeram_256x64 at the top and 4 in each of the 4 partitions, 24 in all, and no fakeram_256x128.
+The final DEFs of runs ecru_pgv-route-6 (the top) and pgv_port-route-8 (the partition) hold 8 fakeram_256x64 at the top and 4 in each of the 4 partitions, 24 in all, and no fakeram_256x128, counted from the placed instances of each DEF.
 
-Two 256x64 macros take the same area as one 256x128, so the slot and the partition outline kept their size. A partition has four macros of 42 um height in place of three, placed as two columns of two: the window macros at its west edge, mirrored so that their pins face east, and the seed copies at its east edge. This leaves the centre of the partition, where the RX pins run north to south, free of macros. At the top, each statistics bank's pair faces a channel between its two macros, where the bank's logic sits.
+Two 256x64 macros take the same area as one 256x128, so the rebank left the slot and the partition outline at their planned size. Release 1.2 later grew the partition's outline at its south edge to 143 x 98.82 um for a larger core, and the macros keep the arrangement below, moved to the core's new one-row margin. A partition has four macros of 42 um height in place of three, placed as two columns of two: the window macros at its west edge, mirrored so that their pins face east, and the seed copies at its east edge. This leaves the centre of the partition, where the RX pins run north to south, free of macros. At the top, each statistics bank's pair faces a channel between its two macros, where the bank's logic sits.
 
 Since release 1.0 each macro is clocked through a clock gate in its wrapper that opens only in a cycle that accesses the macro, and in scan shift, which leaves the connections, bits and read latency above as they were.
 
