@@ -12,7 +12,7 @@ EDGES = ("north", "south", "west", "east")
 MACROS = ("fakeram_256x64", "fakeram_256x128")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 PARTITION = "pgv_port"
 
 
