@@ -29,3 +29,7 @@ pgv_port-route-6,pgv_port,sign-off,21.5,0,11.3,0,0,4487,28179
 ecru_pgv-route-4,ecru_pgv,sign-off,47.6,0,9.2,0,0,3889,22959
 release-1.1,pgv_port,sign-off,21.5,0,11.3,0,0,4487,28179
 release-1.1,ecru_pgv,sign-off,47.6,0,9.2,0,0,3889,22959
+pgv_port-route-7,pgv_port,sign-off,20.0,0,10.5,0,0,4497,28331
+ecru_pgv-route-5,ecru_pgv,sign-off,26.9,0,8.7,0,0,3875,22876
+pgv_port-route-8,pgv_port,sign-off,17.7,0,7.5,0,0,4469,27843
+ecru_pgv-route-6,ecru_pgv,sign-off,40.9,0,8.1,0,0,3871,22681

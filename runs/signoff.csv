@@ -6,19 +6,19 @@ ecru_pgv,bench_rx_beat_pct,100
 ecru_pgv,bench_rx_latency_cycles,8
 ecru_pgv,bench_tx_beat_pct,100
 ecru_pgv,bench_tx_first_beat_cycles,10
-ecru_pgv,cell_area_um2,3888.65
+ecru_pgv,cell_area_um2,3871.05
 ecru_pgv,core_area_um2,78304.8
 ecru_pgv,die_area_um2,79350
 ecru_pgv,excepted_endpoints,1512
 ecru_pgv,exceptions,5
-ecru_pgv,hold_slack_ns,0.009227
+ecru_pgv,hold_slack_ns,0.008133
 ecru_pgv,max_delays_ns,0.941
 ecru_pgv,period_ns,0.941
-ecru_pgv,power_mw,105.273
-ecru_pgv,setup_slack_ns,0.047594
-ecru_pgv,synth_cells,15731
+ecru_pgv,power_mw,105.849
+ecru_pgv,setup_slack_ns,0.040905
+ecru_pgv,synth_cells,15693
 ecru_pgv,timed_endpoints,32742
-ecru_pgv,wire_length_um,291909
+ecru_pgv,wire_length_um,303578
 pgv_port,bench_cfg_write_cost_cycles,1
 pgv_port,bench_poll_absorbed_reads,18
 pgv_port,bench_poll_cost_cycles,2
@@ -26,16 +26,16 @@ pgv_port,bench_rx_beat_pct,100
 pgv_port,bench_rx_latency_cycles,8
 pgv_port,bench_tx_beat_pct,100
 pgv_port,bench_tx_first_beat_cycles,10
-pgv_port,cell_area_um2,4486.89
-pgv_port,core_area_um2,13460.7
-pgv_port,die_area_um2,14014
+pgv_port,cell_area_um2,4468.9
+pgv_port,core_area_um2,14000.2
+pgv_port,die_area_um2,14131.3
 pgv_port,excepted_endpoints,0
 pgv_port,exceptions,1
-pgv_port,hold_slack_ns,0.011298
+pgv_port,hold_slack_ns,0.007509
 pgv_port,period_ns,0.941
-pgv_port,power_mw,19.0448
-pgv_port,setup_slack_ns,0.021526
+pgv_port,power_mw,19.1147
+pgv_port,setup_slack_ns,0.017718
 pgv_port,synth_cells,24419
 pgv_port,timed_endpoints,23534
-pgv_port,utilization_pct,54.201
-pgv_port,wire_length_um,163123
+pgv_port,utilization_pct,51.984
+pgv_port,wire_length_um,165321
