@@ -261,20 +261,20 @@ The partition's port budgets follow from the top's budgets and the top's own wir
 
 The clock spine delivers the same arrival to the four partitions' clock pins, and the top's own core registers are balanced to the partitions' internal latency, so the mean arrival that the port budgets count from is the arrival at the partitions' port registers.
 
-The two levels share only the first two stages of the spine's trunk, and each has about 600 ps of clock path of its own at SS. The 5% derates on those paths take 30 to 40 ps from every path between the levels, for setup and for hold at once, which no balance of the two trees can give back. The partition's layout flow therefore repairs its engine inputs against 505 ps in place of 465 ps. For hold, it takes each group of inputs at the least room that the top's layout leaves at the partition's pins at either corner: the earliest data arrival at the pin, less the latest clock arrival at the partition's clock pin and the partition's own tree to its mean register. Release 1.0's top left -30.1 ps for the RX inputs, -30.2 ps for the engine inputs and -3.0 ps for the slice inputs, so the flow repairs them against -30, -30 and -3 ps. The room counts no credit for the clock path that both trees share (about 5 ps) nor the early derate on the partition's own reference register (about 7 ps at FF), which stand as the margin. The top's final stage reports the room again on each layout. The two ready inputs (``txp_ready``, ``vrd_ready``) are repaired against 540 ps, because the top counts its budgets from its own registers, which the tree clocks up to 30 ps after the partitions', and at 505 ps they missed setup by up to 18 ps in the block's timing views. Its sign-off run and its timing views use the budgets above. At the top, the count of delay buffers ahead of the top tree is settled on the extracted wires, by the worst of four slacks: setup into and out of the partitions at SS, and hold into and out of them at FF.
+The two levels share only the first two stages of the spine's trunk, and each has about 600 ps of clock path of its own at SS. The 5% derates on those paths take 30 to 40 ps from every path between the levels, for setup and for hold at once, which no balance of the two trees can give back. The partition's layout flow therefore repairs its engine inputs against 505 ps in place of 465 ps. For hold, it takes each group of inputs at the least room that the top's layout leaves at the partition's pins at either corner: the earliest data arrival at the pin, less the latest clock arrival at the partition's clock pin and the partition's own tree to its mean register. Release 1.0's top left -30.1 ps for the RX inputs, -30.2 ps for the engine inputs and -3.0 ps for the slice inputs, so the flow repairs them against -30, -30 and -3 ps. The room counts no credit for the clock path that both trees share (about 5 ps) nor the early derate on the partition's own reference register (about 7 ps at FF), which stand as the margin. The top's final stage reports the room again on each layout. In release 1.2 it reads -36.7 ps for the RX inputs, -38.0 ps for the engine inputs and +2.9 ps for the slice inputs, within that margin of the budgets that the partition repairs against, and flat timing across both levels meets hold by 7.3 ps. The two ready inputs (``txp_ready``, ``vrd_ready``) are repaired against 540 ps, because the top counts its budgets from its own registers, which the tree clocks up to 30 ps after the partitions', and at 505 ps they missed setup by up to 18 ps in the block's timing views. Its sign-off run and its timing views use the budgets above. At the top, the count of delay buffers ahead of the top tree is settled on the extracted wires, by the worst of four slacks: setup into and out of the partitions at SS, and hold into and out of them at FF.
 
 RTL freeze
 ==========
 
 The RTL is frozen. Up to release 1.0 its last change was the partition's area reduction (run pgv_port-area-1), and the layout and sign-off runs since (pgv_port-route-3 to route-5, ecru_pgv-route-1 to route-3 and release-1.0) closed their misses in the constraints, the layout scripts and an ECO stage on the routed top, without one. A later change to the RTL needs a reason from a report, a review or a failing test, and is taken through both levels' whole sign-off runs again.
 
-One change followed release 1.0. The power report of release 1.0 by class (run release-1.0-classes) showed each SRAM's clock pin drawing 2.86 mW on every core clock edge, 68.6 of the block's 170.4 mW, while the workload enables each macro in only 6% to 8% of its cycles. The SRAM wrapper now gates its macro's clock on the access (Memories, above). Both levels went through their whole sign-off runs again in release-1.1. The outline of each level is a goal of its limits: at most 14,014 um2 for the partition and 79,350 um2 for the block.
+One change followed release 1.0. The power report of release 1.0 by class (run release-1.0-classes) showed each SRAM's clock pin drawing 2.86 mW on every core clock edge, 68.6 of the block's 170.4 mW, while the workload enables each macro in only 6% to 8% of its cycles. The SRAM wrapper now gates its macro's clock on the access (Memories, above). Both levels went through their whole sign-off runs again in release-1.1. Release 1.2 changed no RTL: it gave the partition the core that its cells need (Floorplan, above) and repaired hold on the scan links to a smaller margin. The outline of each level is a goal of its limits: at most 14,550 um2 for the partition and 79,350 um2 for the block.
 
-==============  ========================  ============  =============  ==============================================
-level           standard cells            macros        outline        utilization
-==============  ========================  ============  =============  ==============================================
-pgv_port        28,179 cells, 4,487 um2   4 x 702 um2   143 x 98 um    53.1% placed, 54.5% routed (release-1.1)
-ecru_pgv, own   22,959 cells, 3,889 um2   8 x 702 um2   690 x 115 um   31.4% of its own rows (release-1.1)
-==============  ========================  ============  =============  ==============================================
+==============  ========================  ============  ===============  ==============================================
+level           standard cells            macros        outline          utilization
+==============  ========================  ============  ===============  ==============================================
+pgv_port        27,843 cells, 4,469 um2   4 x 702 um2   143 x 98.82 um   52.0% routed, 52.3% with taps (release-1.2)
+ecru_pgv, own   22,681 cells, 3,871 um2   8 x 702 um2   690 x 115 um     32.5% of its own rows (release-1.2)
+==============  ========================  ============  ===============  ==============================================
 
-At 53% the partition's standard cells and macros need (4,487 + 2,809) / 0.53 = 13,766 um2, which at 143 um wide is 96.3 um tall, within the fixed 143 x 98 um outline. Its core is 13,461 um2, so the routed partition stands at 54.2% of it without the taps and 54.5% with them, an open item of release 1.1. The block's slot of 690 x 115 um is 6.0 to 1.
+The partition's core is 14,000 um2, and its cells, taps and macros take (4,469 + 43 + 2,809) / 14,000 = 52.3% of it. The block's slot of 690 x 115 um is 6.0 to 1.
