@@ -142,7 +142,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The south strip's room was counted on raw tracks at the wrong height. A 101.4 um partition leaves an 11.6 um strip, and after the rails, straps, the spine's spacing and the global router's 25% adjustment its busiest cut would need 95% of the tracks, M4 110% and M6 117%.
      - serious
      - A smaller core margin (1.08 to 0.27 um) gives most of the room inside the same outline, and only four rows (0.81 um) come from the strip, which is now 14.31 um tall. Width from the east margin was not taken.
-     - The top's global route at the new strip, which converged with no overflow, and the routed wires across the strip's busiest cut from ``scripts/cut_wires.py`` (473 wires at x = 144 um on 58% of the free tracks, against 479 at x = 157 um on 56% in release 1.1), in the run record of release 1.2.
+     - The top's global route at the new strip, which converged with no edge short of tracks but took part of the detailed route's reserve on 169 horizontal edges (15 in release 1.1), a clean detailed route, and the routed wires across the strip's busiest cut from ``scripts/cut_wires.py`` (498 wires at x = 165 um on 61% of the free tracks, against 479 at x = 157 um on 56% in release 1.1), in the records of ecru_pgv-route-5 and release-1.2.
    * - Q3
      - Sign-off's lock item compares the project's limit files with the locked ones, and the commits of release 1.0 and 1.1 hold the 14,014 um2 outline goal, so beside today's lock their rebuilds end with a lock failure.
      - serious
