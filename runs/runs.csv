@@ -33,3 +33,5 @@ pgv_port-route-7,pgv_port,sign-off,20.0,0,10.5,0,0,4497,28331
 ecru_pgv-route-5,ecru_pgv,sign-off,26.9,0,8.7,0,0,3875,22876
 pgv_port-route-8,pgv_port,sign-off,17.7,0,7.5,0,0,4469,27843
 ecru_pgv-route-6,ecru_pgv,sign-off,40.9,0,8.1,0,0,3871,22681
+release-1.2,pgv_port,sign-off,17.7,0,7.5,0,0,4469,27843
+release-1.2,ecru_pgv,sign-off,40.9,0,8.1,0,0,3871,22681
