@@ -98,9 +98,13 @@ Own checks
     flat: pass func slow: setup 12.5 ps at u_port0/u_ver_lanes.g_stage[2].words_q[63]$_DFF_P_/D, hold 21.1 ps ...
     flat: pass func fast: setup 227.8 ps at scan_out[6], hold 7.3 ps at u_port0/u_front.port_error$_DFF_P_/SI
     flat timing: no negative slack
-    [eqcheck] Verdict: EQUIVALENT (exit 0) ... (the partition's final netlist against the RTL)
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1) ... bad input rejected: 1 passed, 0 failed
+    equivalence of build/pgv_port/final.v with the RTL of pgv_port
+    bad input: u_front.txp_csum[0] and [10] take each other's next state (_13789_, _13857_)
+    bad input rejected: 1 passed, 0 failed
     signoff: every part passed
+
+The equivalence check passed the final netlist and failed the bad copy; its own verdict lines are in the tools'
+log excerpts.
 
 Hand-off
 --------
