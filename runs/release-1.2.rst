@@ -134,6 +134,9 @@ Two causes, both listed as misses in the README:
   the top's port buffers from being replaced by repair would restore a small pin; that change was not made in this
   release.
 * At SS only, the partition's view gives the four ``txp_ready`` pins a hold constraint that reads 6.0 to 6.1 ps
-  pessimistic against flat timing (release 1.1: within 0.3 ps). The cause was not found.
+  pessimistic against flat timing (release 1.1: within 0.3 ps). The cause was not found. A timing session on the
+  partition alone at SS, as its view is written, shows that the worst hold path from ``txp_ready`` now ends at
+  ``u_tx_csum.total[2]``, a register clocked behind a BUFx2 tree stage, and asks 107.7 ps of hold at the pin, where
+  release 1.1's ended at ``u_front.txd_ready_q`` and asked 101.8 ps.
 
 Every other port read back within 6 ps at every corner.
