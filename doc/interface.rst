@@ -134,6 +134,8 @@ While its fabric reset is asserted, the slave drives ``hreadyout`` low and takes
 Register map
 ------------
 
+The map below is the block's from release 1.3, which adds the ``STATS_CLEAR`` alias, a read that returns a counter and clears it in one step. A block of release 1.2 answers ERROR to every access from 0xC000 up, so no access of release 1.2 changes meaning.
+
 ================================  ======  ====================================================
 address                           access  register
 ================================  ======  ====================================================
@@ -144,11 +146,18 @@ address                           access  register
 0x2004 + 0x800p + 8c              WO      SEED(p, c) high word: writes seed {data, SEED_LOW}
 0x4000 + 0x400p + 4c              WO      WINDOW(p, c): sets the edge to the data, empties both ranges
 0x8000 + 0x1000p + 16c + 4w       RO      STATS(p, c) word w, w = 0 to 3
+0xC000 + 0x1000p + 16c + 4w       RO      STATS_CLEAR(p, c) word w, w = 0 to 3, reads and clears the counter
 ================================  ======  ====================================================
 
 Here ``p`` is the port (0 to 3) and ``c`` the connection (0 to 255). ``core_ready`` is high when the core side is out of reset and its memories are clear, as seen through the crossing. ``busy`` is high while a request to the core is in flight. ``SEED_LOW`` and the low word of every ``SEED`` address write the same register, and a fabric reset clears it.
 
 A write of a ``SEED`` high word or of a ``WINDOW`` register completes (``hreadyout`` high) when the core side has taken the request, which is a few cycles of each clock. A read of ``STATS`` word 0 copies all 128 bits of the counter into a holding register in one bank slot and returns bits 31:0. Words 1 to 3 return bits 63:32, 95:64 and 127:96 of the holding register, whichever counter word 0 last read. They need no core side, so they answer OKAY while ``core_ready`` is low, and a fabric reset clears the holding register. The read of word 0 completes when the data has come back from the core side.
+
+A read of ``STATS_CLEAR`` word 0 reads the counter as a read of ``STATS`` word 0 does and, in the same bank slot, writes zero to it. It copies all 128 bits into the alias's own holding register, returns bits 31:0 and completes when the data has come back from the core side. Words 1 to 3 return bits 63:32, 95:64 and 127:96 of the alias's holding register. Like the ``STATS`` words they need no core side, so they answer OKAY while ``core_ready`` is low, and a fabric reset clears the register. Every record of the connection is counted exactly once, either in the value that word 0 returns or in the counter afterwards, so software that polls with ``STATS_CLEAR`` keeps no earlier values and handles no wrap of its own. A clear costs the same bank slot as a read, so polling with it costs RX beats exactly as polling with ``STATS`` does.
+
+The two holding registers are separate. A plain ``STATS`` read between a clear's word 0 and its word 3 (a debugger's, say) returns correct data and leaves the alias's holding register unchanged, and a ``STATS_CLEAR`` read leaves the ``STATS`` holding register unchanged. The slave answers ERROR, and clears nothing, to a write of the alias, an ``hsize`` other than 2, an address that is not word-aligned, and a read of word 0 while ``core_ready`` is low.
+
+The block has one alias holding register, so one agent must own ``STATS_CLEAR``. Another agent's word 0 between your word 0 and your word 3 replaces the value that you have not yet read, so bits 127:32 of the counts that your clear took are lost.
 
 Counter fields
 --------------
@@ -178,6 +187,10 @@ window write against a write-back                           the configuration wr
 AHB read of a counter under traffic                         the 128 bits are one snapshot, taken between the read's address phase and its completion; it includes every record whose verdict left 64 or more core cycles before the address phase
 back-to-back segments of one connection                     each segment is classified against the state that every earlier segment left, at any spacing the RX rules allow
 records of one connection in consecutive cycles             every record is counted once, in order
+records of a connection just before and just after a clear  every record is counted once, either in the value that the clear returns or in the counter after it, and the value is a snapshot as for a read
+``STATS`` read between a clear's word 0 and its word 3      both return correct data, and the alias's holding register keeps the cleared value
+two clears of one connection                                the second returns exactly the records that arrived after the first
+clear request crossing to the core                          it is sent as op 3, a read, and never reaches a partition's ``cfg_op``
 two requests to the core                                    the slave holds the second in wait states until the first is taken; requests to one port are applied in AHB order
 ==========================================================  =============================================================================
 
@@ -189,8 +202,8 @@ Each reset must be held low for at least 32 ns (16 fabric_clk periods), with bot
 =====================  =========================================================================================
 reset                  effect
 =====================  =========================================================================================
-core_rst_n alone       Clears every core-side register and, after the release, every memory (seeds zero, windows with edge 0 and empty ranges, counters zero), which takes 256 cycles. Traffic in flight is lost: no verdict or payload beat of it leaves after the reset. The crossing's fabric half sees the core reset and ends a transfer waiting on the core with ERROR; a write that ends so may or may not have taken effect, and the clearing erases it. Later accesses that need the core get ERROR until ``STATUS.core_ready`` is high. Fabric-side registers keep their values.
-fabric_rst_n alone     Clears the AHB slave and ``SEED_LOW``. The slave still takes transfers at the first three fabric_clk edges after ``fabric_rst_n`` falls, and a data phase cut by the reset ends with OKAY after the release. Core traffic, seeds, windows and counters are untouched. A request in flight to the core either completes there or is never applied, and no request is applied twice or invented. A counter read in flight is dropped.
+core_rst_n alone       Clears every core-side register and, after the release, every memory (seeds zero, windows with edge 0 and empty ranges, counters zero), which takes 256 cycles. Traffic in flight is lost: no verdict or payload beat of it leaves after the reset. The crossing's fabric half sees the core reset and ends a transfer waiting on the core with ERROR; a write that ends so may or may not have taken effect, and the clearing erases it. Later accesses that need the core get ERROR until ``STATUS.core_ready`` is high. Fabric-side registers keep their values. A ``STATS_CLEAR`` word 0 that the reset catches before the core side has taken it, or while its data is on the way back, ends with ERROR, or with OKAY and the counter's value if the data crossed first, and the counter is zero after the clearing in either case. A reset between a clear's word 0 and its word 3 leaves words 1 to 3 answering OKAY with the held value, because the alias's holding register is on the fabric side.
+fabric_rst_n alone     Clears the AHB slave and ``SEED_LOW``. The slave still takes transfers at the first three fabric_clk edges after ``fabric_rst_n`` falls, and a data phase cut by the reset ends with OKAY after the release. Core traffic, seeds, windows and counters are untouched. A request in flight to the core either completes there or is never applied, and no request is applied twice or invented. A counter read in flight is dropped. A ``STATS_CLEAR`` word 0 that the reset cuts before the core side has taken it is never applied, and the counter keeps its counts. Once the core side has taken it, the counter is cleared and the value is dropped with the response, so those counts are lost. A reset between a clear's word 0 and its word 3 clears the alias's holding register, so words 1 to 3 then read zero and bits 127:32 of the cleared value are lost.
 both                   Both of the above.
 =====================  =========================================================================================
 
