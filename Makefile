@@ -39,6 +39,10 @@ PORT_SDC := constraints/pgv_port.func.sdc
 PORT_SOURCES := $(PORT_BUILD)/supply_sources.toml
 PORT_SETUP := flow/common.tcl tools/layout_hooks.tcl flow/pgv_port/setup.tcl flow/pgv_port/settings.tcl $(wildcard constraints/pgv_port.*.sdc)
 
+# Release 1.3's patched sources, made by eco-sources
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
 # Top level's synthesized netlist, made by tools/ecru_pgv.mk
 TOP_EARLY_INPUT ?= $(BUILD)/ecru_pgv/synth.v
 
@@ -58,6 +62,7 @@ all: gds-pgv_port gds-ecru_pgv
 
 include tools/flow.mk
 -include tools/ecru_pgv.mk
+-include tools/ecru_pgv_eco.mk
 -include tools/sim.mk
 -include tools/handoff.mk
 -include tools/docs.mk
@@ -113,9 +118,6 @@ check-channels:
 	@$(PYTHON) scripts/check_channels.py --def $(or $(TOP_LATEST_DEF),$(BUILD)/ecru_pgv/1_floorplan.def) --lef $(PORT_VIEWS)/pgv_port.lef
 
 # Release 1.3's sources: the frozen RTL, bench and model copied into the build folder, with the patches of eco/ applied
-ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
 .PHONY: eco-sources
 
 eco-sources: $(ECO_SRC)/applied
