@@ -67,6 +67,7 @@ include tools/flow.mk
 -include tools/handoff.mk
 -include tools/docs.mk
 
+.PHONY: check-release-layouts own-checks-eco signoff-ecru_pgv_eco
 .PHONY: check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
 
 # Withdrawn macro shape in both levels' synthesized netlists
@@ -268,13 +269,20 @@ check-gds: $(MACRO_STAMP) scripts/merge_gds.py
 SIGNOFF_ARGS ?=
 run_partition_signoff = signoff run signoff/pgv_port.toml -j $(THREADS) -D port_build=$(PORT_BUILD) --out $(BUILD)/signoff/pgv_port $(SIGNOFF_ARGS)
 run_top_signoff = signoff run signoff/ecru_pgv.toml -j $(THREADS) --out $(BUILD)/signoff/ecru_pgv $(SIGNOFF_ARGS)
+run_eco_signoff = signoff run signoff/ecru_pgv_eco.toml -j $(THREADS) --out $(BUILD)/signoff/ecru_pgv_eco $(SIGNOFF_ARGS)
 
-signoff: gds-pgv_port gds-ecru_pgv
+# Release 1.3 rebuilds release 1.2's layouts, applies the ECO to the top and signs off all three configurations
+signoff: gds-pgv_port gds-ecru_pgv gds-ecru_pgv_eco
 	@failed=""; \
 	$(run_partition_signoff) || failed="$$failed pgv_port"; \
 	$(run_top_signoff) || failed="$$failed ecru_pgv"; \
+	$(run_eco_signoff) || failed="$$failed ecru_pgv_eco"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every part passed"
+
+signoff-ecru_pgv_eco: gds-ecru_pgv_eco | signoff-pgv_port
+	@$(run_eco_signoff)
 
 signoff-pgv_port: gds-pgv_port
 	@$(run_partition_signoff)
@@ -287,6 +295,23 @@ signoff-ecru_pgv: gds-ecru_pgv | signoff-pgv_port
 own-checks: gds-pgv_port gds-ecru_pgv
 	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-macro-clocks check-pin-map check-channels check-floorplan check-north-strip flat-timing \
 		equivalence-final-pgv_port equivalence-bad-input-pgv_port
+
+# Release 1.2's layouts, rebuilt, against the digests of that release's run, and the check's bad input
+check-release-layouts: gds-pgv_port gds-ecru_pgv
+	@$(PYTHON) scripts/check_digests.py --digests eco/release-1.2.sha256 --build $(BUILD)
+	@$(PYTHON) tests/checks/run_digest_inputs.py --digests eco/release-1.2.sha256 --build $(BUILD)
+
+# The own checks on the ECO's layout, as on release 1.2's
+own-checks-eco: gds-pgv_port gds-ecru_pgv_eco
+	@$(MAKE) --no-print-directory check-release-layouts xcheck-ecru_pgv_eco scan-shift-ecru_pgv_eco flat-timing-ecru_pgv_eco \
+		equivalence-ecru_pgv_eco equivalence-bad-input-ecru_pgv_eco
+	@$(PYTHON) scripts/check_shapes.py $(ECO_BUILD)/synth.v $(ECO_BUILD)/5_final.v
+	@$(PYTHON) scripts/check_slvt.py $(PORT_BUILD)/final.def $(ECO_BUILD)/5_final.def
+	@$(PYTHON) scripts/check_macro_clocks.py --netlist $(PORT_BUILD)/final.v --expect 4 --netlist $(ECO_BUILD)/5_final.v --expect 8 \
+		$(addprefix --lef ,$(CLASS_LEFS) $(PORT_VIEWS)/pgv_port.lef)
+	@$(PYTHON) scripts/pin_map.py check --def $(ECO_BUILD)/5_final.def --map flow/ecru_pgv/pins.map
+	@$(PYTHON) scripts/check_channels.py --def $(ECO_BUILD)/5_final.def --lef $(PORT_VIEWS)/pgv_port.lef
+	@$(PYTHON) scripts/check_north_strip.py --def $(ECO_BUILD)/5_final.def
 
 # The top's north strip holds the RX ports' buffers alone
 check-north-strip: gds-ecru_pgv
