@@ -8,7 +8,7 @@ ECO_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PORT_VIEWS)/pgv_port.lef
 ECO_TOP_RTL = $(filter-out %/pgv_port.sv,$(shell $(PYTHON) scripts/design_files.py $(ECO_DESIGN)))
 
 .PHONY: synth-ecru_pgv_eco eco-points patch-ecru_pgv_eco finish-ecru_pgv_eco gds-ecru_pgv_eco equivalence-ecru_pgv_eco \
-        equivalence-bad-input-ecru_pgv_eco
+        equivalence-bad-input-ecru_pgv_eco scan-shift-ecru_pgv_eco xcheck-ecru_pgv_eco flat-timing-ecru_pgv_eco
 
 # Synthesis of the patched top, as the released top was synthesized
 synth-ecru_pgv_eco: $(ECO_BUILD)/synth.v
@@ -107,3 +107,34 @@ equivalence-bad-input-ecru_pgv_eco: $(TOP_BUILD)/5_final.odb $(ECO_SRC)/applied
 	@status=$$(cat $(BUILD)/tests/equivalence_eco/exit_status); \
 	if [ "$$status" = 1 ]; then echo "equivalence: release 1.2's netlist against the patched RTL was rejected, as it must be"; \
 	else echo "equivalence: release 1.2's netlist against the patched RTL ended with exit $$status, not 1"; exit 1; fi
+
+# Own checks on the ECO's layout, as on release 1.2's: the scan shift through every chain of the ECO netlist with
+# the chain lengths that the ECO stage counted, the four-state reset check on the patched RTL, flat timing
+scan-shift-ecru_pgv_eco: $(ECO_BUILD)/5_final.odb
+	@$(call scan_shift,ecru_pgv_eco,patch,1_patch,8,core_clk fabric_clk,--stub-from $(BUILD)/pgv_port/2_gpl.v)
+
+xcheck-ecru_pgv_eco: $(ECO_SRC)/applied $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(ECO_DESIGN) XCHECK_TOP_RTL=$(ECO_SRC)/rtl/ecru_pgv.sv \
+		XCHECK_BUILD=$(CHECKS_BUILD)/xcheck_eco
+
+ECO_FLAT_BUILD := $(ECO_BUILD)/flat
+
+flat-timing-ecru_pgv_eco: $(ECO_BUILD)/5_final.odb $(PORT_BUILD)/final.odb
+	@mkdir -p $(ECO_FLAT_BUILD)
+	@echo "flat timing of the ECO top with four pgv_port copies, in $(FLAT_MODES) at $(FLAT_CORNERS)"
+	@for level in ecru_pgv pgv_port; do \
+		if [ $$level = ecru_pgv ]; then db=$(ECO_BUILD)/5_final.odb; else db=$(PORT_BUILD)/final.odb; fi; \
+		SPEF_DB=$$db SPEF_OUT=$(ECO_FLAT_BUILD)/$$level.spef PORT_LEF=$(PORT_VIEWS)/pgv_port.lef \
+		PORT_LIB=$(PORT_VIEWS)/pgv_port_SS.lib PLATFORM_DIR=$(PLATFORM_DIR) MACRO_DIR=$(MACRO_DIR) SLOW_LIBS="$(SLOW_LIBS)" \
+		laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(ECO_FLAT_BUILD)/spef_$$level.log flow/ecru_pgv/flat_spef.tcl \
+		> $(ECO_FLAT_BUILD)/spef_$$level.out 2>&1 || { tail -20 $(ECO_FLAT_BUILD)/spef_$$level.out; echo "flat timing: wires of $$level failed"; exit 1; }; \
+		grep -h "^flat:" $(ECO_FLAT_BUILD)/spef_$$level.out; \
+	done
+	@failed=0; for mode in $(FLAT_MODES); do \
+		BLOCK_BUILD=$(ECO_BUILD) PORT_BUILD=$(PORT_BUILD) FLAT_BUILD=$(ECO_FLAT_BUILD) FLAT_MODE=$$mode FLAT_CORNERS="$(FLAT_CORNERS)" \
+		PLATFORM_DIR=$(PLATFORM_DIR) MACRO_DIR=$(MACRO_DIR) SLOW_LIBS="$(SLOW_LIBS)" \
+		laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(ECO_FLAT_BUILD)/$$mode.log flow/ecru_pgv/flat_timing.tcl \
+		> $(ECO_FLAT_BUILD)/$$mode.out 2>&1; status=$$?; grep -h "^flat:" $(ECO_FLAT_BUILD)/$$mode.out; \
+		if [ $$status -ne 0 ]; then failed=1; grep -q "^flat: FAIL" $(ECO_FLAT_BUILD)/$$mode.out || tail -20 $(ECO_FLAT_BUILD)/$$mode.out; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat timing failed, see $(ECO_FLAT_BUILD)"; exit 1; fi; echo "flat timing: no negative slack"

@@ -15,17 +15,20 @@ KIT_CELL_MODELS = $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v)) $(KIT_CELL
 unit:
 	@SIMULATOR="$(FOUR_STATE_SIM)" bash scripts/unit_tests.sh
 
-# Reset check of the block in poppy; XCHECK_RTL names copies of RTL files to run in place of the originals
+# Reset check of the block in poppy; XCHECK_RTL names copies of RTL files to run in place of the originals, and
+# XCHECK_DESIGN another design file, such as release 1.3's patched one
 XCHECK_RTL ?=
-XCHECK_BUILD := $(CHECKS_BUILD)/xcheck$(if $(XCHECK_RTL),_replaced)
+XCHECK_DESIGN ?= design.json
+XCHECK_TOP_RTL ?= rtl/ecru_pgv.sv
+XCHECK_BUILD ?= $(CHECKS_BUILD)/xcheck$(if $(XCHECK_RTL),_replaced)
 
 xcheck:
 	@mkdir -p $(XCHECK_BUILD)
-	@$(PYTHON) scripts/xcheck.py files --design design.json $(addprefix --model ,$(sort $(wildcard sim/*.v))) \
+	@$(PYTHON) scripts/xcheck.py files --design $(XCHECK_DESIGN) $(addprefix --model ,$(sort $(wildcard sim/*.v))) \
 		--bench tests/checks/xcheck_tb.sv $(addprefix --replace ,$(XCHECK_RTL)) --out $(XCHECK_BUILD)/files.f
-	@echo "xcheck: poppy on ecru_pgv, log $(XCHECK_BUILD)/sim.log"
+	@echo "xcheck: poppy on ecru_pgv from $(XCHECK_DESIGN), log $(XCHECK_BUILD)/sim.log"
 	@timeout 300 $(FOUR_STATE_SIM) -f $(XCHECK_BUILD)/files.f --top xcheck_tb --seed 1 > $(XCHECK_BUILD)/sim.log 2>&1; \
-	$(PYTHON) scripts/xcheck.py judge --top-rtl rtl/ecru_pgv.sv --log $(XCHECK_BUILD)/sim.log --status $$?
+	$(PYTHON) scripts/xcheck.py judge --top-rtl $(XCHECK_TOP_RTL) --log $(XCHECK_BUILD)/sim.log --status $$?
 
 # Scan shift of a level's stitched netlist in poppy, with the kit's cell models read in place:
 # $(1) level, $(2) log of the stitch stage, $(3) stitch stage, $(4) chains, $(5) clocks, $(6) more options.
