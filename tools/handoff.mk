@@ -1,6 +1,13 @@
 # Tool command lines of the hand-off views and their read-back
 
 HANDOFF := $(BUILD)/handoff
+
+# Final top that the views describe; HANDOFF_TOP=$(BUILD)/ecru_pgv_eco/final points them at an ECO's files
+HANDOFF_TOP ?= $(TOP_BUILD)/5_final
+HANDOFF_TOP_ODB ?= $(HANDOFF_TOP).odb
+HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP).v
+HANDOFF_TOP_DEF ?= $(HANDOFF_TOP).def
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP).gds
 HANDOFF_TESTS := $(BUILD)/handoff_tests
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -34,15 +41,15 @@ handoff_session = \
 	grep -h "^handoff:\|^flat:\|^read-back:" $(or $(4),$(HANDOFF)/logs)/$(2).out
 
 # Merged GDS and final netlists, as the layout wrote them
-$(HANDOFF)/gds/ecru_pgv.gds: $(TOP_BUILD)/5_final.gds
+$(HANDOFF)/gds/ecru_pgv.gds: $(HANDOFF_TOP_GDS)
 	@mkdir -p $(dir $@)
 	@cp $< $@
 	@echo "handoff: copied $< to $@"
 
-$(HANDOFF)/netlist/ecru_pgv.v: $(TOP_BUILD)/5_final.odb
+$(HANDOFF)/netlist/ecru_pgv.v: $(HANDOFF_TOP_ODB)
 	@mkdir -p $(dir $@)
-	@cp $(TOP_BUILD)/5_final.v $@
-	@echo "handoff: copied $(TOP_BUILD)/5_final.v to $@"
+	@cp $(HANDOFF_TOP_NETLIST) $@
+	@echo "handoff: copied $(HANDOFF_TOP_NETLIST) to $@"
 
 $(HANDOFF)/netlist/pgv_port.v: $(PORT_BUILD)/final.odb
 	@mkdir -p $(dir $@)
@@ -50,7 +57,7 @@ $(HANDOFF)/netlist/pgv_port.v: $(PORT_BUILD)/final.odb
 	@echo "handoff: copied $(PORT_BUILD)/final.v to $@"
 
 # Wires of each level, extracted as flat timing extracts them
-$(HANDOFF)/spef/ecru_pgv.spef: $(TOP_BUILD)/5_final.odb $(PORT_VIEWS)/pgv_port.lef flow/ecru_pgv/flat_spef.tcl $(MACRO_STAMP)
+$(HANDOFF)/spef/ecru_pgv.spef: $(HANDOFF_TOP_ODB) $(PORT_VIEWS)/pgv_port.lef flow/ecru_pgv/flat_spef.tcl $(MACRO_STAMP)
 	@mkdir -p $(dir $@)
 	@$(call handoff_session,flow/ecru_pgv/flat_spef.tcl,spef_ecru_pgv,SPEF_DB=$< SPEF_OUT=$@ \
 		PORT_LEF=$(PORT_VIEWS)/pgv_port.lef PORT_LIB=$(PORT_VIEWS)/pgv_port_SS.lib)
@@ -60,13 +67,13 @@ $(HANDOFF)/spef/pgv_port.spef: $(PORT_BUILD)/final.odb flow/ecru_pgv/flat_spef.t
 	@$(call handoff_session,flow/ecru_pgv/flat_spef.tcl,spef_pgv_port,SPEF_DB=$< SPEF_OUT=$@)
 
 # Abstract with pins, obstructions through M7 and the M8 and M9 supply pins
-$(HANDOFF)/lef/ecru_pgv.lef: $(TOP_BUILD)/5_final.odb $(PORT_VIEWS)/pgv_port.lef flow/handoff/lef.tcl $(MACRO_STAMP)
+$(HANDOFF)/lef/ecru_pgv.lef: $(HANDOFF_TOP_ODB) $(PORT_VIEWS)/pgv_port.lef flow/handoff/lef.tcl $(MACRO_STAMP)
 	@$(call handoff_session,flow/handoff/lef.tcl,lef,HANDOFF_DB=$< PORT_LEF=$(PORT_VIEWS)/pgv_port.lef)
 
 # Constraints of each mode, written whole from the final top as sign-off reads it
-$(HANDOFF_SDC): $(HANDOFF)/sdc/ecru_pgv.%.sdc: $(TOP_BUILD)/5_final.odb $(HANDOFF)/spef/ecru_pgv.spef flow/handoff/sdc.tcl \
+$(HANDOFF_SDC): $(HANDOFF)/sdc/ecru_pgv.%.sdc: $(HANDOFF_TOP_ODB) $(HANDOFF)/spef/ecru_pgv.spef flow/handoff/sdc.tcl \
 		constraints/ecru_pgv.%.sdc constraints/ecru_pgv.common.sdc $(PORT_VIEWS)/pgv_port.lef $(MACRO_STAMP)
-	@$(call handoff_session,flow/handoff/sdc.tcl,sdc_$*,HANDOFF_MODE=$* HANDOFF_DB=$(TOP_BUILD)/5_final.odb \
+	@$(call handoff_session,flow/handoff/sdc.tcl,sdc_$*,HANDOFF_MODE=$* HANDOFF_DB=$(HANDOFF_TOP_ODB) \
 		PORT_LEF=$(PORT_VIEWS)/pgv_port.lef PORT_LIB=$(PORT_VIEWS)/pgv_port_SS.lib)
 
 # Timing view of each corner, one corner a session, with its boundary constraints and the flat port slacks
