@@ -33,8 +33,106 @@ rename set_driving_cell {}
 rename skipped_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ecru_pgv_$corner -cell_name ecru_pgv $out/lib/ecru_pgv_$corner.lib
-puts "handoff: wrote $out/lib/ecru_pgv_$corner.lib"
+set view $out/lib/ecru_pgv_$corner.lib
+write_timing_model -library_name ecru_pgv_$corner -cell_name ecru_pgv $view
+puts "handoff: wrote $view"
+
+# Find each input's hold tables in the view
+set handle [open $view]
+set lines [split [read -nonewline $handle] \n]
+close $handle
+set holds [dict create]
+set starts [dict create]
+set pin ""
+set type ""
+set index 0
+foreach line $lines {
+  if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+  } elseif {[regexp {^\s*index_[12]\("([-0-9.e+]+)} $line -> start]} {
+    dict lappend starts $template $start
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*related_pin : "([^"]+)"} $line -> related]} {
+    set type ""
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[string match hold_* $type] && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
+    if {$type ne "hold_rising" || ([dict exists $holds $pin] && [dict get $holds $pin clock] ne $related)
+        || ![dict exists $starts $template] || [dict get $starts $template] ne {0 0}} {
+      puts "handoff: FAIL $pin has a $type check on $related in $template that the hold comparison does not handle"
+      exit 1
+    }
+    dict set holds $pin clock $related
+    dict set holds $pin $edge [expr {$index + 1}]
+  }
+  incr index
+}
+
+# Time the same inputs as the writer does: no driver, no slew, each input at its clock's edge, no uncertainty and
+# no output budgets. The writer times some cell arcs shorter than the timer (the txp_ready holds of release 1.2 came
+# out 5.8 ps long at SS), so each hold table is moved to the timer's own figure at its first point.
+set clocks [dict create]
+foreach clock [all_clocks] {
+  dict set clocks [get_full_name [get_property $clock sources]] $clock
+  unset_output_delay -clock $clock [all_outputs]
+  set_clock_uncertainty -hold 0 $clock
+}
+set inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {![dict exists $holds $name]} continue
+  set clock [dict get $clocks [dict get $holds $name clock]]
+  set_input_delay 0 -clock $clock $port
+  lappend inputs $port $clock
+}
+if {[llength $inputs] != 2 * [dict size $holds]} {
+  puts "handoff: FAIL [dict size $holds] pins have hold checks in the view, [expr {[llength $inputs] / 2}] of them inputs"
+  exit 1
+}
+
+# Move the tables that differ from the timer
+set moved 0
+set largest 0.0
+set largest_port ""
+foreach {port clock} $inputs {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    if {![dict exists $holds $name $edge]} continue
+    set slack [get_property $port slack_min_$edge]
+    if {![string is double -strict $slack] || abs($slack) > 1e29} {
+      puts "handoff: FAIL the timer finds no hold path from $name ($edge) where the view has a hold check"
+      exit 1
+    }
+    set first [dict get $holds $name $edge]
+    regexp {values\("([-0-9.e+]+)} [lindex $lines $first] -> written
+    set shift [expr {-$slack - $written}]
+    if {abs($shift) < 0.05} continue
+    set last $first
+    while {![string match {*);*} [lindex $lines $last]]} { incr last }
+    for {set row $first} {$row <= $last} {incr row} {
+      set line [lindex $lines $row]
+      regexp {^([^"]*")([^"]*)(".*)$} $line -> head values tail
+      set values [join [lmap value [split $values ,] { format %.2f [expr {$value + $shift}] }] ,]
+      lset lines $row "$head$values$tail"
+    }
+    puts [format "handoff: %s hold of %s (%s) moved from %.2f to %.2f ps, the timer's figure" \
+      $corner $name $edge $written [expr {-$slack}]]
+    incr moved
+    if {abs($shift) > abs($largest)} {
+      set largest $shift
+      set largest_port "$name ($edge)"
+    }
+  }
+}
+set handle [open $view w]
+puts $handle [join $lines \n]
+close $handle
+puts [format "handoff: %s hold tables of %d inputs compared with the timer, %d moved%s" $corner \
+  [dict size $holds] $moved [expr {$moved ? [format ", most %+.2f ps at %s" $largest $largest_port] : ""}]]
+
+# Take the inputs' own budgets back
+foreach {port clock} $inputs {
+  unset_input_delay -clock $clock $port
+}
 
 # Read the constraints again, drivers included, as flat timing reads them
 read_sdc $sdc
