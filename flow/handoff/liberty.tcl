@@ -43,13 +43,16 @@ set lines [split [read -nonewline $handle] \n]
 close $handle
 set holds [dict create]
 set starts [dict create]
+set template ""
 set pin ""
 set type ""
 set index 0
 foreach line $lines {
   if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
-  } elseif {[regexp {^\s*index_[12]\("([-0-9.e+]+)} $line -> start]} {
+  } elseif {$template ne "" && [regexp {^\s*index_[12]\("([-0-9.e+]+)} $line -> start]} {
     dict lappend starts $template $start
+  } elseif {[regexp {^\s*cell\(} $line]} {
+    set template ""
   } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set type ""
   } elseif {[regexp {^\s*related_pin : "([^"]+)"} $line -> related]} {
@@ -103,7 +106,10 @@ foreach {port clock} $inputs {
       exit 1
     }
     set first [dict get $holds $name $edge]
-    regexp {values\("([-0-9.e+]+)} [lindex $lines $first] -> written
+    if {![regexp {^\s*values\("([-0-9.e+]+)} [lindex $lines $first] -> written]} {
+      puts "handoff: FAIL the hold table of $name ($edge) does not begin with its values: [lindex $lines $first]"
+      exit 1
+    }
     set shift [expr {-$slack - $written}]
     if {abs($shift) < 0.05} continue
     set last $first
