@@ -59,8 +59,8 @@ Fix
 The session that writes each corner's view now times every input as the writer does (no port driver, no slew, the
 input at its clock's edge, no uncertainty, no output budgets) and moves each hold table whose first point differs
 from the timer by 0.05 ps or more, whole, by that difference. It prints every table it moves, and it stops if a
-hold arc is on another edge, an input has checks on two clocks, a table does not start at zero slew, or the timer
-finds no hold path where the view has a check. The flat port slacks and the boundary constraints that the same
+hold arc is on another edge, an input has checks on two clocks, a table does not start at zero slew or with its
+values, or the timer finds no hold path where the view has a check. The flat port slacks and the boundary constraints that the same
 session writes came out byte for byte as before. From ``build/handoff/logs/liberty_SS.out``::
 
     handoff: SS hold of txp_p0_ready (rise) moved from 493.35 to 487.55 ps, the timer's figure
