@@ -1,7 +1,7 @@
 # ecru_pgv_eco: release 1.3, the counter read-and-clear and the scan input buffers, as an ECO on release 1.2's
 # routed top, with the four pgv_port partitions as released
 
-include = ["signoff/ecru_pgv.limits.toml", "$eco_build/frozen_except.toml"]
+include = ["signoff/ecru_pgv.limits.toml", "eco/frozen_except.toml"]
 name = "ecru_pgv_eco"
 design = "designs/ecru_pgv_eco.json"
 
@@ -14,11 +14,16 @@ def = "$eco_build/5_final.def"
 gds = "$eco_build/5_final.gds"
 
 # Release 1.2's final top, which the ECO starts from. The cells that the ECO removed are listed in the included
-# file, which the ECO stage writes from its own record of them.
+# file, a copy of the list that the ECO stage writes from its own record of them.
 [frozen]
 start = "build/ecru_pgv/5_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the ECO removes the gates of the old cones that the patch leaves driving nothing (the AHB read data and phase, the crossing's core state, the statistics banks' forward select, sum enable and valid, and the inverters at sum register inputs that a NOR2 with the clear replaced), and the inverter pairs at scan_in[4] and scan_in[5], which one port buffer each replaces; no start cell is moved"
+
+# The committed list of removed cells is the one that the ECO stage wrote
+[[rebuilt]]
+committed = "eco/frozen_except.toml"
+built = "$eco_build/frozen_except.toml"
 
 # Own targets of the ECO, set from the patch before its first layout run (Ecru-PGV specification, section Release 1.3)
 [[goal]]
