@@ -82,7 +82,11 @@ proc replace_port_inverters {port} {
     }
   }
   if {[llength [$middle getITerms]] != 2} { flow_fail "$port: the pair's middle net has other loads" }
-  set location [$first getLocation]
+  # Place the buffer at the port, as the flow places every port buffer
+  set pin_box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+  set core [$::block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
   lappend ::removed_cells "[$first getName] ([[$first getMaster] getName])" "[$second getName] ([[$second getMaster] getName])"
   lappend ::removed_names [$first getName] [$second getName]
   odb::dbInst_destroy $first
@@ -92,8 +96,10 @@ proc replace_port_inverters {port} {
   set buffer [odb::dbInst_create $::block [$::db findMaster $::port_buffer_master] $name]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $load_net
-  $buffer setLocation {*}$location
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  dict set ::at_port $name 1
+  lappend ::port_nets $port_net
   touch $port_net
   touch $load_net
   lappend ::new_cells $buffer
@@ -101,6 +107,8 @@ proc replace_port_inverters {port} {
 }
 
 set port_buffer_master BUFx2_ASAP7_75t_R
+set at_port [dict create]
+set port_nets {}
 foreach port {scan_in[4] scan_in[5]} {
   replace_port_inverters $port
 }
@@ -180,7 +188,7 @@ proc place_new_cells {cells} {
   }
   for {set round 0} {$round < 6} {incr round} {
     foreach inst $cells {
-      if {[string match SDF* [[$inst getMaster] getName]]} continue
+      if {[string match SDF* [[$inst getMaster] getName]] || [dict exists $::at_port [$inst getName]]} continue
       set sum_x 0
       set sum_y 0
       set count 0
@@ -366,6 +374,7 @@ foreach inst [$block getInsts] {
 foreach name {input_scan_in_4 input_scan_in_5} {
   [find_inst $name] setDoNotTouch 1
 }
+foreach net $port_nets { $net setDoNotTouch 1 }
 flow_note "held: $held start cells and the new port buffers kept from the repairs"
 
 # Route the nets whose pins changed, and the new ones
@@ -409,6 +418,7 @@ check_antennas -report_file $build/reports/eco_antennas.txt
 
 # Let sign-off and later stages size and place what they like again
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net $port_nets { $net setDoNotTouch 0 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach name {input_scan_in_4 input_scan_in_5} {
   [find_inst $name] setDoNotTouch 1
