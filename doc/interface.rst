@@ -153,7 +153,7 @@ Here ``p`` is the port (0 to 3) and ``c`` the connection (0 to 255). ``core_read
 
 A write of a ``SEED`` high word or of a ``WINDOW`` register completes (``hreadyout`` high) when the core side has taken the request, which is a few cycles of each clock. A read of ``STATS`` word 0 copies all 128 bits of the counter into a holding register in one bank slot and returns bits 31:0. Words 1 to 3 return bits 63:32, 95:64 and 127:96 of the holding register, whichever counter word 0 last read. They need no core side, so they answer OKAY while ``core_ready`` is low, and a fabric reset clears the holding register. The read of word 0 completes when the data has come back from the core side.
 
-A read of ``STATS_CLEAR`` word 0 reads the counter as a read of ``STATS`` word 0 does and, in the same bank slot, writes zero to it. It copies all 128 bits into the alias's own holding register, returns bits 31:0 and completes when the data has come back from the core side. Words 1 to 3 return bits 63:32, 95:64 and 127:96 of the alias's holding register. Like the ``STATS`` words they need no core side, so they answer OKAY while ``core_ready`` is low, and a fabric reset clears the register. Every record of the connection is counted exactly once, either in the value that word 0 returns or in the counter afterwards, so software that polls with ``STATS_CLEAR`` keeps no earlier values and handles no wrap of its own. A clear costs the same bank slot as a read, so polling with it costs RX beats exactly as polling with ``STATS`` does.
+A read of ``STATS_CLEAR`` word 0 reads the counter as a read of ``STATS`` word 0 does and, in the same bank slot, writes zero to it. It copies all 128 bits into the alias's own holding register, returns bits 31:0 and completes when the data has come back from the core side. Words 1 to 3 return bits 63:32, 95:64 and 127:96 of the alias's holding register. Like the ``STATS`` words they need no core side, so they answer OKAY while ``core_ready`` is low, and a fabric reset clears the register. Every record of the connection is counted exactly once, either in the value that word 0 returns or in the counter afterwards, so software that polls with ``STATS_CLEAR`` keeps no earlier values and handles no wrap of its own. A clear takes the same bank slot as a read, so at the maximum segment rate each poll with it costs the same RX beats as a poll with ``STATS``.
 
 The two holding registers are separate. A plain ``STATS`` read between a clear's word 0 and its word 3 (a debugger's, say) returns correct data and leaves the alias's holding register unchanged, and a ``STATS_CLEAR`` read leaves the ``STATS`` holding register unchanged. The slave answers ERROR, and clears nothing, to a write of the alias, an ``hsize`` other than 2, an address that is not word-aligned, and a read of word 0 while ``core_ready`` is low.
 
