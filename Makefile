@@ -118,13 +118,14 @@ TOP_LATEST_DEF = $(firstword $(wildcard $(BUILD)/ecru_pgv/5_final.def $(BUILD)/e
 check-channels:
 	@$(PYTHON) scripts/check_channels.py --def $(or $(TOP_LATEST_DEF),$(BUILD)/ecru_pgv/1_floorplan.def) --lef $(PORT_VIEWS)/pgv_port.lef
 
-# Release 1.3's sources: the frozen RTL, bench and model copied into the build folder, with the patches of eco/ applied
+# Release 1.3's sources: the frozen RTL, bench, model and test vectors copied into the build folder, with the patches of
+# eco/ applied
 .PHONY: eco-sources
 
 eco-sources: $(ECO_SRC)/applied
 
-$(ECO_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv model/*.py) $(ECO_PATCHES)
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model $(ECO_SRC)/
+$(ECO_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*) $(ECO_PATCHES)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
 	@for patch in $(ECO_PATCHES); do \
 		echo "eco: applying $$patch"; \
 		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
