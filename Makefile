@@ -58,7 +58,7 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
         equivalence-pgv_port equivalence-final-pgv_port equivalence-netlist-pgv_port equivalence-bad-input-pgv_port early early-pgv_port early-ecru_pgv check-floorplan check-gds signoff signoff-pgv_port signoff-ecru_pgv \
         clean-pgv_port
 
-all: gds-pgv_port gds-ecru_pgv
+all: gds-pgv_port gds-ecru_pgv gds-ecru_pgv_eco
 
 include tools/flow.mk
 -include tools/ecru_pgv.mk
@@ -325,6 +325,8 @@ cell-classes: gds-pgv_port gds-ecru_pgv
 	@$(PYTHON) scripts/cell_classes.py --netlist $(PORT_BUILD)/final.v --def $(PORT_BUILD)/final.def $(addprefix --lef ,$(CLASS_LEFS)) --shift-links
 	@echo "ecru_pgv, $(BUILD)/ecru_pgv/5_final.v"
 	@$(PYTHON) scripts/cell_classes.py --netlist $(BUILD)/ecru_pgv/5_final.v --def $(BUILD)/ecru_pgv/5_final.def $(addprefix --lef ,$(CLASS_LEFS) $(PORT_BUILD)/abstract/pgv_port.lef)
+	@if [ -f $(ECO_BUILD)/5_final.v ]; then echo "ecru_pgv after release 1.3's ECO, $(ECO_BUILD)/5_final.v"; \
+	$(PYTHON) scripts/cell_classes.py --netlist $(ECO_BUILD)/5_final.v --def $(ECO_BUILD)/5_final.def $(addprefix --lef ,$(CLASS_LEFS) $(PORT_BUILD)/abstract/pgv_port.lef); fi
 
 clean-pgv_port:
 	rm -rf $(PORT_BUILD)
