@@ -2,7 +2,7 @@
 Ecru-PGV design review
 ======================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, the top's first routed runs added S6 and S7, which change its floorplan and clocking, the power and hold work of release 1.1 added S8 to S10, and the review of the plan to grow the partition's core for release 1.2 added Q1 to Q6. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, the top's first routed runs added S6 and S7, which change its floorplan and clocking, the power and hold work of release 1.1 added S8 to S10, the review of the plan to grow the partition's core for release 1.2 added Q1 to Q6, and the review of the plan for release 1.3 (read-and-clear by ECO, and the hand-off's port views) added T1 to T7. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +163,38 @@ The plan was reviewed against the requirements before design work, by working co
      - minor
      - The floorplan check takes the die from the settings and the goal from the limits, the spine's rows stand at fixed depths below the partitions, and the flow writes the feed points from the partition's floorplan.
      - The CI floorplan check, which rejects release 1.1's 143 x 98 um die and an outline over the goal, and sign-off's IR item on the new layout, fed up to y = 97.98 um (run release-1.2).
+   * - T1
+     - The crossing enters its read state only for op 2 and sends every other op to the partitions' configuration port, and the slave returns data only for op 2, so a read-and-clear sent as op 3 would reach a partition's ``cfg_op`` as an ignored op, clear nothing and return 0.
+     - serious
+     - The crossing and the slave decode a read on op bit 1, and op bit 0 travels to the verdict arbiter and each bank as the clear bit.
+     - The patched bench's read-and-clear cases on every port (test=clear), and the ECO netlist proved equal to the patched RTL (``make equivalence-ecru_pgv_eco`` and sign-off's equiv and rtl items of ``ecru_pgv_eco``).
+   * - T2
+     - Copying only registers' cones misses the sum gate's enable, so a clear would write an old sum back, and copying the sum registers' whole cones would place and route the adders of four banks again.
+     - serious
+     - The patch points come from comparing the released netlist with the patched one at every register, clock gate enable and macro pin (566 points, the four sum gate enables among them). Each cone is cut at nets that the database already has, and the sum registers get one gate at D.
+     - The ECO's frozen figures and own targets, its equivalence proof, and the bench's case of a record one request before and after a clear.
+   * - T3
+     - With one holding register, another agent's plain read between a clear's word 0 and word 3 would replace the cleared value, and bits 127:32 would be in neither the value returned nor the counter.
+     - serious
+     - The alias has its own holding register. The interface specification says that one agent owns the alias and what a fabric reset between its words loses.
+     - Bench cases of a plain read and of a fabric reset between a clear's word 0 and word 3 (test=clear).
+   * - T4
+     - The 6 ps hold difference of the ``txp_ready`` views at SS comes with release 1.2's partition layout, and a change to the top's database shows on both sides of the read-back, so it can't be mended there.
+     - serious
+     - Cause found: the view writer times the falling A1-to-Y arc of the OAI22 ahead of ``u_tx_csum.total[2]`` about 4.9 ps short, and so asks 5.8 ps more hold at ``txp_ready``. The hand-off's own view session moves each input's hold table to the timer's figure, and both levels' start databases stay release 1.2's.
+     - The hand-off read-back (run handoff-views-1.3 on release 1.2's layouts) and ``make check-release-layouts``.
+   * - T5
+     - A rule of ERROR while ``core_ready`` is low on every alias word would lose bits 127:32 after a core reset that follows a completed word 0.
+     - minor
+     - Words 1 to 3 of the alias need no core side and answer OKAY, as those of ``STATS`` do.
+     - A bench case of a core reset between a clear's word 0 and word 1 (test=clear).
+   * - T6
+     - The cells on ``scan_in[4]`` and ``scan_in[5]`` are inverters paired with others further down the net, so a buffer in place of one would invert the chain's input.
+     - minor
+     - Each pair is replaced by one port buffer at its port.
+     - The scan shift of the ECO netlist through all eight chains (``make scan-shift-ecru_pgv_eco``) and the hand-off read-back of those pins.
+   * - T7
+     - At the maximum segment rate a read costs 2 RX cycles once 18 are absorbed, so polling in the sustained workload would take its RX beats below 100%.
+     - minor
+     - Read-and-clear polling runs as a directed run of its own, and the workload's figures come from the run without polling.
+     - The polling run (test=polling_clear) and the workload's FIGURE lines (test=workload).

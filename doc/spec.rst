@@ -278,3 +278,39 @@ ecru_pgv, own   22,681 cells, 3,871 um2   8 x 702 um2   690 x 115 um     32.5% o
 ==============  ========================  ============  ===============  ==============================================
 
 The partition's core is 14,000 um2, and its cells, taps and macros take (4,469 + 43 + 2,809) / 14,000 = 52.3% of it. The block's slot of 690 x 115 um is 6.0 to 1.
+
+Release 1.3: read-and-clear by ECO
+==================================
+
+Release 1.3 adds one function, a read that returns a statistics counter and clears it (``STATS_CLEAR``, in the interface specification), and gives ``scan_in[4]`` and ``scan_in[5]`` a port buffer again. Both are made as one ECO on release 1.2's routed top. The partitions, their layout and views, the block's pins and outline, the clocks, budgets, modes and pin order are those of release 1.2.
+
+The design of release 1.2 stays frozen. The RTL, the bench, the reference model and both levels' flow scripts and settings are as released, so ``make`` rebuilds release 1.2's layouts, and ``make check-release-layouts`` compares the rebuilt DEF and GDS of both levels with the digests of run release-1.2. The RTL, bench and model changes are patches in ``eco/``, which ``make eco-sources`` applies to a copy in the build folder. The patched design has its own design file (``designs/ecru_pgv_eco.json``) and sign-off configuration (``signoff/ecru_pgv_eco.toml``), with the limits of the top.
+
+The RTL change
+--------------
+
+The AHB slave decodes the alias (``haddr[15:14]`` = 2'b11) and sends word 0 to the core side with op 3. The crossing and the slave take op bit 1 as a read, so a read of either kind goes to the verdict arbiter and never to a partition's ``cfg_op``, and op bit 0 travels with the read as a clear bit. In each statistics bank the clear bit follows the read through the issue, fetch and update stages in three new registers. At update the read returns the counter as before, and a clear also opens the sum register's gate and loads it with zero and the connection, in the write slot that a plain read leaves empty. The forwarding of the sum then hands the zero to a record of the same connection in the next request. The alias has a holding register of its own (``clear_holding``) behind a gate of its own. Every new flop is a scan flop on a gated clock of its stage.
+
+The ECO
+-------
+
+The ECO stage (``flow/ecru_pgv_eco/patch.tcl``) starts from release 1.2's final top database and works in these steps:
+
+#. Patch points. The patched RTL is synthesized as the released top was. ``scripts/eco_points.py`` simulates the released final netlist and the patched netlist side by side from the same random register states, inputs and macro outputs, with registers paired by name, and lists every register input, clock gate enable, macro or partition pin and output whose value differs. It finds 566 points: the 512 sum registers, the four sum gates' enables, the banks' write, sum-valid and forward registers, the crossing's core state, and the slave's read data, phase, ready, response and op registers. No output port differs.
+#. Cones. ``scripts/eco_patch.py`` copies each point's cone from the patched netlist, and cuts it at every net whose structure the database already has (buffers and inverter pairs count as wires), so a cone stops at the released logic that it shares. The sum registers are not copied: each gets one gate at its D pin, an AND2 with the clear register's inverted output, or a NOR2 in place of an inverter that drove D alone, so the adders stay as they are. The new registers take the netlist's names and stand beside a twin of their stage (``issue_read`` for ``issue_clear``, ``holding[n]`` for ``clear_holding[n]``), on the twin's clock leaf and ahead of it in its scan chain. The alias's gate gets a tree shaped as the STATS holding gate's (a BUFx24 root and BUFx16f leaves of up to 20 flops). Gates that then drive nothing are removed.
+#. Port buffers. The inverter pairs that release 1.2's repair left on ``scan_in[4]`` and ``scan_in[5]`` are replaced by a BUFx2 at each port, like every other port's, which keeps the chain's polarity.
+#. Placement and routing. Only new cells are placed, at the centre of the cells that they connect, and legalized with every start cell locked. The start cells and the port buffers are held from the repairs, which may only add cells and size new ones. The nets whose pins changed are routed again, and the new paths are repaired on their extracted wires to 25 ps of setup, because sign-off read them up to 14 ps worse than the flow at the flow's 5 ps.
+
+The ECO netlist is proved equal to the patched RTL (``make equivalence-ecru_pgv_eco``), and release 1.2's netlist must fail that proof.
+
+The ECO's own targets, set from the patch before its first layout run, are goals of its sign-off configuration. The patch adds 1,028 cells and the tree six, which leaves room for about 500 repair cells, and it removes about 350.
+
+=====================  =========  ============================================
+figure                 target     reason
+=====================  =========  ============================================
+cells added            1,600      the patch, the tree and the repairs
+cells removed          600        dead cones and the scan input inverters
+cells resized          0          start cells are held from the repairs
+cells moved            0          start cells stay locked
+nets rerouted          5,000      the patch's nets and the router's neighbours
+=====================  =========  ============================================
