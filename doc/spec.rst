@@ -193,7 +193,7 @@ After a core reset every macro is cleared to zero, one address per cycle, in 256
 Statistics
 ==========
 
-Bank ``p`` of the top holds the 256 counters of port ``p``, each 128 bits across two macros (``u_stats_p<p>_lo`` holds bits 63:0). Each verdict brings a statistics record (connection, new bytes, retransmitted bytes, flags), which the bank adds by read-modify-write in two of its slots, with forwarding between back-to-back updates of one connection. Records wait in a 16-entry queue per port, and a full queue holds the partition's ``stat_ready`` low. An AHB read of a counter takes one bank slot. At the maximum segment rate the record queue absorbs the first reads, and once it is full each further read holds the RX stream back (the bench's polling run measured 18 reads absorbed and then 2 RX cycles per read). Below that rate a read costs nothing. The counter fields are in the interface specification.
+Bank ``p`` of the top holds the 256 counters of port ``p``, each 128 bits across two macros (``u_stats_p<p>_lo`` holds bits 63:0). Each verdict brings a statistics record (connection, new bytes, retransmitted bytes, flags), which the bank adds by read-modify-write in two of its slots, with forwarding between back-to-back updates of one connection. Records wait in a 16-entry queue per port, and a full queue holds the partition's ``stat_ready`` low. An AHB read of a counter takes one bank slot. At the maximum segment rate the record queue absorbs the first reads, and once it is full each further read holds the RX stream back (the bench's polling run measured 18 reads absorbed and then 2 RX cycles per read). Below that rate a read costs nothing. From release 1.3 a read-and-clear (``STATS_CLEAR``) takes the same bank slot as a read, writes zero in the write slot that a plain read leaves empty, and costs the same RX beats when polled (the bench's run test=polling_clear). The counter fields are in the interface specification.
 
 Clocks, resets and modes
 ========================
@@ -268,7 +268,7 @@ RTL freeze
 
 The RTL is frozen. Up to release 1.0 its last change was the partition's area reduction (run pgv_port-area-1), and the layout and sign-off runs since (pgv_port-route-3 to route-5, ecru_pgv-route-1 to route-3 and release-1.0) closed their misses in the constraints, the layout scripts and an ECO stage on the routed top, without one. A later change to the RTL needs a reason from a report, a review or a failing test, and is taken through both levels' whole sign-off runs again.
 
-One change followed release 1.0. The power report of release 1.0 by class (run release-1.0-classes) showed each SRAM's clock pin drawing 2.86 mW on every core clock edge, 68.6 of the block's 170.4 mW, while the workload enables each macro in only 6% to 8% of its cycles. The SRAM wrapper now gates its macro's clock on the access (Memories, above). Both levels went through their whole sign-off runs again in release-1.1. Release 1.2 changed no RTL: it gave the partition the core that its cells need (Floorplan, above) and repaired hold on the scan links to a smaller margin. The outline of each level is a goal of its limits: at most 14,550 um2 for the partition and 79,350 um2 for the block.
+One change followed release 1.0. The power report of release 1.0 by class (run release-1.0-classes) showed each SRAM's clock pin drawing 2.86 mW on every core clock edge, 68.6 of the block's 170.4 mW, while the workload enables each macro in only 6% to 8% of its cycles. The SRAM wrapper now gates its macro's clock on the access (Memories, above). Both levels went through their whole sign-off runs again in release-1.1. Release 1.2 changed no RTL: it gave the partition the core that its cells need (Floorplan, above) and repaired hold on the scan links to a smaller margin. Release 1.3 leaves the released RTL as it is and adds the read-and-clear as a patch, built into the top's routed database by an ECO (Release 1.3, below). The outline of each level is a goal of its limits: at most 14,550 um2 for the partition and 79,350 um2 for the block.
 
 ==============  ========================  ============  ===============  ==============================================
 level           standard cells            macros        outline          utilization
