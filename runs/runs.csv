@@ -38,3 +38,5 @@ release-1.2,ecru_pgv,sign-off,40.9,0,8.1,0,0,3871,22681
 ecru_pgv_eco-1,ecru_pgv,sign-off after eco,4.8,0,9.1,0,,3979,23509
 ecru_pgv_eco-2,ecru_pgv,sign-off after eco,36.4,0,9.3,0,,3981,23526
 ecru_pgv_eco-3,ecru_pgv,sign-off after eco,31.0,0,8.4,0,0,3982,23531
+release-1.3,pgv_port,sign-off,17.7,0,7.5,0,0,4469,27843
+release-1.3,ecru_pgv_eco,sign-off,31.0,0,8.4,0,0,3982,23531
