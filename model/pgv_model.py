@@ -388,6 +388,11 @@ class Block:
     def window_write(self, port, connection, edge):
         self.ports[port].windows[connection] = Window(edge)
 
+    def read_and_clear(self, port, connection):
+        value = self.counters[port][connection]
+        self.counters[port][connection] = 0
+        return value
+
 
 # AHB register map
 
@@ -414,12 +419,15 @@ def decode(address):
     if 0x8000 <= address < 0xC000:
         offset = address - 0x8000
         return ("stats", offset >> 12, (offset >> 4) & 0xFF, (offset >> 2) & 3)
+    if 0xC000 <= address < 0x10000:
+        offset = address - 0xC000
+        return ("stats_clear", offset >> 12, (offset >> 4) & 0xFF, (offset >> 2) & 3)
     return None
 
 
 ACCESS = {
     "id": "ro", "status": "ro", "seed_low": "rw", "seed_low_alias": "wo",
-    "seed_high": "wo", "window": "wo", "stats": "ro",
+    "seed_high": "wo", "window": "wo", "stats": "ro", "stats_clear": "ro",
 }
 
 
@@ -431,10 +439,11 @@ class AhbSlave:
     def fabric_reset(self):
         self.seed_low = 0
         self.holding = 0
+        self.clear_holding = 0
 
     def needs_core(self, register, write):
         kind = register[0]
-        return (kind in ("seed_high", "window") and write) or (kind == "stats" and register[3] == 0)
+        return (kind in ("seed_high", "window") and write) or (kind in ("stats", "stats_clear") and register[3] == 0)
 
     def transfer(self, address, write, data=0, size=2, trans=2):
         if not trans & 2:
@@ -467,6 +476,10 @@ class AhbSlave:
             return OKAY, 0
 
         port, connection, word = register[1:]
+        if kind == "stats_clear":
+            if word == 0:
+                self.clear_holding = self.block.read_and_clear(port, connection)
+            return OKAY, (self.clear_holding >> (32 * word)) & MASK32
         if word == 0:
             self.holding = self.block.counters[port][connection]
         return OKAY, (self.holding >> (32 * word)) & MASK32

@@ -189,6 +189,7 @@ module ecru_pgv (
   logic             read_ready;
   logic [1:0]       read_port;
   logic [7:0]       read_conn;
+  logic             read_clear;
   logic             read_response_valid;
   logic [127:0]     read_response_data;
 
@@ -208,6 +209,7 @@ module ecru_pgv (
   logic [3:0]        bank_request_valid;
   logic [3:0]        bank_request_ready;
   logic [3:0]        bank_request_read;
+  logic [3:0]        bank_request_clear;
   logic [3:0][7:0]   bank_request_conn;
   logic [3:0][15:0]  bank_request_new;
   logic [3:0][15:0]  bank_request_retx;
@@ -289,6 +291,7 @@ module ecru_pgv (
     .read_ready          (read_ready),
     .read_port           (read_port),
     .read_conn           (read_conn),
+    .read_clear          (read_clear),
     .read_response_valid (read_response_valid),
     .read_response_data  (read_response_data)
   );
@@ -327,11 +330,13 @@ module ecru_pgv (
     .read_ready          (read_ready),
     .read_port           (read_port),
     .read_conn           (read_conn),
+    .read_clear          (read_clear),
     .read_response_valid (read_response_valid),
     .read_response_data  (read_response_data),
     .bank_request_valid  (bank_request_valid),
     .bank_request_ready  (bank_request_ready),
     .bank_request_read   (bank_request_read),
+    .bank_request_clear  (bank_request_clear),
     .bank_request_conn   (bank_request_conn),
     .bank_request_new    (bank_request_new),
     .bank_request_retx   (bank_request_retx),
@@ -348,6 +353,7 @@ module ecru_pgv (
     .request_valid (bank_request_valid[0]),
     .request_ready (bank_request_ready[0]),
     .request_read  (bank_request_read[0]),
+    .request_clear (bank_request_clear[0]),
     .request_conn  (bank_request_conn[0]),
     .request_new   (bank_request_new[0]),
     .request_retx  (bank_request_retx[0]),
@@ -389,6 +395,7 @@ module ecru_pgv (
     .request_valid (bank_request_valid[1]),
     .request_ready (bank_request_ready[1]),
     .request_read  (bank_request_read[1]),
+    .request_clear (bank_request_clear[1]),
     .request_conn  (bank_request_conn[1]),
     .request_new   (bank_request_new[1]),
     .request_retx  (bank_request_retx[1]),
@@ -430,6 +437,7 @@ module ecru_pgv (
     .request_valid (bank_request_valid[2]),
     .request_ready (bank_request_ready[2]),
     .request_read  (bank_request_read[2]),
+    .request_clear (bank_request_clear[2]),
     .request_conn  (bank_request_conn[2]),
     .request_new   (bank_request_new[2]),
     .request_retx  (bank_request_retx[2]),
@@ -471,6 +479,7 @@ module ecru_pgv (
     .request_valid (bank_request_valid[3]),
     .request_ready (bank_request_ready[3]),
     .request_read  (bank_request_read[3]),
+    .request_clear (bank_request_clear[3]),
     .request_conn  (bank_request_conn[3]),
     .request_new   (bank_request_new[3]),
     .request_retx  (bank_request_retx[3]),

@@ -32,6 +32,7 @@ module pgv_ahb (
   localparam logic [1:0]  OP_SEED = 2'd0;
   localparam logic [1:0]  OP_WINDOW = 2'd1;
   localparam logic [1:0]  OP_READ = 2'd2;
+  localparam logic [1:0]  OP_READ_CLEAR = 2'd3;
 
   typedef enum logic [2:0] {
     PHASE_IDLE,
@@ -51,17 +52,23 @@ module pgv_ahb (
   logic         status_read;
   logic         seed_low_read;
   logic         holding_read;
+  logic         clear_read;
+  logic         clear_holding_read;
   logic         needs_core;
   logic         legal;
   logic         is_seed;
   logic         is_window;
   logic         is_counter;
+  logic         is_clear;
   logic         is_seed_low;
   logic [31:0]  seed_low;
   logic [31:0]  read_value;
   logic         holding_load;
   logic         holding_clk;
   logic [127:0] holding;
+  logic         clear_holding_load;
+  logic         clear_holding_clk;
+  logic [127:0] clear_holding;
   logic [1:0]   access_op;
   logic [1:0]   access_port;
   logic [7:0]   access_conn;
@@ -73,6 +80,7 @@ module pgv_ahb (
   assign is_seed = (ahb_haddr[15:13] == 3'b001);
   assign is_window = (ahb_haddr[15:12] == 4'b0100);
   assign is_counter = (ahb_haddr[15:14] == 2'b10);
+  assign is_clear = (ahb_haddr[15:14] == 2'b11);
 
   assign seed_low_write = ahb_hwrite & (is_seed_low | (is_seed & ~ahb_haddr[2]));
   assign seed_high_write = ahb_hwrite & is_seed & ahb_haddr[2];
@@ -82,12 +90,15 @@ module pgv_ahb (
   assign status_read = ~ahb_hwrite & (ahb_haddr[15:2] == 14'h0001);
   assign seed_low_read = ~ahb_hwrite & is_seed_low;
   assign holding_read = ~ahb_hwrite & is_counter & (ahb_haddr[3:2] != 2'd0);
+  assign clear_read = ~ahb_hwrite & is_clear & (ahb_haddr[3:2] == 2'd0);
+  assign clear_holding_read = ~ahb_hwrite & is_clear & (ahb_haddr[3:2] != 2'd0);
 
-  assign needs_core = seed_high_write | window_write | counter_read;
+  assign needs_core = seed_high_write | window_write | counter_read | clear_read;
   assign legal = (ahb_hsize == 3'd2)
                & (ahb_haddr[1:0] == 2'd0)
                & (seed_low_write | seed_high_write | window_write | counter_read
-                  | id_read | status_read | seed_low_read | holding_read)
+                  | id_read | status_read | seed_low_read | holding_read
+                  | clear_read | clear_holding_read)
                & (~needs_core | core_ready);
 
   always_comb begin
@@ -102,6 +113,8 @@ module pgv_ahb (
       access_op = OP_WINDOW;
       access_port = ahb_haddr[11:10];
       access_conn = ahb_haddr[9:2];
+    end else if (is_clear) begin
+      access_op = OP_READ_CLEAR;
     end
   end
 
@@ -123,6 +136,9 @@ module pgv_ahb (
     end
     if (holding_read) begin
       read_value = holding[32*ahb_haddr[3:2] +: 32];
+    end
+    if (clear_holding_read) begin
+      read_value = clear_holding[32*ahb_haddr[3:2] +: 32];
     end
   end
 
@@ -146,7 +162,7 @@ module pgv_ahb (
           end else if (request_done) begin
             phase <= PHASE_IDLE;
             ahb_hreadyout <= 1'b1;
-            if (request_op == OP_READ) begin
+            if (request_op[1]) begin
               ahb_hrdata <= response_data[31:0];
             end
           end
@@ -228,6 +244,25 @@ module pgv_ahb (
       holding <= 128'h0;
     end else begin
       holding <= response_data;
+    end
+  end
+
+  // Read-and-clear holding register, apart from the STATS one
+  assign clear_holding_load = (phase == PHASE_CORE) & request_done & ~request_error & (request_op == OP_READ_CLEAR);
+
+  pgv_clock_gate u_clear_holding_gate (
+    .clk        (fabric_clk),
+    .enable     (clear_holding_load),
+    .force_open (~fabric_rst_n),
+    .scan_en    (scan_en),
+    .gclk       (clear_holding_clk)
+  );
+
+  always_ff @(posedge clear_holding_clk) begin
+    if (!fabric_rst_n) begin
+      clear_holding <= 128'h0;
+    end else begin
+      clear_holding <= response_data;
     end
   end
 

@@ -31,11 +31,10 @@ module pgv_cdc (
   input  logic         read_ready,
   output logic [1:0]   read_port,
   output logic [7:0]   read_conn,
+  output logic         read_clear,
   input  logic         read_response_valid,
   input  logic [127:0] read_response_data
 );
-
-  localparam logic [1:0] OP_READ = 2'd2;
 
   typedef enum logic [1:0] {
     FABRIC_RESET,
@@ -244,7 +243,7 @@ module pgv_cdc (
         end
         CORE_IDLE: begin
           if (request_seen) begin
-            if (held_op == OP_READ) begin
+            if (held_op[1]) begin
               core_state <= CORE_READ;
             end else begin
               core_state <= CORE_WRITE;
@@ -324,5 +323,6 @@ module pgv_cdc (
   assign read_valid = (core_state == CORE_READ) & ~core_hold;
   assign read_port = held_port;
   assign read_conn = held_conn;
+  assign read_clear = held_op[0];
 
 endmodule

@@ -8,6 +8,7 @@ module pgv_stats (
   input  logic         request_valid,
   output logic         request_ready,
   input  logic         request_read,
+  input  logic         request_clear,
   input  logic [7:0]   request_conn,
   input  logic [15:0]  request_new,
   input  logic [15:0]  request_retx,
@@ -30,6 +31,7 @@ module pgv_stats (
 
   logic         issue_valid;
   logic         issue_read;
+  logic         issue_clear;
   logic [7:0]   issue_conn;
   logic [15:0]  issue_new;
   logic [15:0]  issue_retx;
@@ -37,6 +39,7 @@ module pgv_stats (
 
   logic         fetch_valid;
   logic         fetch_read;
+  logic         fetch_clear;
   logic [7:0]   fetch_conn;
   logic [15:0]  fetch_new;
   logic [15:0]  fetch_retx;
@@ -44,6 +47,7 @@ module pgv_stats (
 
   logic         update_valid;
   logic         update_read;
+  logic         update_clear;
   logic [7:0]   update_conn;
   logic [15:0]  update_new;
   logic [15:0]  update_retx;
@@ -102,7 +106,7 @@ module pgv_stats (
       issue_valid <= request_valid & request_ready;
       fetch_valid <= issue_valid;
       update_valid <= fetch_valid;
-      write_valid <= update_valid & ~update_read;
+      write_valid <= update_valid & (~update_read | update_clear);
       if (sum_load) begin
         sum_valid <= 1'b1;
       end
@@ -120,6 +124,7 @@ module pgv_stats (
 
   always_ff @(posedge issue_clk) begin
     issue_read <= request_read;
+    issue_clear <= request_clear;
     issue_conn <= request_conn;
     issue_new <= request_new;
     issue_retx <= request_retx;
@@ -136,6 +141,7 @@ module pgv_stats (
 
   always_ff @(posedge fetch_clk) begin
     fetch_read <= issue_read;
+    fetch_clear <= issue_clear;
     fetch_conn <= issue_conn;
     fetch_new <= issue_new;
     fetch_retx <= issue_retx;
@@ -163,6 +169,7 @@ module pgv_stats (
     fetched <= sram_rdata;
     forward <= forward_next;
     update_read <= fetch_read;
+    update_clear <= fetch_clear;
     update_conn <= fetch_conn;
     update_new <= fetch_new;
     update_retx <= fetch_retx;
@@ -213,7 +220,8 @@ module pgv_stats (
     end
   end
 
-  assign sum_load = update_valid & ~update_read;
+  // Load the sum on a record, and zero on a read-and-clear, which takes the write slot a read leaves empty
+  assign sum_load = update_valid & (~update_read | update_clear);
 
   pgv_clock_gate u_sum_gate (
     .clk        (core_clk),
@@ -224,7 +232,7 @@ module pgv_stats (
   );
 
   always_ff @(posedge sum_clk) begin
-    sum <= counter_next;
+    sum <= update_clear ? 128'h0 : counter_next;
     sum_conn <= update_conn;
   end
 

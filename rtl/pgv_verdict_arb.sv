@@ -19,6 +19,7 @@ module pgv_verdict_arb (
   output logic             read_ready,
   input  logic [1:0]       read_port,
   input  logic [7:0]       read_conn,
+  input  logic             read_clear,
   output logic             read_response_valid,
   output logic [127:0]     read_response_data,
 
@@ -26,6 +27,7 @@ module pgv_verdict_arb (
   output logic [3:0]        bank_request_valid,
   input  logic [3:0]        bank_request_ready,
   output logic [3:0]        bank_request_read,
+  output logic [3:0]        bank_request_clear,
   output logic [3:0][7:0]   bank_request_conn,
   output logic [3:0][15:0]  bank_request_new,
   output logic [3:0][15:0]  bank_request_retx,
@@ -89,6 +91,7 @@ module pgv_verdict_arb (
 
     assign bank_request_valid[port] = read_pending[port] | head_valid;
     assign bank_request_read[port] = read_pending[port];
+    assign bank_request_clear[port] = read_pending[port] & read_clear;
     assign bank_request_conn[port] = read_pending[port] ? read_conn : head_data[43:36];
     assign bank_request_new[port] = head_data[35:20];
     assign bank_request_retx[port] = head_data[19:4];
