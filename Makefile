@@ -39,10 +39,6 @@ PORT_SDC := constraints/pgv_port.func.sdc
 PORT_SOURCES := $(PORT_BUILD)/supply_sources.toml
 PORT_SETUP := flow/common.tcl tools/layout_hooks.tcl flow/pgv_port/setup.tcl flow/pgv_port/settings.tcl $(wildcard constraints/pgv_port.*.sdc)
 
-# Release 1.3's patched sources, made by eco-sources
-ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
 # Top level's synthesized netlist, made by tools/ecru_pgv.mk
 TOP_EARLY_INPUT ?= $(BUILD)/ecru_pgv/synth.v
 
@@ -58,16 +54,14 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
         equivalence-pgv_port equivalence-final-pgv_port equivalence-netlist-pgv_port equivalence-bad-input-pgv_port early early-pgv_port early-ecru_pgv check-floorplan check-gds signoff signoff-pgv_port signoff-ecru_pgv \
         clean-pgv_port
 
-all: gds-pgv_port gds-ecru_pgv gds-ecru_pgv_eco
+all: gds-pgv_port gds-ecru_pgv
 
 include tools/flow.mk
 -include tools/ecru_pgv.mk
--include tools/ecru_pgv_eco.mk
 -include tools/sim.mk
 -include tools/handoff.mk
 -include tools/docs.mk
 
-.PHONY: check-release-layouts own-checks-eco signoff-ecru_pgv_eco
 .PHONY: check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
 
 # Withdrawn macro shape in both levels' synthesized netlists
@@ -117,20 +111,6 @@ check-pin-map-placed: $(PORT_BUILD)/2_gpl.odb
 TOP_LATEST_DEF = $(firstword $(wildcard $(BUILD)/ecru_pgv/5_final.def $(BUILD)/ecru_pgv/4_route.def $(BUILD)/ecru_pgv/3_cts.def $(BUILD)/ecru_pgv/2_place.def $(BUILD)/ecru_pgv/1_floorplan.def))
 check-channels:
 	@$(PYTHON) scripts/check_channels.py --def $(or $(TOP_LATEST_DEF),$(BUILD)/ecru_pgv/1_floorplan.def) --lef $(PORT_VIEWS)/pgv_port.lef
-
-# Release 1.3's sources: the frozen RTL, bench, model and test vectors copied into the build folder, with the patches of
-# eco/ applied
-.PHONY: eco-sources
-
-eco-sources: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*) $(ECO_PATCHES)
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
-	@for patch in $(ECO_PATCHES); do \
-		echo "eco: applying $$patch"; \
-		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@touch $@
 
 # Reference model tests
 model-tests:
@@ -270,20 +250,13 @@ check-gds: $(MACRO_STAMP) scripts/merge_gds.py
 SIGNOFF_ARGS ?=
 run_partition_signoff = signoff run signoff/pgv_port.toml -j $(THREADS) -D port_build=$(PORT_BUILD) --out $(BUILD)/signoff/pgv_port $(SIGNOFF_ARGS)
 run_top_signoff = signoff run signoff/ecru_pgv.toml -j $(THREADS) --out $(BUILD)/signoff/ecru_pgv $(SIGNOFF_ARGS)
-run_eco_signoff = signoff run signoff/ecru_pgv_eco.toml -j $(THREADS) --out $(BUILD)/signoff/ecru_pgv_eco $(SIGNOFF_ARGS)
 
-# Release 1.3 rebuilds release 1.2's layouts, applies the ECO to the top and signs off all three configurations
-signoff: gds-pgv_port gds-ecru_pgv gds-ecru_pgv_eco
+signoff: gds-pgv_port gds-ecru_pgv
 	@failed=""; \
 	$(run_partition_signoff) || failed="$$failed pgv_port"; \
 	$(run_top_signoff) || failed="$$failed ecru_pgv"; \
-	$(run_eco_signoff) || failed="$$failed ecru_pgv_eco"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every part passed"
-
-signoff-ecru_pgv_eco: gds-ecru_pgv_eco | signoff-pgv_port
-	@$(run_eco_signoff)
 
 signoff-pgv_port: gds-pgv_port
 	@$(run_partition_signoff)
@@ -297,23 +270,6 @@ own-checks: gds-pgv_port gds-ecru_pgv
 	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-macro-clocks check-pin-map check-channels check-floorplan check-north-strip flat-timing \
 		equivalence-final-pgv_port equivalence-bad-input-pgv_port
 
-# Release 1.2's layouts, rebuilt, against the digests of that release's run, and the check's bad input
-check-release-layouts: gds-pgv_port gds-ecru_pgv
-	@$(PYTHON) scripts/check_digests.py --digests eco/release-1.2.sha256 --build $(BUILD)
-	@$(PYTHON) tests/checks/run_digest_inputs.py --digests eco/release-1.2.sha256 --build $(BUILD)
-
-# The own checks on the ECO's layout, as on release 1.2's
-own-checks-eco: gds-pgv_port gds-ecru_pgv_eco
-	@$(MAKE) --no-print-directory check-release-layouts xcheck-ecru_pgv_eco scan-shift-ecru_pgv_eco flat-timing-ecru_pgv_eco \
-		equivalence-ecru_pgv_eco equivalence-bad-input-ecru_pgv_eco
-	@$(PYTHON) scripts/check_shapes.py $(ECO_BUILD)/synth.v $(ECO_BUILD)/5_final.v
-	@$(PYTHON) scripts/check_slvt.py $(PORT_BUILD)/final.def $(ECO_BUILD)/5_final.def
-	@$(PYTHON) scripts/check_macro_clocks.py --netlist $(PORT_BUILD)/final.v --expect 4 --netlist $(ECO_BUILD)/5_final.v --expect 8 \
-		$(addprefix --lef ,$(CLASS_LEFS) $(PORT_VIEWS)/pgv_port.lef)
-	@$(PYTHON) scripts/pin_map.py check --def $(ECO_BUILD)/5_final.def --map flow/ecru_pgv/pins.map
-	@$(PYTHON) scripts/check_channels.py --def $(ECO_BUILD)/5_final.def --lef $(PORT_VIEWS)/pgv_port.lef
-	@$(PYTHON) scripts/check_north_strip.py --def $(ECO_BUILD)/5_final.def
-
 # The top's north strip holds the RX ports' buffers alone
 check-north-strip: gds-ecru_pgv
 	@$(PYTHON) scripts/check_north_strip.py --def $(BUILD)/ecru_pgv/5_final.def
@@ -325,8 +281,6 @@ cell-classes: gds-pgv_port gds-ecru_pgv
 	@$(PYTHON) scripts/cell_classes.py --netlist $(PORT_BUILD)/final.v --def $(PORT_BUILD)/final.def $(addprefix --lef ,$(CLASS_LEFS)) --shift-links
 	@echo "ecru_pgv, $(BUILD)/ecru_pgv/5_final.v"
 	@$(PYTHON) scripts/cell_classes.py --netlist $(BUILD)/ecru_pgv/5_final.v --def $(BUILD)/ecru_pgv/5_final.def $(addprefix --lef ,$(CLASS_LEFS) $(PORT_BUILD)/abstract/pgv_port.lef)
-	@if [ -f $(ECO_BUILD)/5_final.v ]; then echo "ecru_pgv after release 1.3's ECO, $(ECO_BUILD)/5_final.v"; \
-	$(PYTHON) scripts/cell_classes.py --netlist $(ECO_BUILD)/5_final.v --def $(ECO_BUILD)/5_final.def $(addprefix --lef ,$(CLASS_LEFS) $(PORT_BUILD)/abstract/pgv_port.lef); fi
 
 clean-pgv_port:
 	rm -rf $(PORT_BUILD)
