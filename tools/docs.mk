@@ -4,8 +4,8 @@ DOCS_BUILD := $(BUILD)/docs
 DOCS_THREADS ?= 4
 TOP_RUN ?= ecru_pgv_eco-3
 PORT_RUN ?= pgv_port-route-8
-# The top that the tables describe: from release 1.3 the ECO'd one
-FIGURES_TOP_BUILD ?= $(ECO_BUILD)
+# The top that the tables describe
+FIGURES_TOP_BUILD ?= $(TOP_BUILD)
 # A document whose generated tables are replaced in place, such as doc/integration.rst (none unless given)
 FIGURES_DOC ?=
 
