@@ -15,6 +15,7 @@ proc read_timing_setup {sdc} {
   apply_flow_input_delays
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE)
+  hold_spare_cells
 }
 
 # Time some inputs in the flow against tighter budgets than the constraints', where a level's settings list them
@@ -466,8 +467,11 @@ proc restitch_by_leaf {flops chains avoid_last} {
     if {$buffer eq ""} { flow_fail "no buffer ahead of $::scan_out_port\[$chain\]" }
     set input [$buffer findITerm A]
     lappend old_nets [$input getNet]
+    set guarded [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
     $input disconnect
     $input connect $previous
+    $buffer setDoNotTouch $guarded
     lappend lengths [llength $order]
   }
 
@@ -622,4 +626,299 @@ proc report_macro_clocks {master report} {
     }
   }
   close $handle
+}
+
+# Spare-cell clusters for metal-only ECOs, two rows of the cluster's cells each, fixed before global placement
+set spare_rows {
+  {flop0 SDFHx1_ASAP7_75t_R icg ICGx1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R tielo TIELOx1_ASAP7_75t_R}
+  {flop1 SDFHx1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
+   and2 AND2x2_ASAP7_75t_R or2 OR2x2_ASAP7_75t_R buf BUFx2_ASAP7_75t_R inv0 INVx1_ASAP7_75t_R
+   inv1 INVx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R}
+}
+
+proc spare_row_width {cells} {
+  set width 0
+  foreach {role master} $cells { incr width [[[ord::get_db] findMaster $master] getWidth] }
+  return $width
+}
+
+# Free stretches of each row, as {y orient x_origin site {{from to} ...}}, outside placed cells, hard blockages,
+# fenced regions and, where asked, soft blockages
+proc spare_free_rows {with_soft} {
+  set block [ord::get_db_block]
+  set keep_out {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] && !$with_soft} continue
+    set box [$blockage getBBox]
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set top [$box yMax]
+    set used {}
+    foreach area $keep_out {
+      lassign $area llx lly urx ury
+      if {$lly < $top && $ury > $y && $urx > [$box xMin] && $llx < [$box xMax]} { lappend used [list $llx $urx] }
+    }
+    set free {}
+    set at [$box xMin]
+    foreach span [lsort -integer -index 0 $used] {
+      lassign $span from to
+      if {$from > $at} { lappend free [list $at $from] }
+      set at [expr {max($at, $to)}]
+    }
+    if {$at < [$box xMax]} { lappend free [list $at [$box xMax]] }
+    lappend rows [list $y [$row getOrient] [lindex [$row getOrigin] 0] [[$row getSite] getWidth] $free]
+  }
+  return [lsort -integer -index 0 $rows]
+}
+
+# Stretches free in both of two rows
+proc spare_common {first second} {
+  set common {}
+  foreach a $first {
+    foreach b $second {
+      set from [expr {max([lindex $a 0], [lindex $b 0])}]
+      set to [expr {min([lindex $a 1], [lindex $b 1])}]
+      if {$to > $from} { lappend common [list $from $to] }
+    }
+  }
+  return $common
+}
+
+# Nearest place to x, y for a cluster of the given width: {cost row_index x} or {}
+proc spare_spot {rows x y width height} {
+  set best {}
+  for {set index 0} {$index < [llength $rows] - 1} {incr index} {
+    lassign [lindex $rows $index] low orient origin site free_low
+    lassign [lindex $rows [expr {$index + 1}]] high - origin_high - free_high
+    if {$high != $low + $height || $origin % $site != $origin_high % $site} continue
+    set dy [expr {abs($low + $height - $y)}]
+    if {[llength $best] && $dy >= [lindex $best 0]} continue
+    foreach span [spare_common $free_low $free_high] {
+      lassign $span from to
+      set first [expr {$origin + (($from - $origin + $site - 1) / $site) * $site}]
+      set last [expr {$origin + (($to - $width - $origin) / $site) * $site}]
+      if {$last < $first} continue
+      set want [expr {$origin + round(($x - $width / 2.0 - $origin) / double($site)) * $site}]
+      set at [expr {min(max($want, $first), $last)}]
+      set cost [expr {$dy + abs($at + $width / 2.0 - $x)}]
+      if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $index $at] }
+    }
+  }
+  return $best
+}
+
+# Take a placed stretch out of a row's free list
+proc spare_take {rows index from to} {
+  set row [lindex $rows $index]
+  set free {}
+  foreach span [lindex $row 4] {
+    lassign $span a b
+    if {$b <= $from || $a >= $to} {
+      lappend free $span
+      continue
+    }
+    if {$a < $from} { lappend free [list $a $from] }
+    if {$b > $to} { lappend free [list $to $b] }
+  }
+  return [lreplace $rows $index $index [lreplace $row 4 4 $free]]
+}
+
+# Build one cluster at a row pair, its flops on the given clock nets
+proc spare_cluster {number rows index x clock_nets scan_enable} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set zero [odb::dbNet_create $block "spare_${number}_zero"]
+  set one [odb::dbNet_create $block "spare_${number}_one"]
+  set flops 0
+  foreach cells $::spare_rows offset {0 1} {
+    lassign [lindex $rows [expr {$index + $offset}]] y orient
+    set at $x
+    foreach {role master_name} $cells {
+      set master [$db findMaster $master_name]
+      set inst [odb::dbInst_create $block $master "spare_${number}_$role"]
+      $inst setOrient $orient
+      $inst setLocation $at $y
+      $inst setPlacementStatus FIRM
+      incr at [$master getWidth]
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin [$mterm getName]
+        set iterm [$inst findITerm $pin]
+        if {[string match SDF* $master_name]} {
+          switch $pin {
+            CLK { $iterm connect [lindex $clock_nets $flops] }
+            SE { $iterm connect $scan_enable }
+            D { $iterm connect $zero }
+          }
+        } elseif {$role eq "tielo"} {
+          $iterm connect $zero
+        } elseif {$role eq "tiehi"} {
+          $iterm connect $one
+        } elseif {[$mterm getIoType] eq "INPUT"} {
+          $iterm connect $zero
+        }
+      }
+      if {[string match SDF* $master_name]} { incr flops }
+    }
+    set rows [spare_take $rows [expr {$index + $offset}] $x $at]
+  }
+  return $rows
+}
+
+# Distance of each sample to the nearest cluster so far, with one more cluster's box
+proc spare_reach {samples distance box} {
+  lassign $box llx lly urx ury
+  set result {}
+  foreach sample $samples old $distance {
+    lassign $sample x y
+    set dx [expr {max(0, $llx - $x, $x - $urx)}]
+    set dy [expr {max(0, $lly - $y, $y - $ury)}]
+    lappend result [expr {min($old, $dx + $dy)}]
+  }
+  return $result
+}
+
+# Clusters on a lattice over the rows, then more where a row stretch is beyond reach of every cluster. A lattice
+# point whose nearest room is farther than the snap distance is left to the second pass.
+proc insert_spare_clusters {pitch first snap reach clocks_at scan_enable} {
+  set block [ord::get_db_block]
+  set rows [spare_free_rows 1]
+  set height [expr {[lindex $rows 1 0] - [lindex $rows 0 0]}]
+  set width [tcl::mathfunc::max {*}[lmap cells $::spare_rows { spare_row_width $cells }]]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set core [$block getCoreArea]
+
+  # Row stretches to cover, sampled along each row
+  set step [dbu 1.08]
+  set samples {}
+  foreach row [spare_free_rows 0] {
+    lassign $row y - - - free
+    foreach span $free {
+      for {set x [lindex $span 0]} {$x <= [lindex $span 1]} {incr x $step} {
+        lappend samples [list $x [expr {$y + $height / 2}]]
+      }
+    }
+  }
+  set distance [lrepeat [llength $samples] 1e12]
+  set boxes {}
+
+  # Lattice
+  set number 0
+  set lattice {}
+  for {set y [expr {[$core yMin] + [dbu [lindex $first 1]]}]} {$y < [$core yMax]} {incr y [dbu [lindex $pitch 1]]} {
+    for {set x [expr {[$core xMin] + [dbu [lindex $first 0]]}]} {$x < [$core xMax]} {incr x [dbu [lindex $pitch 0]]} {
+      lappend lattice [list $x $y]
+    }
+  }
+  set placed_lattice 0
+  foreach point $lattice {
+    lassign $point x y
+    set spot [spare_spot $rows $x $y $width $height]
+    if {![llength $spot] || [lindex $spot 0] > [dbu $snap]} continue
+    lassign $spot - index at
+    set low [lindex $rows $index 0]
+    set rows [spare_cluster $number $rows $index $at [{*}$clocks_at [expr {$at + $width / 2}]] $enable_net]
+    set box [list $at $low [expr {$at + $width}] [expr {$low + 2 * $height}]]
+    lappend boxes $box
+    set distance [spare_reach $samples $distance $box]
+    incr number
+    incr placed_lattice
+  }
+
+  # Stretches out of reach, farthest first
+  set limit [dbu $reach]
+  while {1} {
+    set worst -1
+    set worst_index -1
+    set index 0
+    foreach value $distance {
+      if {$value > $worst} {
+        set worst $value
+        set worst_index $index
+      }
+      incr index
+    }
+    if {$worst <= $limit} break
+    if {$number >= 400} { flow_fail "spare clusters: more than 400 needed" }
+    lassign [lindex $samples $worst_index] x y
+    set spot [spare_spot $rows $x $y $width $height]
+    if {![llength $spot]} { flow_fail "spare clusters: no room for a cluster near [um $x] [um $y]" }
+    lassign $spot - index at
+    set low [lindex $rows $index 0]
+    set rows [spare_cluster $number $rows $index $at [{*}$clocks_at [expr {$at + $width / 2}]] $enable_net]
+    set box [list $at $low [expr {$at + $width}] [expr {$low + 2 * $height}]]
+    lappend boxes $box
+    set distance [spare_reach $samples $distance $box]
+    incr number
+  }
+
+  set area 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+  }
+  flow_note "spare cells: $number clusters ($placed_lattice on the lattice), [format %.1f $area] um2, farthest row stretch [format %.1f [um $worst]] um from a cluster"
+  return $number
+}
+
+# Keep the spare cells and their tie nets from every repair and resize. The spare flops stay open to the scan
+# stitch, which reconnects their scan inputs; the repairs cannot resize them, since every scan flop is barred.
+proc hold_spare_cells {} {
+  set cells [get_cells -quiet spare_* -filter "ref_name !~ SDF*"]
+  if {[llength $cells]} {
+    set_dont_touch $cells
+    set_dont_touch [get_nets -quiet {spare_*_zero spare_*_one}]
+  }
+}
+
+# Count of the decap and filler cells, and their area
+proc report_fill {} {
+  set counts [dict create DECAP 0 FILLER 0]
+  set areas [dict create DECAP 0.0 FILLER 0.0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    foreach kind {DECAP FILLER} {
+      if {[string match ${kind}* [$master getName]]} {
+        dict incr counts $kind
+        dict set areas $kind [expr {[dict get $areas $kind] + [um [$master getWidth]] * [um [$master getHeight]]}]
+      }
+    }
+  }
+  flow_note "fill: [dict get $counts DECAP] decap cells of [format %.1f [dict get $areas DECAP]] um2,\
+[dict get $counts FILLER] filler cells of [format %.1f [dict get $areas FILLER]] um2"
+}
+
+# Keep each port buffer and the net between it and its port from later repairs, which at the top once replaced
+# two scan input buffers with inverter pairs of large drive. Clock ports, and ports that took no buffer (the
+# scan enable, under case analysis), are left free for the trees that the flow builds on them.
+proc guard_port_buffers {clock_ports} {
+  set guarded 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend buffers [$iterm getInst] }
+    }
+    if {[llength $buffers] != 1 || [llength [$net getITerms]] != 1} continue
+    $net setDoNotTouch 1
+    [lindex $buffers 0] setDoNotTouch 1
+    incr guarded
+  }
+  flow_note "$guarded port buffers and their port nets kept from the repairs"
 }

@@ -7,9 +7,12 @@ source $here/arrivals.tcl
 load_stage 4_eco $sdc
 set_propagated_clock [all_clocks]
 
-# Fill every gap in the rows with filler of the neighbours' threshold voltage
-filler_placement $fill_masters
+# Decap in every free site, largest first, and filler where no decap fits. The top's repairs run on the routes, so
+# the fill follows them. Placed behind the detailed route, the decap cells' first-metal shapes met no wire in the
+# router's check on release 1.3's routed top, since signal routes start at M2, and the check below runs again.
+filler_placement $decap_masters
 global_connect
+report_fill
 
 # Checks of the routed layout
 check_placement

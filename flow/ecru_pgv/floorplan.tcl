@@ -203,6 +203,18 @@ check_supply_grid $supply_nets floorplan
 
 # Scan flops
 swap_to_scan_flops $scan_enable_port
+
+# Spare cells. West of the partitions a cluster's first flop is on fabric_clk, beside the AHB slave and the
+# crossing, and its second on core_clk; every other spare flop is on core_clk.
+proc spare_clocks {x} {
+  set block [ord::get_db_block]
+  set core [[$block findBTerm core_clk] getNet]
+  set fabric [[$block findBTerm fabric_clk] getNet]
+  set west_edge [[[$block findInst u_port0] getBBox] xMin]
+  if {$x < $west_edge} { return [list $fabric $core] }
+  list $core $core
+}
+insert_spare_clusters $spare_pitch $spare_first $spare_snap $spare_reach spare_clocks $scan_enable_port
 global_connect
 
 save_stage 1_floorplan

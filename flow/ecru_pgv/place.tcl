@@ -61,8 +61,17 @@ proc stitch_domain {flops chains} {
       set order [concat [lreplace $order $end $end] [list $moved]]
     }
 
-    # Link scan_in, the flops and scan_out
-    set previous [[$block findBTerm "$::scan_in_port\[$chain\]"] getNet]
+    # Link scan_in through a port buffer at its pin, the flops and scan_out
+    set port [$block findBTerm "$::scan_in_port\[$chain\]"]
+    set input [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$chain"]
+    [$input findITerm A] connect [$port getNet]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$input findITerm Y] connect $previous
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $input setLocation [expr {max([$core xMin], min([$core xMax] - [[$input getMaster] getWidth], [$pin xMin]))}] \
+      [expr {max([$core yMin], min([$core yMax] - [[$input getMaster] getHeight], [$pin yMin]))}]
+    $input setPlacementStatus PLACED
     foreach flop $order {
       set data [$flop findITerm SI]
       $data disconnect
@@ -98,6 +107,9 @@ dict for {clock chains} $scan_chains {
   flow_note "scan stitch: [llength [dict get $domains $clock]] $clock flops in chains $chains of [join $lengths {, }]"
 }
 global_connect
+
+# Keep the port buffers, the scan ports' included, from every repair from here on
+guard_port_buffers {core_clk fabric_clk}
 
 # Repair, with a buffer tree on scan_en, and legal places
 estimate_parasitics -placement

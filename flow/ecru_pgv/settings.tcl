@@ -43,6 +43,13 @@ set tap_master TAPCELL_ASAP7_75t_R
 # Power grid
 set supply_nets {VDD VSS}
 
+# Spare cells: a lattice row along the middle of the south strip at most 35 um apart, then clusters wherever a row
+# stretch of the west region is still out of reach. The reach keeps 2 um of the specification's 25 um.
+set spare_pitch {33.0 34.0}
+set spare_first {16.5 6.75}
+set spare_snap 5.0
+set spare_reach 23.0
+
 # Placement
 set placement_density 0.55
 
@@ -121,4 +128,5 @@ set routing_layer_adjustment 0.25
 set route_slack_floor -60
 
 # Fill
-set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set decap_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -83,6 +83,13 @@ check_supply_grid $supply_nets floorplan
 
 # Scan flops
 swap_to_scan_flops $scan_enable_port
+
+# Spare cells, their flops on core_clk
+proc spare_clocks {x} {
+  set net [[[ord::get_db_block] findBTerm core_clk] getNet]
+  list $net $net
+}
+insert_spare_clusters $spare_pitch $spare_first $spare_snap $spare_reach spare_clocks $scan_enable_port
 global_connect
 
 save_stage 1_floorplan

@@ -55,6 +55,12 @@ if {$setup_slack < $route_slack_floor || $hold_slack < $route_slack_floor} {
   flow_fail "timing on the global routes is below $route_slack_floor ps, so the detailed route is not started"
 }
 
+# Decap in the free sites, largest first, and filler where no decap fits. The decap cells carry first-metal
+# shapes, so they go in ahead of the detailed route, after the last repair that adds cells.
+filler_placement $decap_masters
+global_connect
+report_fill
+
 # Detailed route
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1

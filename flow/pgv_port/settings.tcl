@@ -47,6 +47,13 @@ set m5_strap_pitch 1.35
 set m5_strap_first 1.38
 set m6_strap_pitch 5.4
 
+# Spare cells: clusters on a lattice over the core, then wherever a row stretch is still out of reach. The reach
+# keeps 2 um of the specification's 25 um, because a cell's centre may lie up to a site off the row samples.
+set spare_pitch {21.0 21.0}
+set spare_first {10.5 10.5}
+set spare_snap 5.0
+set spare_reach 23.0
+
 # Placement
 set placement_density 0.62
 
@@ -95,4 +102,6 @@ set routing_layer_adjustment 0.25
 set route_slack_floor -10
 
 # Fill
+set decap_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
