@@ -682,7 +682,19 @@ proc spare_free_rows {with_soft} {
     if {$at < [$box xMax]} { lappend free [list $at [$box xMax]] }
     lappend rows [list $y [$row getOrient] [lindex [$row getOrigin] 0] [[$row getSite] getWidth] $free]
   }
-  return [lsort -integer -index 0 $rows]
+
+  # One entry for each height, the pieces of a row cut by macros joined
+  set merged {}
+  foreach row [lsort -integer -index 2 [lsort -integer -index 0 $rows]] {
+    lassign $row y orient origin site free
+    if {[llength $merged] && [lindex $merged end 0] == $y} {
+      set last [lindex $merged end]
+      set merged [lreplace $merged end end [lreplace $last 4 4 [lsort -integer -index 0 [concat [lindex $last 4] $free]]]]
+    } else {
+      lappend merged $row
+    }
+  }
+  return $merged
 }
 
 # Stretches free in both of two rows
@@ -774,9 +786,7 @@ proc spare_cluster {number rows index x clock_nets scan_enable} {
       }
       if {[string match SDF* $master_name]} { incr flops }
     }
-    set rows [spare_take $rows [expr {$index + $offset}] $x $at]
   }
-  return $rows
 }
 
 # Distance of each sample to the nearest cluster so far, with one more cluster's box
@@ -797,6 +807,7 @@ proc spare_reach {samples distance box} {
 proc insert_spare_clusters {pitch first snap reach clocks_at scan_enable} {
   set block [ord::get_db_block]
   set rows [spare_free_rows 1]
+  set open_rows [spare_free_rows 0]
   set height [expr {[lindex $rows 1 0] - [lindex $rows 0 0]}]
   set width [tcl::mathfunc::max {*}[lmap cells $::spare_rows { spare_row_width $cells }]]
   set enable_net [[$block findBTerm $scan_enable] getNet]
@@ -831,7 +842,11 @@ proc insert_spare_clusters {pitch first snap reach clocks_at scan_enable} {
     if {![llength $spot] || [lindex $spot 0] > [dbu $snap]} continue
     lassign $spot - index at
     set low [lindex $rows $index 0]
-    set rows [spare_cluster $number $rows $index $at [{*}$clocks_at [expr {$at + $width / 2}]] $enable_net]
+    spare_cluster $number $rows $index $at [{*}$clocks_at [expr {$at + $width / 2}]] $enable_net
+    foreach offset {0 1} {
+      set rows [spare_take $rows [expr {$index + $offset}] $at [expr {$at + $width}]]
+      set open_rows [spare_take $open_rows [expr {$index + $offset}] $at [expr {$at + $width}]]
+    }
     set box [list $at $low [expr {$at + $width}] [expr {$low + 2 * $height}]]
     lappend boxes $box
     set distance [spare_reach $samples $distance $box]
@@ -855,14 +870,23 @@ proc insert_spare_clusters {pitch first snap reach clocks_at scan_enable} {
     if {$worst <= $limit} break
     if {$number >= 400} { flow_fail "spare clusters: more than 400 needed" }
     lassign [lindex $samples $worst_index] x y
+    # Soft blockages, which keep room for hold buffers, take a cluster only where nothing else is in reach
     set spot [spare_spot $rows $x $y $width $height]
+    if {![llength $spot] || [lindex $spot 0] > $limit} { set spot [spare_spot $open_rows $x $y $width $height] }
     if {![llength $spot]} { flow_fail "spare clusters: no room for a cluster near [um $x] [um $y]" }
     lassign $spot - index at
     set low [lindex $rows $index 0]
-    set rows [spare_cluster $number $rows $index $at [{*}$clocks_at [expr {$at + $width / 2}]] $enable_net]
+    spare_cluster $number $rows $index $at [{*}$clocks_at [expr {$at + $width / 2}]] $enable_net
+    foreach offset {0 1} {
+      set rows [spare_take $rows [expr {$index + $offset}] $at [expr {$at + $width}]]
+      set open_rows [spare_take $open_rows [expr {$index + $offset}] $at [expr {$at + $width}]]
+    }
     set box [list $at $low [expr {$at + $width}] [expr {$low + 2 * $height}]]
     lappend boxes $box
     set distance [spare_reach $samples $distance $box]
+    if {[lindex $distance $worst_index] > $limit} {
+      flow_fail "spare clusters: the nearest room to [um $x] [um $y] leaves it [format %.1f [um [lindex $distance $worst_index]]] um from a cluster"
+    }
     incr number
   }
 

@@ -34,6 +34,17 @@ flow_note "global placement: worst slack [format %.1f [sta::worst_slack -max]] p
 # Stitch one clock domain's flops into its chains: flops sorted west to east into equal columns, each chain running
 # north along its column's west half and back south along its east half. ASAP7's scan flops have only QN, so every
 # chain inverts at each flop.
+# A scan port's buffer stands at its pin, as buffer_ports places the others, so the repairs that keep off port
+# nets can still buffer the long wire to the chain
+proc place_at_port {inst port} {
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  $inst setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+  $inst setPlacementStatus PLACED
+}
+
 proc stitch_domain {flops chains} {
   set block [ord::get_db_block]
   set places {}
@@ -67,11 +78,7 @@ proc stitch_domain {flops chains} {
     [$input findITerm A] connect [$port getNet]
     set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
     [$input findITerm Y] connect $previous
-    set pin [[lindex [$port getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    $input setLocation [expr {max([$core xMin], min([$core xMax] - [[$input getMaster] getWidth], [$pin xMin]))}] \
-      [expr {max([$core yMin], min([$core yMax] - [[$input getMaster] getHeight], [$pin yMin]))}]
-    $input setPlacementStatus PLACED
+    place_at_port $input $port
     foreach flop $order {
       set data [$flop findITerm SI]
       $data disconnect
@@ -83,9 +90,7 @@ proc stitch_domain {flops chains} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
-    set last [[lindex $order end] getBBox]
-    $buffer setLocation [$last xMin] [$last yMin]
-    $buffer setPlacementStatus PLACED
+    place_at_port $buffer [$block findBTerm "$::scan_out_port\[$chain\]"]
     lappend lengths [llength $order]
   }
   return $lengths
