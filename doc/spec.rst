@@ -211,6 +211,11 @@ The two clocks are asynchronous in both modes. The core clock is the 53.125 GBd 
 
 Each reset must be held low for at least 32 ns (16 fabric_clk periods). That covers the synchronizers, the reset pipeline to the partitions, and the crossing's exchange in which each half confirms the other's reset (see the interface specification for what each reset alone does). After the core reset is released, the memories are cleared and the partitions accept traffic within 300 core_clk cycles.
 
+Scan
+====
+
+The spare flops of the layout (Floorplan, Spare cells, below) are scan flops like every other flop, and they are stitched with the other flops of their clock. In a partition they join its 16 chains. At the top the ``core_clk`` spare flops join chains 0 to 6 and the ``fabric_clk`` flops of the west clusters join chain 7, so no chain mixes clocks. A spare flop's SI comes from the previous flop's QN or from the chain's ``scan_in`` port, through any hold buffers that the repairs put on the link, and its QN drives only the next flop's SI or the chain's ``scan_out`` buffer. Like every flop it inverts the chain, so a chain's polarity follows its length with the spare flops counted. A capture loads 0 into a spare flop that no fix uses, because its D is on the zero net. A fix that uses a spare flop keeps its place in the chain, so a metal-only ECO changes neither the chains nor the scan ports. The spare clock gate is the one gate whose test enable is not on ``scan_en``. It gates no clock, so its SE is on the zero net with its other inputs.
+
 Floorplan
 =========
 
@@ -238,6 +243,53 @@ The west region holds the AHB slave, the crossing, the reset synchronizers, the 
 Inside a partition, the two window macros stand at its west edge, mirrored so that their pins face east, and the two seed copies stand at its east edge in R0 with pins facing west (the RX copy north, the TX copy south). RX logic fills the north half of the centre and TX logic the south half, and verdict and statistics logic sit next to the south pins. A partition has about 190 RX pins on its north edge and about 500 pins on its south edge.
 
 Partitions route on M1 to M6, with power straps on M5 and M6 and power pins on M6. The top routes on M1 to M7. M7 straps join the partitions' M6 pins to an M8 and M9 mesh, fed at the chip's bump points.
+
+Spare cells
+-----------
+
+From release 1.4 both levels hold clusters of spare cells, so that a later fix can be made by a metal-only ECO. The clusters are not in the RTL. The layout flow inserts them after the floorplan and before global placement, as fixed instances that the placer works around and that every repair leaves alone, and the decap fill comes after them. Cluster ``n`` contains 15 cells named ``spare_<n>_<role>``, which abut on two adjacent rows and take 7.614 um of row and 2.06 um2:
+
+======================  ====================  ==========================================================================  ==========
+roles                   cell                  inputs                                                                      output
+======================  ====================  ==========================================================================  ==========
+``inv0``, ``inv1``      INVx1_ASAP7_75t_R     zero net                                                                    unconnected
+``buf``                 BUFx2_ASAP7_75t_R     zero net                                                                    unconnected
+``nand2``               NAND2x1_ASAP7_75t_R   zero net                                                                    unconnected
+``nor2``                NOR2x1_ASAP7_75t_R    zero net                                                                    unconnected
+``and2``                AND2x2_ASAP7_75t_R    zero net                                                                    unconnected
+``or2``                 OR2x2_ASAP7_75t_R     zero net                                                                    unconnected
+``xor2``                XOR2x1_ASAP7_75t_R    zero net                                                                    unconnected
+``aoi22``               AOI22x1_ASAP7_75t_R   zero net                                                                    unconnected
+``oai22``               OAI22x1_ASAP7_75t_R   zero net                                                                    unconnected
+``flop0``, ``flop1``    SDFHx1_ASAP7_75t_R    D on the zero net, CLK on its clock, SE on ``scan_en``, SI on a scan link   QN on a scan link
+``icg``                 ICGx1_ASAP7_75t_R     CLK, ENA and SE on the zero net                                             unconnected
+``tielo``               TIELOx1_ASAP7_75t_R                                                                               the zero net, ``spare_<n>_zero``
+``tiehi``               TIEHIx1_ASAP7_75t_R                                                                               ``spare_<n>_one``, unconnected
+======================  ====================  ==========================================================================  ==========
+
+The zero net is driven by the cluster's TIELO alone. The TIEHI's net drives nothing, and it is the constant 1 that a fix can take. The flop and the clock gate are the design's own scan flop and clock gate. Each spare flop is clocked from its domain's clock port through the clock tree. In a partition that is ``core_clk``. At the top it is ``core_clk`` too, except in the clusters west of the first partition (cluster centre x < 90.288 um), which stand beside the AHB slave and the crossing. There ``flop0`` is on ``fabric_clk`` and ``flop1`` on ``core_clk``. SE is on ``scan_en`` through its buffer tree, and the scan links are described in Scan (above).
+
+Where the clusters stand is held to these rules at each level:
+
+========================  ==========
+rule                      limit
+========================  ==========
+reach                     every cell of the level's own logic within 25 um of a complete cluster
+south strip spacing, top  consecutive clusters at most 35 um apart
+spare area                at most 1% of the level's core
+partition utilization     at most 53%, spare cells counted
+========================  ==========
+
+Reach is measured from the cell's centre to the nearest point of the cluster's bounding box, in Manhattan distance. The own logic is every instance except the macros, the taps, the decap and filler cells and the spare cells. At the top the cells of the north strip's fence are left out too, because the strip holds only the RX port buffers and their hold buffers, and no cluster may stand inside its fence. The spacing rule takes every cluster whose box lies wholly below the partitions' south edge (y = 14.31 um), the west region's included, sorts them west to east and measures between centres. The core is the bounding box of the rows, 14,000.2 um2 in a partition and 78,304.8 um2 at the top. One percent of it is room for 68 clusters in a partition and 380 at the top. In the partition the utilization is the tighter bound. With release 1.2's cells, taps and macros (7,321 um2), 53% of the core leaves 99 um2, which is room for 48 clusters.
+
+To use a spare in a metal-only ECO, you rewire only its pins:
+
+- A logic spare takes its inputs off the zero net onto the fix's nets, and its output onto the net that the fix drives.
+- A spare flop takes its D from the fix and drives the fix's loads from QN. Its clock, scan enable and scan link stay as they are. A fix that needs Q adds one of the cluster's inverters behind QN.
+- The spare clock gate is a loose spare. A gated branch needs its own clock tree, which a metal-only change cannot build.
+- A constant comes from the cluster's zero net or from ``spare_<n>_one``.
+
+The spare-cell check (``scripts/check_spares.py``) holds both final layouts to the cluster's cells and connections and to the rules above, except the utilization, which sign-off measures. It prints each level's clusters, the spare area and its share of the core, the farthest cell of the own logic and, at the top, the widest spacing in the south strip.
 
 Budgets
 =======
