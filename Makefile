@@ -62,7 +62,7 @@ include tools/flow.mk
 -include tools/handoff.mk
 -include tools/docs.mk
 
-.PHONY: check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
+.PHONY: check-spares check-spares-placed check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
 
 # Withdrawn macro shape in both levels' synthesized netlists
 check-shapes: $(PORT_BUILD)/synth/synth.v $(TOP_EARLY_INPUT)
@@ -267,8 +267,20 @@ signoff-ecru_pgv: gds-ecru_pgv | signoff-pgv_port
 
 # The project's own checks of what sign-off does not measure, on the final layouts
 own-checks: gds-pgv_port gds-ecru_pgv
-	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-macro-clocks check-pin-map check-channels check-floorplan check-north-strip flat-timing \
+	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-macro-clocks check-pin-map check-channels check-floorplan check-north-strip check-spares flat-timing \
 		equivalence-final-pgv_port equivalence-bad-input-pgv_port
+
+# Spare-cell clusters of both final layouts, and the check's bad inputs derived from them
+check-spares: gds-pgv_port gds-ecru_pgv
+	@$(PYTHON) scripts/check_spares.py --platform $(PLATFORM_DIR) --def $(PORT_BUILD)/final.def --def $(BUILD)/ecru_pgv/5_final.def \
+		$(addprefix --lef ,$(MACRO_LEFS) $(PORT_VIEWS)/pgv_port.lef)
+	@$(PYTHON) tests/checks/spares/run_spare_inputs.py --platform $(PLATFORM_DIR) --def $(PORT_BUILD)/final.def \
+		--def $(BUILD)/ecru_pgv/5_final.def $(addprefix --lef ,$(MACRO_LEFS) $(PORT_VIEWS)/pgv_port.lef) \
+		--work $(BUILD)/checks/spares --jobs 4
+
+# The partition's clusters as placed in CI
+check-spares-placed: $(PORT_BUILD)/2_gpl.odb
+	@$(PYTHON) scripts/check_spares.py --platform $(PLATFORM_DIR) --def $(PORT_BUILD)/2_gpl.def $(addprefix --lef ,$(MACRO_LEFS))
 
 # The top's north strip holds the RX ports' buffers alone
 check-north-strip: gds-ecru_pgv
