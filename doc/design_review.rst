@@ -2,7 +2,7 @@
 Ecru-PGV design review
 ======================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, the top's first routed runs added S6 and S7, which change its floorplan and clocking, the power and hold work of release 1.1 added S8 to S10, the review of the plan to grow the partition's core for release 1.2 added Q1 to Q6, and the review of the plan for release 1.3 (read-and-clear by ECO, and the hand-off's port views) added T1 to T7. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, the top's first routed runs added S6 and S7, which change its floorplan and clocking, the power and hold work of release 1.1 added S8 to S10, the review of the plan to grow the partition's core for release 1.2 added Q1 to Q6, the review of the plan for release 1.3 (read-and-clear by ECO, and the hand-off's port views) added T1 to T7, and the review of the plan for release 1.4 (release 1.3's read-and-clear merged into the source, both levels laid out again with spare-cell clusters and decap fill) added U1 to U8. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +198,43 @@ The plan was reviewed against the requirements before design work, by working co
      - minor
      - Read-and-clear polling runs as a directed run of its own, and the workload's figures come from the run without polling.
      - The polling run (test=polling_clear) and the workload's FIGURE lines (test=workload).
+   * - U1
+     - A first plan put the cluster's two spare flops behind a spare clock gate, with its enable on a TIELO and its test enable on ``scan_en``. The timer carries the tie's constant through the gate and turns the clock off in ``func``, and with ``scan_en`` held by case analysis the flops have no clock in either mode. The flow's constraint check (unclocked register pins) then stops at global placement, the flops' scan links are never timed or repaired, and because the gate has no clock before the tree is built, the first scan stitch finds flops clocked from nothing.
+     - serious
+     - Each spare flop is clocked straight from its domain's clock net from its insertion on, with D tied, its scan enable on ``scan_en`` and a place in its domain's chains. The spare clock gate is a loose spare with every input tied.
+     - The flow's constraint check at every stage of both levels, ``make scan-shift`` through every chain of both levels, and sign-off's timing in the ``func`` and ``shift`` modes at both levels (run release-1.4).
+   * - U2
+     - Only release 1.3's ECO stage kept the top's port buffers and port nets from its repairs, and the top's own flow had no such guard. In release 1.2 its repair on the global routes put an INVx13 on ``scan_in[4]`` and a CKINVDCx12 on ``scan_in[5]``, which left 16 port figures outside the hand-off read-back's tolerance.
+     - serious
+     - From placement on, the top's flow keeps every port buffer and port net from its repairs. The scan ports now get their port buffers at their pins at the scan stitch, so they are guarded too.
+     - The hand-off read-back (``make handoff``) at every port and corner (run release-1.4).
+   * - U3
+     - An RX port buffer of ``rx_p0`` at y = 114 um in the fenced north strip is at least 99 um from any cluster in the west region or the south strip, and a cluster placed inside the fence would fail the north strip check.
+     - serious
+     - The north strip holds only the RX port buffers and their hold buffers, so its cells are left out of the reach rule, and the specification gives that reason.
+     - ``make check-spares`` on both final layouts and ``make check-north-strip`` on the top's (run release-1.4).
+   * - U4
+     - Locking the merged bench while the same release asks for tests that kill surviving mutants, and for an exact check of a read-and-clear in the first cycle after a fabric reset, would make the lock item fail on every landing.
+     - serious
+     - The merged RTL is locked now. The bench is locked again at release 1.4's release, and until then it may only gain checks.
+     - The lock item of the CI step lock-design-bench-ecru_pgv at every landing, and a comparison of release 1.4's bench with release 1.3's patched bench (run release-1.4).
+   * - U5
+     - CI runs the top's lock, design, bench, coverage and mutants items in one step under a 1,500 s limit. With release 1.3's ten bench runs the mutants item of the ECO configuration took 1,682 s, against 1,455 s with seven, and the merge puts all ten runs into both configurations.
+     - serious
+     - CI must stay within its step limits and near 20 minutes in all with the merged bench, so the read-and-clear runs are folded into fewer short runs. The times are measured on the first landing.
+     - CI's step times on each landing, the CI step lock-design-bench-ecru_pgv among them.
+   * - U6
+     - The kit's decap cells are spacers in the LEF and have no timing library, so sign-off's power gives them no leakage.
+     - minor
+     - The integration notes give each level's decap count and area and say that their leakage and the dynamic drop are not analyzed.
+     - No check. The integration notes state it (section Spare cells and decap).
+   * - U7
+     - With the merged RTL in the lock, a rebuilt release 1.2 or 1.3 fails its lock item on five files, and the CI script applied release 1.3's patches, which no longer apply to the merged sources.
+     - minor
+     - The README names the lock files that differ for the older releases (``rtl/ecru_pgv.sv``, ``rtl/pgv_ahb.sv``, ``rtl/pgv_cdc.sv``, ``rtl/pgv_stats.sv`` and ``rtl/pgv_verdict_arb.sv``), and the ECO steps are out of CI.
+     - CI on the first landing.
+   * - U8
+     - Clusters 36 um apart along the 14.31 um south strip leave a cell at the strip's edge 25.2 um from the nearest one. The library's scan flop (SDFHx1) has only QN, so a fix that needs Q has no such output.
+     - minor
+     - Consecutive clusters stand at most 35 um apart along the strip (the top's lattice pitch is 33 um). A fix that needs Q takes one of the cluster's inverters behind QN.
+     - ``make check-spares``, which also rejects its bad layout with a gap in the south strip.
