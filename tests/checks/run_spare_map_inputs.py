@@ -64,7 +64,7 @@ def drop_component(text, name):
 
 
 def partition_level(text):
-    return drop_component(text, "u_port0").replace("DESIGN spare_top", "DESIGN spare_port")
+    return drop_component(text, "u_port0").replace("DESIGN spare_top", "DESIGN pgv_port")
 
 
 def one_inverter(text):
@@ -107,9 +107,11 @@ GOOD = [
      [r"^0 +2\.000 +40\.230 +``fabric_clk`` +``core_clk`` +west region$",
       r"^1 +40\.014 +2\.160 +``core_clk`` +``core_clk`` +south strip$",
       r"^2 +166\.020 +50\.220 +``core_clk`` +``core_clk`` +east margin$",
-      r"^decap +2 +0\.6$", r"^filler +3 +0\.1$"]),
+      r"^``spare_top`` +2 +0\.6 +3 +0\.1$"]),
     ("partition", partition_level, False,
      [r"^0 +2\.000 +40\.230 +``fabric_clk`` +``core_clk`` +core$", r"^2 +166\.020 +50\.220 .* core$"]),
+    ("both_levels", None, True, [r"^0 +2\.000 +40\.230 .* core$", r"^0 +2\.000 +40\.230 .* west region$",
+                                 r"^block, with 1 partition +4 +1\.3 +6 +0\.2$"]),
     ("one_inverter", one_inverter, True, [r"^2 +166\.020 +50\.220 +``core_clk, inverted`` +``core_clk`` +east margin$"]),
 ]
 BAD = [
@@ -125,8 +127,9 @@ BAD = [
 ]
 
 
-def run(path, platform, with_partition):
-    command = [sys.executable, SCRIPT, "--platform", platform, "--def", path, "--source", "a test layout"]
+def run(paths, platform, with_partition):
+    command = [sys.executable, SCRIPT, "--platform", platform, "--source", "a test layout"]
+    command += [word for path in paths for word in ("--def", path)]
     if with_partition:
         command += ["--lef", PARTITION_LEF]
     return subprocess.run(command, capture_output=True, text=True)
@@ -145,12 +148,15 @@ def main():
     good = good_layout()
     passed = failed = 0
 
-    # Good layouts: exit 0 and the expected rows
+    # Good layouts: exit 0 and the expected rows; both_levels maps the top and partition layouts together
     for name, derive, with_partition, patterns in GOOD:
-        path = os.path.join(args.work, f"{name}.def")
-        with open(path, "w") as handle:
-            handle.write(derive(good))
-        result = run(path, args.platform, with_partition)
+        if derive:
+            paths = [os.path.join(args.work, f"{name}.def")]
+            with open(paths[0], "w") as handle:
+                handle.write(derive(good))
+        else:
+            paths = [os.path.join(args.work, f"{level}.def") for level in ("partition", "top")]
+        result = run(paths, args.platform, with_partition)
         missing = [pattern for pattern in patterns if not re.search(pattern, result.stdout, re.M)]
         if result.returncode == 0 and not missing:
             passed += 1
@@ -169,7 +175,7 @@ def main():
                 handle.write(derive(good))
         elif os.path.exists(path):
             os.remove(path)
-        result = run(path, args.platform, with_partition)
+        result = run([path], args.platform, with_partition)
         found = [line for line in result.stderr.splitlines() if line.startswith("spare_map: FAIL") and re.search(expected, line)]
         if result.returncode == 1 and found and not result.stdout:
             passed += 1
