@@ -2,13 +2,15 @@
 Ecru-PGV integration notes
 ==============================
 
-Ecru-PGV (``ecru_pgv``) is a hardened block of 690 x 115 um that generates and verifies TCP payload for four 100GbE ports. It holds four copies of the ``pgv_port`` partition (143 x 98.82 um each, one per port) in a row, with the AHB-Lite slave, the clock crossing, the reset synchronizers and the statistics banks in a 90 um region at the west end. It runs ``core_clk`` at 941 ps (1.0625 GHz) and ``fabric_clk`` at 2.0 ns, and release 1.3 is signed off (run release-1.3). These notes give you what the chip needs to place, connect, clock, power and test it. The function and the ports' protocols are in the Ecru-PGV specification and the Ecru-PGV interface specification.
+Ecru-PGV (``ecru_pgv``) is a hardened block of 690 x 115 um that generates and verifies TCP payload for four 100GbE ports. It holds four copies of the ``pgv_port`` partition (143 x 98.82 um each, one per port) in a row, with the AHB-Lite slave, the clock crossing, the reset synchronizers and the statistics banks in a 90 um region at the west end. It runs ``core_clk`` at 941 ps (1.0625 GHz) and ``fabric_clk`` at 2.0 ns. Release 1.4 is the production base, and its release run (release-1.4) has not been made yet. These notes give you what the chip needs to place, connect, clock, power and test it. The function and the ports' protocols are in the Ecru-PGV specification and the Ecru-PGV interface specification.
 
 Release 1.2 gives the partition a larger core, 364 rows of 2,638 sites inside a 0.27 um margin in place of release 1.1's 354 rows of 2,608 sites inside 1.08 um, so the partition's outline grew at its south edge from 143 x 98 um to 143 x 98.82 um. The block's pins did not move, and release 1.2 keeps release 1.1's pin map (section Pin map). The partition's flow now also repairs hold on the scan links to 10 ps on the global routes, while functional paths keep 16 ps. The RTL is unchanged since release 1.1, so each SRAM's clock is still gated in its wrapper (section Memories).
 
 Release 1.3 adds the ``STATS_CLEAR`` read, which returns a counter and clears it (interface specification, section Register map), by an ECO on release 1.2's routed top. The partitions, the block's pins and outline, the clocks, budgets and scan ports are those of release 1.2. The ECO adds 1,195 cells in the west region and the south strip, among them 96 flops of the alias's holding register with a clock gate and tree of their own, and 12 clear flops in the statistics banks, all in the top's scan chains. It gives ``scan_in[4]`` and ``scan_in[5]`` a BUFx2 port buffer again, where release 1.2's repair had left inverters of 28 to 30 fF.
 
-The figures in these notes come from run pgv_port-route-8 for the partition and run ecru_pgv_eco-3 for the ECO'd top, unless a figure names another run. The release run of these layouts (release-1.3, byte for byte the same layouts) is signed off: every configuration ended SIGNOFF PASS under sign-off's release bars, the partition with setup +17.7 ps at SS and hold +7.5 ps at FF, the ECO'd top with +31.0 ps and +8.4 ps. The partition's utilization goal, open in release 1.1 at 54.2%, passes at 52.0% of the new core (53% allowed).
+Release 1.4 takes release 1.3's read-and-clear into the source, so the top is synthesized with it and the flow has no ECO stage. Both levels are laid out again from the merged source, with clusters of spare cells for metal-only ECOs and decap cells in the free sites (section Spare cells and decap). The top's own flow now keeps every port buffer and port net from its repairs, the scan ports' included, so the scan inputs keep their port buffers without an ECO. The outline, the block's pins, the constraints and the scan ports are those of release 1.3, and release 1.3 can still be built from its own commit.
+
+Outside the section Spare cells and decap, the figures in these notes are still release 1.3's. They come from run pgv_port-route-8 for the partition and run ecru_pgv_eco-3 for the ECO'd top, unless a figure names another run, and release 1.4's layouts differ from them by the spare cells, the decap and a top laid out afresh. Every figure and table is printed again from release 1.4's release run, and those replace the figures of release 1.3 as they stand. The release run of release 1.3's layouts (release-1.3, byte for byte the same layouts) was signed off: every configuration ended SIGNOFF PASS under sign-off's release bars, the partition with setup +17.7 ps at SS and hold +7.5 ps at FF, the ECO'd top with +31.0 ps and +8.4 ps. The partition's utilization goal, open in release 1.1 at 54.2%, passed at 52.0% of the new core (53% allowed).
 
 The tables of pins, supply straps, clock arrivals, scan chains and macros below are printed by ``make integration-figures`` from the final layouts. Each table names the runs that it was read from. A release run prints them again with the same command, and its tables replace these as they stand.
 
@@ -324,6 +326,149 @@ macro                top  each partition  block (4 partitions)
 ``fakeram_256x64``   8    4               24
 ``fakeram_256x128``  0    0               0
 ===================  ===  ==============  ====================
+
+Spare cells and decap
+=====================
+
+From release 1.4 both levels hold clusters of spare cells, so that a later fix can be made in the metal layers alone. The clusters are not in the RTL. The layout flow inserts them after the floorplan, before global placement, as fixed cells that the placer works around and that no repair changes. Cluster ``n`` consists of 15 cells named ``spare_<n>_<role>``, which abut on two adjacent rows and take 7.614 um of row and 2.06 um2. Their ties, clocks and scan links are given in the Ecru-PGV specification, section Floorplan, Spare cells.
+
+======================  ====================  =====
+role                    cell                  count
+======================  ====================  =====
+``inv0``, ``inv1``      INVx1_ASAP7_75t_R     2
+``buf``                 BUFx2_ASAP7_75t_R     1
+``nand2``               NAND2x1_ASAP7_75t_R   1
+``nor2``                NOR2x1_ASAP7_75t_R    1
+``and2``                AND2x2_ASAP7_75t_R    1
+``or2``                 OR2x2_ASAP7_75t_R     1
+``xor2``                XOR2x1_ASAP7_75t_R    1
+``aoi22``               AOI22x1_ASAP7_75t_R   1
+``oai22``               OAI22x1_ASAP7_75t_R   1
+``flop0``, ``flop1``    SDFHx1_ASAP7_75t_R    2
+``icg``                 ICGx1_ASAP7_75t_R     1
+``tielo``               TIELOx1_ASAP7_75t_R   1
+``tiehi``               TIEHIx1_ASAP7_75t_R   1
+all                                           15
+======================  ====================  =====
+
+Every input of a logic spare and of the clock gate, and the D pin of each flop, is on the cluster's zero net (``spare_<n>_zero``), which the TIELO drives. The TIEHI drives ``spare_<n>_one``, which has no load. Each spare flop is clocked straight from its domain's clock tree, with its scan enable on ``scan_en`` and a place in one of that clock's scan chains. In a partition both flops are on ``core_clk``. At the top they are on ``core_clk`` too, except in the west region, where ``flop0`` is on ``fabric_clk`` beside the AHB slave and the crossing, and ``flop1`` is on ``core_clk``.
+
+Where the clusters stand
+------------------------
+
+The clusters are first placed on a lattice. In the partition its pitch is 21 um in both directions. At the top it is 33 um across and 34 um up, and its lowest row runs along the middle of the south strip, so the strip has a cluster every 33 um (the specification allows at most 35 um). A lattice point with no free room within 5 um takes no cluster, so none stands on a macro or a partition. The flow then adds a cluster wherever a stretch of row is still more than 23 um from one, which keeps 2 um in hand on the specification's reach of 25 um. No cluster stands in the north strip, whose fence holds only the RX port buffers and their hold buffers, so those cells are left out of the reach rule. In the development layouts of release 1.4 the partition has 27 clusters, all on the lattice, and the top has 30, of which 25 are on the lattice and 5 were added for reach in the west region.
+
+The maps below give the lower-left corner of each cluster, the clock that each of its flops reaches through the clock tree, and its region. They were printed by ``scripts/spare_map.py`` from the development layouts of release 1.4, and they will be printed again from run release-1.4 with the same command and ``--source "run release-1.4"``::
+
+    python3 scripts/spare_map.py --def build/pgv_port/final.def --def build/ecru_pgv/5_final.def \
+        --lef build/platform/lef/fakeram_256x64.lef --lef build/pgv_port/abstract/pgv_port.lef \
+        --source "the development layouts of release 1.4" --tables clusters
+
+The script stops with an error, and prints no table, when a cluster lacks one of its 15 cells, a spare cell is not placed, a flop's clock reaches no port through buffers and inverters alone, or a top cluster stands outside the west region, the south strip and the east margin.
+
+.. Generated by scripts/spare_map.py: spare clusters of pgv_port
+
+Spare clusters of ``pgv_port`` in the development layouts of release 1.4, with the lower-left corner of each cluster's box:
+
+=======  =======  ======  ============  ============  ======
+cluster  x (um)   y (um)  flop0 clock   flop1 clock   region
+=======  =======  ======  ============  ============  ======
+0        29.808   10.530  ``core_clk``  ``core_clk``  core
+1        50.814   10.530  ``core_clk``  ``core_clk``  core
+2        71.820   10.530  ``core_clk``  ``core_clk``  core
+3        94.122   10.530  ``core_clk``  ``core_clk``  core
+4        113.778  10.530  ``core_clk``  ``core_clk``  core
+5        29.808   31.590  ``core_clk``  ``core_clk``  core
+6        50.814   31.590  ``core_clk``  ``core_clk``  core
+7        71.820   31.590  ``core_clk``  ``core_clk``  core
+8        94.122   31.590  ``core_clk``  ``core_clk``  core
+9        113.778  31.590  ``core_clk``  ``core_clk``  core
+10       8.802    52.380  ``core_clk``  ``core_clk``  core
+11       29.808   52.380  ``core_clk``  ``core_clk``  core
+12       50.814   52.380  ``core_clk``  ``core_clk``  core
+13       71.172   52.380  ``core_clk``  ``core_clk``  core
+14       92.826   52.380  ``core_clk``  ``core_clk``  core
+15       113.778  52.380  ``core_clk``  ``core_clk``  core
+16       134.784  52.380  ``core_clk``  ``core_clk``  core
+17       29.808   73.440  ``core_clk``  ``core_clk``  core
+18       50.814   73.440  ``core_clk``  ``core_clk``  core
+19       71.820   73.440  ``core_clk``  ``core_clk``  core
+20       94.122   73.440  ``core_clk``  ``core_clk``  core
+21       113.778  73.440  ``core_clk``  ``core_clk``  core
+22       29.808   94.500  ``core_clk``  ``core_clk``  core
+23       50.814   94.500  ``core_clk``  ``core_clk``  core
+24       71.820   94.500  ``core_clk``  ``core_clk``  core
+25       94.122   94.500  ``core_clk``  ``core_clk``  core
+26       113.778  94.500  ``core_clk``  ``core_clk``  core
+=======  =======  ======  ============  ============  ======
+
+.. Generated by scripts/spare_map.py: spare clusters of ecru_pgv
+
+Spare clusters of ``ecru_pgv`` in the development layouts of release 1.4, with the lower-left corner of each cluster's box:
+
+=======  =======  =======  ==============  ============  ===========
+cluster  x (um)   y (um)   flop0 clock     flop1 clock   region
+=======  =======  =======  ==============  ============  ===========
+0        15.066   7.020    ``fabric_clk``  ``core_clk``  west region
+1        46.494   7.020    ``fabric_clk``  ``core_clk``  west region
+2        81.054   7.020    ``fabric_clk``  ``core_clk``  west region
+3        114.048  7.020    ``core_clk``    ``core_clk``  south strip
+4        146.286  7.020    ``core_clk``    ``core_clk``  south strip
+5        180.090  7.020    ``core_clk``    ``core_clk``  south strip
+6        213.084  7.020    ``core_clk``    ``core_clk``  south strip
+7        246.078  7.020    ``core_clk``    ``core_clk``  south strip
+8        279.072  7.020    ``core_clk``    ``core_clk``  south strip
+9        312.066  7.020    ``core_clk``    ``core_clk``  south strip
+10       345.060  7.020    ``core_clk``    ``core_clk``  south strip
+11       378.054  7.020    ``core_clk``    ``core_clk``  south strip
+12       411.048  7.020    ``core_clk``    ``core_clk``  south strip
+13       444.096  7.020    ``core_clk``    ``core_clk``  south strip
+14       477.090  7.020    ``core_clk``    ``core_clk``  south strip
+15       510.084  7.020    ``core_clk``    ``core_clk``  south strip
+16       543.078  7.020    ``core_clk``    ``core_clk``  south strip
+17       576.072  7.020    ``core_clk``    ``core_clk``  south strip
+18       609.066  7.020    ``core_clk``    ``core_clk``  south strip
+19       642.060  7.020    ``core_clk``    ``core_clk``  south strip
+20       675.054  7.020    ``core_clk``    ``core_clk``  south strip
+21       19.710   41.040   ``fabric_clk``  ``core_clk``  west region
+22       15.066   71.280   ``fabric_clk``  ``core_clk``  west region
+23       81.054   71.280   ``fabric_clk``  ``core_clk``  west region
+24       19.710   109.080  ``fabric_clk``  ``core_clk``  west region
+25       66.906   113.670  ``fabric_clk``  ``core_clk``  west region
+26       65.070   37.800   ``fabric_clk``  ``core_clk``  west region
+27       44.064   58.320   ``fabric_clk``  ``core_clk``  west region
+28       65.070   85.320   ``fabric_clk``  ``core_clk``  west region
+29       0.648    57.510   ``fabric_clk``  ``core_clk``  west region
+=======  =======  =======  ==============  ============  ===========
+
+Metal-only ECOs
+---------------
+
+To use a spare in a metal-only ECO, rewire only its pins, as follows:
+
+- A logic spare takes its inputs off the zero net onto the fix's nets, and its output drives the load of the fix.
+- A spare flop takes its D from the fix, and its QN drives the fix's loads as well as its scan link. Its clock, scan enable and scan link are kept, so the scan chains and their lengths do not change. A fix that needs Q takes one of the cluster's inverters behind QN, because the kit's scan flop has QN only.
+- A constant 1 comes from ``spare_<n>_one`` and a constant 0 from the zero net.
+- The spare clock gate is a loose spare. A branch that it gates would need a clock tree of its own, which a metal-only change cannot build.
+
+Decap fill
+----------
+
+The free sites of both levels are filled with the kit's decap cells, largest first (DECAPx10 to DECAPx1), and a filler cell goes only where no decap fits. In the partition the fill is placed before the detailed route, after the last repair that adds cells, because the decap cells carry first-metal shapes that the router must see. At the top the repairs run on the routes, so the fill is placed after them in the finish stage, and the finish stage's routing check runs on the filled layout. The decap and filler counts below come from the same script with ``--tables fill``, on the development layouts of release 1.4. The block's row adds the top's own cells to four times the partition's.
+
+.. Generated by scripts/spare_map.py: decap and filler cells
+
+Decap and filler cells in the development layouts of release 1.4:
+
+========================  ===========  ================  ============  =================
+level                     decap cells  decap area (um2)  filler cells  filler area (um2)
+========================  ===========  ================  ============  =================
+``pgv_port``              26,413       5,761.9           16,319        338.2
+``ecru_pgv``              32,970       7,766.5           15,214        313.5
+block, with 4 partitions  138,622      30,814.2          80,490        1,666.4
+========================  ===========  ================  ============  =================
+
+The kit's decap cells are spacers in its LEF, and its timing libraries hold no decap cell. Their leakage is therefore in no power figure of these notes, and no check analyzes the dynamic supply drop that the decap is there to reduce.
 
 Estimates and what was not checked
 ==================================
