@@ -62,7 +62,7 @@ include tools/flow.mk
 -include tools/handoff.mk
 -include tools/docs.mk
 
-.PHONY: check-spares check-spares-placed check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
+.PHONY: spare-map check-spares check-spares-placed check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
 
 # Withdrawn macro shape in both levels' synthesized netlists
 check-shapes: $(PORT_BUILD)/synth/synth.v $(TOP_EARLY_INPUT)
@@ -96,6 +96,7 @@ check-bad-inputs:
 	@$(PYTHON) tests/checks/run_class_inputs.py
 	@$(PYTHON) tests/checks/run_pin_map_inputs.py
 	@$(PYTHON) tests/flow/run_strip_inputs.py
+	@$(PYTHON) tests/checks/run_spare_map_inputs.py --platform $(PLATFORM_DIR) --work $(BUILD)/tests/spare_map
 	@if $(PYTHON) scripts/check_channels.py --def tests/checks/wide_channel.def --lef tests/checks/pgv_port_outline.lef; then \
 		echo "check_channels: the 12 um channel was not rejected"; exit 1; else echo "check_channels: bad input rejected"; fi
 
@@ -277,6 +278,13 @@ check-spares: gds-pgv_port gds-ecru_pgv
 	@$(PYTHON) tests/checks/spares/run_spare_inputs.py --platform $(PLATFORM_DIR) --def $(PORT_BUILD)/final.def \
 		--def $(BUILD)/ecru_pgv/5_final.def $(addprefix --lef ,$(MACRO_LEFS) $(PORT_VIEWS)/pgv_port.lef) \
 		--work $(BUILD)/checks/spares --jobs 4
+
+# Spare map and fill of both final layouts, as the integration notes print them
+SPARE_MAP_SOURCE ?= the development layouts of release 1.4
+spare-map: gds-pgv_port gds-ecru_pgv
+	@mkdir -p $(BUILD)/docs
+	@$(PYTHON) scripts/spare_map.py --platform $(PLATFORM_DIR) --def $(PORT_BUILD)/final.def --def $(BUILD)/ecru_pgv/5_final.def \
+		$(addprefix --lef ,$(MACRO_LEFS) $(PORT_VIEWS)/pgv_port.lef) --source "$(SPARE_MAP_SOURCE)" --out $(BUILD)/docs/spare_map.rst
 
 # The partition's clusters as placed in CI
 check-spares-placed: $(PORT_BUILD)/2_gpl.odb
