@@ -320,7 +320,7 @@ RTL freeze
 
 The RTL is frozen. Up to release 1.0 its last change was the partition's area reduction (run pgv_port-area-1), and the layout and sign-off runs since (pgv_port-route-3 to route-5, ecru_pgv-route-1 to route-3 and release-1.0) closed their misses in the constraints, the layout scripts and an ECO stage on the routed top, without one. A later change to the RTL needs a reason from a report, a review or a failing test, and is taken through both levels' whole sign-off runs again.
 
-One change followed release 1.0. The power report of release 1.0 by class (run release-1.0-classes) showed each SRAM's clock pin drawing 2.86 mW on every core clock edge, 68.6 of the block's 170.4 mW, while the workload enables each macro in only 6% to 8% of its cycles. The SRAM wrapper now gates its macro's clock on the access (Memories, above). Both levels went through their whole sign-off runs again in release-1.1. Release 1.2 changed no RTL: it gave the partition the core that its cells need (Floorplan, above) and repaired hold on the scan links to a smaller margin. Release 1.3 leaves the released RTL as it is and adds the read-and-clear as a patch, built into the top's routed database by an ECO (Release 1.3, below). The outline of each level is a goal of its limits: at most 14,550 um2 for the partition and 79,350 um2 for the block.
+One change followed release 1.0. The power report of release 1.0 by class (run release-1.0-classes) showed each SRAM's clock pin drawing 2.86 mW on every core clock edge, 68.6 of the block's 170.4 mW, while the workload enables each macro in only 6% to 8% of its cycles. The SRAM wrapper now gates its macro's clock on the access (Memories, above). Both levels went through their whole sign-off runs again in release-1.1. Release 1.2 changed no RTL: it gave the partition the core that its cells need (Floorplan, above) and repaired hold on the scan links to a smaller margin. Release 1.3 left the released RTL as it was and added the read-and-clear as a patch, built into the top's routed database by an ECO (Release 1.3, below). Release 1.4 merges that patch into the RTL, which is the released RTL from then on, and lays both levels out again from it (Release 1.4, below). The outline of each level is a goal of its limits: at most 14,550 um2 for the partition and 79,350 um2 for the block.
 
 ==============  ========================  ============  ===============  ==============================================
 level           standard cells            macros        outline          utilization
@@ -336,7 +336,7 @@ Release 1.3: read-and-clear by ECO
 
 Release 1.3 adds one function, a read that returns a statistics counter and clears it (``STATS_CLEAR``, in the interface specification), and gives ``scan_in[4]`` and ``scan_in[5]`` a port buffer again. Both are made as one ECO on release 1.2's routed top. The partitions, their layout and views, the block's pins and outline, the clocks, budgets, modes and pin order are those of release 1.2.
 
-The design of release 1.2 stays frozen. The RTL, the bench, the reference model and both levels' flow scripts and settings are as released, so ``make`` rebuilds release 1.2's layouts, and ``make check-release-layouts`` compares the rebuilt DEF and GDS of both levels with the digests of run release-1.2. The RTL, bench and model changes are patches in ``eco/``, which ``make eco-sources`` applies to a copy in the build folder. The patched design has its own design file (``designs/ecru_pgv_eco.json``) and sign-off configuration (``signoff/ecru_pgv_eco.toml``), with the limits of the top.
+In release 1.3 the design of release 1.2 stayed frozen. The RTL, the bench, the reference model and both levels' flow scripts and settings were as released, so ``make`` rebuilt release 1.2's layouts, and a digest check compared the rebuilt DEF and GDS of both levels with those of run release-1.2. The RTL, bench and model changes were patches, applied to a copy in the build folder, with their own design file and sign-off configuration (``ecru_pgv_eco``) under the limits of the top. This section describes that release, which builds from its own commit. Release 1.4 merged the patches into the source and took the ECO stage out of the build.
 
 The RTL change
 --------------
@@ -346,14 +346,14 @@ The AHB slave decodes the alias (``haddr[15:14]`` = 2'b11) and sends word 0 to t
 The ECO
 -------
 
-The ECO stage (``flow/ecru_pgv_eco/patch.tcl``) starts from release 1.2's final top database and works in these steps:
+The ECO stage started from release 1.2's final top database and worked in these steps:
 
-#. Patch points. The patched RTL is synthesized as the released top was. ``scripts/eco_points.py`` simulates the released final netlist and the patched netlist side by side from the same random register states, inputs and macro outputs, with registers paired by name, and lists every register input, clock gate enable, macro or partition pin and output whose value differs. It finds 566 points: the 512 sum registers, the four sum gates' enables, the banks' write, sum-valid and forward registers, the crossing's core state, and the slave's read data, phase, ready, response and op registers. No output port differs.
-#. Cones. ``scripts/eco_patch.py`` copies each point's cone from the patched netlist, and cuts it at every net whose structure the database already has (buffers and inverter pairs count as wires), so a cone stops at the released logic that it shares. The sum registers are not copied: each gets one gate at its D pin, an AND2 with the clear register's inverted output, or a NOR2 in place of an inverter that drove D alone, so the adders stay as they are. The new registers take the netlist's names and stand beside a twin of their stage (``issue_read`` for ``issue_clear``, ``holding[n]`` for ``clear_holding[n]``), on the twin's clock leaf and ahead of it in its scan chain. The alias's gate gets a tree shaped as the STATS holding gate's (a BUFx24 root and BUFx16f leaves of up to 20 flops). Gates that then drive nothing are removed.
+#. Patch points. The patched RTL is synthesized as the released top was. A script simulates the released final netlist and the patched netlist side by side from the same random register states, inputs and macro outputs, with registers paired by name, and lists every register input, clock gate enable, macro or partition pin and output whose value differs. It finds 566 points: the 512 sum registers, the four sum gates' enables, the banks' write, sum-valid and forward registers, the crossing's core state, and the slave's read data, phase, ready, response and op registers. No output port differs.
+#. Cones. A second script copies each point's cone from the patched netlist, and cuts it at every net whose structure the database already has (buffers and inverter pairs count as wires), so a cone stops at the released logic that it shares. The sum registers are not copied: each gets one gate at its D pin, an AND2 with the clear register's inverted output, or a NOR2 in place of an inverter that drove D alone, so the adders stay as they are. The new registers take the netlist's names and stand beside a twin of their stage (``issue_read`` for ``issue_clear``, ``holding[n]`` for ``clear_holding[n]``), on the twin's clock leaf and ahead of it in its scan chain. The alias's gate gets a tree shaped as the STATS holding gate's (a BUFx24 root and BUFx16f leaves of up to 20 flops). Gates that then drive nothing are removed.
 #. Port buffers. The inverter pairs that release 1.2's repair left on ``scan_in[4]`` and ``scan_in[5]`` are replaced by a BUFx2 at each port, like every other port's, which keeps the chain's polarity.
 #. Placement and routing. Only new cells are placed, at the centre of the cells that they connect, and legalized with every start cell locked. The start cells and the port buffers are held from the repairs, which may only add cells and size new ones. The nets whose pins changed are routed again, and the new paths are repaired on their extracted wires to 25 ps of setup, because sign-off read them up to 14 ps worse than the flow at the flow's 5 ps.
 
-The ECO netlist is proved equal to the patched RTL (``make equivalence-ecru_pgv_eco``), and release 1.2's netlist must fail that proof.
+The ECO netlist was proved equal to the patched RTL, and release 1.2's netlist failed that proof as it must.
 
 The ECO's own targets, set from the patch before its first layout run, are goals of its sign-off configuration. The patch adds 1,028 cells and the tree six, which leaves room for about 500 repair cells, and it removes about 350.
 
@@ -366,3 +366,26 @@ cells resized          0          start cells are held from the repairs
 cells moved            0          start cells stay locked
 nets rerouted          5,000      the patch's nets and the router's neighbours
 =====================  =========  ============================================
+
+Release 1.4: the production base
+================================
+
+Release 1.4 is the base for the next tape-out. Its function is exactly release 1.3's, with the read-and-clear in the RTL, and both levels are laid out again from it with spare cells for metal-only ECOs (Floorplan, Spare cells, above) and decap fill. A fix found after tape-out can then be made in metal, and the next tape-out carries no ECO that the source cannot reproduce.
+
+The partition's RTL did not change, so its synthesis is release 1.2's. The top is synthesized from the merged RTL and laid out with no ECO stage. The clocks, modes, budgets, pin maps and pin sides, both outlines, the floorplans, the power grid and the closure method are release 1.3's, with three changes to the flow:
+
+* Spare-cell clusters are inserted after the floorplan and before global placement, fixed, and held from every repair. The partition has 27, on a 21 um lattice over its core. The top has a lattice row along the south strip at a 33 um pitch and clusters wherever a row stretch of the west region is out of 23 um of reach.
+* Every free site holds a decap cell, largest first, and filler cells fill only the gaps that no decap fits. In the partition the fill comes after the repairs on the global routes and before the detailed route. The top repairs on its extracted routes, so its fill is the first step of the finish stage, after every repair. Placed behind the top's detailed route, the decap cells' first-metal shapes meet no wire, because signal routes start at M2, and the router's check runs on the filled layout in both flows. The kit's timing libraries hold no decap cell, so no power figure includes their leakage, and no check analyzes dynamic drop.
+* The top's flow keeps every port buffer and the net between it and its port from the repairs from placement on, as release 1.3's ECO stage did. The scan ports get a port buffer at their pins when the chains are stitched, so the repair cannot put inverters on ``scan_in`` again.
+
+Every target of release 1.3 holds at both levels, and these are added:
+
+=============================================  =================================================
+figure                                         target
+=============================================  =================================================
+spare cells, each level                        at most 1% of the core area
+partition utilization, spare cells counted     at most 53%
+spare reach                                    every own-logic cell within 25 um of a complete cluster, the north strip left out
+clusters along the south strip                 at most 35 um apart
+=============================================  =================================================
+
