@@ -9,11 +9,12 @@ import sys
 
 PHYSICAL = ("TAP_", "PHY_EDGE_ROW", "FILLER", "DECAP")
 CLOCK = ("clkbuf", "clknet", "port_clock", "core_clk_spine", "fabric_clk_spine", "clock_delay")
-PORT = ("input", "output", "scan_out_buffer", "rx_port_buffer")
+PORT = ("input", "output", "scan_in_buffer", "scan_out_buffer", "rx_port_buffer")
+SPARE = ("spare_",)
 REPAIR = ("rebuffer", "remap", "load_slew", "max_length", "max_cap", "split", "wire", "gate_clone")
 HOLD = ("hold",)
 CLASSES = ("synthesized", "clock tree", "port buffers", "setup and slew repair",
-           "hold repair, functional paths", "hold repair, shift-only paths", "other added")
+           "hold repair, functional paths", "hold repair, shift-only paths", "spare cells", "other added")
 
 # Masters by kind
 SRAM = ("fakeram",)
@@ -132,7 +133,7 @@ def bus_directions(directions):
 
 
 def prefix_class(name):
-    for prefixes, label in ((PHYSICAL, None), (CLOCK, "clock tree"), (PORT, "port buffers"),
+    for prefixes, label in ((PHYSICAL, None), (SPARE, "spare cells"), (CLOCK, "clock tree"), (PORT, "port buffers"),
                             (REPAIR, "setup and slew repair"), (HOLD, "hold")):
         if any(name.startswith(prefix) for prefix in prefixes):
             return label
