@@ -405,6 +405,85 @@ module tb_pgv_ahb;
     end
   endtask
 
+  // Core requests as the slave raises them, and clears as the banks take them
+  logic [11:0] core_requests [$];
+  logic [9:0]  bank_clears [$];
+  logic        request_seen;
+
+  always @(negedge fabric_clk) begin
+    if (dut.u_ahb.request_valid === 1'b1 && request_seen !== 1'b1) begin
+      core_requests.push_back({dut.u_ahb.request_op, dut.u_ahb.request_port, dut.u_ahb.request_conn});
+    end
+    request_seen = dut.u_ahb.request_valid;
+  end
+
+  always @(negedge core_clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (dut.bank_request_valid[port] === 1'b1 && dut.bank_request_ready[port] === 1'b1
+          && dut.bank_request_clear[port] === 1'b1) begin
+        bank_clears.push_back({2'(port), dut.bank_request_conn[port]});
+      end
+    end
+  end
+
+  // Value of the last STATS_CLEAR word 0 read
+  logic [127:0] alias_held;
+
+  function automatic logic [15:0] clear_address(input int port, input int conn, input int word);
+    return 16'hc000 + 16'(port * 16'h1000) + 16'(conn * 16) + 16'(word * 4);
+  endfunction
+
+  // Read and clear a counter through the alias: word 0 must be one request with op 3 to the core and one clear at
+  // its bank, words 1 to 3 must stay off the core side
+  task automatic clear_counter(input int port, input int conn, input string name);
+    logic [127:0] value;
+    core_requests.delete();
+    bank_clears.delete();
+    read_word(clear_address(port, conn, 0), value[31:0]);
+    repeat (20) @(posedge core_clk);
+    if (core_requests.size() != 1 || core_requests[0] !== {2'd3, 2'(port), 8'(conn)}) begin
+      fail($sformatf("%s: word 0 of port %0d conn %0d raised %0d core requests, the first %h", name, port, conn,
+                     core_requests.size(), (core_requests.size() > 0) ? core_requests[0] : 12'hxxx));
+    end
+    if (bank_clears.size() != 1 || bank_clears[0] !== {2'(port), 8'(conn)}) begin
+      fail($sformatf("%s: word 0 of port %0d conn %0d reached the banks as %0d clears, the first %h", name, port,
+                     conn, bank_clears.size(), (bank_clears.size() > 0) ? bank_clears[0] : 10'hxxx));
+    end
+    core_requests.delete();
+    read_word(clear_address(port, conn, 1), value[63:32]);
+    read_word(clear_address(port, conn, 2), value[95:64]);
+    read_word(clear_address(port, conn, 3), value[127:96]);
+    if (core_requests.size() != 0) begin
+      fail($sformatf("%s: words 1 to 3 raised %0d core requests", name, core_requests.size()));
+    end
+    if (value !== model[port][conn]) begin
+      fail($sformatf("%s: clear of port %0d conn %0d returned %h, expected %h", name, port, conn, value,
+                     model[port][conn]));
+    end
+    model[port][conn] = '0;
+    alias_held = value;
+  endtask
+
+  // Words 1 to 3 of the alias, with any connection's address
+  task automatic check_alias_held(input int port, input int conn, input logic [127:0] expected, input string name);
+    logic [127:0] value;
+    value[31:0] = expected[31:0];
+    read_word(clear_address(port, conn, 1), value[63:32]);
+    read_word(clear_address(port, conn, 2), value[95:64]);
+    read_word(clear_address(port, conn, 3), value[127:96]);
+    if (value[127:32] !== expected[127:32]) begin
+      fail($sformatf("%s: alias words 1 to 3 read %h, expected %h", name, value[127:32], expected[127:32]));
+    end
+  endtask
+
+  // Random records on one connection, then time for them to reach the bank
+  task automatic load_counter(input int port, input int conn, input int count);
+    for (int index = 0; index < count; index++) begin
+      send_record(port, 8'(conn), 16'($urandom()), 16'($urandom()), 4'($urandom()));
+    end
+    repeat (100 + 4 * count) @(posedge core_clk);
+  endtask
+
   task automatic pin_reset(input bit core, input bit fabric, input int length);
     if (core) begin
       core_rst_pin = 1'b0;
@@ -616,8 +695,6 @@ module tb_pgv_ahb;
     expect_error(1'b0, 16'h1ffc);
     expect_error(1'b1, 16'h5000);
     expect_error(1'b0, 16'h7ffc);
-    expect_error(1'b0, 16'hc000);
-    expect_error(1'b1, 16'hfffc);
     expect_error(1'b0, 16'h2000);
     expect_error(1'b0, 16'h2004);
     expect_error(1'b0, 16'h4000);
@@ -820,6 +897,103 @@ module tb_pgv_ahb;
       fail($sformatf("the leads gave %0d taken and %0d in reset, both expected", taken_count, ignored_count));
     end
     score("fabric reset: a transfer offered before the synchronized reset is taken and applied once or never, and none is taken in reset");
+
+    // STATS_CLEAR of a few connections on each port, then a plain read of each
+    for (int port = 0; port < 4; port++) begin
+      load_counter(port, 90 + port, 6);
+      load_counter(port, 250 + port, 3);
+    end
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < 2; index++) begin
+        int conn;
+        conn = (index == 0) ? 90 + port : 250 + port;
+        if (model[port][conn] == '0) begin
+          fail($sformatf("port %0d conn %0d has no records to clear", port, conn));
+        end
+        clear_counter(port, conn, "STATS_CLEAR map");
+        check_counter(port, conn, "after its clear");
+        check_alias_held(port, conn, alias_held, "after a STATS read");
+      end
+      check_counter(port, 91 + port, "beside a cleared counter");
+    end
+    check_configuration("STATS_CLEAR map");
+    score("STATS_CLEAR word 0 goes to the banks with op 3 and clears the counter, words 1 to 3 read the alias's holding register");
+
+    // The STATS and STATS_CLEAR holding registers are separate
+    begin
+      logic [127:0] stats_value;
+      load_counter(1, 120, 4);
+      load_counter(1, 121, 4);
+      stats_value = model[1][120];
+      read_word(16'h8000 + 16'h1000 + 16'd16 * 120, value);
+      clear_counter(1, 121, "between STATS words");
+      read_word(16'h8004 + 16'h1000 + 16'd16 * 120, value);
+      if (value !== stats_value[63:32]) begin
+        fail($sformatf("STATS word 1 read %h after a clear, expected %h", value, stats_value[63:32]));
+      end
+      read_word(16'h800c + 16'h1000 + 16'd16 * 120, value);
+      if (value !== stats_value[127:96]) begin
+        fail($sformatf("STATS word 3 read %h after a clear, expected %h", value, stats_value[127:96]));
+      end
+      check_counter(1, 120, "between alias words");
+      check_alias_held(1, 121, alias_held, "after STATS word 0");
+    end
+    score("STATS and STATS_CLEAR holding registers are separate");
+
+    // STATS_CLEAR errors: size, alignment, writes, with nothing cleared
+    load_counter(2, 130, 5);
+    core_requests.delete();
+    bank_clears.delete();
+    expect_error(1'b0, clear_address(2, 130, 0), 3'd0);
+    expect_error(1'b0, clear_address(2, 130, 0), 3'd1);
+    expect_error(1'b0, clear_address(2, 130, 0), 3'd3);
+    expect_error(1'b0, clear_address(2, 130, 0) + 16'd1);
+    expect_error(1'b0, clear_address(2, 130, 0) + 16'd2);
+    expect_error(1'b0, clear_address(2, 130, 1), 3'd1);
+    expect_error(1'b0, clear_address(2, 130, 2) + 16'd2);
+    expect_error(1'b1, clear_address(2, 130, 0));
+    expect_error(1'b1, clear_address(2, 130, 3));
+    expect_error(1'b1, 16'hfffc);
+    repeat (50) @(posedge core_clk);
+    if (core_requests.size() != 0 || bank_clears.size() != 0) begin
+      fail($sformatf("alias errors raised %0d core requests and %0d clears", core_requests.size(),
+                     bank_clears.size()));
+    end
+    check_configuration("STATS_CLEAR errors");
+    check_counter(2, 130, "after the alias's errors");
+    check_alias_held(2, 130, alias_held, "after the alias's errors");
+    score("STATS_CLEAR: two-cycle ERROR on size, alignment and writes, with nothing cleared");
+
+    // STATS_CLEAR across a core reset: word 0 answers ERROR until core_ready, words 1 to 3 keep their value
+    load_counter(0, 150, 5);
+    clear_counter(0, 150, "before a core reset");
+    pin_reset(1'b1, 1'b0, 32000);
+    core_requests.delete();
+    expect_error(1'b0, clear_address(0, 150, 0));
+    check_alias_held(0, 150, alias_held, "in the core's clearing");
+    read_word(16'h0004, value);
+    if (value[0] !== 1'b0) begin
+      fail("core_ready rose before the alias was checked in the core's clearing");
+    end
+    if (core_requests.size() != 0) begin
+      fail($sformatf("the alias raised %0d core requests before core_ready", core_requests.size()));
+    end
+    wait_core_ready();
+    check_alias_held(0, 150, alias_held, "after core_ready");
+    check_counter(0, 150, "after a core reset");
+    score("STATS_CLEAR across a core reset: word 0 ERROR until core_ready, words 1 to 3 OKAY with the held value");
+
+    // A fabric reset clears the alias's holding register and leaves the counters alone
+    load_counter(3, 160, 5);
+    clear_counter(3, 160, "before a fabric reset");
+    load_counter(3, 161, 5);
+    pin_reset(1'b0, 1'b1, 32000);
+    wait (dut.top_fabric_rst_n === 1'b1);
+    check_alias_held(3, 160, '0, "after a fabric reset");
+    wait_core_ready();
+    check_counter(3, 160, "after a fabric reset");
+    check_counter(3, 161, "after a fabric reset");
+    score("fabric reset: alias holding register cleared, counters kept");
 
     $display("DONE %0d passed, %0d failed", passed, failed);
     $finish;

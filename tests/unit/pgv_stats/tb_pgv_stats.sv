@@ -21,12 +21,14 @@ module tb_pgv_stats;
   logic              read_ready;
   logic [1:0]        read_port;
   logic [7:0]        read_conn;
+  logic              read_clear;
   logic              read_response_valid;
   logic [127:0]      read_response_data;
 
   logic [3:0]        bank_request_valid;
   logic [3:0]        bank_request_ready;
   logic [3:0]        bank_request_read;
+  logic [3:0]        bank_request_clear;
   logic [3:0][7:0]   bank_request_conn;
   logic [3:0][15:0]  bank_request_new;
   logic [3:0][15:0]  bank_request_retx;
@@ -55,11 +57,13 @@ module tb_pgv_stats;
     .read_ready          (read_ready),
     .read_port           (read_port),
     .read_conn           (read_conn),
+    .read_clear          (read_clear),
     .read_response_valid (read_response_valid),
     .read_response_data  (read_response_data),
     .bank_request_valid  (bank_request_valid),
     .bank_request_ready  (bank_request_ready),
     .bank_request_read   (bank_request_read),
+    .bank_request_clear  (bank_request_clear),
     .bank_request_conn   (bank_request_conn),
     .bank_request_new    (bank_request_new),
     .bank_request_retx   (bank_request_retx),
@@ -76,6 +80,7 @@ module tb_pgv_stats;
       .request_valid (bank_request_valid[port]),
       .request_ready (bank_request_ready[port]),
       .request_read  (bank_request_read[port]),
+      .request_clear (bank_request_clear[port]),
       .request_conn  (bank_request_conn[port]),
       .request_new   (bank_request_new[port]),
       .request_retx  (bank_request_retx[port]),
@@ -132,6 +137,9 @@ module tb_pgv_stats;
   logic [7:0]   taken_conn [4][MAX_RECORDS];
   logic [127:0] taken_value [4][MAX_RECORDS];
   longint       taken_cycle [4][MAX_RECORDS];
+  logic [15:0]  taken_new [4][MAX_RECORDS];
+  logic [15:0]  taken_retx [4][MAX_RECORDS];
+  logic [3:0]   taken_flags [4][MAX_RECORDS];
 
   task automatic fail(input string message);
     errors++;
@@ -193,6 +201,9 @@ module tb_pgv_stats;
         taken_conn[port][count] = stat_conn[port];
         taken_value[port][count] = model[port][stat_conn[port]];
         taken_cycle[port][count] = cycle;
+        taken_new[port][count] = stat_new[port];
+        taken_retx[port][count] = stat_retx[port];
+        taken_flags[port][count] = stat_flags[port];
         taken_count[port] = count + 1;
         void'(plan_conn[port].pop_front());
         void'(plan_new[port].pop_front());
@@ -247,9 +258,10 @@ module tb_pgv_stats;
 
   // Counter read like the crossing's: held until taken, then the response
   task automatic read_counter(input int port, input logic [7:0] conn, output logic [127:0] value,
-                              output longint issued, output longint answered);
+                              output longint issued, output longint answered, input bit clear = 1'b0);
     @(negedge core_clk);
     read_valid = 1'b1;
+    read_clear = clear;
     read_port = 2'(port);
     read_conn = conn;
     issued = cycle;
@@ -258,6 +270,7 @@ module tb_pgv_stats;
     end while (read_ready !== 1'b1);
     #1;
     read_valid = 1'b0;
+    read_clear = 1'b0;
     do begin
       @(negedge core_clk);
     end while (read_response_valid !== 1'b1);
@@ -274,7 +287,7 @@ module tb_pgv_stats;
     candidate = snapshot_base[port][conn];
     matched = (value == candidate);
     floor_passed = 1'b0;
-    for (int index = 0; index < taken_count[port]; index++) begin
+    for (int index = first_index[port][conn]; index < taken_count[port]; index++) begin
       if (taken_cycle[port][index] > answered) begin
         break;
       end
@@ -293,6 +306,7 @@ module tb_pgv_stats;
   endtask
 
   logic [127:0] snapshot_base [4][256];
+  int           first_index [4][256];
 
   // Start a new epoch of the history, from the model's present values
   task automatic restart_history();
@@ -300,9 +314,76 @@ module tb_pgv_stats;
       taken_count[port] = 0;
       for (int conn = 0; conn < 256; conn++) begin
         snapshot_base[port][conn] = model[port][conn];
+        first_index[port][conn] = 0;
       end
     end
   endtask
+
+  // A clear returns one snapshot, as a read does, and the counter then holds exactly the records after that
+  // snapshot. Rewrite the history of the connection from there, so later reads and the model start from zero.
+  task automatic check_clear(input int port, input logic [7:0] conn, input logic [127:0] value, input longint issued,
+                             input longint answered, input string name);
+    logic [127:0] running;
+    bit           matched;
+    int           split;
+    int           start;
+    matched = (value == snapshot_base[port][conn]);
+    split = -1;
+    for (int index = first_index[port][conn]; index < taken_count[port]; index++) begin
+      if (taken_cycle[port][index] > answered) begin
+        break;
+      end
+      if (taken_conn[port][index] == conn) begin
+        if (taken_cycle[port][index] + 64 <= issued) begin
+          matched = 1'b0;
+        end
+        if (value == taken_value[port][index]) begin
+          matched = 1'b1;
+          split = index;
+        end
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("%s: port %0d conn %0d clear returned %h, no snapshot matches", name, port, conn, value));
+    end
+
+    start = (split < 0) ? first_index[port][conn] : split + 1;
+    running = '0;
+    for (int index = start; index < taken_count[port]; index++) begin
+      if (taken_conn[port][index] == conn) begin
+        running = counted(running, taken_new[port][index], taken_retx[port][index], taken_flags[port][index]);
+        taken_value[port][index] = running;
+      end
+    end
+    model[port][conn] = running;
+    snapshot_base[port][conn] = '0;
+    first_index[port][conn] = start;
+  endtask
+
+  // Count records that reach a bank's update stage in the slot right behind a clear of their connection
+  int behind_clear [4];
+
+  for (genvar port = 0; port < 4; port++) begin : g_watch
+    logic [7:0] clear_conn;
+    longint     clear_cycle;
+
+    initial begin
+      behind_clear[port] = 0;
+      clear_cycle = -10;
+    end
+
+    always @(posedge core_clk) begin
+      if (g_bank[port].u_stats.update_valid === 1'b1) begin
+        if (g_bank[port].u_stats.update_read === 1'b1 && g_bank[port].u_stats.update_clear === 1'b1) begin
+          clear_conn = g_bank[port].u_stats.update_conn;
+          clear_cycle = cycle;
+        end else if (g_bank[port].u_stats.update_read === 1'b0 && g_bank[port].u_stats.update_conn == clear_conn
+                     && cycle - clear_cycle <= 2) begin
+          behind_clear[port]++;
+        end
+      end
+    end
+  end
 
   task automatic apply_reset();
     @(negedge core_clk);
@@ -373,6 +454,7 @@ module tb_pgv_stats;
     passed = 0;
     failed = 0;
     read_valid = 1'b0;
+    read_clear = 1'b0;
     read_port = '0;
     read_conn = '0;
     core_rst_n = 1'b0;
@@ -430,7 +512,12 @@ module tb_pgv_stats;
     check_all("random traffic");
     score("random records and reads on all ports");
 
-    // Fields at their limits: wrap and saturate
+    // Fields at their limits: wrap and saturate. Move each bank's sum register to another connection first, because
+    // a sum left on a preloaded connection by the random traffic would be forwarded in place of the preloaded value.
+    for (int port = 0; port < 4; port++) begin
+      plan(port, 8'd100);
+    end
+    drain();
     preload(0, 8'd1, {8'hfe, 8'hff, 8'hfe, 24'hffffff, 32'hffff_fff0, 48'hffff_ffff_fff0});
     preload(1, 8'd2, {8'hff, 8'hfe, 8'hff, 24'hfffffe, 32'hffff_ffff, 48'hffff_ffff_ffff});
     preload(2, 8'd3, {8'h00, 8'hff, 8'hff, 24'h000000, 32'h7fff_ffff, 48'h0000_ffff_ffff});
@@ -484,6 +571,89 @@ module tb_pgv_stats;
       end
     end
     score("records after a core reset in mid-stream count in both halves of the counter");
+
+    // Read-and-clear of counters at rest, one with every field near its limit
+    restart_history();
+    for (int port = 0; port < 4; port++) begin
+      repeat (20) plan(port, 8'(60 + port));
+      preload(port, 8'(200 + port), {$urandom(), $urandom(), $urandom(), $urandom()});
+    end
+    drain();
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < 2; index++) begin
+        logic [7:0] conn;
+        conn = (index == 0) ? 8'(60 + port) : 8'(200 + port);
+        $display("clear at rest: port %0d conn %0d", port, conn);
+        read_counter(port, conn, value, issued, answered, 1'b1);
+        if (value !== model[port][conn] || value == '0) begin
+          fail($sformatf("clear at rest: port %0d conn %0d returned %h, expected %h", port, conn, value,
+                         model[port][conn]));
+        end
+        read_counter(port, conn, value, issued, answered);
+        if (value !== '0) begin
+          fail($sformatf("clear at rest: port %0d conn %0d reads %h after its clear", port, conn, value));
+        end
+        read_counter(port, conn, value, issued, answered, 1'b1);
+        if (value !== '0) begin
+          fail($sformatf("clear at rest: second clear of port %0d conn %0d returned %h", port, conn, value));
+        end
+        model[port][conn] = '0;
+      end
+    end
+    check_all("clear at rest");
+    score("a read with clear returns the counter and leaves it zero, other counters kept");
+
+    // A clear in each cycle of a record stream on the same connection
+    restart_history();
+    for (int port = 0; port < 4; port++) begin
+      behind_clear[port] = 0;
+    end
+    for (int offset = 0; offset < 24; offset++) begin
+      int port;
+      port = offset % 4;
+      repeat (30) plan(port, 8'd42);
+      repeat (offset) @(negedge core_clk);
+      read_counter(port, 8'd42, value, issued, answered, 1'b1);
+      check_clear(port, 8'd42, value, issued, answered, $sformatf("clear %0d cycles into a stream", offset));
+      drain();
+      read_counter(port, 8'd42, value, issued, answered);
+      if (value !== model[port][42]) begin
+        fail($sformatf("clear %0d cycles into a stream: port %0d conn 42 reads %h after it, expected %h", offset, port,
+                       value, model[port][42]));
+      end
+    end
+    $display("records right behind a clear of their connection: %0d %0d %0d %0d", behind_clear[0], behind_clear[1],
+             behind_clear[2], behind_clear[3]);
+    for (int port = 0; port < 4; port++) begin
+      if (behind_clear[port] == 0) begin
+        fail($sformatf("port %0d: no record came right behind a clear of its connection", port));
+      end
+    end
+    check_all("clears under a stream");
+    score("a record right behind a clear of its connection counts once, in the value returned or in the counter after");
+
+    // Random records on every port with clears and reads of busy connections
+    restart_history();
+    for (int round = 0; round < 200; round++) begin
+      int port;
+      int conn;
+      bit clear;
+      for (int other = 0; other < 4; other++) begin
+        repeat ($urandom_range(6, 0)) plan(other, 8'($urandom_range(15, 0)));
+      end
+      port = round % 4;
+      conn = $urandom_range(15, 0);
+      clear = ($urandom_range(2, 0) != 0);
+      read_counter(port, conn[7:0], value, issued, answered, clear);
+      if (clear) begin
+        check_clear(port, conn[7:0], value, issued, answered, $sformatf("random clear %0d", round));
+      end else begin
+        check_snapshot(port, conn[7:0], value, issued, answered, $sformatf("random read %0d", round));
+      end
+    end
+    drain();
+    check_all("clears under random traffic");
+    score("clears and reads under random records on all ports, every record counted once");
 
     $display("DONE %0d passed, %0d failed", passed, failed);
     $finish;
