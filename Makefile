@@ -97,6 +97,7 @@ check-bad-inputs:
 	@$(PYTHON) tests/checks/run_pin_map_inputs.py
 	@$(PYTHON) tests/flow/run_strip_inputs.py
 	@$(PYTHON) tests/checks/run_spare_map_inputs.py --platform $(PLATFORM_DIR) --work $(BUILD)/tests/spare_map
+	@SIMULATOR="$(FOUR_STATE_SIM)" bash tests/unit/pgv_stats/bad_clear.sh $(BUILD)/tests/bad_clear
 	@if $(PYTHON) scripts/check_channels.py --def tests/checks/wide_channel.def --lef tests/checks/pgv_port_outline.lef; then \
 		echo "check_channels: the 12 um channel was not rejected"; exit 1; else echo "check_channels: bad input rejected"; fi
 
