@@ -3011,7 +3011,8 @@ module ecru_pgv_tb;
       counter_log[p][c].push_back('{time_ps: now_ps(), value: counter_fields(counter_value[p][c], value, 1)});
     end else begin
       repeat (matched) void'(counter_log[p][c].pop_front());
-      foreach (counter_log[p][c][index]) counter_log[p][c][index].value = counter_fields(counter_log[p][c][index].value, value, 1);
+      for (int index = 0; index < counter_log[p][c].size(); index++)
+        counter_log[p][c][index].value = counter_fields(counter_log[p][c][index].value, value, 1);
     end
     counter_value[p][c] = counter_fields(counter_value[p][c], value, 1);
     cleared_total[p][c] = counter_fields(cleared_total[p][c], value, 0);
@@ -3348,8 +3349,9 @@ module ecru_pgv_tb;
     wait_core_ready();
   endtask
 
-  // A reset starting in a given cycle of a clear's word 0, then a clear in the first cycle after it
-  task automatic clear_sweep_step(int kind, int offset, ref int kept, ref int lost);
+  // A reset starting in a given cycle of a clear's word 0, then a clear in the first cycle after it.
+  // A negative delay_ps draws the pulse's delay at random.
+  task automatic clear_sweep_step(int kind, int offset, ref int kept, ref int lost, input int delay_ps = -1);
     bit core;
     bit fabric;
     int target;
@@ -3374,7 +3376,7 @@ module ecru_pgv_tb;
       begin
         wait_address_phase(clear_address(0, target, 0));
         fabric_cycles(offset);
-        reset_with_first_clear(core, fabric, first, test_random.range(0, 1900));
+        reset_with_first_clear(core, fabric, first, delay_ps < 0 ? test_random.range(0, 1900) : delay_ps);
       end
     join
 
@@ -3429,12 +3431,17 @@ module ecru_pgv_tb;
       lost = 0;
       phase($sformatf("clear: %s reset in each of %0d cycles of a clear's word 0", kind == 0 ? "core" : (kind == 1 ? "fabric" : "core and fabric"),
                       cycles + 2));
-      for (int offset = 0; offset <= cycles + 1; offset++) begin
-        if (!short_sweep || offset % 3 == kind) clear_sweep_step(kind, offset, kept, lost);
+      // Steps before offset 0 drop the fabric pin just before the slave takes word 0, until one reset keeps the
+      // counter. Whether the crossing holds the core side before it takes the clear depends on the phase of
+      // core_clk, which moves between tries, and the random delays of the sweep may not reach that case at all.
+      for (int step = kind == 1 ? -8 : 0; step <= cycles + 1; step++) begin
+        bit run;
+        run = step < 0 ? kept == 0 : !short_sweep || step % 3 == kind;
+        if (run) clear_sweep_step(kind, step < 0 ? 0 : step, kept, lost, step < 0 ? 0 : -1);
       end
       if (kind == 1) begin
         phase($sformatf("clear: fabric resets left the counter whole %0d times and cleared %0d times", kept, lost));
-        if (!short_sweep && (kept == 0 || lost == 0)) fail("clear: the fabric reset sweep never cut a clear before or after the core side took it");
+        if (kept == 0 || lost == 0) fail("clear: the fabric reset sweep never cut a clear before or after the core side took it");
       end
     end
     phase($sformatf("clear: a clear in the first cycle after a reset was taken %0d times and refused %0d times", first_clear_taken,
@@ -3633,6 +3640,10 @@ module ecru_pgv_tb;
       "config": test_config();
       "clear": test_clear($test$plusargs("short"));
       "polling_clear": test_polling_clear();
+      "clear_all": begin
+        test_clear($test$plusargs("short"));
+        test_polling_clear();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
