@@ -1,4 +1,4 @@
-ecru_pgv-route-6: the merged top with spare clusters, decap fill and guarded port buffers
+ecru_pgv-route-7: the merged top with spare clusters, decap fill and guarded port buffers
 =========================================================================================
 
 Release 1.4 synthesizes the top from the merged RTL, with the read-and-clear in it, and lays it out again on
@@ -21,7 +21,7 @@ The run was ``make gds-ecru_pgv`` and ``make signoff-ecru_pgv`` at eight threads
 every check but the record, whose figures moved with the merged RTL and the new layout.
 
 ===================================  ======================  ======================
-figure                               ecru_pgv_eco-3 (1.3)    route-6
+figure                               ecru_pgv_eco-3 (1.3)    route-7
 ===================================  ======================  ======================
 setup at SS (sign-off)               +31.0 ps                +43.9 ps
 hold at FF (sign-off)                +8.4 ps                 +7.8 ps
