@@ -2,8 +2,8 @@
 
 DOCS_BUILD := $(BUILD)/docs
 DOCS_THREADS ?= 4
-TOP_RUN ?= ecru_pgv_eco-3
-PORT_RUN ?= pgv_port-route-8
+TOP_RUN ?= ecru_pgv-route-7
+PORT_RUN ?= pgv_port-route-9
 # The top that the tables describe
 FIGURES_TOP_BUILD ?= $(TOP_BUILD)
 # A document whose generated tables are replaced in place, such as doc/integration.rst (none unless given)
