@@ -210,3 +210,7 @@ both                   Both of the above.
 Each half of the crossing stays in reset while either reset is asserted, and clears its outgoing handshake only after the other half has confirmed, through a synchronizer, that it is in reset too. A request is taken only on a fresh request level seen after both halves left reset, so neither a reset alone nor the order in which the two synchronizers settle can replay or invent a request.
 
 No port accepts a transfer while the logic behind it is in reset. In the first cycle after a reset is released, every ready output is low, ``ahb_hreadyout`` included (RX, TX descriptor and configuration ready stay low until the memories are clear). A transfer offered to the AHB slave in its first fabric_clk cycle after the release is held in wait states until the slave leaves reset and is then answered normally, with ERROR for any access that needs the core while ``STATUS.core_ready`` is low. A partition holds its ready and valid outputs low in every cycle in which its ``core_rst_n`` input is low, so no transfer completes on the edge that applies its reset.
+
+After a fabric reset alone, ``STATUS.core_ready`` is also low in the slave's first cycles, because the crossing leaves its reset only after its core half has seen the release through one synchronizer, left its own reset, and reported that back through another. The slave and the crossing take the release from the same register, so the pin's own synchronizer delays both alike. The slave takes its first transfer at the fifth fabric_clk edge after ``fabric_rst_n`` rises. An address phase at the eighth edge or later finds ``core_ready`` high when both synchronizers of the crossing resolve in their first cycle, as they do in simulation. Each of them that resolves a cycle late can move that one edge later, to the tenth edge at most. At the stated clock periods this holds at every phase of the two clocks, so an access that needs the core with its address phase at the fifth, sixth or seventh edge is always answered ERROR.
+
+A ``STATS_CLEAR`` word 0 offered in the first cycle after a fabric reset alone is therefore answered ERROR in two cycles with zero read data. It clears nothing, so the counter keeps its counts, and the alias's holding register keeps the zero that the reset wrote, so words 1 to 3 behind it answer OKAY with zero. After a core reset, alone or with the fabric reset, word 0 answers ERROR too, because the memories are still clearing. Read ``STATUS`` until ``core_ready`` is high before your first access that needs the core.

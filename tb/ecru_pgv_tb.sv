@@ -3306,6 +3306,7 @@ module ecru_pgv_tb;
     logic [127:0] prior;
     logic [127:0] held;
     bit known;
+    string what;
     prior = counter_value[1][c];
     for (int word = 0; word < 4; word++) begin
       address = clear_address(1, c, word);
@@ -3325,8 +3326,16 @@ module ecru_pgv_tb;
       return;
     end
 
-    // Word 0 needs the core: ERROR after a core reset, and either answer after a fabric reset alone
-    if (core && !words[0].error) fail("AHB: STATS_CLEAR word 0 in the first cycle after a core reset answered OKAY, expected ERROR");
+    // Word 0 needs the core, so it answers ERROR after every reset. After a core reset the memories are still
+    // clearing. After a fabric reset the slave takes word 0 at the fifth fabric_clk edge after the release,
+    // and the crossing leaves its own reset two edges after that at the earliest, since the core half must
+    // first confirm through two synchronizers that it has left its reset too.
+    what = core ? (fabric ? "core and fabric" : "core") : "fabric";
+    if (fabric && words[0].address_edge - fabric_release_edge != RELEASE_EDGES + 1) begin
+      fail($sformatf("AHB: STATS_CLEAR offered in the first cycle after the %s reset taken %0d edges after the release, expected %0d", what,
+                     words[0].address_edge - fabric_release_edge + 1, RELEASE_EDGES + 2));
+    end
+    if (!words[0].error) fail($sformatf("AHB: STATS_CLEAR word 0 in the first cycle after the %s reset answered OKAY, expected ERROR", what));
     if (!words[0].error) begin
       if (words[0].rdata !== prior[31:0]) fail($sformatf("AHB: STATS_CLEAR word 0 in the first cycle after the reset returned %h, expected %h",
                                                           words[0].rdata, prior[31:0]));
@@ -3346,6 +3355,7 @@ module ecru_pgv_tb;
                        held[32 * word +: 32]));
       end
     end
+    expect_read(stats_address(1, c, 1), holding_value[63:32], 0, "STATS holding register after a clear in the first cycle", holding_known);
     wait_core_ready();
   endtask
 
