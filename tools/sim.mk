@@ -64,3 +64,19 @@ wrapper-checks-bad-inputs:
 	@$(PYTHON) tests/checks/run_wrapper_bad.py --design design.json --wrapper rtl/pgv_sram_256x64.sv \
 		$(addprefix --model ,$(sort $(wildcard sim/*.v))) --out $(CHECKS_BUILD)/wrapper --time-limit 120 \
 		--simulator "$(FOUR_STATE_SIM) --stop-after-errors 100 -f {files} --top {top} --seed 1 {plusargs}"
+
+# The bench's runs of design.json in poppy, on the RTL. A run with Verilator's random start state runs the top
+# in two states from poppy's own random start, with the run's start seed.
+BENCH_RANDOM_START ?= --two-state=random:{seed} --two-state-module {top}
+bench_options = --design design.json $(addprefix --model ,$(sort $(wildcard sim/*.v))) --time-limit 300 \
+	--simulator "$(FOUR_STATE_SIM) -f {files} --timescale {timescale} --top {bench} --seed {seed}" \
+	--random-start "$(BENCH_RANDOM_START)"
+
+.PHONY: bench-four-state bench-bad-inputs
+
+bench-four-state:
+	@$(PYTHON) tests/bench/run_bench.py $(bench_options) --out $(CHECKS_BUILD)/bench
+
+# The bench's check on a clear in the first cycle after a fabric reset, on a bad copy of the crossing
+bench-bad-inputs:
+	@$(PYTHON) tests/bench/clear_after_fabric_reset.py $(bench_options) --out $(CHECKS_BUILD)/bench_bad
