@@ -42,3 +42,5 @@ release-1.3,pgv_port,sign-off,17.7,0,7.5,0,0,4469,27843
 release-1.3,ecru_pgv_eco,sign-off,31.0,0,8.4,0,0,3982,23531
 pgv_port-route-9,pgv_port,sign-off,19.0,0,7.6,0,0,4509,28137
 ecru_pgv-route-7,ecru_pgv,sign-off,43.9,0,7.8,0,0,3985,23507
+release-1.4,pgv_port,sign-off,19.0,0,7.6,0,0,4509,28137
+release-1.4,ecru_pgv,sign-off,43.9,0,7.8,0,0,3985,23507
