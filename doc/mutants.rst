@@ -12,7 +12,7 @@ The runs below used the bench of commit 594c2d1, with its eight runs, and sign-o
 ==========  ==========================  ===========================
 level       all (at least 85%)          control (at least 70%)
 ==========  ==========================  ===========================
-ecru_pgv    26 of 30 caught (86.7%)     19 of 20 caught (95%)
+ecru_pgv    27 of 30 caught (90%)       19 of 20 caught (95%)
 pgv_port    30 of 30 caught (100%)      20 of 20 caught (100%)
 ==========  ==========================  ===========================
 
