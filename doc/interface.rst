@@ -111,7 +111,7 @@ ahb_htrans          in     2      transfer type
 ahb_hwrite          in     1      write
 ahb_hsize           in     3      transfer size; only 2 (word) is legal
 ahb_hburst          in     3      burst type, ignored
-ahb_hprot           in     4      protection, ignored
+ahb_hprot           in     4      protection; bit 1 (privileged) is read, bits 3:2 and 0 are ignored
 ahb_hwdata          in     32     write data
 ahb_hready          in     1      previous transfer complete
 ahb_hrdata          out    32     read data
@@ -129,6 +129,13 @@ AHB-Lite slave
 
 The slave runs on ``fabric_clk``. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. The slave answers an ERROR in two cycles (``hreadyout`` low with ``hresp`` high, then both high) to a transfer with ``hsize`` other than 2, an address that is not word-aligned or not in the map, a read of a write-only register, a write of a read-only one, and an access that needs the core side while the core is in reset or clearing its memories (``STATUS.core_ready`` low). Read data is zero on an ERROR.
 
+Privilege
+---------
+
+From release 1.5 the slave reads ``ahb_hprot[1]``, AHB-Lite's HPROT[1] (1 privileged, 0 user), with the address phase, as it reads ``ahb_haddr``. A user transfer (``ahb_hprot[1]`` low) that writes, to any address, or that reads any word of ``STATS_CLEAR`` is refused: the slave answers ERROR in two cycles with zero read data in the last cycle, sends nothing to the core side, writes nothing (``SEED_LOW`` included) and clears nothing. A user read of ``ID``, ``STATUS``, ``SEED_LOW`` or ``STATS`` is answered as a privileged one, and so is any other user read (an unmapped or write-only address still gets ERROR, by the rules above, and is not a refusal). Every privileged transfer is answered as in release 1.4. ``ahb_hprot[3:2]``, ``ahb_hprot[0]`` and ``ahb_hburst`` stay ignored.
+
+The edge that takes a refused transfer sets ``STATUS.denied`` (bit 2), whether or not another rule (``hsize``, alignment, a read-only register, an unmapped address, ``core_ready`` low) would have refused the transfer too. Every ``STATUS`` read answered OKAY returns the bit. A privileged ``STATUS`` read answered OKAY clears it at the edge that takes the read, which is the edge that loads the read data, so the read returns 1 and the bit is 0 afterwards, and each refusal reaches one privileged reader. A user ``STATUS`` read returns the bit and leaves it set, and a ``STATUS`` access answered ERROR (a byte or halfword read, a write) leaves it as it is, apart from a user write, which is itself refused and sets it. A fabric reset clears the bit; a core reset leaves it. A refusal and a ``STATUS`` read never meet at one edge, because the slave takes one transfer at a time.
+
 While its fabric reset is asserted, the slave drives ``hreadyout`` low and takes no transfer. This departs from AHB-Lite, which asks a slave to hold HREADYOUT high in reset. It is harmless to the bus, because after a reset the interconnect selects its default slave, so the low level reaches the bus only through a data phase that has selected this slave. The slave takes no transfer at the first three fabric_clk edges after ``fabric_rst_n`` rises (four when its synchronizer resolves late) and raises ``hreadyout`` at the next edge, so a transfer whose address phase waits on ``hreadyout`` is taken then and answered normally. A transfer whose address phase the bus accepts on another slave's HREADY in those cycles is not taken, and its data phase ends with OKAY and no effect, so the fabric master must not address the block in the first four fabric_clk cycles after the release unless ``hreadyout`` drives its HREADY.
 
 Register map
@@ -140,7 +147,7 @@ The map below is the block's from release 1.3, which adds the ``STATS_CLEAR`` al
 address                           access  register
 ================================  ======  ====================================================
 0x0000                            RO      ID, reads 0x50475631
-0x0004                            RO      STATUS: bit 0 core_ready, bit 1 busy
+0x0004                            RO      STATUS: bit 0 core_ready, bit 1 busy, bit 2 denied, bits 11:8 revision
 0x0010                            RW      SEED_LOW: low half of the next seed
 0x2000 + 0x800p + 8c              WO      SEED(p, c) low word: writes SEED_LOW
 0x2004 + 0x800p + 8c              WO      SEED(p, c) high word: writes seed {data, SEED_LOW}
@@ -149,7 +156,7 @@ address                           access  register
 0xC000 + 0x1000p + 16c + 4w       RO      STATS_CLEAR(p, c) word w, w = 0 to 3, reads and clears the counter
 ================================  ======  ====================================================
 
-Here ``p`` is the port (0 to 3) and ``c`` the connection (0 to 255). ``core_ready`` is high when the core side is out of reset and its memories are clear, as seen through the crossing. ``busy`` is high while a request to the core is in flight. ``SEED_LOW`` and the low word of every ``SEED`` address write the same register, and a fabric reset clears it.
+Here ``p`` is the port (0 to 3) and ``c`` the connection (0 to 255). ``core_ready`` is high when the core side is out of reset and its memories are clear, as seen through the crossing. ``busy`` is high while a request to the core is in flight. ``denied`` is set by a refused user transfer and cleared by a privileged ``STATUS`` read answered OKAY (section Privilege). ``revision`` reads 1 from release 1.5; releases up to 1.4 read 0 there and have no ``denied`` bit, so software tells them apart by these bits. Every other ``STATUS`` bit reads 0. ``SEED_LOW`` and the low word of every ``SEED`` address write the same register, and a fabric reset clears it.
 
 A write of a ``SEED`` high word or of a ``WINDOW`` register completes (``hreadyout`` high) when the core side has taken the request, which is a few cycles of each clock. A read of ``STATS`` word 0 copies all 128 bits of the counter into a holding register in one bank slot and returns bits 31:0. Words 1 to 3 return bits 63:32, 95:64 and 127:96 of the holding register, whichever counter word 0 last read. They need no core side, so they answer OKAY while ``core_ready`` is low, and a fabric reset clears the holding register. The read of word 0 completes when the data has come back from the core side.
 
@@ -192,6 +199,12 @@ records of a connection just before and just after a clear  every record is coun
 two clears of one connection                                the second returns exactly the records that arrived after the first
 clear request crossing to the core                          it is sent as op 3, a read, and never reaches a partition's ``cfg_op``
 two requests to the core                                    the slave holds the second in wait states until the first is taken; requests to one port are applied in AHB order
+user write, or user read of ``STATS_CLEAR``                 refused: ERROR in two cycles, zero read data, nothing sent to the core, nothing written or cleared, ``STATUS.denied`` set
+refusal that meets another ERROR cause                      ERROR, as for either cause alone, and ``STATUS.denied`` is set
+user ``STATUS`` read with ``denied`` set                    OKAY, returns bit 2 set, and the bit stays set
+privileged ``STATUS`` read with ``denied`` set              OKAY, returns bit 2 set, and the bit is clear from the edge that takes the read
+``STATUS`` access answered ERROR                            zero read data, and ``denied`` unchanged (a user write sets it, as every refusal does)
+refused transfer between a clear's word 0 and its word 3    nothing changes but ``denied``: the alias's holding register keeps the cleared value, and a user read of words 1 to 3 is itself refused
 ==========================================================  =============================================================================
 
 Resets
@@ -202,8 +215,8 @@ Each reset must be held low for at least 32 ns (16 fabric_clk periods), with bot
 =====================  =========================================================================================
 reset                  effect
 =====================  =========================================================================================
-core_rst_n alone       Clears every core-side register and, after the release, every memory (seeds zero, windows with edge 0 and empty ranges, counters zero), which takes 256 cycles. Traffic in flight is lost: no verdict or payload beat of it leaves after the reset. The crossing's fabric half sees the core reset and ends a transfer waiting on the core with ERROR; a write that ends so may or may not have taken effect, and the clearing erases it. Later accesses that need the core get ERROR until ``STATUS.core_ready`` is high. Fabric-side registers keep their values. A ``STATS_CLEAR`` word 0 that the reset catches before the core side has taken it, or while its data is on the way back, ends with ERROR, or with OKAY and the counter's value if the data crossed first, and the counter is zero after the clearing in either case. A reset between a clear's word 0 and its word 3 leaves words 1 to 3 answering OKAY with the held value, because the alias's holding register is on the fabric side.
-fabric_rst_n alone     Clears the AHB slave and ``SEED_LOW``. The slave still takes transfers at the first three fabric_clk edges after ``fabric_rst_n`` falls, and a data phase cut by the reset ends with OKAY after the release. Core traffic, seeds, windows and counters are untouched. A request in flight to the core either completes there or is never applied, and no request is applied twice or invented. A counter read in flight is dropped. A ``STATS_CLEAR`` word 0 that the reset cuts before the core side has taken it is never applied, and the counter keeps its counts. Once the core side has taken it, the counter is cleared and the value is dropped with the response, so those counts are lost. A reset between a clear's word 0 and its word 3 clears the alias's holding register, so words 1 to 3 then read zero and bits 127:32 of the cleared value are lost.
+core_rst_n alone       Clears every core-side register and, after the release, every memory (seeds zero, windows with edge 0 and empty ranges, counters zero), which takes 256 cycles. Traffic in flight is lost: no verdict or payload beat of it leaves after the reset. The crossing's fabric half sees the core reset and ends a transfer waiting on the core with ERROR; a write that ends so may or may not have taken effect, and the clearing erases it. Later accesses that need the core get ERROR until ``STATUS.core_ready`` is high. Fabric-side registers keep their values, ``STATUS.denied`` included. A ``STATS_CLEAR`` word 0 that the reset catches before the core side has taken it, or while its data is on the way back, ends with ERROR, or with OKAY and the counter's value if the data crossed first, and the counter is zero after the clearing in either case. A reset between a clear's word 0 and its word 3 leaves words 1 to 3 answering OKAY with the held value, because the alias's holding register is on the fabric side.
+fabric_rst_n alone     Clears the AHB slave, ``SEED_LOW`` and ``STATUS.denied``. The slave still takes transfers at the first three fabric_clk edges after ``fabric_rst_n`` falls, and a data phase cut by the reset ends with OKAY after the release. Core traffic, seeds, windows and counters are untouched. A request in flight to the core either completes there or is never applied, and no request is applied twice or invented. A counter read in flight is dropped. A ``STATS_CLEAR`` word 0 that the reset cuts before the core side has taken it is never applied, and the counter keeps its counts. Once the core side has taken it, the counter is cleared and the value is dropped with the response, so those counts are lost. A reset between a clear's word 0 and its word 3 clears the alias's holding register, so words 1 to 3 then read zero and bits 127:32 of the cleared value are lost.
 both                   Both of the above.
 =====================  =========================================================================================
 
@@ -214,3 +227,5 @@ No port accepts a transfer while the logic behind it is in reset. In the first c
 After a fabric reset alone, ``STATUS.core_ready`` is also low in the slave's first cycles, because the crossing leaves its reset only after its core half has seen the release through one synchronizer, left its own reset, and reported that back through another. The slave and the crossing take the release from the same register, so the pin's own synchronizer delays both alike. The slave takes its first transfer at the fifth fabric_clk edge after ``fabric_rst_n`` rises. An address phase at the eighth edge or later finds ``core_ready`` high when both synchronizers of the crossing resolve in their first cycle, as they do in simulation. Each of them that resolves a cycle late can move that one edge later, to the tenth edge at most. At the stated clock periods this holds at every phase of the two clocks, so an access that needs the core with its address phase at the fifth, sixth or seventh edge is always answered ERROR.
 
 A ``STATS_CLEAR`` word 0 offered in the first cycle after a fabric reset alone is therefore answered ERROR in two cycles with zero read data. It clears nothing, so the counter keeps its counts, and the alias's holding register keeps the zero that the reset wrote, so words 1 to 3 behind it answer OKAY with zero. After a core reset, alone or with the fabric reset, word 0 answers ERROR too, because the memories are still clearing. Read ``STATUS`` until ``core_ready`` is high before your first access that needs the core.
+
+A user transfer offered in the first cycle after either reset is held in wait states like any other and, once taken, is refused if it writes or reads ``STATS_CLEAR``, and sets ``STATUS.denied``. A refused write that needs the core answers ERROR whether or not ``core_ready`` is high, and a user read answers as a privileged one. After a core reset alone ``denied`` keeps the value that it had; after a fabric reset it is 0 until the next refusal.
