@@ -62,6 +62,7 @@ include tools/flow.mk
 -include tools/handoff.mk
 -include tools/docs.mk
 
+.PHONY: check-release-layouts check-digest-inputs
 .PHONY: spare-map check-spares check-spares-placed check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
 
 # Withdrawn macro shape in both levels' synthesized netlists
@@ -92,7 +93,7 @@ power-classes:
 # Every own check on its bad input; the channel check must reject a 12 um channel
 check-bad-inputs:
 	@$(PYTHON) tests/checks/run_bad_inputs.py --make "$(MAKE) --no-print-directory"
-	@$(MAKE) --no-print-directory wrapper-checks-bad-inputs
+	@$(MAKE) --no-print-directory wrapper-checks-bad-inputs check-digest-inputs
 	@$(PYTHON) tests/checks/run_class_inputs.py
 	@$(PYTHON) tests/checks/run_pin_map_inputs.py
 	@$(PYTHON) tests/flow/run_strip_inputs.py
@@ -100,6 +101,15 @@ check-bad-inputs:
 	@SIMULATOR="$(FOUR_STATE_SIM)" bash tests/unit/pgv_stats/bad_clear.sh $(BUILD)/tests/bad_clear
 	@if $(PYTHON) scripts/check_channels.py --def tests/checks/wide_channel.def --lef tests/checks/pgv_port_outline.lef; then \
 		echo "check_channels: the 12 um channel was not rejected"; exit 1; else echo "check_channels: bad input rejected"; fi
+
+# Release 1.4's layouts, rebuilt, against the digests of that release's run, with the check's bad inputs
+check-release-layouts: gds-pgv_port gds-ecru_pgv
+	@$(PYTHON) scripts/check_digests.py --digests eco/release-1.4.sha256 --build $(BUILD)
+	@$(PYTHON) tests/checks/run_digest_inputs.py --digests eco/release-1.4.sha256 --build $(BUILD)
+
+# The digest check's bad inputs on a small build of its own, which needs no layout
+check-digest-inputs:
+	@$(PYTHON) tests/checks/run_digest_inputs.py
 
 # Pins of both levels' final layouts where the pin maps put them, and the partition's as placed in CI
 check-pin-map: gds-pgv_port gds-ecru_pgv
