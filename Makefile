@@ -46,6 +46,10 @@ TOP_EARLY_INPUT ?= $(BUILD)/ecru_pgv/synth.v
 PORT_ABSTRACT_STAGE ?= final
 PORT_ABSTRACT_CLOCKS ?= propagated
 
+# Release 1.5's patched sources, made by eco-sources
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
 # The GDS merge runs in a Python that has KLayout's module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -58,7 +62,10 @@ all: gds-pgv_port gds-ecru_pgv
 
 include tools/flow.mk
 -include tools/ecru_pgv.mk
+-include tools/ecru_pgv_eco.mk
 -include tools/sim.mk
+-include tools/eco_bench.mk
+-include tools/proofs.mk
 -include tools/handoff.mk
 -include tools/docs.mk
 
@@ -110,6 +117,21 @@ check-release-layouts: gds-pgv_port gds-ecru_pgv
 # The digest check's bad inputs on a small build of its own, which needs no layout
 check-digest-inputs:
 	@$(PYTHON) tests/checks/run_digest_inputs.py
+
+# Release 1.5's sources: copies of the released RTL, bench, model and test vectors with the patches of eco/ applied
+# in name order. A patch must apply exactly, since the sources it was written against are locked.
+.PHONY: eco-sources
+
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*) $(ECO_PATCHES)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; \
+		patch -d $(ECO_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch --quiet < $$patch \
+		|| { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
 
 # Pins of both levels' final layouts where the pin maps put them, and the partition's as placed in CI
 check-pin-map: gds-pgv_port gds-ecru_pgv
