@@ -1,0 +1,37 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN splice_toy ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 8000 4000 ) ;
+COMPONENTS 4 ;
+    - u_drive INVx1_ASAP7_75t_R + FIXED ( 1080 1080 ) N ;
+    - u_load NAND2x1_ASAP7_75t_R + FIXED ( 2160 1080 ) N ;
+    - spare_0_inv0 INVx1_ASAP7_75t_R + FIXED ( 3240 1080 ) N ;
+    - spare_0_tielo TIELOx1_ASAP7_75t_R + FIXED ( 4320 1080 ) N ;
+END COMPONENTS
+PINS 1 ;
+    - in + NET in + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -12 0 ) ( 12 48 )
+        + FIXED ( 0 1296 ) E ;
+END PINS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 540 1350 ) ( 7460 1350 ) ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 540 1080 ) ( 7460 1080 ) ;
+END SPECIALNETS
+NETS 4 ;
+    - in ( PIN in ) ( u_drive A ) + USE SIGNAL
+      + ROUTED M4 ( 0 1320 ) ( 1125 * )
+      NEW M3 ( 1125 1320 ) ( * 1215 )
+      NEW M2 ( 1125 1215 ) ( 1161 * )
+      NEW M3 ( 1125 1320 ) VIA34
+      NEW M2 ( 1125 1215 ) VIA23
+      NEW M1 ( 1161 1215 ) VIA12 ;
+    - n_drive ( u_drive Y ) ( u_load A ) ( spare_0_inv0 A ) + USE SIGNAL ;
+    - spare_0_zero ( spare_0_tielo L ) ( u_load B ) + USE SIGNAL ;
+    - spare_0_inv0_Y ( spare_0_inv0 Y ) + USE SIGNAL ;
+END NETS
+END DESIGN
