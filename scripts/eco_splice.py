@@ -244,8 +244,9 @@ def splice(args):
     routed_all = {**routed_special, **routed_nets}
     if len(base_all) != len(base_nets) + len(base_special):
         faults.append(f"{args.base} has a net both in NETS and SPECIALNETS")
+    listed_set = set(listed)
     for name in sorted(set(base_all) | set(routed_all)):
-        if name in listed:
+        if name in listed_set:
             continue
         if name not in routed_all:
             faults.append(f"net {name} is not in {args.routed}")
