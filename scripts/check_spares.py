@@ -2,6 +2,7 @@
 # Spare-cell clusters
 
 import argparse
+import json
 import math
 import os
 import re
@@ -26,6 +27,7 @@ ROLES = {
 }
 LOGIC = ("inv0", "inv1", "buf", "nand2", "nor2", "and2", "or2", "xor2", "aoi22", "oai22")
 FLOPS = ("flop0", "flop1")
+FREE_OUTPUTS = [(role, "Y") for role in LOGIC] + [("icg", "GCLK"), ("tiehi", "H")]
 SPARE = re.compile(r"spare_(\d+)_(\w+)$")
 
 REACH_UM = 25.0
@@ -38,10 +40,58 @@ PARTITION = "pgv_port"
 STRIP_REGION = "north_strip"
 TRACE_DEPTH = 64
 ROTATED = ("E", "W", "FE", "FW")
+NET_KINDS = ("new", "tapped", "loads moved")
+METAL = re.compile(r"M\d+$")
 
 
 class Unreadable(Exception):
     pass
+
+
+def field(path, where, entry, key, kind):
+    if not isinstance(entry, dict) or key not in entry:
+        raise Unreadable(f"{path}: {where} has no \"{key}\"")
+    value = entry[key]
+    if not isinstance(value, kind) or (kind is int and isinstance(value, bool)):
+        raise Unreadable(f"{path}: \"{key}\" of {where} is not a {kind.__name__}")
+    return value
+
+
+# The ECO's list of used spares and changed nets, as written; the layout is held to it in Level
+class EcoList:
+
+    def __init__(self, path):
+        self.path = path
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise Unreadable(f"cannot read {path}: {error.strerror}")
+        try:
+            data = json.loads(text)
+        except json.JSONDecodeError as error:
+            raise Unreadable(f"{path} is no JSON ({error.msg} at line {error.lineno})")
+        self.start = field(path, "the list", data, "start", str)
+        self.spares = []
+        for index, entry in enumerate(field(path, "the list", data, "spares", list)):
+            where = f"spare entry {index + 1}"
+            pins = field(path, where, entry, "pins", dict)
+            for pin, net in pins.items():
+                if net is not None and not isinstance(net, str):
+                    raise Unreadable(f"{path}: pin {pin} of {where} names no net")
+            self.spares.append({"instance": field(path, where, entry, "instance", str),
+                                "cluster": field(path, where, entry, "cluster", int),
+                                "master": field(path, where, entry, "master", str),
+                                "function": field(path, where, entry, "function", str),
+                                "pins": pins})
+        self.nets = []
+        for index, entry in enumerate(field(path, "the list", data, "nets", list)):
+            where = f"net entry {index + 1}"
+            layers = field(path, where, entry, "start_layers", list)
+            if not all(isinstance(layer, str) for layer in layers):
+                raise Unreadable(f"{path}: \"start_layers\" of {where} holds a value that is no layer name")
+            self.nets.append({"name": field(path, where, entry, "name", str),
+                              "kind": field(path, where, entry, "kind", str), "start_layers": layers})
+        self.changed = {entry["name"] for entry in self.nets}
 
 
 # Read sizes, classes and pin directions of the LEF macros, and the sizes of the sites
@@ -225,10 +275,12 @@ def centre(box):
 # One level's layout with the sizes and pin directions of its cells
 class Level:
 
-    def __init__(self, layout, masters, args):
+    def __init__(self, layout, masters, args, eco=None):
         self.layout = layout
         self.masters = masters
         self.args = args
+        self.eco = eco
+        self.used = {}
         self.components = layout.components
         missing = sorted({master for master, *_ in self.components.values() if master not in masters})
         if missing:
@@ -350,12 +402,15 @@ class Level:
                 return None, f"net {net} is driven by {self.name(driver)}"
         return None, f"no scan link within {TRACE_DEPTH} stages"
 
-    # Follow a scan output forward through buffers and inverters; return the scan inputs and the other loads
-    def scan_sinks(self, net, depth=0):
+    # Follow a scan output forward through buffers and inverters; return the scan inputs and the other loads,
+    # and add to taps the nets that those other loads hang on
+    def scan_sinks(self, net, depth=0, taps=None):
         sinks, strangers = [], []
+        taps = set() if taps is None else taps
         loads = self.loads(net) if net else []
         if depth and not loads:
             strangers.append(f"net {net}, which drives nothing")
+            taps.add(net)
         for terminal in loads:
             cell, pin = terminal
             if cell == "PIN":
@@ -363,16 +418,18 @@ class Level:
                     sinks.append(terminal)
                 else:
                     strangers.append(self.name(terminal))
+                    taps.add(net)
                 continue
             master = self.master(cell)
             if master.startswith("SDF") and pin == "SI":
                 sinks.append(terminal)
             elif (is_buffer(master) or is_inverter(master)) and pin == "A" and depth < TRACE_DEPTH:
-                more, others = self.scan_sinks(self.net(cell, "Y"), depth + 1)
+                more, others = self.scan_sinks(self.net(cell, "Y"), depth + 1, taps)
                 sinks += more
                 strangers += others
             else:
                 strangers.append(self.name(terminal))
+                taps.add(net)
         return sinks, strangers
 
     def clusters(self):
@@ -440,7 +497,12 @@ class Level:
         inst = cells.get(role)
         return inst if inst is not None and self.components[inst][0] == ROLES[role] else None
 
-    # Check the zero net's driver, the tied inputs and the outputs that must drive nothing
+    def tied_pins(self):
+        tied = [(role, pin) for role in LOGIC
+                for pin, way in self.masters[ROLES[role]]["pins"].items() if way == "INPUT"]
+        return tied + [(role, "D") for role in FLOPS] + [("icg", pin) for pin in ("CLK", "ENA", "SE")]
+
+    # Check the zero net's driver, and the tied inputs and free outputs of the spares that no fix uses
     def ties(self, number, cells):
         zero = f"spare_{number}_zero"
         if zero not in self.layout.nets:
@@ -451,17 +513,17 @@ class Level:
                 self.fail(f"cluster {number}: {zero} is driven by {', '.join(map(self.name, drivers)) or 'nothing'}, "
                           f"not by spare_{number}_tielo L")
 
-        tied = [(role, pin) for role in LOGIC
-                for pin, way in self.masters[ROLES[role]]["pins"].items() if way == "INPUT"]
-        tied += [(role, "D") for role in FLOPS] + [("icg", pin) for pin in ("CLK", "ENA", "SE")]
-        for role, pin in tied:
+        for role, pin in self.tied_pins():
             inst = self.present(cells, role)
             net = inst and self.net(inst, pin)
-            if inst and net != zero:
+            if inst and inst not in self.used and net != zero:
                 self.fail(f"cluster {number}: {inst} {pin} is on {f'net {net}' if net else 'no net'}, not on {zero}")
 
-        for role, pin in [(role, "Y") for role in LOGIC] + [("icg", "GCLK"), ("tiehi", "H")]:
+        # Leave the TIEHI net to eco_ties when there is a list
+        for role, pin in FREE_OUTPUTS:
             inst = self.present(cells, role)
+            if inst in self.used or (self.eco and role == "tiehi"):
+                continue
             loads = self.loads(self.net(inst, pin)) if inst and self.net(inst, pin) else []
             if loads:
                 self.fail(f"cluster {number}: {inst} {pin} drives {self.name(loads[0])}"
@@ -489,8 +551,9 @@ class Level:
                 self.fail(f"cluster {number}: {inst} SI is on no scan link ({why})")
             elif source[0] != "PIN" and self.clock(source[0]) != clock:
                 self.fail(f"cluster {number}: {inst} follows {source[0]}, of another clock, in its chain")
-            sinks, strangers = self.scan_sinks(self.net(inst, "QN"))
-            if strangers:
+            taps = set()
+            sinks, strangers = self.scan_sinks(self.net(inst, "QN"), taps=taps)
+            if strangers and inst not in self.used:
                 self.fail(f"cluster {number}: {inst} QN drives {strangers[0]}, which is no scan link"
                           + (f", and {len(strangers) - 1} more" if len(strangers) > 1 else ""))
             elif len(sinks) != 1:
@@ -498,9 +561,111 @@ class Level:
             for cell, pin in sinks:
                 if cell != "PIN" and self.clock(cell) != clock:
                     self.fail(f"cluster {number}: {inst} is followed by {cell}, of another clock, in its chain")
+            if inst in self.used:
+                for net in sorted(taps - self.eco.changed):
+                    self.fail(f"cluster {number}: {inst} QN drives loads on net {net} beside its scan link, "
+                              "and the ECO list does not name that net as changed")
 
-    # Measure every own-logic cell's centre to the nearest complete cluster; return the count and the farthest
-    def reach(self, boxes):
+    # Take the listed spares that the clusters hold; a listed cell that is no spare, or is listed twice, fails
+    def take_list(self, found):
+        spares = {inst for cells in found.values() for inst in cells.values()}
+        for entry in self.eco.spares:
+            inst = entry["instance"]
+            if inst in self.used:
+                self.fail(f"the ECO list names {inst} more than once")
+            elif inst not in spares:
+                what = "not in the layout"
+                if inst in self.components:
+                    what = f"a {self.components[inst][0]} outside the clusters"
+                self.fail(f"the ECO list names {inst}, which is no spare cell ({what})")
+            else:
+                self.used[inst] = entry
+
+        names = [entry["name"] for entry in self.eco.nets]
+        for name in sorted({name for name in names if names.count(name) > 1}):
+            self.fail(f"the ECO list names net {name} more than once")
+        for entry in self.eco.nets:
+            name, kind, layers = entry["name"], entry["kind"], entry["start_layers"]
+            if name not in self.layout.nets:
+                self.fail(f"the ECO list names net {name}, which the layout does not have")
+            if kind not in NET_KINDS:
+                self.fail(f"the ECO list gives net {name} the kind '{kind}', not one of {', '.join(NET_KINDS)}")
+            unknown = [layer for layer in layers if not METAL.match(layer)]
+            if unknown:
+                self.fail(f"the ECO list gives net {name} start layers {', '.join(unknown)}, which are no metal layers")
+            if kind == "new" and layers:
+                self.fail(f"the ECO list gives the new net {name} start layers {', '.join(layers)}")
+
+    # Hold each used spare to the list, pin by pin, and each net that a pin moved onto or off to the changed nets
+    def held_to_list(self):
+        tied = set(self.tied_pins())
+        for inst, entry in self.used.items():
+            match = SPARE.match(inst)
+            number, role = int(match.group(1)), match.group(2)
+            master = self.components[inst][0]
+            zero = f"spare_{number}_zero"
+            if entry["cluster"] != number:
+                self.fail(f"the ECO list puts {inst} in cluster {entry['cluster']}, not {number}")
+            if entry["master"] != master:
+                self.fail(f"the ECO list gives {inst} as {entry['master']}, and the layout has {master}")
+
+            signal = {pin: way for pin, way in self.masters[master]["pins"].items() if way in ("INPUT", "OUTPUT")}
+            listed = entry["pins"]
+            for pin in sorted(set(listed) - set(signal)):
+                self.fail(f"the ECO list gives {inst} a pin {pin}, which {master} has no signal pin of")
+            for pin in sorted(set(signal) - set(listed)):
+                self.fail(f"{inst} {pin} is missing from the ECO list")
+
+            for pin in sorted(set(signal) & set(listed)):
+                net = self.net(inst, pin)
+                if net != listed[pin]:
+                    self.fail(f"{inst} {pin} is on {f'net {net}' if net else 'no net'}, "
+                              f"and the ECO list gives {f'net {listed[pin]}' if listed[pin] else 'no net'}")
+                elif net is None and signal[pin] == "INPUT":
+                    self.fail(f"{inst} {pin} is on no net, so the input floats")
+                elif (role, pin) in tied and net != zero:
+                    for name, how in ((zero, "left"), (net, "moved onto")):
+                        if name not in self.eco.changed:
+                            self.fail(f"{inst} {pin} {how} {name}, which the ECO list does not name as changed")
+                elif net and (role, pin) in FREE_OUTPUTS and role != "tiehi" and net not in self.eco.changed:
+                    self.fail(f"{inst} {pin} drives {net}, which the ECO list does not name as changed")
+
+            # A metal-only ECO leaves a flop's clock tree and scan enable tree alone
+            if role in FLOPS:
+                for pin, what in (("CLK", "clock"), ("SE", "scan enable")):
+                    net = self.net(inst, pin)
+                    if net in self.eco.changed:
+                        self.fail(f"{inst} {pin} is on {net}, which the ECO list names as changed, "
+                                  f"so the ECO changed the flop's {what}")
+
+    # Let the zero net lose loads but drive only its own cluster's spares, and the TIEHI net drive the ECO's inputs
+    def eco_ties(self, number, cells):
+        zero, one = f"spare_{number}_zero", f"spare_{number}_one"
+        strangers = [terminal for terminal in self.loads(zero) if terminal[0] == "PIN"
+                     or not SPARE.match(terminal[0]) or int(SPARE.match(terminal[0]).group(1)) != number]
+        if strangers:
+            self.fail(f"cluster {number}: {zero} drives {self.name(strangers[0])}"
+                      + (f" and {len(strangers) - 1} more" if len(strangers) > 1 else "")
+                      + ", which is no input of the cluster's spares")
+
+        tiehi = self.present(cells, "tiehi")
+        net = tiehi and self.net(tiehi, "H")
+        loads = self.loads(net) if net else []
+        if not loads:
+            return
+        if net != one:
+            self.fail(f"cluster {number}: {tiehi} H drives {self.name(loads[0])} on net {net}, not on {one}")
+        elif one not in self.eco.changed:
+            self.fail(f"cluster {number}: {one} drives {self.name(loads[0])}"
+                      + (f" and {len(loads) - 1} more" if len(loads) > 1 else "")
+                      + ", and the ECO list does not name it as changed")
+        drivers = self.drivers(net)
+        if drivers != [(tiehi, "H")]:
+            self.fail(f"cluster {number}: {net} is driven by {', '.join(map(self.name, drivers))}, "
+                      f"not by {tiehi} H alone")
+
+    # Collect the centres of the own logic's placed cells
+    def own_cells(self):
         skipped = set()
         if self.top:
             members = [cells for region, cells in self.layout.groups.values() if region == STRIP_REGION]
@@ -509,7 +674,7 @@ class Level:
             for cells in members:
                 skipped |= cells
 
-        worst, worst_cell, beyond, unplaced, count = 0.0, None, 0, [], 0
+        centres, unplaced = [], []
         for inst, (master, status, x, y, orient) in self.components.items():
             if inst.startswith("spare_") or inst in skipped or master.startswith(NOT_OWN):
                 continue
@@ -518,24 +683,35 @@ class Level:
             if x is None:
                 unplaced.append(inst)
                 continue
-            count += 1
             width, height = self.size(inst)
-            centre_x, centre_y = x + width / 2, y + height / 2
+            centres.append((inst, x + width / 2, y + height / 2))
+
+        if unplaced:
+            self.fail(f"{len(unplaced)} cells of the own logic are not placed (such as {unplaced[0]}), "
+                      "so their distance to a cluster cannot be measured")
+        if not centres and not unplaced:
+            self.fail("no cells of the own logic")
+        return centres
+
+    # Find the cell farthest from its nearest box, and count the cells beyond reach
+    def farthest(self, centres, boxes):
+        worst, worst_cell, beyond = 0.0, None, 0
+        for inst, centre_x, centre_y in centres:
             nearest = min(max(llx - centre_x, 0.0, centre_x - urx) + max(lly - centre_y, 0.0, centre_y - ury)
                           for llx, lly, urx, ury in boxes)
             beyond += nearest > REACH_UM
             if nearest > worst:
                 worst, worst_cell = nearest, inst
+        return worst, worst_cell, beyond
 
-        if unplaced:
-            self.fail(f"{len(unplaced)} cells of the own logic are not placed (such as {unplaced[0]}), "
-                      "so their distance to a cluster cannot be measured")
-        if not count and not unplaced:
-            self.fail("no cells of the own logic")
+    # Measure every own-logic cell's centre to the nearest complete cluster; return the count and the farthest
+    def reach(self, boxes):
+        centres = self.own_cells()
+        worst, worst_cell, beyond = self.farthest(centres, boxes)
         if beyond:
             self.fail(f"cell {worst_cell} is {worst:.2f} um from the nearest cluster, over {REACH_UM:g} um "
                       f"({beyond} cells beyond)")
-        return count, worst, worst_cell
+        return len(centres), worst, worst_cell
 
     # Space the clusters below the partitions' south edge, west to east, centre to centre
     def strip(self, boxes):
@@ -554,23 +730,43 @@ class Level:
         return len(centres), widest
 
 
-def check_level(path, masters, sites, args):
+def check_level(path, masters, sites, args, eco=None):
     print(f"check_spares: reading {path}")
-    level = Level(Layout(path), masters, args)
+    level = Level(Layout(path), masters, args, eco)
     design = level.layout.design
 
     # Clusters
     found = level.clusters()
     if not found:
         level.fail("no spare cells")
-    boxes = {}
+    if eco:
+        level.take_list(found)
+    placed, boxes = {}, {}
     for number in sorted(found):
         box, complete = level.shape(number, found[number])
         level.ties(number, found[number])
         level.flops(number, found[number], box)
+        if eco:
+            level.eco_ties(number, found[number])
+        if box is not None:
+            placed[number] = box
         if complete:
             boxes[number] = box
-    print(f"check_spares: {design}: {len(found)} clusters, {len(boxes)} complete")
+    if not eco:
+        print(f"check_spares: {design}: {len(found)} clusters, {len(boxes)} complete")
+
+    # Used spares against the list
+    in_use = sorted({int(SPARE.match(inst).group(1)) for inst in level.used})
+    complete = {number: box for number, box in boxes.items() if number not in in_use}
+    if eco:
+        level.held_to_list()
+        print(f"check_spares: {design}: ECO list {eco.path}, from {eco.start}: {len(level.used)} spares in use, "
+              f"{len(eco.nets)} changed nets")
+        for inst, entry in sorted(level.used.items()):
+            pins = ", ".join(f"{pin} {net or '(none)'}" for pin, net in sorted(entry["pins"].items()))
+            print(f"check_spares: {design}: {inst} ({entry['function']}): {pins}")
+        print(f"check_spares: {design}: {len(found)} clusters, {len(complete)} complete, "
+              f"{len(in_use)} no longer complete ({', '.join(map(str, in_use)) or 'none'})")
 
     # Area against the core
     spares = [inst for inst in level.components if inst.startswith("spare_")]
@@ -582,18 +778,31 @@ def check_level(path, masters, sites, args):
     print(f"check_spares: {design}: {len(spares)} spare cells, {area:.2f} um2, "
           f"{100 * area / core:.3f}% of the {core:,.1f} um2 core")
 
-    # Reach and strip spacing
-    if boxes:
+    # Reach, which an ECO's used clusters may break, so it is only reported then
+    if eco:
+        centres = level.own_cells()
+        for label, chosen in (("a complete cluster", complete), ("any cluster", placed)):
+            if not chosen or not centres:
+                print(f"check_spares: {design}: no distance to {label} measured, since there is none")
+                continue
+            worst, worst_cell, beyond = level.farthest(centres, list(chosen.values()))
+            print(f"check_spares: {design}: {len(centres)} cells of the own logic, the farthest {worst:.2f} um "
+                  f"from {label} ({worst_cell}), {beyond} beyond {REACH_UM:g} um")
+        print(f"check_spares: {design}: reach is reported and not required with an ECO list, "
+              "because a cluster that the ECO used is no longer complete")
+    elif boxes:
         count, worst, worst_cell = level.reach(list(boxes.values()))
         if worst_cell:
             print(f"check_spares: {design}: {count} cells of the own logic, "
                   f"the farthest {worst:.2f} um from a cluster ({worst_cell})")
-        if level.top:
-            clusters, widest = level.strip(list(boxes.values()))
-            if widest is not None:
-                print(f"check_spares: {design}: {clusters} clusters in the south strip, at most {widest:.2f} um apart")
     else:
         level.fail("no complete cluster, so no cell is within reach of one")
+
+    # Strip spacing, over the clusters that stand as placed
+    if level.top and boxes:
+        clusters, widest = level.strip(list(boxes.values()))
+        if widest is not None:
+            print(f"check_spares: {design}: {clusters} clusters in the south strip, at most {widest:.2f} um apart")
 
     for text in level.findings[:args.show]:
         print(f"check_spares: FAIL {design}: {text}")
@@ -614,16 +823,21 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--show", type=int, default=40, help="findings printed for each level")
+    parser.add_argument("--eco-list", help="the ECO's list of used spares and changed nets, for its layout alone")
     args = parser.parse_args()
 
     if not args.platform:
         print("check_spares: FAIL neither PLATFORM_DIR nor FLOW_HOME is set, so the kit's LEFs cannot be found")
         return 1
+    if args.eco_list and len(args.defs) != 1:
+        print(f"check_spares: FAIL an ECO list goes with one layout, the ECO's, and {len(args.defs)} were given")
+        return 1
     findings = 0
     try:
+        eco = EcoList(args.eco_list) if args.eco_list else None
         masters, sites = read_lefs([os.path.join(args.platform, "lef", name) for name in KIT_LEFS] + args.lef)
         for path in args.defs:
-            findings += check_level(path, masters, sites, args)
+            findings += check_level(path, masters, sites, args, eco)
     except Unreadable as error:
         print(f"check_spares: FAIL {error}")
         return 1
