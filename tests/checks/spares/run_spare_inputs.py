@@ -16,9 +16,9 @@ import make_spare_inputs  # noqa: E402
 from make_spare_inputs import check_spares  # noqa: E402
 
 
-def run(defs, lefs, platform):
+def run(defs, lefs, platform, eco_list=None):
     command = [sys.executable, CHECK, "--platform", platform] + [word for path in defs for word in ("--def", path)] \
-        + [word for path in lefs for word in ("--lef", path)]
+        + [word for path in lefs for word in ("--lef", path)] + (["--eco-list", eco_list] if eco_list else [])
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -31,7 +31,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the bad layouts and the check's logs")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="names of the cases to run")
-    parser.add_argument("--keep", action="store_true", help="keep the bad layouts that were rejected")
+    parser.add_argument("--keep", action="store_true", help="keep the layouts of the cases that went as expected too")
     args = parser.parse_args()
     if not args.platform:
         print("run_spare_inputs: FAIL neither PLATFORM_DIR nor FLOW_HOME is set")
@@ -54,7 +54,7 @@ def main():
     except check_spares.Unreadable as error:
         print(f"run_spare_inputs: FAIL {error}")
         return 1
-    cases = [("missing_file", os.path.join(args.work, "missing.def"), r"cannot read \S*missing\.def")]
+    cases = [("missing_file", os.path.join(args.work, "missing.def"), r"cannot read \S*missing\.def", None)]
     for path in args.defs:
         try:
             good = make_spare_inputs.Good(path, masters, sites, make_spare_inputs.check_defaults())
@@ -65,34 +65,69 @@ def main():
         folder = os.path.join(args.work, good.layout.design)
         print(f"run_spare_inputs: bad layouts of {good.layout.design} into {folder}")
         for name, bad, expected in make_spare_inputs.write(good, folder, args.only):
-            cases.append((f"{good.layout.design}/{name}", bad, expected))
+            cases.append((f"{good.layout.design}/{name}", bad, expected, None))
+
+        # Derive the toy ECO and its bad lists and layouts from the top
+        if good.level.top:
+            folder = os.path.join(args.work, f"{good.layout.design}_eco")
+            print(f"run_spare_inputs: the toy ECO's layouts and lists into {folder}")
+            made = make_spare_inputs.write_eco(good, folder, args.only)
+            cases += [(f"{good.layout.design}_eco/{name}", bad, expected, listing)
+                      for name, bad, expected, listing in made]
+            layout, listing = os.path.join(folder, "eco_good.def"), os.path.join(folder, "eco_good.json")
+            if os.path.isfile(layout) and os.path.isfile(listing) and not args.only:
+                nand = make_spare_inputs.NAND
+                cases += [(f"{good.layout.design}_eco/eco_without_list", layout,
+                           rf"{nand} A is on net ahb_hprot\[1\], not on {make_spare_inputs.ZERO}", None),
+                          (f"{good.layout.design}_eco/eco_missing_list", layout,
+                           r"cannot read \S*missing_list\.json", os.path.join(folder, "missing_list.json")),
+                          (f"{good.layout.design}_eco/eco_two_layouts", [layout, layout],
+                           r"an ECO list goes with one layout, the ECO's, and 2 were given", listing)]
         del good
 
-    # Run each bad layout, which must fail with its own message
+    # Run each bad layout or list, which must fail with its own messages, and the good ECO, which must pass
     def judge(case):
-        name, path, expected = case
+        name, path, expected, listing = case
         if path is None:
             return name, False, "not made"
-        result = run([path], args.lef, args.platform)
+        result = run(path if isinstance(path, list) else [path], args.lef, args.platform, listing)
         with open(os.path.join(args.work, f"{name.replace('/', '_')}.log"), "w") as handle:
             handle.write(result.stdout + result.stderr)
-        found = [line for line in result.stdout.splitlines() if "FAIL" in line and re.search(expected, line)]
-        if result.returncode == 1 and found:
-            if not args.keep and os.path.isfile(path):
-                os.remove(path)
-            return name, True, found[0]
-        return name, False, f"exit {result.returncode}, and '{expected}' was {'' if found else 'not '}printed"
+        if expected is None:
+            if result.returncode == 0 and "check_spares: PASS" in result.stdout:
+                return name, True, "accepted"
+            failures = [line for line in result.stdout.splitlines() if "FAIL" in line]
+            return name, False, f"exit {result.returncode}, {failures[0] if failures else 'no PASS printed'}"
+        wanted = [expected] if isinstance(expected, str) else expected
+        lines = [line for line in result.stdout.splitlines() if "FAIL" in line]
+        found = [next((line for line in lines if re.search(pattern, line)), None) for pattern in wanted]
+        if result.returncode == 1 and all(found):
+            return name, True, "rejected, " + "; ".join(line.replace("check_spares: FAIL ", "") for line in found)
+        missing = [pattern for pattern, line in zip(wanted, found) if line is None]
+        return name, False, f"exit {result.returncode}, and '{missing[0] if missing else wanted[0]}' was " \
+            + ("not printed" if missing else "printed")
 
+    outcome = {}
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        for name, ok, text in pool.map(judge, cases):
-            print(f"run_spare_inputs: {name}: {'rejected' if ok else 'NOT rejected as expected'}, {text}")
+        for (name, ok, text), case in zip(pool.map(judge, cases), cases):
+            print(f"run_spare_inputs: {name}: {text if ok else 'NOT as expected, ' + text}")
             if not ok:
                 missed.append(name)
+            for path in case[1] if isinstance(case[1], list) else [case[1]]:
+                outcome[path] = outcome.get(path, True) and ok
+
+    # Keep the layouts of the cases that went wrong, and the good layouts given
+    if not args.keep:
+        for path, ok in outcome.items():
+            if ok and path and path not in args.defs and os.path.isfile(path):
+                os.remove(path)
 
     if missed:
         print(f"run_spare_inputs: FAIL, {len(missed)} not as expected: {', '.join(missed)}")
         return 1
-    print(f"run_spare_inputs: PASS, the good layouts passed and all {len(cases)} bad layouts were rejected")
+    bad = sum(case[2] is not None for case in cases)
+    toy = " and the toy ECO" if len(cases) > bad else ""
+    print(f"run_spare_inputs: PASS, the good layouts{toy} passed and all {bad} bad inputs were rejected")
     return 0
 
 
