@@ -40,8 +40,8 @@ PARTITION = "pgv_port"
 STRIP_REGION = "north_strip"
 TRACE_DEPTH = 64
 ROTATED = ("E", "W", "FE", "FW")
-NET_KINDS = ("new", "tapped", "loads moved")
-METAL = re.compile(r"M\d+$")
+NET_KINDS = ("new", "tapped", "loads moved", "loads removed")
+METAL = re.compile(r"[MV]\d+$")
 
 
 class Unreadable(Exception):
@@ -588,11 +588,11 @@ class Level:
             name, kind, layers = entry["name"], entry["kind"], entry["start_layers"]
             if name not in self.layout.nets:
                 self.fail(f"the ECO list names net {name}, which the layout does not have")
-            if kind not in NET_KINDS:
-                self.fail(f"the ECO list gives net {name} the kind '{kind}', not one of {', '.join(NET_KINDS)}")
+            if not kind or any(part not in NET_KINDS for part in kind.split(" and ")):
+                self.fail(f"the ECO list gives net {name} the kind '{kind}', not one or more of {', '.join(NET_KINDS)}")
             unknown = [layer for layer in layers if not METAL.match(layer)]
             if unknown:
-                self.fail(f"the ECO list gives net {name} start layers {', '.join(unknown)}, which are no metal layers")
+                self.fail(f"the ECO list gives net {name} start layers {', '.join(unknown)}, which are no metal or via layers")
             if kind == "new" and layers:
                 self.fail(f"the ECO list gives the new net {name} start layers {', '.join(layers)}")
 

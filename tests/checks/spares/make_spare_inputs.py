@@ -468,11 +468,11 @@ def eco_entry_fields(toy):
 def eco_net_entries(toy):
     listing = toy.copy()
     listing["nets"] += [{"name": "eco_toy_absent", "kind": "new", "start_layers": ["M2"]},
-                        {"name": "eco_toy_user", "kind": "rerouted", "start_layers": ["V2"]}]
+                        {"name": "eco_toy_user", "kind": "rerouted", "start_layers": ["poly"]}]
     return None, listing, [r"names net eco_toy_absent, which the layout does not have",
                            r"names net eco_toy_user more than once",
                            r"gives net eco_toy_user the kind 'rerouted'",
-                           r"gives net eco_toy_user start layers V2, which are no metal layers",
+                           r"gives net eco_toy_user start layers poly, which are no metal or via layers",
                            r"gives the new net eco_toy_absent start layers M2"]
 
 
