@@ -26,6 +26,20 @@ proc draw_picture {} {
     gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Shape Types/Routing/*" visible true
   }
-  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+
+  # Highlight listed nets, and keep to one area, for a picture of an ECO
+  if {[info exists ::env(PICTURE_NETS)]} {
+    gui::set_display_controls "Nets/*" visible false
+    set handle [open $::env(PICTURE_NETS)]
+    foreach net [split [string trim [read $handle]] "\n"] {
+      select -type Net -name $net -highlight 0
+    }
+    close $handle
+  }
+  if {[info exists ::env(PICTURE_AREA)]} {
+    save_image -area $::env(PICTURE_AREA) -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+  } else {
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+  }
 }
 gui::show draw_picture false
