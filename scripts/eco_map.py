@@ -407,6 +407,7 @@ def main():
         for net in sorted(changed):
             handle.write(net + "\n")
     listing = {
+        "generated_by": "scripts/eco_map.py, from the start database's netlist and DEF",
         "start": args.start,
         "spares": used,
         "nets": [{"name": net, "kind": " and ".join(sorted(changed[net])), "start_layers": sorted(layers.get(net, set()))}
