@@ -6,13 +6,14 @@ ECO_START := $(TOP_BUILD)/5_final.odb
 
 # Stage scripts and the picture; a test points them at stand-ins in its own folder
 ECO_FLOW ?= flow/ecru_pgv_eco
+ECO_MAP ?= scripts/eco_map.py
 ECO_SPLICE ?= scripts/eco_splice.py
 ECO_PICTURE ?= runs/ecru_pgv_eco_route.png
 
 # The patched top's sources without the partition, whose RTL the patch leaves as it is, in this build's copy
 ECO_TOP_RTL = $(patsubst build/eco/src/%,$(ECO_SRC)/%,$(filter-out %/pgv_port.sv,$(shell $(PYTHON) scripts/design_files.py $(ECO_DESIGN))))
 
-.PHONY: synth-ecru_pgv_eco rewire-ecru_pgv_eco route-ecru_pgv_eco splice-ecru_pgv_eco finish-ecru_pgv_eco gds-ecru_pgv_eco \
+.PHONY: synth-ecru_pgv_eco map-ecru_pgv_eco rewire-ecru_pgv_eco route-ecru_pgv_eco splice-ecru_pgv_eco finish-ecru_pgv_eco gds-ecru_pgv_eco \
         equivalence-ecru_pgv_eco equivalence-bad-input-ecru_pgv_eco scan-shift-ecru_pgv_eco xcheck-ecru_pgv_eco \
         flat-timing-ecru_pgv_eco clean-ecru_pgv_eco
 
@@ -48,12 +49,28 @@ eco_session = \
 eco_written = \
 	for file in $(1); do [ -s $$file ] || { echo "ecru_pgv_eco: $$file was not written"; exit 1; }; done
 
-# Rewire the spare cells on release 1.4's final top, leaving the changed nets without wiring
-ECO_REWIRED := $(addprefix $(ECO_BUILD)/,1_rewire.odb 1_rewire.def eco_list.json changed_nets.txt)
+# The fix mapped onto the west spares from release 1.4's final netlist and DEF: the rewiring commands, the ECO list
+# and the changed nets
+ECO_MAPPED := $(addprefix $(ECO_BUILD)/,rewire_commands.tcl eco_list.json changed_nets.txt taps.json)
+
+map-ecru_pgv_eco: $(ECO_MAPPED)
+
+$(ECO_MAPPED) &: $(ECO_START) $(ECO_MAP)
+	@rm -f $(ECO_MAPPED)
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "spare map of ecru_pgv_eco"
+	@$(PYTHON) $(ECO_MAP) --netlist $(TOP_BUILD)/5_final.v --def $(TOP_BUILD)/5_final.def $(addprefix --liberty ,$(SLOW_LIBS)) \
+		--start $(ECO_START) --out $(ECO_BUILD) > $(ECO_BUILD)/logs/map.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/logs/map.log; echo "spare map of ecru_pgv_eco failed"; exit 1; }
+	@tail -1 $(ECO_BUILD)/logs/map.log
+	@$(call eco_written,$(ECO_MAPPED))
+
+# The spares rewired on release 1.4's final top, with the changed nets left without wiring
+ECO_REWIRED := $(addprefix $(ECO_BUILD)/,1_rewire.odb 1_rewire.def 1_rewire.v)
 
 rewire-ecru_pgv_eco: $(ECO_REWIRED)
 
-$(ECO_REWIRED) &: $(ECO_START) $(ECO_FLOW)/rewire.tcl
+$(ECO_REWIRED) &: $(ECO_START) $(ECO_BUILD)/rewire_commands.tcl $(ECO_BUILD)/changed_nets.txt $(ECO_FLOW)/rewire.tcl
 	@rm -f $(ECO_REWIRED)
 	@$(call eco_session,rewire)
 	@$(call eco_written,$(ECO_REWIRED))
@@ -104,12 +121,25 @@ $(ECO_BUILD)/5_final.gds: $(ECO_BUILD)/5_final.def $(PORT_BUILD)/final.gds scrip
 	|| { tail -5 $(ECO_BUILD)/logs/picture_route.log; echo "picture of the ECO'd top failed"; exit 1; }
 	@echo "picture $(ECO_PICTURE)"
 
-# Equivalence job of a top netlist against the patched RTL: $(1) netlist, $(2) work folder. The search is guided by
-# the stages of both syntheses, since the ECO'd netlist keeps release 1.4's register names and takes its new logic
-# from the patch. The exit status is kept in the work folder, for the target to judge.
+# Pair each used spare flop with the register of its function in the patched synthesis's register table (the one
+# register whose name ends in that function), since the ECO gives that register a spare's name. A hint is never
+# believed, so a wrong pairing can only leave the proof open: $(1) work folder
+eco_pair_spares = \
+	pairs=$$($(PYTHON) -c "import json, sys; print(' '.join(spare['instance'] + '=' + spare['function'] for spare in json.load(open(sys.argv[1]))['spares'] if spare['master'].startswith('SDF')))" \
+		$(ECO_BUILD)/eco_list.json) && \
+	awk -F'\t' -v OFS='\t' -v pairs="$$pairs" ' \
+		BEGIN { count = split(pairs, pair, " "); for (i = 1; i <= count; i++) { split(pair[i], side, "="); flop[side[2]] = side[1] } } \
+		$$1 !~ /^\#/ && $$1 != "stage" && NF >= 5 { words = split($$1, part, "."); name = part[words]; if (name in flop) { $$3 = flop[name]; seen[name]++ } } \
+		{ print } \
+		END { for (name in flop) if (seen[name] != 1) { print "equivalence: spare " flop[name] " (" name ") matches " seen[name] + 0 " registers" > "/dev/stderr"; failed = 1 }; exit failed }' \
+		$(1)/in/stages/ladder.txt > $(1)/ladder.txt && mv $(1)/ladder.txt $(1)/in/stages/ladder.txt && \
+	echo "equivalence: spare flops paired with registers: $${pairs:-none}"
+
+# Equivalence job of a top netlist against the patched RTL, guided by the patched synthesis's stages: $(1) netlist,
+# $(2) work folder. The exit status is kept in the work folder, for the target to judge.
 eco_equivalence = \
-	rm -rf $(2) && mkdir -p $(2)/in && \
-	cp -r $(TOP_BUILD)/synth/stages $(2)/in/release_stages && cp -r $(ECO_BUILD)/synth/stages $(2)/in/patched_stages && \
+	rm -rf $(2) && mkdir -p $(2)/in && cp -r $(ECO_BUILD)/synth/stages $(2)/in/stages && \
+	$(call eco_pair_spares,$(2)) && \
 	echo "equivalence of $(1) with the patched RTL" && \
 	gatesyn ref --top ecru_pgv $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS) $(PORT_VIEWS)/pgv_port_SS.lib) \
 		--remove-port scan_out -o $(2)/in/ref.v $(ECO_TOP_RTL) > $(2)/ref.log 2>&1 \
@@ -127,7 +157,7 @@ eco_equivalence = \
 	  echo "clock: ['core_clk', 'fabric_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/release_stages', 'in/patched_stages']"; \
+	  echo "hints: ['in/stages']"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; } > $(2)/job.yaml && \
@@ -135,7 +165,7 @@ eco_equivalence = \
 	echo $$? > $$folder/exit_status; tail -4 $$folder/eqcheck.log
 
 # The ECO's final netlist proved equal to the patched RTL
-equivalence-ecru_pgv_eco: $(ECO_BUILD)/5_final.v $(TOP_BUILD)/synth.v $(ECO_BUILD)/synth.v $(MACRO_STAMP)
+equivalence-ecru_pgv_eco: $(ECO_BUILD)/5_final.v $(ECO_BUILD)/eco_list.json $(ECO_BUILD)/synth.v $(MACRO_STAMP)
 	@$(call eco_equivalence,$(ECO_BUILD)/5_final.v,$(ECO_BUILD)/equivalence)
 	@status=$$(cat $(ECO_BUILD)/equivalence/exit_status); \
 	if [ "$$status" != 0 ]; then echo "equivalence of the ECO netlist failed with exit $$status"; exit 1; fi; \
@@ -143,7 +173,7 @@ equivalence-ecru_pgv_eco: $(ECO_BUILD)/5_final.v $(TOP_BUILD)/synth.v $(ECO_BUIL
 
 # The same proof on release 1.4's final netlist, which lacks the fix, must end as not equivalent (exit 1); no answer
 # (exit 2) or a refused input is no rejection
-equivalence-bad-input-ecru_pgv_eco: $(TOP_BUILD)/5_final.odb $(TOP_BUILD)/synth.v $(ECO_BUILD)/synth.v $(MACRO_STAMP)
+equivalence-bad-input-ecru_pgv_eco: $(TOP_BUILD)/5_final.odb $(ECO_BUILD)/eco_list.json $(ECO_BUILD)/synth.v $(MACRO_STAMP)
 	@$(call eco_equivalence,$(TOP_BUILD)/5_final.v,$(BUILD)/tests/equivalence_eco)
 	@status=$$(cat $(BUILD)/tests/equivalence_eco/exit_status); \
 	if [ "$$status" = 1 ]; then echo "equivalence: release 1.4's netlist against the patched RTL was rejected, as it must be"; \
