@@ -58,7 +58,7 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
         equivalence-pgv_port equivalence-final-pgv_port equivalence-netlist-pgv_port equivalence-bad-input-pgv_port early early-pgv_port early-ecru_pgv check-floorplan check-gds signoff signoff-pgv_port signoff-ecru_pgv \
         clean-pgv_port
 
-all: gds-pgv_port gds-ecru_pgv
+all: gds-pgv_port gds-ecru_pgv gds-ecru_pgv_eco
 
 include tools/flow.mk
 -include tools/ecru_pgv.mk
@@ -69,7 +69,8 @@ include tools/flow.mk
 -include tools/handoff.mk
 -include tools/docs.mk
 
-.PHONY: check-release-layouts check-digest-inputs
+.PHONY: check-release-layouts check-digest-inputs own-checks-eco signoff-ecru_pgv_eco check-shapes-eco check-slvt-eco \
+        check-macro-clocks-eco check-pin-map-eco check-channels-eco check-north-strip-eco check-spares-eco
 .PHONY: spare-map check-spares check-spares-placed check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
 
 # Withdrawn macro shape in both levels' synthesized netlists
@@ -278,18 +279,21 @@ check-floorplan: $(PORT_BUILD)/2_gpl.odb
 check-gds: $(MACRO_STAMP) scripts/merge_gds.py
 	@PLATFORM_DIR=$(PLATFORM_DIR) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) $(PYTHON) tests/flow/run_merge_inputs.py
 
-# Sign-off of every level and the own checks. Each part runs even when one before it fails, so that a run reports
-# all of them, and the target fails at the end if any did. SIGNOFF_ARGS=--record writes the figures of each run to
-# runs/signoff.csv; SIGNOFF_ARGS=--release applies sign-off's release bars.
+# Sign-off of every level and of the ECO'd top, and the own checks. Each part runs even when one before it fails, so
+# that a run reports all of them, and the target fails at the end if any did. SIGNOFF_ARGS=--record writes the
+# figures of each run to runs/signoff.csv; SIGNOFF_ARGS=--release applies sign-off's release bars.
 SIGNOFF_ARGS ?=
 run_partition_signoff = signoff run signoff/pgv_port.toml -j $(THREADS) -D port_build=$(PORT_BUILD) --out $(BUILD)/signoff/pgv_port $(SIGNOFF_ARGS)
 run_top_signoff = signoff run signoff/ecru_pgv.toml -j $(THREADS) --out $(BUILD)/signoff/ecru_pgv $(SIGNOFF_ARGS)
+run_eco_signoff = signoff run signoff/ecru_pgv_eco.toml -j $(THREADS) -D eco_build=$(ECO_BUILD) --out $(BUILD)/signoff/ecru_pgv_eco $(SIGNOFF_ARGS)
 
-signoff: gds-pgv_port gds-ecru_pgv
+signoff: gds-pgv_port gds-ecru_pgv gds-ecru_pgv_eco $(ECO_BUILD)/synth.v
 	@failed=""; \
 	$(run_partition_signoff) || failed="$$failed pgv_port"; \
 	$(run_top_signoff) || failed="$$failed ecru_pgv"; \
+	$(run_eco_signoff) || failed="$$failed ecru_pgv_eco"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every part passed"
 
 signoff-pgv_port: gds-pgv_port
@@ -299,10 +303,50 @@ signoff-pgv_port: gds-pgv_port
 signoff-ecru_pgv: gds-ecru_pgv | signoff-pgv_port
 	@$(run_top_signoff)
 
+# The ECO'd top's run, with the patched top's netlist as its synthesized netlist
+signoff-ecru_pgv_eco: gds-ecru_pgv_eco $(ECO_BUILD)/synth.v | signoff-pgv_port
+	@$(run_eco_signoff)
+
 # The project's own checks of what sign-off does not measure, on the final layouts
 own-checks: gds-pgv_port gds-ecru_pgv
 	@$(MAKE) --no-print-directory xcheck scan-shift check-shapes check-slvt check-macro-clocks check-pin-map check-channels check-floorplan check-north-strip check-spares flat-timing \
 		equivalence-final-pgv_port equivalence-bad-input-pgv_port
+
+# The own checks on the ECO'd top, as on release 1.4's, and release 1.4's rebuilt layouts against their digests.
+# Every check runs even when one before it fails, and the target fails at the end if any did.
+ECO_OWN_CHECKS := check-release-layouts check-shapes-eco check-slvt-eco check-macro-clocks-eco check-pin-map-eco \
+	check-channels-eco check-north-strip-eco check-spares-eco flat-timing-ecru_pgv_eco equivalence-ecru_pgv_eco \
+	equivalence-bad-input-ecru_pgv_eco scan-shift-ecru_pgv_eco xcheck-ecru_pgv_eco
+
+own-checks-eco: gds-pgv_port gds-ecru_pgv_eco $(ECO_BUILD)/synth.v
+	@failed=""; for check in $(ECO_OWN_CHECKS); do \
+		echo "own-checks-eco: $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-eco: failed:$$failed"; exit 1; fi; echo "own-checks-eco: every check passed"
+
+check-shapes-eco: $(ECO_BUILD)/synth.v $(ECO_BUILD)/5_final.v
+	@$(PYTHON) scripts/check_shapes.py $^
+
+check-slvt-eco: gds-pgv_port $(ECO_BUILD)/5_final.def
+	@$(PYTHON) scripts/check_slvt.py $(PORT_BUILD)/final.def $(ECO_BUILD)/5_final.def
+
+check-macro-clocks-eco: gds-pgv_port $(ECO_BUILD)/5_final.v
+	@$(PYTHON) scripts/check_macro_clocks.py --netlist $(PORT_BUILD)/final.v --expect 4 --netlist $(ECO_BUILD)/5_final.v --expect 8 \
+		$(addprefix --lef ,$(CLASS_LEFS) $(PORT_VIEWS)/pgv_port.lef)
+
+check-pin-map-eco: $(ECO_BUILD)/5_final.def
+	@$(PYTHON) scripts/pin_map.py check --def $(ECO_BUILD)/5_final.def --map flow/ecru_pgv/pins.map
+
+check-channels-eco: $(ECO_BUILD)/5_final.def
+	@$(PYTHON) scripts/check_channels.py --def $(ECO_BUILD)/5_final.def --lef $(PORT_VIEWS)/pgv_port.lef
+
+check-north-strip-eco: $(ECO_BUILD)/5_final.def
+	@$(PYTHON) scripts/check_north_strip.py --def $(ECO_BUILD)/5_final.def
+
+# The ECO'd top's spare clusters, the used spares held to the ECO's list of their pins
+check-spares-eco: $(ECO_BUILD)/5_final.def $(ECO_BUILD)/eco_list.json
+	@$(PYTHON) scripts/check_spares.py --platform $(PLATFORM_DIR) --def $(ECO_BUILD)/5_final.def \
+		--eco-list $(ECO_BUILD)/eco_list.json $(addprefix --lef ,$(MACRO_LEFS) $(PORT_VIEWS)/pgv_port.lef)
 
 # Spare-cell clusters of both final layouts, and the check's bad inputs derived from them
 check-spares: gds-pgv_port gds-ecru_pgv
