@@ -4,8 +4,8 @@ DOCS_BUILD := $(BUILD)/docs
 DOCS_THREADS ?= 4
 TOP_RUN ?= ecru_pgv-route-7
 PORT_RUN ?= pgv_port-route-9
-# The top that the tables describe
-FIGURES_TOP_BUILD ?= $(TOP_BUILD)
+# The top that the tables describe: from release 1.5 the ECO'd one
+FIGURES_TOP_BUILD ?= $(ECO_BUILD)
 # A document whose generated tables are replaced in place, such as doc/integration.rst (none unless given)
 FIGURES_DOC ?=
 

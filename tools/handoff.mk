@@ -2,8 +2,8 @@
 
 HANDOFF := $(BUILD)/handoff
 
-# Final top that the views describe
-HANDOFF_TOP ?= $(TOP_BUILD)/5_final
+# Final top that the views describe: from release 1.5 the ECO'd one, HANDOFF_TOP=$(TOP_BUILD)/5_final gives release 1.4's
+HANDOFF_TOP ?= $(ECO_BUILD)/5_final
 HANDOFF_TOP_ODB ?= $(HANDOFF_TOP).odb
 HANDOFF_TOP_NETLIST ?= $(HANDOFF_TOP).v
 HANDOFF_TOP_DEF ?= $(HANDOFF_TOP).def
