@@ -389,3 +389,67 @@ spare reach                                    every own-logic cell within 25 um
 clusters along the south strip                 at most 35 um apart
 =============================================  =================================================
 
+
+Release 1.5: privileged writes by metal-only ECO
+================================================
+
+Release 1.5 refuses writes, and reads of ``STATS_CLEAR``, to user transfers (``ahb_hprot[1]`` low), records each refusal in ``STATUS.denied`` and gives ``STATUS`` a revision field that reads 1 (interface specification, section Privilege). It is made as a metal-only ECO on release 1.4's routed top, from the west region's spare cells. Only the metal and via masks from V1 to M5 change, so the base layers, M1 and every mask from V5 up are release 1.4's. The partition, its layout and views, the block's pins and outline, the clocks, budgets, modes and pin order are release 1.4's.
+
+The released sources stay frozen. The RTL, the bench and the reference model of release 1.4 are locked, and the RTL, bench and model changes are patches in ``eco/`` that ``make`` applies to a copy in the build folder, with their own design file and sign-off configuration (``ecru_pgv_eco``) under the top's limits. ``make`` rebuilds release 1.4's databases byte for byte, and a digest check compares their DEF and GDS with those of run release-1.4. The patched RTL is synthesized only as the equivalence check's reference.
+
+The RTL change
+--------------
+
+The slave takes ``ahb_hprot[1]`` with the address phase. A user transfer that writes, or that reads the alias (``haddr[15:14]`` = 2'b11), is refused by clearing the transfer's legality, so it takes the slave's existing ERROR path and sends nothing to the core. ``denied`` is a register on ``fabric_clk`` without a clock gate. It is set at the edge that takes a refused transfer, cleared at the edge that takes a privileged ``STATUS`` read of legal size and alignment, and cleared by the slave's synchronized fabric reset. ``STATUS`` returns it in bit 2 and 1 in bits 11:8.
+
+The mapping
+-----------
+
+No tool computes the fix. ``scripts/eco_map.py`` defines each net that the fix reads as a function of the slave's ports and registers, finds the nets of release 1.4's final netlist that compute it in a random simulation of 8,192 address phases over the register map, and keeps only nets that are driven by a cell and wired below V5. Where several remain it takes the one whose driver stands nearest the spares that read it. It then connects the spares, prints each changed net's starting layers, and stops on a changed net that reaches V5. A net of release 1.4 that reaches V5 is never taken, so the buffered ``ahb_hwrite`` (on M6) is read through its inverter, and the transfer decode (on M6) through the slave's take condition.
+
+=================  ===========  ====================================================================
+tap                net          function
+=================  ===========  ====================================================================
+address_15, _14    net7, net6   ``ahb_haddr[15]`` and ``[14]`` after their port buffers
+read               _09622_      ``ahb_hwrite`` inverted
+take               _09423_      a transfer taken: select, ready and ``htrans[1]``, phase neither CORE nor ERROR
+status_read        _09615_      a read of ``STATUS``, any size
+bad_word           _16488_      the legality check's size and alignment term (``hsize`` not 2, or ``haddr[1:0]`` not 0)
+fabric_reset       _09642_      the slave's synchronized fabric reset, active high
+=================  ===========  ====================================================================
+
+Seventeen spares of clusters 29, 22 and 27 hold the fix:
+
+===========  ================================================================================================
+cluster      spares and what they compute
+===========  ================================================================================================
+29           BUF, the port buffer of ``ahb_hprot[1]``; INV, the user level; NAND2 and AOI22, the refusal; OR2, the refusal joined to the legality check's size term, which takes that term's load; NOR2, a privileged word access
+22           NAND2 and NOR2, a ``STATUS`` read taken out of reset; AND2, a refusal taken; OR2, read data bit 2
+27           flop0, ``denied`` (on ``fabric_clk``, in its scan chain as before); INV, ``denied`` from QN; NAND2, the clear; AOI22 and NOR2, the next state with its synchronous reset; AND2 and OR2, read data bits 2 and 8
+===========  ================================================================================================
+
+The ``denied`` register is cluster 27's ``flop0``, whose scan link stays below V5, and it keeps its clock, scan enable and scan link. The read data registers of bits 2 and 8 take their D from an OR2 of the old D and the ``STATUS`` terms, which is exact because the old value of both bits is 0 for a ``STATUS`` read. The spares' own ties hold their unused inputs as before, and ``ahb_hprot[1]``'s port buffer is guarded from repairs as every port buffer is. The fix changes 32 nets: 16 new nets, 13 nets that gain a load or lose one to the fix (the taps, the two read data D nets, the legality term, the port net and the flop's QN) and 3 tie nets that lose the inputs that the fix took.
+
+Routing
+-------
+
+The router moves neighbours and clock trunks whatever their wire type, and a routed database cannot be lowered to M5. The changed nets are therefore routed in a session of their own, read from the rewired DEF, in which every other net is special wiring with its own shapes. They are routed on M2 to M5 alone and checked for opens, violations and any wire on M1 or via from V5 up, and their routes are spliced into the rewired DEF with every other byte of it kept. The new first vias stand on the cells' M1 pins, and each via's M1 pad lies inside its pin, so the M1 mask does not change. ``scripts/check_masks.py`` compares the streamed layouts of release 1.4 and 1.5 mask by mask, with the cells' shapes merged, and finds exactly M2 to M5 and V1 to V4 changed, eight of the eighteen metal and via masks.
+
+No timing repair was needed. The new paths have at least 400 ps of setup at SS on the slave's 2 ns clock, and their hold is at least 26 ps at FF, so no spare buffer or inverter pair was spent on timing.
+
+Targets
+-------
+
+Every figure of release 1.4's target table holds on the ECO'd top with release 1.4's partition, and the ECO's own targets are goals of its sign-off configuration:
+
+=====================  =========  ============================================
+figure                 target     reason
+=====================  =========  ============================================
+cells added            0          a metal-only change
+cells removed          0          a metal-only change
+cells resized          0          a metal-only change
+cells moved            0          a metal-only change, decap and filler too
+nets rerouted          32         the nets that the mapping lists as changed
+=====================  =========  ============================================
+
+The spare check holds each used spare to the connections that the mapping's list gives and every other spare to its ties. The reach rule is reported on the ECO'd top, where clusters 22, 27 and 29 are no longer complete, and still required on release 1.4's layouts.
