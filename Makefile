@@ -70,7 +70,7 @@ include tools/flow.mk
 -include tools/docs.mk
 
 .PHONY: check-release-layouts check-digest-inputs own-checks-eco signoff-ecru_pgv_eco check-shapes-eco check-slvt-eco \
-        check-macro-clocks-eco check-pin-map-eco check-channels-eco check-north-strip-eco check-spares-eco
+        check-macro-clocks-eco check-pin-map-eco check-channels-eco check-north-strip-eco check-spares-eco check-masks-eco
 .PHONY: spare-map check-spares check-spares-placed check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
 
 # Withdrawn macro shape in both levels' synthesized netlists
@@ -106,6 +106,7 @@ check-bad-inputs:
 	@$(PYTHON) tests/checks/run_pin_map_inputs.py
 	@$(PYTHON) tests/flow/run_strip_inputs.py
 	@$(PYTHON) tests/checks/run_spare_map_inputs.py --platform $(PLATFORM_DIR) --work $(BUILD)/tests/spare_map
+	@$(KLAYOUT_PYTHON) tests/checks/masks/run_mask_inputs.py
 	@SIMULATOR="$(FOUR_STATE_SIM)" bash tests/unit/pgv_stats/bad_clear.sh $(BUILD)/tests/bad_clear
 	@if $(PYTHON) scripts/check_channels.py --def tests/checks/wide_channel.def --lef tests/checks/pgv_port_outline.lef; then \
 		echo "check_channels: the 12 um channel was not rejected"; exit 1; else echo "check_channels: bad input rejected"; fi
@@ -315,8 +316,8 @@ own-checks: gds-pgv_port gds-ecru_pgv
 # The own checks on the ECO'd top, as on release 1.4's, and release 1.4's rebuilt layouts against their digests.
 # Every check runs even when one before it fails, and the target fails at the end if any did.
 ECO_OWN_CHECKS := check-release-layouts check-shapes-eco check-slvt-eco check-macro-clocks-eco check-pin-map-eco \
-	check-channels-eco check-north-strip-eco check-spares-eco flat-timing-ecru_pgv_eco equivalence-ecru_pgv_eco \
-	equivalence-bad-input-ecru_pgv_eco scan-shift-ecru_pgv_eco xcheck-ecru_pgv_eco
+	check-channels-eco check-north-strip-eco check-spares-eco check-masks-eco flat-timing-ecru_pgv_eco \
+	equivalence-ecru_pgv_eco equivalence-bad-input-ecru_pgv_eco scan-shift-ecru_pgv_eco xcheck-ecru_pgv_eco
 
 own-checks-eco: gds-pgv_port gds-ecru_pgv_eco $(ECO_BUILD)/synth.v
 	@failed=""; for check in $(ECO_OWN_CHECKS); do \
@@ -347,6 +348,12 @@ check-north-strip-eco: $(ECO_BUILD)/5_final.def
 check-spares-eco: $(ECO_BUILD)/5_final.def $(ECO_BUILD)/eco_list.json
 	@$(PYTHON) scripts/check_spares.py --platform $(PLATFORM_DIR) --def $(ECO_BUILD)/5_final.def \
 		--eco-list $(ECO_BUILD)/eco_list.json $(addprefix --lef ,$(MACRO_LEFS) $(PORT_VIEWS)/pgv_port.lef)
+
+# The ECO'd top's GDS against release 1.4's, mask by mask: only V1 to M5 may change. It stands in for sign-off's
+# frozen M1, which counts each new first via as an M1 change although the via's M1 pad lies inside its pin.
+check-masks-eco: gds-ecru_pgv $(ECO_BUILD)/5_final.gds
+	@$(KLAYOUT_PYTHON) scripts/check_masks.py --start $(BUILD)/ecru_pgv/5_final.gds --final $(ECO_BUILD)/5_final.gds \
+		--top ecru_pgv --may-change V1,M2,V2,M3,V3,M4,V4,M5
 
 # Spare-cell clusters of both final layouts, and the check's bad inputs derived from them
 check-spares: gds-pgv_port gds-ecru_pgv
