@@ -2,7 +2,7 @@
 Ecru-PGV integration notes
 ==============================
 
-Ecru-PGV (``ecru_pgv``) is a hardened block of 690 x 115 um that generates and verifies TCP payload for four 100GbE ports. It holds four copies of the ``pgv_port`` partition (143 x 98.82 um each, one per port) in a row, with the AHB-Lite slave, the clock crossing, the reset synchronizers and the statistics banks in a 90 um region at the west end. It runs ``core_clk`` at 941 ps (1.0625 GHz) and ``fabric_clk`` at 2.0 ns. Release 1.4 is the production base, and it is signed off (run release-1.4). These notes give you what the chip needs to place, connect, clock, power and test it. The function and the ports' protocols are in the Ecru-PGV specification and the Ecru-PGV interface specification.
+Ecru-PGV (``ecru_pgv``) is a hardened block of 690 x 115 um that generates and verifies TCP payload for four 100GbE ports. It holds four copies of the ``pgv_port`` partition (143 x 98.82 um each, one per port) in a row, with the AHB-Lite slave, the clock crossing, the reset synchronizers and the statistics banks in a 90 um region at the west end. It runs ``core_clk`` at 941 ps (1.0625 GHz) and ``fabric_clk`` at 2.0 ns. Release 1.5 is the current release. It is a metal-only ECO on release 1.4, which is signed off (run release-1.4). These notes give you what the chip needs to place, connect, clock, power and test it. The function and the ports' protocols are in the Ecru-PGV specification and the Ecru-PGV interface specification.
 
 Release 1.2 gives the partition a larger core, 364 rows of 2,638 sites inside a 0.27 um margin in place of release 1.1's 354 rows of 2,608 sites inside 1.08 um, so the partition's outline grew at its south edge from 143 x 98 um to 143 x 98.82 um. The block's pins did not move, and release 1.2 keeps release 1.1's pin map (section Pin map). The partition's flow now also repairs hold on the scan links to 10 ps on the global routes, while functional paths keep 16 ps. The RTL is unchanged since release 1.1, so each SRAM's clock is still gated in its wrapper (section Memories).
 
@@ -10,14 +10,18 @@ Release 1.3 adds the ``STATS_CLEAR`` read, which returns a counter and clears it
 
 Release 1.4 takes release 1.3's read-and-clear into the source, so the top is synthesized with it and the flow has no ECO stage. Both levels are laid out again from the merged source, with clusters of spare cells for metal-only ECOs and decap cells in the free sites (section Spare cells and decap). The top's own flow now keeps every port buffer and port net from its repairs, the scan ports' included, so the scan inputs keep their port buffers without an ECO. The outline, the block's pins, the constraints and the scan ports are those of release 1.3, and release 1.3 can still be built from its own commit.
 
-The figures in these notes come from run pgv_port-route-9 for the partition and run ecru_pgv-route-7 for the top, unless a figure names another run. The release run of these layouts (release-1.4, byte for byte the same layouts) is signed off: both levels ended SIGNOFF PASS under sign-off's release bars, the partition with setup +19.0 ps at SS and hold +7.6 ps at FF and a utilization of 52.3% with its spare cells (53% allowed), the top with +43.9 ps and +7.8 ps. Paragraphs that quote an earlier release's figure name its run.
+Release 1.5 refuses writes, and reads of ``STATS_CLEAR``, to user transfers (``ahb_hprot[1]`` low), records each refusal in ``STATUS.denied`` and reads 1 in ``STATUS.revision`` (section Bus masters and software). It is made by a metal-only ECO on release 1.4's routed top, which rewires 17 spare cells of the west region and reroutes 32 nets on M2 to M5 (section Metal-only ECOs). No cell is added, removed, resized or moved, and only the eight masks from V1 to M5 change. The partition with its layout and views, the block's pins, outline and placement, the base layers, the clock tree, the clocks, the budgets and the scan chains are release 1.4's. The released RTL of release 1.4 stays as it is, and release 1.5's change is applied to a copy of it in the build folder (Ecru-PGV specification, section Release 1.5).
+
+The figures in these notes come from run ecru_pgv_eco-4 for the top, which is the ECO'd top of release 1.5 (``build/ecru_pgv_eco``), and from run pgv_port-route-9 for the partition, unless a figure names another run. The ECO'd top's sign-off timing, with release 1.4's partition views, has setup +46.5 ps at SS and hold +7.8 ps at FF. Figures that these notes do not give for the ECO'd top, such as power and supply drop, are release 1.4's and name its top's run, ecru_pgv-route-7. Release 1.4's release run (release-1.4, byte for byte the layouts of pgv_port-route-9 and ecru_pgv-route-7) ended SIGNOFF PASS at both levels under sign-off's release bars, the partition with setup +19.0 ps at SS and hold +7.6 ps at FF and a utilization of 52.3% with its spare cells (53% allowed), the top with +43.9 ps and +7.8 ps. Paragraphs that quote an earlier release's figure name its run.
+
+Run release-1.5 records the release sign-off.
 
 The tables of pins, supply straps, clock arrivals, scan chains and macros below are printed by ``make integration-figures`` from the final layouts. Each table names the runs that it was read from. A release run prints them again with the same command, and its tables replace these as they stand.
 
 Outline and layers
 ==================
 
-The outline runs from (0, 0) to (690, 115) um. The north long edge faces the MAC/parser, which abuts the block, the south long edge faces the packet engine, and the west edge faces the fabric and the clock and reset sources. The east edge has no pins. In ecru_pgv-route-6 the partitions stand at x = 90.3, 239.3, 388.4 and 537.4 um, as in release 1.1, with 6.04 um between them. Their north edges stay 1.87 um below the block's, and because the partition's outline grew at its south edge, their south edges are at y = 14.31 um, where release 1.1 had 15.12 um.
+The outline runs from (0, 0) to (690, 115) um. The north long edge faces the MAC/parser, which abuts the block, the south long edge faces the packet engine, and the west edge faces the fabric and the clock and reset sources. The east edge has no pins. In the final DEF of ecru_pgv_eco-4 the partitions stand at x = 90.3, 239.3, 388.4 and 537.4 um, as in every release since 1.1, with 6.04 um between them. Their north edges stay 1.87 um below the block's, and because the partition's outline grew at its south edge, their south edges are at y = 14.31 um, where release 1.1 had 15.12 um.
 
 Signals are routed on M2 to M7 and pinned on M3 to M6. The LEF view obstructs M1 to M7 over the whole outline. The supply mesh covers the outline on M8 and M9, and its straps are the block's VDD and VSS pins, so chip wiring on those layers must keep the kit's spacing to them.
 
@@ -26,11 +30,11 @@ Pin map
 
 RX pins stand on the north edge straight above the partition pins that they feed, and TX, verdict and partition scan pins stand on the south edge straight below theirs, so each port's pins lie within its partition's span. The AHB-Lite pins enter the west edge between the two rows of statistics macros, and the clocks, resets and the top's scan pins enter it below them. Positions are in um along the edge, from the west end for the long edges and from the south end for the west edge.
 
-Release 1.2 keeps release 1.1's pin map, because the block's pins did not move. Both levels place their pins from maps written from release 1.1's final layouts, and the pin map check (``make check-pin-map``) found every pin where the maps put it, 2,394 in ecru_pgv-route-6 and 694 in pgv_port-route-8.
+Releases 1.2 to 1.5 keep release 1.1's pin map, because the block's pins did not move. Both levels place their pins from maps written from release 1.1's final layouts. The pin map check finds every pin where the maps put it, 2,394 on the ECO'd top of ecru_pgv_eco-4 (``make check-pin-map-eco``) and 694 in pgv_port-route-9 (``make check-pin-map``).
 
 .. Generated by make integration-figures: signal pins
 
-Signal pins by edge and layer, from the final DEF of ecru_pgv-route-7:
+Signal pins by edge and layer, from the final DEF of ecru_pgv_eco-4:
 
 =====  ======================================  ===================  ====  ==  ===  ==  =====
 edge   pins                                    along the edge (um)  M3    M4  M5   M6  count
@@ -64,7 +68,7 @@ all                                                                 1372  70  90
 Hand-off views
 ==============
 
-The views are built by ``make handoff`` into ``build/handoff/``:
+The views are built by ``make handoff`` into ``build/handoff/``. From release 1.5 they are written from the ECO'd top in ``build/ecru_pgv_eco`` and release 1.4's partition. ``HANDOFF_TOP=build/ecru_pgv/5_final`` points the target at release 1.4's final top instead.
 
 ================  ==========================================================================
 view              contents
@@ -85,11 +89,15 @@ TT      0.70 V, 25 C    typical timing, power and clock slew
 FF      0.77 V, 0 C     hold
 ======  ==============  ======================================
 
-In the block's GDS the SRAMs are empty cells, so their layouts must come from the chip's own merge. ASAP7 has one set of RC rules, so the wires are the same at every corner and only the cells differ. Each Liberty view times the ports against ``core_clk`` and ``fabric_clk``. It leaves out every path that starts and ends inside the block: the paths between registers, the paths into and out of the SRAMs, and the crossing between the two clocks, which the block's constraints bound to one ``core_clk`` period without clock latency. Those paths passed the ECO'd top's sign-off timing (setup +31.0 ps at SS, hold +8.4 ps at FF, run ecru_pgv_eco-3) and flat timing across both levels on the final netlists of ecru_pgv_eco-3 and pgv_port-route-8 (setup +12.5 ps at SS, hold +7.3 ps at FF). Take the block's power and supply drop from the section Power, not from the views.
+In the block's GDS the SRAMs are empty cells, so their layouts must come from the chip's own merge. ASAP7 has one set of RC rules, so the wires are the same at every corner and only the cells differ. Each Liberty view times the ports against ``core_clk`` and ``fabric_clk``. It leaves out every path that starts and ends inside the block: the paths between registers, the paths into and out of the SRAMs, and the crossing between the two clocks, which the block's constraints bound to one ``core_clk`` period without clock latency. Those paths have positive slack in the ECO'd top's sign-off timing (setup +46.5 ps at SS, hold +7.8 ps at FF, run ecru_pgv_eco-4) and in flat timing across both levels on the final netlists of ecru_pgv_eco-4 and pgv_port-route-9 (setup +12.0 ps at SS, hold +7.8 ps at FF, ``make flat-timing-ecru_pgv_eco``). Take the block's power and supply drop from the section Power, not from the views.
 
-``make handoff`` reads every view back once. The timing check links the LEF and each corner's Liberty view with the boundary constraints of the same corner and compares every port's setup and hold slack with flat timing of the same port. It allows 6 ps between them, because the view hangs your driver on a lumped pin capacitance where flat timing sees the wire behind the pin, and its tables are interpolated between their points. In run release-1.1 every port read back within 6 ps at SS, TT and FF. In run release-1.2 two kinds of port fell outside it. The top's repair replaced the port buffers of ``scan_in[4]`` and ``scan_in[5]`` with an INVx13 and a CKINVDCx12, which give those pins 29.9 and 28.2 fF at SS, and the view, which lumps that capacitance on your driver, reads their hold 8 to 12 ps optimistic and their setup 9 to 14 ps pessimistic at every corner (flat timing gives both at least 45.5 ps of hold). At SS only, the four ``txp_ready`` pins read hold 6.0 to 6.1 ps pessimistic, because the tool that writes the views timed the last gate ahead of ``u_tx_csum.total[2]`` in each partition shorter than the timer does. The session that writes the views now moves every input's hold table to the timer's own figure, and on the same layouts those four pins read back within 0.3 ps at every corner. Release 1.3's ECO gives the two scan inputs a port buffer at the port again, and in run release-1.3 every port read back within 3.4 ps at SS, TT and FF. A view written without the block's derates moved input slacks by 18 to 50 ps at SS, so 6 ps still tells a sound view from a faulty one. The instance check compares both netlists with the GDS master by master, and the SPEF check finds every net of two or more pins annotated with all of its pins. The views' own notes (``build/handoff/README.rst``) say how to read them in static timing.
+``make handoff`` reads every view back once. The timing check links the LEF and each corner's Liberty view with the boundary constraints of the same corner and compares every port's setup and hold slack with flat timing of the same port. It allows 6 ps between them, because the view hangs your driver on a lumped pin capacitance where flat timing sees the wire behind the pin, and its tables are interpolated between their points. A view written without the block's derates moved input slacks by 18 to 50 ps at SS, so 6 ps still tells a sound view from a faulty one. The instance check compares both netlists with the GDS master by master, and the SPEF check finds every net of two or more pins annotated with all of its pins. The views' own notes (``build/handoff/README.rst``) say how to read them in static timing.
 
-Run release-1.3 built the views from the ECO'd top and the partition's layout and read each back, with the results above. Run ``make handoff`` on the final layouts of your own build before you take the views.
+On the layouts of ecru_pgv_eco-4 and pgv_port-route-9 every one of the 2,392 timed ports reads back within 6 ps at SS, TT and FF. The worst setup difference is 4.4 ps (``ahb_hrdata[31]`` at TT) and the worst hold difference 4.0 ps (``ahb_hwdata[30]`` at TT). ``ahb_hprot[1]``, which releases up to 1.4 left unread, is now timed like the other AHB-Lite inputs. Its port buffer is cluster 29's spare BUF at (3.83, 57.78) um, which leaves about 16 um of wire between the pin at (0, 70.0) um and the buffer. The view lumps that wire on your driver, yet the port reads back 2.5 to 3.0 ps off flat timing in setup and 3.2 to 3.7 ps in hold. The per-port figures are in ``build/handoff/checks`` (``view_ports_*.txt`` and ``flat_ports_*.txt``).
+
+Earlier releases read back as follows. In run release-1.2 the port buffers of ``scan_in[4]`` and ``scan_in[5]`` had been replaced by large inverters, whose pin capacitance the view lumped on your driver, and those two ports read 8 to 14 ps off flat timing. The session that writes the views has since moved every input's hold table to the timer's own figure, which mended four ``txp_ready`` pins that read 6.0 ps off at SS. Release 1.3 read back within 3.4 ps and release 1.4 within 4.4 ps.
+
+Run ``make handoff`` on the final layouts of your own build before you take the views.
 
 Clocks
 ======
@@ -101,27 +109,27 @@ clock           functional  setup / hold uncertainty  shift
 ``fabric_clk``  2.0 ns      60 / 8 ps                 10 ns
 ==============  ==========  ========================  =====
 
-The two clocks are asynchronous, and both enter the west edge. ``core_clk`` drives a spine in the south strip that gives the four partitions' clock pins the same arrival. The delay ahead of the top's own tree was set on the extracted wires by the worst slack of the paths between the top and the partitions, which leaves the partitions' registers 9.5 to 25.5 ps earlier than the top's at SS, and between 10.6 ps earlier and 2.9 ps later at FF, as the table shows. The port budgets below count from the mean clock arrival at the top's registers, so balance the chip's clock to the block's pin with that mean as the pin's insertion delay. The table gives it at each corner, with the earliest and latest register. The top's ``core_clk`` registers are its flops and the clock pins of its 8 SRAMs (6,262 and 8 in ecru_pgv_eco-3, 6,250 and 8 in release 1.2's ecru_pgv-route-6). The partitions' rows add each partition's own tree, read from its Liberty view, to the arrival at its clock pin.
+The two clocks are asynchronous, and both enter the west edge. ``core_clk`` drives a spine in the south strip that gives the four partitions' clock pins the same arrival. The delay ahead of the top's own tree was set on the extracted wires by the worst slack of the paths between the top and the partitions, which leaves the partitions' mean arrivals 4.3 to 15.6 ps earlier than the top's at SS, and between 1.2 ps earlier and 7.8 ps later at FF, as the table shows. The port budgets below count from the mean clock arrival at the top's registers, so balance the chip's clock to the block's pin with that mean as the pin's insertion delay. The table gives it at each corner, with the earliest and latest register. The top's ``core_clk`` registers are its flops and the clock pins of its 8 SRAMs (6,310 and 8 in ecru_pgv_eco-4, as in release 1.4). The partitions' rows add each partition's own tree, read from its Liberty view, to the arrival at its clock pin.
 
 .. Generated by make integration-figures: clock arrivals
 
-Clock arrival at the registers, from the final database of ecru_pgv-route-7 with the partition's views of pgv_port-route-9:
+Clock arrival at the registers, from the final database of ecru_pgv_eco-4 with the partition's views of pgv_port-route-9:
 
 ==============  ======  =============  ==============  =============  ===========
 clock           corner  registers      mean (ps)       earliest (ps)  latest (ps)
 ==============  ======  =============  ==============  =============  ===========
-``core_clk``    SS      top, 6318      628.2           566.5          657.7
+``core_clk``    SS      top, 6318      628.2           566.5          657.8
                         partitions, 4  612.6 to 623.9  593.3          643.3
 ``core_clk``    TT      top, 6318      460.7           417.7          482.1
                         partitions, 4  455.3 to 465.5  442.4          478.4
 ``core_clk``    FF      top, 6318      363.4           331.3          380.4
                         partitions, 4  362.2 to 371.2  351.9          381.6
-``fabric_clk``  SS      top, 377       238.5           233.8          241.9
+``fabric_clk``  SS      top, 377       238.6           233.8          241.9
 ``fabric_clk``  TT      top, 377       165.0           157.3          167.9
-``fabric_clk``  FF      top, 377       124.0           115.0          126.9
+``fabric_clk``  FF      top, 377       124.1           115.0          126.9
 ==============  ======  =============  ==============  =============  ===========
 
-These arrivals are read by the router on its own extraction. Sign-off's clock report of the same layout puts the top's mean ``core_clk`` arrival 14.4 to 18.2 ps later (646.4, 476.8 and 377.8 ps at SS, TT and FF) and its ``fabric_clk`` arrival within 1.9 ps of the table (236.6, 163.9 and 123.5 ps), run ecru_pgv-route-7. The port budgets count from sign-off's figure, which is the one to balance the chip's clock against.
+These arrivals are read by the router on its own extraction. The ECO keeps release 1.4's clock tree, and on release 1.4's top (ecru_pgv-route-7) the same command gave the same arrivals within 0.1 ps. Sign-off's clock report of release 1.4's top (run ecru_pgv-route-7) puts the top's mean ``core_clk`` arrival 14.4 to 18.2 ps later than the table (646.4, 476.8 and 377.8 ps at SS, TT and FF) and its ``fabric_clk`` arrival within 2.0 ps of it (236.6, 163.9 and 123.5 ps). The port budgets count from sign-off's figure, which is the one to balance the chip's clock against.
 
 Port budgets and neighbours
 ===========================
@@ -208,6 +216,34 @@ The 32 ns (16 ``fabric_clk`` periods) covers the synchronizers, the reset pipeli
 
 Either reset can also be applied alone. What each then clears and keeps is given in the Ecru-PGV interface specification, section Resets.
 
+Bus masters and software
+========================
+
+From release 1.5 the AHB-Lite slave reads ``ahb_hprot[1]`` (HPROT[1], 1 privileged and 0 user) with the address phase and refuses some accesses to user transfers. Bits 3, 2 and 0 of ``ahb_hprot`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - access
+     - privileged master
+     - user master
+   * - write, to any address
+     - as in release 1.4
+     - ERROR, nothing written
+   * - read of ``STATS_CLEAR``
+     - reads and clears the counter
+     - ERROR, nothing cleared
+   * - read of ``ID``, ``STATUS``, ``SEED_LOW`` or ``STATS``
+     - as in release 1.4
+     - as for a privileged master
+
+Every configuration write (seeds, windows and ``SEED_LOW``) and every ``STATS_CLEAR`` poll must therefore come from a privileged master. A refused transfer ends with the two-cycle ERROR response and zero read data, reaches nothing on the core side, and sets ``STATUS.denied`` (bit 2). A privileged ``STATUS`` read that ends with OKAY returns the bit and clears it, and a user ``STATUS`` read returns it and leaves it set, so each refusal is seen by one privileged reader. A fabric reset clears the bit.
+
+Check what each master on the fabric drives on HPROT before you connect ``ahb_hprot``. AHB-Lite recommends that a master with no protection signals drives HPROT as 4'b0011 (a non-cacheable, non-bufferable, privileged data access), so if the interconnect passes no HPROT from such a master, drive ``ahb_hprot`` with 4'b0011 for it or tie it to that value. Releases up to 1.4 ignored ``ahb_hprot``, so a chip that tied it low there will find every write refused by release 1.5.
+
+Software tells release 1.5 from earlier releases by ``STATUS.revision`` (bits 11:8), which reads 1 in release 1.5 and 0 in every earlier one. Earlier releases have no ``denied`` bit and read 0 in bit 2, so check the revision before you rely on ``denied``. The register map and the exact rules are in the Ecru-PGV interface specification, sections Privilege and Register map.
+
 Power
 =====
 
@@ -215,7 +251,7 @@ The block has one supply, VDD, and its ground, VSS. Its pins are the M9 straps, 
 
 .. Generated by make integration-figures: supply pins
 
-Supply pins, from the final DEF of ecru_pgv-route-7:
+Supply pins, from the final DEF of ecru_pgv_eco-4:
 
 ===  =====  =======  =====  ==========  =================  ==========  =================
 net  layer  straps   count  width (um)  first centre (um)  pitch (um)  pins on the edges
@@ -228,7 +264,7 @@ VSS  M9     upright  55     1.60        5.54               12.50       north, so
 
 Sign-off assumed 16 um bump pads in a checkerboard of 25 um pitch, in 28 columns from x = 12.5 um and 4 rows from y = 17.5 um, with VDD at the south-west pad. Each rail therefore has a bump every 50 um along a row, and the rows alternate. Each pad fed the grid at three points on every M9 strap of its net that passes under it (168 points for VDD and 330 for VSS). The chip's bumps must be at least this dense over the block.
 
-The static drop budget is 3% of the supply per rail, counted from the bump pads to the cells, and it is shared between the levels. The drop ahead of the bumps (package and bumps) is not in it.
+The static drop budget is 3% of the supply per rail, counted from the bump pads to the cells, and it is shared between the levels. The drop ahead of the bumps (package and bumps) is not in it. The drop and power figures below are release 1.4's, and these notes give none for the ECO'd top of release 1.5. Its cells, supply grid and placement are release 1.4's, but its 17 used spares now switch with the AHB-Lite slave.
 
 ===========  ==============================================  ======  ======================  ================
 level        path                                            share   measured                run
@@ -239,7 +275,7 @@ partition    its M6 pins to its cells                        1.0%    0.11% VDD, 
 both                                                         3.0%    at most 0.98%
 ===========  ==============================================  ======  ======================  ================
 
-The partition's run feeds its grid where the top's M7 straps cross its M6 pins, so the two drops add. Sign-off puts the block's power at 106.0 mW at TT on the testbench's workload, with each partition at 19.20 mW (runs ecru_pgv-route-7 and pgv_port-route-9; 105.9 mW in release 1.3's ecru_pgv_eco-3, 105.8 mW in release 1.2's ecru_pgv-route-6). Release-1.0 gave 170.4 mW and 29.9 mW, and 63.6 mW of the difference is the SRAMs' clock pins, which are now gated (section Memories).
+The partition's run feeds its grid where the top's M7 straps cross its M6 pins, so the two drops add. Sign-off puts release 1.4's block power at 106.0 mW at TT on the testbench's workload, with each partition at 19.20 mW (runs ecru_pgv-route-7 and pgv_port-route-9; 105.9 mW in release 1.3's ecru_pgv_eco-3, 105.8 mW in release 1.2's ecru_pgv-route-6). Release-1.0 gave 170.4 mW and 29.9 mW, and 63.6 mW of the difference is the SRAMs' clock pins, which are now gated (section Memories).
 
 Scan
 ====
@@ -255,11 +291,11 @@ ports                                  bits   clock             chains
 ``scan_p<p>_in``, ``scan_p<p>_out``    16     ``core_clk``      partition ``p``'s chains 0 to 15
 =====================================  =====  ================  ======================================
 
-The block has 72 chains, 8 of the top and 16 in each partition, and no chain mixes the two clocks. Shift with ``scan_en`` high and both clocks at 10 ns, the period at which the ``shift`` mode is timed. In ecru_pgv_eco-3 the ``shift`` mode has setup +245.3 ps at SS and hold +8.4 ps at FF in the top's sign-off run, and +235.6 ps and +7.3 ps in flat timing across both levels with pgv_port-route-8. The partition's own sign-off run (pgv_port-route-8) gives +5,801.6 ps and +7.5 ps in that mode. Its worst hold is on a scan link (the SI pin of ``u_front.port_error``), because scan links are now repaired to 10 ps on the global routes, and flat timing reads the same link at +7.3 ps. Chain 7 shifts on ``fabric_clk`` and every other chain on ``core_clk``. With ``scan_en`` low the block is in its functional mode, so capture is timed at the functional periods. The scan flops have only an inverted output, so a chain of odd length delivers the complement of what was shifted in.
+The block has 72 chains, 8 of the top and 16 in each partition, and no chain mixes the two clocks. Shift with ``scan_en`` high and both clocks at 10 ns, the period at which the ``shift`` mode is timed. On the ECO'd top of ecru_pgv_eco-4 the ``shift`` mode has setup +163.4 ps at SS and hold +7.8 ps at FF in flat timing across both levels with pgv_port-route-9. Release 1.4's sign-off run of the top (ecru_pgv-route-7) gave +182.3 ps and +7.8 ps in that mode, and the ECO'd top's sign-off figures for the mode are not quoted here. The partition's own sign-off (pgv_port-route-9) gives +5,744.8 ps and +7.6 ps. Its worst hold is on a scan link (the SI pin of ``u_ver_lanes.g_stage[0].g_key.key_q[12]``), because scan links are repaired to 10 ps on the global routes, and flat timing reads the same link at +7.8 ps. Chain 7 shifts on ``fabric_clk`` and every other chain on ``core_clk``. With ``scan_en`` low the block is in its functional mode, so capture is timed at the functional periods. The scan flops have only an inverted output, so a chain of odd length delivers the complement of what was shifted in.
 
 .. Generated by make integration-figures: scan chains
 
-Scan chains of the top's own registers, from the final DEF of ecru_pgv-route-7:
+Scan chains of the top's own registers, from the final DEF of ecru_pgv_eco-4:
 
 ==============  ===============  =====  ========================
 scan in         scan out         flops  scan out against scan in
@@ -274,7 +310,7 @@ scan in         scan out         flops  scan out against scan in
 ``scan_in[7]``  ``scan_out[7]``  377    inverted
 ==============  ===============  =====  ========================
 
-Scan chains through each partition p, from the final DEFs of ecru_pgv-route-7 and pgv_port-route-9:
+Scan chains through each partition p, from the final DEFs of ecru_pgv_eco-4 and pgv_port-route-9:
 
 ====================  =====================  ===============  ====================  ========================
 scan in               scan out               partition flops  top flops on the way  scan out against scan in
@@ -297,7 +333,7 @@ scan in               scan out               partition flops  top flops on the w
 ``scan_p<p>_in[15]``  ``scan_p<p>_out[15]``  350              0                     same
 ====================  =====================  ===============  ====================  ========================
 
-Scan chains by level, from the final DEFs of ecru_pgv-route-7 and pgv_port-route-9:
+Scan chains by level, from the final DEFs of ecru_pgv_eco-4 and pgv_port-route-9:
 
 ======================  =====  ==========  ============  ========
 chains                  count  flops each  flops in all  inverted
@@ -307,18 +343,18 @@ each partition          16     349 to 350  5587          13 of 16
 through the partitions  64     349 to 350  22348         52 of 64
 ======================  =====  ==========  ============  ========
 
-The longest chain in ecru_pgv_eco-3 has 900 flops, so a load takes 900 shift cycles (9.0 us at 10 ns). A shift simulation of the final netlists of release-1.3 (``make scan-shift`` and ``make scan-shift-ecru_pgv_eco``) passed every chain of the ECO'd top and of the partition at the lengths above. The ECO put each new flop ahead of a flop of its own stage in that flop's chain, so chains 1 and 2 grew by 7 and 5 flops and chain 7 by 96, and chains 1 and 2 are no longer inverted. It ran the top with the partitions left empty, so the 64 chains through the partitions were traced in the layout but not shifted at the top. The project has made no test patterns, so no fault coverage is given.
+The longest chain has 902 flops, so a load takes 902 shift cycles (9.02 us at 10 ns). A shift simulation of release 1.5's ECO netlist (``make scan-shift-ecru_pgv_eco``, on ``build/ecru_pgv_eco/5_final.v``) passed all 8 chains of the top at the lengths of release 1.4's stitch, which the ECO keeps: chains 0, 1, 3 and 5 of 901 flops, chains 2, 4 and 6 of 902 and chain 7 of 377. The same simulation of the partition's final netlist (``make scan-shift-pgv_port``) passed its 16 chains of 349 and 350 flops. The ECO's ``denied`` register is cluster 27's ``flop0``. It keeps its ``fabric_clk`` leaf, its scan enable and its scan link, so it stays in chain 7 and no chain changes length. Its QN now drives the fix's inverter as well as the next flop's scan input. The top was simulated with the partitions left empty, so the 64 chains through the partitions were traced in the layout but not shifted at the top. The project has made no test patterns, so no fault coverage is given.
 
 Memories
 ========
 
 The block holds 24 single-port fakeram_256x64 macros: two seed copies and two window-state macros in each partition, and the eight statistics macros at the top. The withdrawn fakeram_256x128 shape is in neither layout. The Ecru-PGV rebank note gives the shapes and how the stores were split.
 
-Each SRAM's clock is gated on its access inside its wrapper. The wrapper's clock gate opens in a cycle that reads, writes or clears the macro, and, like every other gate of the block, in scan shift too. The macro itself stays disabled in shift. The gate and the buffer that drives the macro's clock pin are in the block's layout, so a chip that merges the SRAM layouts needs nothing else. On the workload each SRAM is clocked in 5.7% to 8.4% of the ``core_clk`` cycles, and the 24 SRAMs' clock pins draw 5.0 mW at TT in ecru_pgv-route-6 with pgv_port-route-8, in place of 68.6 mW in release-1.0 (``make power-classes`` on each run's sign-off power). That saving is counted on the macro's timing view, which has no idle clock state and charges the pin's energy on every edge, so a memory compiler's own view would give a smaller one.
+Each SRAM's clock is gated on its access inside its wrapper. The wrapper's clock gate opens in a cycle that reads, writes or clears the macro, and, like every other gate of the block, in scan shift too. The macro itself stays disabled in shift. The gate and the buffer that drives the macro's clock pin are in the block's layout, so a chip that merges the SRAM layouts needs nothing else. In release 1.2's layouts (ecru_pgv-route-6 with pgv_port-route-8) each SRAM is clocked on the workload in 5.7% to 8.4% of the ``core_clk`` cycles, and the 24 SRAMs' clock pins draw 5.0 mW at TT, in place of 68.6 mW in release-1.0 (``make power-classes`` on each run's sign-off power). That saving is counted on the macro's timing view, which has no idle clock state and charges the pin's energy on every edge, so a memory compiler's own view would give a smaller one.
 
 .. Generated by make integration-figures: memory macros
 
-Memory macros, from the final DEFs of ecru_pgv-route-7 and pgv_port-route-9:
+Memory macros, from the final DEFs of ecru_pgv_eco-4 and pgv_port-route-9:
 
 ===================  ===  ==============  ====================
 macro                top  each partition  block (4 partitions)
@@ -330,7 +366,7 @@ macro                top  each partition  block (4 partitions)
 Spare cells and decap
 =====================
 
-From release 1.4 both levels hold clusters of spare cells, so that a later fix can be made in the metal layers alone. The clusters are not in the RTL. The layout flow inserts them after the floorplan, before global placement, as fixed cells that the placer works around and that no repair changes. Cluster ``n`` consists of 15 cells named ``spare_<n>_<role>``, which abut on two adjacent rows and take 7.614 um of row and 2.06 um2. Their ties, clocks and scan links are given in the Ecru-PGV specification, section Floorplan, Spare cells.
+From release 1.4 both levels hold clusters of spare cells, so that a later fix can be made in the metal layers alone. The clusters are not in the RTL. The layout flow inserts them after the floorplan, before global placement, as fixed cells that the placer works around and that no repair changes. Cluster ``n`` consists of 15 cells named ``spare_<n>_<role>``, which abut on two adjacent rows and take 7.614 um of row and 2.06 um2. Their ties, clocks and scan links are given in the Ecru-PGV specification, section Floorplan, Spare cells. Release 1.5 uses 17 spares of clusters 29, 22 and 27 in the top's west region (section Spares used by release 1.5).
 
 ======================  ====================  =====
 role                    cell                  count
@@ -358,11 +394,11 @@ Where the clusters stand
 
 The clusters are first placed on a lattice. In the partition its pitch is 21 um in both directions. At the top it is 33 um across and 34 um up, and its lowest row runs along the middle of the south strip, so the strip has a cluster every 33 um (the specification allows at most 35 um). A lattice point with no free room within 5 um takes no cluster, so none stands on a macro or a partition. The flow then adds a cluster wherever a stretch of row is still more than 23 um from one, which keeps 2 um in hand on the specification's reach of 25 um. No cluster stands in the north strip, whose fence holds only the RX port buffers and their hold buffers, so those cells are left out of the reach rule. In run release-1.4 the partition has 27 clusters, all on the lattice, and the top has 30, of which 25 are on the lattice and 5 were added for reach in the west region.
 
-The maps below give the lower-left corner of each cluster, the clock that each of its flops reaches through the clock tree, and its region. They were printed by ``scripts/spare_map.py`` from run release-1.4, and they will be printed again from run release-1.4 with the same command and ``--source "run release-1.4"``::
+On the ECO'd top of ecru_pgv_eco-4 the spare check holds each used spare to the ECO's list and every other spare to its ties, and it passes (``make check-spares-eco``). Clusters 22, 27 and 29 are no longer complete, so the reach is reported there and not required. The farthest cell of the top's own logic stands 22.71 um from any cluster and 42.55 um from a complete one, and 1,947 cells stand more than 25 um from a complete cluster. The clusters of the south strip stay at most 34.56 um apart. Release 1.4's layouts are still held to the reach rule.
 
-    python3 scripts/spare_map.py --def build/pgv_port/final.def --def build/ecru_pgv/5_final.def \
-        --lef build/platform/lef/fakeram_256x64.lef --lef build/pgv_port/abstract/pgv_port.lef \
-        --source "run release-1.4" --tables clusters
+The maps below give the lower-left corner of each cluster, the clock that each of its flops reaches through the clock tree, and its region. They were printed by ``scripts/spare_map.py`` from release 1.4's final layouts, which are byte for byte those of run release-1.4. The ECO moves no cell, and the script prints the same tables from the ECO'd top's DEF. To print them again into ``build/docs/spare_map.rst``, run::
+
+    make spare-map SPARE_MAP_SOURCE="run release-1.4"
 
 The script stops with an error, and prints no table, when a cluster lacks one of its 15 cells, a spare cell is not placed, a flop's clock reaches no port through buffers and inverters alone, or a top cluster stands outside the west region, the south strip and the east margin.
 
@@ -451,10 +487,66 @@ To use a spare in a metal-only ECO, rewire only its pins, as follows:
 - A constant 1 comes from ``spare_<n>_one`` and a constant 0 from the zero net.
 - The spare clock gate is a loose spare. A branch that it gates would need a clock tree of its own, which a metal-only change cannot build.
 
+Spares used by release 1.5
+--------------------------
+
+Release 1.5's ECO takes 17 spares of three west clusters near the AHB-Lite slave. Cluster 29 stands at the west edge beside the AHB-Lite pins, and clusters 22 and 27 lie east of it. The list of spares and nets is written by ``scripts/eco_map.py`` into ``build/ecru_pgv_eco/eco_list.json``, and the nets that the fix taps, with their functions, are in ``build/ecru_pgv_eco/taps.json``.
+
+=======  ==================  =======  ===============================================================
+cluster  spare               cell     function
+=======  ==================  =======  ===============================================================
+29       ``spare_29_buf``    BUFx2    port buffer of ``ahb_hprot[1]``, the privileged level
+29       ``spare_29_inv0``   INVx1    the user level
+29       ``spare_29_nand2``  NAND2x1  the ``STATS_CLEAR`` alias decode (``ahb_haddr[15:14]``), inverted
+29       ``spare_29_aoi22``  AOI22x1  the refusal, a user write or a user read of the alias
+29       ``spare_29_or2``    OR2x2    the refusal joined to the legality check's size and alignment term
+29       ``spare_29_nor2``   NOR2x1   a privileged word access
+22       ``spare_22_nand2``  NAND2x1  a ``STATUS`` read taken, inverted
+22       ``spare_22_nor2``   NOR2x1   a ``STATUS`` read taken out of reset
+22       ``spare_22_and2``   AND2x2   a refusal taken
+22       ``spare_22_or2``    OR2x2    the next value of read data bit 2
+27       ``spare_27_nand2``  NAND2x1  the clear of ``denied``, inverted
+27       ``spare_27_inv0``   INVx1    ``denied``, from the flop's QN
+27       ``spare_27_aoi22``  AOI22x1  ``denied`` held or set, inverted
+27       ``spare_27_nor2``   NOR2x1   the next state of ``denied``, with the fabric reset
+27       ``spare_27_and2``   AND2x2   ``denied`` for a ``STATUS`` read
+27       ``spare_27_or2``    OR2x2    the next value of read data bit 8 (``revision``)
+27       ``spare_27_flop0``  SDFHx1   the ``denied`` register on ``fabric_clk``, in scan chain 7
+=======  ==================  =======  ===============================================================
+
+The other spares of these clusters keep their ties and can still be used. The ECO changes 32 nets:
+
+=====================  =====  ===================================================================================
+kind                   nets   which
+=====================  =====  ===================================================================================
+new                    16     the fix's own nets (``eco_*``)
+tapped                 10     the slave's nets that the fix reads, the port net of ``ahb_hprot[1]``, the QN of
+                              ``spare_27_flop0`` and the TIEHI nets of clusters 27 and 29
+loads moved, tapped    3      the D nets of read data bits 2 and 8 and the legality check's term, whose loads
+                              the fix's OR2 gates take over
+loads removed          3      the zero nets of clusters 22, 27 and 29, which lose the inputs that the fix took
+all                    32
+=====================  =====  ===================================================================================
+
+The changed nets were routed on M2 to M5 alone, and their routes were spliced into release 1.4's final DEF with every other net kept. Their wiring, taken from the splice's log, is:
+
+=====  =========  =========  ====
+layer  wire (um)  via below  vias
+=====  =========  =========  ====
+M2     8.7        V1         125
+M3     13.2       V2         123
+M4     356.0      V3         122
+M5     165.7      V4         175
+=====  =========  =========  ====
+
+Against release 1.4's final top, the ports, the pins and their order, the outline, the placement, the base layers and the clock tree are unchanged, and so are V5 to V9 and M6 to M9. No cell is added, removed, resized or moved. The mask comparison of the two streamed layouts (``make check-masks-eco``) finds exactly eight of the eighteen metal and via masks changed, V1 to V4 and M2 to M5. M1 is unchanged, because each new first via stands on a cell's M1 pin and its M1 pad lies inside that pin. Note that sign-off's frozen M1 item counts each new first via on a cell pin as an M1 change, so it reports M1 changes where the M1 mask has none.
+
+No spare was spent on timing. The new paths have at least 400 ps of setup at SS on the 2 ns ``fabric_clk`` and at least 26 ps of hold at FF (Ecru-PGV specification, section Release 1.5).
+
 Decap fill
 ----------
 
-The free sites of both levels are filled with the kit's decap cells, largest first (DECAPx10 to DECAPx1), and a filler cell goes only where no decap fits. In the partition the fill is placed before the detailed route, after the last repair that adds cells, because the decap cells carry first-metal shapes that the router must see. At the top the repairs run on the routes, so the fill is placed after them in the finish stage, and the finish stage's routing check runs on the filled layout. The decap and filler counts below come from the same script with ``--tables fill``, on run release-1.4. The block's row adds the top's own cells to four times the partition's.
+The free sites of both levels are filled with the kit's decap cells, largest first (DECAPx10 to DECAPx1), and a filler cell goes only where no decap fits. In the partition the fill is placed before the detailed route, after the last repair that adds cells, because the decap cells carry first-metal shapes that the router must see. At the top the repairs run on the routes, so the fill is placed after them in the finish stage, and the finish stage's routing check runs on the filled layout. The decap and filler counts below come from the same script with ``--tables fill``, on run release-1.4. The ECO'd top of release 1.5 holds the same cells, and the script gives it the same counts. The block's row adds the top's own cells to four times the partition's.
 
 .. Generated by scripts/spare_map.py: decap and filler cells
 
@@ -473,6 +565,8 @@ The kit's decap cells are spacers in its LEF, and its timing libraries hold no d
 Estimates and what was not checked
 ==================================
 
-The SRAM has a typical view only. Its timing at SS and FF is that view with a 10% derate, late and early, so every path into or out of an SRAM is an estimate at those corners, and so are the SRAMs' share of the power and of the supply drop. The power also leaves out glitches, because the activity comes from a simulation without cell delays. The top's sign-off run times the partitions through their Liberty views, which carry no derate on the partitions' own paths, and flat timing across both levels covers those paths (ecru_pgv-route-6 with pgv_port-route-8). The DRC deck judged its sampled windows only, at both levels.
+The SRAM has a typical view only. Its timing at SS and FF is that view with a 10% derate, late and early, so every path into or out of an SRAM is an estimate at those corners, and so are the SRAMs' share of the power and of the supply drop. The power also leaves out glitches, because the activity comes from a simulation without cell delays. The top's sign-off run times the partitions through their Liberty views, which carry no derate on the partitions' own paths, and flat timing across both levels covers those paths (ecru_pgv_eco-4 with pgv_port-route-9). The DRC deck judged its sampled windows only, at both levels.
 
-To print the generated tables again from the final databases, run ``make integration-figures``, with ``TOP_RUN`` and ``PORT_RUN`` set to the names of the runs that made them. Set ``FIGURES_DOC`` to the path of this document as well to have its tables replaced in place. The target reads the layouts and rebuilds neither, and it stops with an error when a database, a view or a report line is missing or can't be read.
+For the ECO'd top of release 1.5 these notes give no power, no supply drop and no sign-off figure of the ``shift`` mode, and quote release 1.4's instead. The ECO'd top's figures come from run ecru_pgv_eco-4, and the release sign-off of release 1.5 is recorded in run release-1.5, not here.
+
+To print the generated tables again from the final databases, run ``make integration-figures``, with ``TOP_RUN`` and ``PORT_RUN`` set to the names of the runs that made them. The target reads the ECO'd top in ``build/ecru_pgv_eco`` and release 1.4's partition. Set ``FIGURES_DOC`` to the path of this document as well to have its tables replaced in place. The target reads the layouts and rebuilds neither, and it stops with an error when a database, a view or a report line is missing or can't be read.
