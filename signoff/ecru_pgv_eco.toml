@@ -43,9 +43,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Recorded only, until eco/eco_list.json is committed; the bound is then the number of that list's nets
+# The nets that eco/eco_list.json lists as changed, which the rebuilt item ties to the built list
 [[goal]]
 figure = "nets_rerouted"
+max = 32
 
 [[mode]]
 name = "func"
