@@ -2,7 +2,7 @@
 
 DOCS_BUILD := $(BUILD)/docs
 DOCS_THREADS ?= 4
-TOP_RUN ?= ecru_pgv-route-7
+TOP_RUN ?= ecru_pgv_eco-4
 PORT_RUN ?= pgv_port-route-9
 # The top that the tables describe: from release 1.5 the ECO'd one
 FIGURES_TOP_BUILD ?= $(ECO_BUILD)

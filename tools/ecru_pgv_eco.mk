@@ -9,6 +9,7 @@ ECO_FLOW ?= flow/ecru_pgv_eco
 ECO_MAP ?= scripts/eco_map.py
 ECO_SPLICE ?= scripts/eco_splice.py
 ECO_PICTURE ?= runs/ecru_pgv_eco_route.png
+ECO_WEST_PICTURE ?= runs/ecru_pgv_eco_west.png
 
 # The patched top's sources without the partition, whose RTL the patch leaves as it is, in this build's copy
 ECO_TOP_RTL = $(patsubst build/eco/src/%,$(ECO_SRC)/%,$(filter-out %/pgv_port.sv,$(shell $(PYTHON) scripts/design_files.py $(ECO_DESIGN))))
@@ -120,6 +121,12 @@ $(ECO_BUILD)/5_final.gds: $(ECO_BUILD)/5_final.def $(PORT_BUILD)/final.gds scrip
 	openroad -no_init -no_splash -exit scripts/save_picture.tcl > $(ECO_BUILD)/logs/picture_route.log 2>&1 \
 	|| { tail -5 $(ECO_BUILD)/logs/picture_route.log; echo "picture of the ECO'd top failed"; exit 1; }
 	@echo "picture $(ECO_PICTURE)"
+	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_LEFS="$(MACRO_LEFS) $(PORT_VIEWS)/pgv_port.lef" \
+	PICTURE_DEF=$(ECO_BUILD)/5_final.def PICTURE_ROUTES=1 PICTURE_WIDTH=900 PICTURE_PNG=$(ECO_WEST_PICTURE) \
+	PICTURE_NETS=$(ECO_BUILD)/changed_nets.txt PICTURE_AREA="0 35 90 115" \
+	openroad -no_init -no_splash -exit scripts/save_picture.tcl > $(ECO_BUILD)/logs/picture_west.log 2>&1 \
+	|| { tail -5 $(ECO_BUILD)/logs/picture_west.log; echo "picture of the ECO's changed nets failed"; exit 1; }
+	@echo "picture $(ECO_WEST_PICTURE)"
 
 # Pair each used spare flop with the register of its function in the patched synthesis's register table (the one
 # register whose name ends in that function), since the ECO gives that register a spare's name. A hint is never
