@@ -67,7 +67,8 @@
       "+test=resets",
       "+test=resets +seed=6 +short +verilator+rand+reset+2 +verilator+seed+6",
       "+test=limits +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=clear_all +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=clear_all +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=privilege +seed=9"
     ],
     "timescale": "1ns/1ps"
   },
