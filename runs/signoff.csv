@@ -19,6 +19,26 @@ ecru_pgv,setup_slack_ns,0.043931
 ecru_pgv,synth_cells,16332
 ecru_pgv,timed_endpoints,33296
 ecru_pgv,wire_length_um,312371
+ecru_pgv_eco,bench_cfg_write_cost_cycles,1
+ecru_pgv_eco,bench_poll_absorbed_reads,18
+ecru_pgv_eco,bench_poll_cost_cycles,2
+ecru_pgv_eco,bench_rx_beat_pct,100
+ecru_pgv_eco,bench_rx_latency_cycles,8
+ecru_pgv_eco,bench_tx_beat_pct,100
+ecru_pgv_eco,bench_tx_first_beat_cycles,10
+ecru_pgv_eco,cell_area_um2,3984.87
+ecru_pgv_eco,core_area_um2,78304.8
+ecru_pgv_eco,die_area_um2,79350
+ecru_pgv_eco,excepted_endpoints,1912
+ecru_pgv_eco,exceptions,5
+ecru_pgv_eco,hold_slack_ns,0.007767
+ecru_pgv_eco,max_delays_ns,0.941
+ecru_pgv_eco,period_ns,0.941
+ecru_pgv_eco,power_mw,106.051
+ecru_pgv_eco,setup_slack_ns,0.046509
+ecru_pgv_eco,synth_cells,16317
+ecru_pgv_eco,timed_endpoints,33298
+ecru_pgv_eco,wire_length_um,312795
 pgv_port,bench_cfg_write_cost_cycles,1
 pgv_port,bench_poll_absorbed_reads,18
 pgv_port,bench_poll_cost_cycles,2
