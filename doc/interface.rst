@@ -141,7 +141,7 @@ While its fabric reset is asserted, the slave drives ``hreadyout`` low and takes
 Register map
 ------------
 
-The map below is the block's from release 1.3, which adds the ``STATS_CLEAR`` alias, a read that returns a counter and clears it in one step. A block of release 1.2 answers ERROR to every access from 0xC000 up, so no access of release 1.2 changes meaning.
+The map below is the block's from release 1.5. Release 1.3 added the ``STATS_CLEAR`` alias, a read that returns a counter and clears it in one step, and a block of release 1.2 answers ERROR to every access from 0xC000 up, so no access of release 1.2 changes meaning. Release 1.5 adds ``STATUS.denied`` and ``STATUS.revision``, and refuses some user transfers (section Privilege).
 
 ================================  ======  ====================================================
 address                           access  register
