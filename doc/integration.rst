@@ -12,7 +12,7 @@ Release 1.4 takes release 1.3's read-and-clear into the source, so the top is sy
 
 Release 1.5 refuses writes, and reads of ``STATS_CLEAR``, to user transfers (``ahb_hprot[1]`` low), records each refusal in ``STATUS.denied`` and reads 1 in ``STATUS.revision`` (section Bus masters and software). It is made by a metal-only ECO on release 1.4's routed top, which rewires 17 spare cells of the west region and reroutes 32 nets on M2 to M5 (section Metal-only ECOs). No cell is added, removed, resized or moved, and only the eight masks from V1 to M5 change. The partition with its layout and views, the block's pins, outline and placement, the base layers, the clock tree, the clocks, the budgets and the scan chains are release 1.4's. The released RTL of release 1.4 stays as it is, and release 1.5's change is applied to a copy of it in the build folder (Ecru-PGV specification, section Release 1.5).
 
-The figures in these notes come from run ecru_pgv_eco-4 for the top, which is the ECO'd top of release 1.5 (``build/ecru_pgv_eco``), and from run pgv_port-route-9 for the partition, unless a figure names another run. The ECO'd top's sign-off timing, with release 1.4's partition views, has setup +46.5 ps at SS and hold +7.8 ps at FF. Figures that these notes do not give for the ECO'd top, such as power and supply drop, are release 1.4's and name its top's run, ecru_pgv-route-7. Release 1.4's release run (release-1.4, byte for byte the layouts of pgv_port-route-9 and ecru_pgv-route-7) ended SIGNOFF PASS at both levels under sign-off's release bars, the partition with setup +19.0 ps at SS and hold +7.6 ps at FF and a utilization of 52.3% with its spare cells (53% allowed), the top with +43.9 ps and +7.8 ps. Paragraphs that quote an earlier release's figure name its run.
+The figures in these notes come from run ecru_pgv_eco-4 for the top, which is the ECO'd top of release 1.5 (``build/ecru_pgv_eco``), and from run pgv_port-route-9 for the partition, unless a figure names another run. The ECO'd top's sign-off timing, with release 1.4's partition views, has setup +46.5 ps at SS and hold +7.8 ps at FF. Its sign-off power is 106.1 mW at TT on the workload and its static drop 0.86% on VDD and 0.77% on VSS, as in release 1.4. Figures that these notes do not give for the ECO'd top are release 1.4's and name its top's run, ecru_pgv-route-7. Release 1.4's release run (release-1.4, byte for byte the layouts of pgv_port-route-9 and ecru_pgv-route-7) ended SIGNOFF PASS at both levels under sign-off's release bars, the partition with setup +19.0 ps at SS and hold +7.6 ps at FF and a utilization of 52.3% with its spare cells (53% allowed), the top with +43.9 ps and +7.8 ps. Paragraphs that quote an earlier release's figure name its run.
 
 Run release-1.5 records the release sign-off.
 
@@ -269,13 +269,13 @@ The static drop budget is 3% of the supply per rail, counted from the bump pads 
 ===========  ==============================================  ======  ======================  ================
 level        path                                            share   measured                run
 ===========  ==============================================  ======  ======================  ================
-top          bumps to the partitions' M6 pins and the        2.0%    0.86% VDD, 0.77% VSS    ecru_pgv-route-7
+top          bumps to the partitions' M6 pins and the        2.0%    0.86% VDD, 0.77% VSS    ecru_pgv_eco-4
              top's cells
 partition    its M6 pins to its cells                        1.0%    0.11% VDD, 0.12% VSS    pgv_port-route-9
 both                                                         3.0%    at most 0.98%
 ===========  ==============================================  ======  ======================  ================
 
-The partition's run feeds its grid where the top's M7 straps cross its M6 pins, so the two drops add. Sign-off puts release 1.4's block power at 106.0 mW at TT on the testbench's workload, with each partition at 19.20 mW (runs ecru_pgv-route-7 and pgv_port-route-9; 105.9 mW in release 1.3's ecru_pgv_eco-3, 105.8 mW in release 1.2's ecru_pgv-route-6). Release-1.0 gave 170.4 mW and 29.9 mW, and 63.6 mW of the difference is the SRAMs' clock pins, which are now gated (section Memories).
+The partition's run feeds its grid where the top's M7 straps cross its M6 pins, so the two drops add. Sign-off puts the ECO'd top's block power at 106.1 mW at TT on the testbench's workload (run ecru_pgv_eco-4; release 1.4's 106.0 mW), with each partition at 19.20 mW (run pgv_port-route-9; 105.9 mW in release 1.3's ecru_pgv_eco-3, 105.8 mW in release 1.2's ecru_pgv-route-6). Release-1.0 gave 170.4 mW and 29.9 mW, and 63.6 mW of the difference is the SRAMs' clock pins, which are now gated (section Memories).
 
 Scan
 ====
@@ -291,7 +291,7 @@ ports                                  bits   clock             chains
 ``scan_p<p>_in``, ``scan_p<p>_out``    16     ``core_clk``      partition ``p``'s chains 0 to 15
 =====================================  =====  ================  ======================================
 
-The block has 72 chains, 8 of the top and 16 in each partition, and no chain mixes the two clocks. Shift with ``scan_en`` high and both clocks at 10 ns, the period at which the ``shift`` mode is timed. On the ECO'd top of ecru_pgv_eco-4 the ``shift`` mode has setup +163.4 ps at SS and hold +7.8 ps at FF in flat timing across both levels with pgv_port-route-9. Release 1.4's sign-off run of the top (ecru_pgv-route-7) gave +182.3 ps and +7.8 ps in that mode, and the ECO'd top's sign-off figures for the mode are not quoted here. The partition's own sign-off (pgv_port-route-9) gives +5,744.8 ps and +7.6 ps. Its worst hold is on a scan link (the SI pin of ``u_ver_lanes.g_stage[0].g_key.key_q[12]``), because scan links are repaired to 10 ps on the global routes, and flat timing reads the same link at +7.8 ps. Chain 7 shifts on ``fabric_clk`` and every other chain on ``core_clk``. With ``scan_en`` low the block is in its functional mode, so capture is timed at the functional periods. The scan flops have only an inverted output, so a chain of odd length delivers the complement of what was shifted in.
+The block has 72 chains, 8 of the top and 16 in each partition, and no chain mixes the two clocks. Shift with ``scan_en`` high and both clocks at 10 ns, the period at which the ``shift`` mode is timed. On the ECO'd top of ecru_pgv_eco-4 the ``shift`` mode has setup +163.4 ps at SS and hold +7.8 ps at FF in flat timing across both levels with pgv_port-route-9. Sign-off of the ECO'd top (ecru_pgv_eco-4) gives +182.3 ps at SS and +7.8 ps at FF in that mode, as release 1.4's top did. The partition's own sign-off (pgv_port-route-9) gives +5,744.8 ps and +7.6 ps. Its worst hold is on a scan link (the SI pin of ``u_ver_lanes.g_stage[0].g_key.key_q[12]``), because scan links are repaired to 10 ps on the global routes, and flat timing reads the same link at +7.8 ps. Chain 7 shifts on ``fabric_clk`` and every other chain on ``core_clk``. With ``scan_en`` low the block is in its functional mode, so capture is timed at the functional periods. The scan flops have only an inverted output, so a chain of odd length delivers the complement of what was shifted in.
 
 .. Generated by make integration-figures: scan chains
 
