@@ -2,7 +2,7 @@
 Ecru-PGV design review
 ======================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, the top's first routed runs added S6 and S7, which change its floorplan and clocking, the power and hold work of release 1.1 added S8 to S10, the review of the plan to grow the partition's core for release 1.2 added Q1 to Q6, the review of the plan for release 1.3 (read-and-clear by ECO, and the hand-off's port views) added T1 to T7, and the review of the plan for release 1.4 (release 1.3's read-and-clear merged into the source, both levels laid out again with spare-cell clusters and decap fill) added U1 to U8. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, the top's first routed runs added S6 and S7, which change its floorplan and clocking, the power and hold work of release 1.1 added S8 to S10, the review of the plan to grow the partition's core for release 1.2 added Q1 to Q6, the review of the plan for release 1.3 (read-and-clear by ECO, and the hand-off's port views) added T1 to T7, the review of the plan for release 1.4 (release 1.3's read-and-clear merged into the source, both levels laid out again with spare-cell clusters and decap fill) added U1 to U8, and the review of the plan for release 1.5 (privileged writes and a ``STATUS`` revision field, by metal-only ECO on release 1.4's top) added V1 to V7. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +238,38 @@ The plan was reviewed against the requirements before design work, by working co
      - minor
      - Consecutive clusters stand at most 35 um apart along the strip (the top's lattice pitch is 33 um). A fix that needs Q takes one of the cluster's inverters behind QN.
      - ``make check-spares``, which also rejects its bad layout with a gap in the south strip.
+   * - V1
+     - The plan rerouted the changed nets on M2 to M5 and kept V5 and above, but in release 1.4's top the buffered ``ahb_hwrite`` runs on M6 with a V5 via at each end, the slave's transfer decode runs on M6 with two V5 vias, and the scan links of cluster 29's and cluster 22's ``flop0`` use M6. A fix that takes these nets deletes M6 and V5 shapes, so ten masks change, not eight.
+     - serious
+     - The fix taps, and moves loads on, only nets whose starting wiring stays below V5, where an equivalent net exists (the inverted write, the slave's take condition, the ``STATUS`` decode, the legality check's size term, the slave's reset). ``denied`` is cluster 27's ``flop0``, whose scan link stays below V5. The mapping prints each changed net's starting layers and stops on one that reaches V5.
+     - The mapping's stop on its two bad layouts, a tap and a tie net given a V5 via (``tests/checks/eco_map``), sign-off's frozen layers items V5 to V9 and M6 to M9 on the ECO'd top, and the mask comparison of the streamed layouts (``make check-masks-eco``), run release-1.5.
+   * - V2
+     - The router moves neighbours and clock trunks whatever their wire type, and lowering the top routing layer on a routed database stops at the old guides. The ``core_clk`` spine runs on M6 and M7, which the ECO may not touch.
+     - serious
+     - The changed nets are routed in a session of their own, read from the rewired DEF, in which every other net is special wiring, and only their routes are spliced into the rewired DEF.
+     - The route session's own checks and the splice's bad inputs (``tests/checks/eco_splice``), and sign-off's frozen base layers, clock tree and layers items and the rerouted-nets goal on the ECO'd top, run release-1.5.
+   * - V3
+     - A user-mode poll of ``STATUS`` for ``core_ready`` would clear ``denied`` before the privileged monitor reads it, and a byte read of ``STATUS``, answered ERROR with zero data, would clear it too, because the ``STATUS`` decode has no size or alignment term.
+     - serious
+     - Only a privileged ``STATUS`` read answered OKAY clears the bit. A user read returns it and leaves it set, and an access answered ERROR leaves it as it is.
+     - The ECO bench's privilege run (test=privilege), with user, privileged and byte reads of ``STATUS`` while ``denied`` is set.
+   * - V4
+     - Release 1.4's CI took 1,639 s in 15 steps, the top's lock, design, bench, coverage and mutants step 677 s. A second top configuration with one more bench run and mutants on the patched RTL would add about 760 s.
+     - serious
+     - In CI the ECO configuration takes the top's full step, and the base configuration, whose RTL and bench are locked and judged at release, keeps only its lock item. ``make signoff`` runs everything.
+     - CI's step times on the first landing.
+   * - V5
+     - The kit's routing stack has M1 to M9 and V1 to V9, eighteen metal and via masks, not seventeen.
+     - minor
+     - The plan counts eight changed masks of eighteen.
+     - The mask comparison of the streamed layouts (``make check-masks-eco``), which finds V1 to V4 and M2 to M5 changed.
+   * - V6
+     - A ceiling of 500 rerouted nets would pass a router that rerouted hundreds of neighbours, where the fix changes about 30.
+     - minor
+     - The rerouted-nets target is the number of nets that the mapping lists as changed, 32.
+     - Sign-off's rerouted-nets goal on the ECO'd top, with the committed list tied to the built one by the rebuilt item.
+   * - V7
+     - The nearest spare BUF to ``ahb_hprot[1]``'s pin, cluster 29's, stands about 16 um of wire from it, where every other AHB port buffer stands at its pin. In release 1.3's ECO a buffer 44 um from its pin read back 19.6 ps off flat timing.
+     - minor
+     - The read-back of that pin is measured on the first ECO layout and holds to the 6 ps tolerance like every other port.
+     - ``make handoff``'s timing read-back on the ECO'd top, run release-1.5.

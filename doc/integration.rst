@@ -14,7 +14,7 @@ Release 1.5 refuses writes, and reads of ``STATS_CLEAR``, to user transfers (``a
 
 The figures in these notes come from run ecru_pgv_eco-4 for the top, which is the ECO'd top of release 1.5 (``build/ecru_pgv_eco``), and from run pgv_port-route-9 for the partition, unless a figure names another run. The ECO'd top's sign-off timing, with release 1.4's partition views, has setup +46.5 ps at SS and hold +7.8 ps at FF. Its sign-off power is 106.1 mW at TT on the workload and its static drop 0.86% on VDD and 0.77% on VSS, as in release 1.4. Figures that these notes do not give for the ECO'd top are release 1.4's and name its top's run, ecru_pgv-route-7. Release 1.4's release run (release-1.4, byte for byte the layouts of pgv_port-route-9 and ecru_pgv-route-7) ended SIGNOFF PASS at both levels under sign-off's release bars, the partition with setup +19.0 ps at SS and hold +7.6 ps at FF and a utilization of 52.3% with its spare cells (53% allowed), the top with +43.9 ps and +7.8 ps. Paragraphs that quote an earlier release's figure name its run.
 
-Run release-1.5 records the release sign-off.
+Run release-1.5 (a fresh clone at commit fb24fed, ``make signoff`` with the release bars and ``make handoff``) rebuilt release 1.4's layouts to that release's digests and the ECO'd top byte for byte as ecru_pgv_eco-4. The partition and release 1.4's top ended SIGNOFF PASS. The ECO'd top passed every sign-off check but its frozen table's M1 item, which counts each new first via on a cell pin as an M1 change and is open for that tool reason, while the mask comparison finds the M1 mask unchanged, so release 1.5 is not signed off by sign-off's verdict. Every own check passed, and every port read back within 4.4 ps.
 
 The tables of pins, supply straps, clock arrivals, scan chains and macros below are printed by ``make integration-figures`` from the final layouts. Each table names the runs that it was read from. A release run prints them again with the same command, and its tables replace these as they stand.
 
