@@ -16,7 +16,9 @@ ecru_pgv    27 of 30 caught (90%)       19 of 20 caught (95%)
 pgv_port    30 of 30 caught (100%)      20 of 20 caught (100%)
 ==========  ==========================  ===========================
 
-At the top, one further mutant was proved equivalent by sign-off and two were set aside by its rule on RAM pins and scan mode, and each was replaced by a new draw. The read-and-clear run (``+test=clear_all``) catches three mutants: a bit of the alias's holding register, the statistics pop of port 0's window and the ``out_taken`` term of a statistics slice. The partition has no survivor.
+At the top, one further mutant was proved equivalent by sign-off and two were set aside by its rule on RAM pins and scan mode, and each was replaced by a new draw.
+
+Release 1.5's configuration (``ecru_pgv_eco``) draws the same way on the patched RTL with the patched bench and its nine runs. In run release-1.5 it caught 27 of 30 and 19 of 20, and the survivors are the four below, drawn in the same modules as release 1.4's. Two mutants fell in the patched slave (a bit of ``seed_low`` and a bit of the alias's holding register), and the privilege run caught both. The read-and-clear run (``+test=clear_all``) catches three mutants: a bit of the alias's holding register, the statistics pop of port 0's window and the ``out_taken`` term of a statistics slice. The partition has no survivor.
 
 Survivors at the top
 ====================
