@@ -16,7 +16,8 @@ from cell_classes import (bus_directions, clock_gate_master, kit_cell, pin_direc
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLASSES = ("SRAM clock pins", "SRAM other pins and leakage", "SRAM limits' macro_mw", "clock tree", "registers",
-           "synthesized combinational", "port buffers", "setup and slew repair", "hold buffers", "anything else")
+           "synthesized combinational", "port buffers", "setup and slew repair", "hold buffers", "spare cells",
+           "anything else")
 TOLERANCE = 0.001
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
@@ -239,6 +240,10 @@ def classify(name, cell):
         return "anything else"
     if not kit_cell(cell):
         fail(f"instance {name} of {cell} is neither a kit cell, an SRAM nor the partition")
+
+    # Keep the spare clusters' own clock gates with the spare cells, not the clock tree
+    if label == "spare cells":
+        return label
     if label == "clock tree" or clock_gate_master(cell):
         return "clock tree"
     if label == "design":
@@ -318,6 +323,12 @@ def level_classes(level, folder, netlist, lefs, limits, partition=None):
             power[label] += total * 1e3
             cells[label] += 1
 
+    # Refuse a class that has no line in the tables. Its rows would still count in power_mw but drop out of the
+    # printed lines and the block's sum.
+    for label in sorted(set(power) - set(CLASSES)):
+        fail(f"{level} puts {cells[label]} instances ({power[label]:.4f} mW) in the class '{label}', "
+             f"which has no line in the tables")
+
     # Trace each SRAM's own clock cells
     own = set()
     if netlist and clock_pins:
@@ -338,7 +349,7 @@ def print_macros(result):
 def print_level(result, partition_mw=None):
     power = result["power"]
     cells = result["cells"]
-    total = sum(power.values())
+    total = sum(power[label] for label in CLASSES)
     print(f"{result['level'] + ' by class':34s} {'cells':>8s} {'mW':>10s}")
     for label in CLASSES:
         print(f"{label:34s} {cells[label]:8d} {power[label]:10.4f}")
@@ -406,7 +417,9 @@ def main():
             block += own + inside
             print(f"{label:34s} {own:10.4f} {inside:14.4f} {own + inside:10.4f}")
         block += sum(mw for _, mw in result["partitions"])
-        print(f"{'all':34s} {sum(result['power'].values()):10.4f} {count * sum(partition['power'].values()):14.4f} {block:10.4f}")
+        own = sum(result["power"][label] for label in CLASSES)
+        inside = count * sum(partition["power"][label] for label in CLASSES)
+        print(f"{'all':34s} {own:10.4f} {inside:14.4f} {block:10.4f}")
         passed &= check_sum(f"block {args.level}", block, result["report"])
 
     if not passed:
