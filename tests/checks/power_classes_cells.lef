@@ -75,6 +75,14 @@ MACRO ICGx1_ASAP7_75t_R
   END GCLK
 END ICGx1_ASAP7_75t_R
 
+MACRO TIELOx1_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 0.162 BY 0.27 ;
+  PIN L
+    DIRECTION OUTPUT ;
+  END L
+END TIELOx1_ASAP7_75t_R
+
 MACRO TAPCELL_ASAP7_75t_R
   CLASS CORE WELLTAP ;
   SIZE 0.108 BY 0.27 ;

@@ -18,6 +18,9 @@ module pgv_port (core_clk,
  wire clknet_0_core_clk;
  wire gclk;
  wire ram_clk;
+ wire spare_0_zero;
+ wire spare_0_flop0_QN;
+ wire spare_0_flop1_QN;
 
  BUFx2_ASAP7_75t_R clkbuf_0_core_clk (.A(core_clk),
     .Y(clknet_0_core_clk));
@@ -81,6 +84,20 @@ module pgv_port (core_clk,
     .Y(net20));
  BUFx2_ASAP7_75t_R hold21 (.A(net20),
     .Y(net21));
+ TIELOx1_ASAP7_75t_R spare_0_tielo (.L(spare_0_zero));
+ SDFHx1_ASAP7_75t_R spare_0_flop0 (.CLK(clknet_0_core_clk),
+    .D(spare_0_zero),
+    .SE(spare_0_zero),
+    .SI(spare_0_zero),
+    .QN(spare_0_flop0_QN));
+ SDFHx1_ASAP7_75t_R spare_0_flop1 (.CLK(clknet_0_core_clk),
+    .D(spare_0_zero),
+    .SE(spare_0_zero),
+    .SI(spare_0_flop0_QN),
+    .QN(spare_0_flop1_QN));
+ ICGx1_ASAP7_75t_R spare_0_icg (.ENA(spare_0_zero),
+    .SE(spare_0_zero));
+ INVx1_ASAP7_75t_R spare_0_inv0 (.A(spare_0_zero));
  TAPCELL_ASAP7_75t_R TAP_1 ();
  FILLER_ASAP7_75t_R FILLER_0_1 ();
 endmodule

@@ -11,6 +11,8 @@ module ecru_pgv (core_clk,
 
  wire spine0;
  wire stats_clk;
+ wire spare_0_zero;
+ wire spare_0_flop0_QN;
 
  BUFx2_ASAP7_75t_R core_clk_spine_u_port0 (.A(core_clk),
     .Y(spine0));
@@ -54,4 +56,11 @@ module ecru_pgv (core_clk,
     .Y(net3));
  BUFx2_ASAP7_75t_R hold4 (.A(net13),
     .Y(tx_valid));
+ TIELOx1_ASAP7_75t_R spare_0_tielo (.L(spare_0_zero));
+ SDFHx1_ASAP7_75t_R spare_0_flop0 (.CLK(spine0),
+    .D(spare_0_zero),
+    .SE(spare_0_zero),
+    .SI(spare_0_zero),
+    .QN(spare_0_flop0_QN));
+ INVx1_ASAP7_75t_R spare_0_inv0 (.A(spare_0_zero));
 endmodule

@@ -16,6 +16,7 @@ PORT_RUN = os.path.join(HERE, "power_classes_port_signoff")
 TOP_RUN = os.path.join(HERE, "power_classes_top_signoff")
 PORT_NETLIST = os.path.join(HERE, "power_classes_port.v")
 TOP_NETLIST = os.path.join(HERE, "power_classes_top.v")
+SHORT_TABLE = os.path.join(HERE, "power_classes_short_table.py")
 
 
 def power(run, netlist=PORT_NETLIST):
@@ -23,8 +24,8 @@ def power(run, netlist=PORT_NETLIST):
             "--limits", LIMITS]
 
 
-def top_power(partition_run):
-    return ["power_classes.py", "--level", "ecru_pgv", "--signoff", TOP_RUN, "--netlist", TOP_NETLIST, "--lef", LEF,
+def top_power(partition_run, script="power_classes.py"):
+    return [script, "--level", "ecru_pgv", "--signoff", TOP_RUN, "--netlist", TOP_NETLIST, "--lef", LEF,
             "--limits", LIMITS, "--partition-signoff", partition_run, "--partition-netlist", PORT_NETLIST,
             "--partition-limits", LIMITS]
 
@@ -67,13 +68,16 @@ def cases(folder):
     return [
         ("power, the partition", power(PORT_RUN), 0,
          [r"u_ram\.u_macro +clk +1\.100 +1e\+09 +50\.0% +1\.1000 +0\.1030",
-          r"of which SRAM gates, pin buffers +2 +0\.0050", r"hold buffers +11 +0\.0055", r"pgv_port: .*: PASS"]),
+          r"of which SRAM gates, pin buffers +2 +0\.0050", r"hold buffers +11 +0\.0055", r"clock tree +3 +0\.0150",
+          r"spare cells +5 +0\.0080", r"pgv_port: .*: PASS"]),
         ("power, the top with two partitions", top_power(PORT_RUN), 0,
-         [r"partitions, by their own run +2 +8\.4770", r"SRAM clock pins +2\.2000 +2\.2000 +4\.4000",
-          r"block ecru_pgv: .*: PASS"]),
+         [r"partitions, by their own run +2 +8\.4931", r"SRAM clock pins +2\.2000 +2\.2000 +4\.4000",
+          r"spare cells +0\.0040 +0\.0160 +0\.0200", r"block ecru_pgv: .*: PASS"]),
         ("power, a table that does not add up",
          power(partition_run(folder, "sum", "report.json", "power_classes_bad_sum.json")), 1,
-         [r"pgv_port: .*-1\.4297% .*: FAIL", r"FAIL the classes do not add up"]),
+         [r"pgv_port: .*-1\.2435% .*: FAIL", r"FAIL the classes do not add up"]),
+        ("power, a table without the spare cells' line", top_power(PORT_RUN, SHORT_TABLE), 1,
+         [r"FAIL pgv_port puts 5 instances \(0\.0080 mW\) in the class 'spare cells', which has no line in the tables"]),
         ("power, no activity for the SRAM clock pin",
          power(partition_run(folder, "activity", activity, "power_classes_bad_activity.tcl")), 1,
          [r"FAIL no activity for the SRAM clock pin u_ram\.u_macro\.clk"]),
