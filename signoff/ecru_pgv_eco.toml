@@ -15,11 +15,20 @@ gds = "$eco_build/5_final.gds"
 
 # Release 1.4's final top, which the ECO starts from. Only spare cells of the west clusters are rewired, and only the
 # changed nets are routed again, on M2 to M5 with V1 to V4.
+# The layer item counts a via under both metals that it joins, so each new VIA12 on a cell's M1 pin is an M1 change.
+# The except list holds exactly the changed nets of eco/eco_list.json (make check-frozen-except), and reaches every
+# item of the table for those names: the port, pins and pin order of ahb_hprot[1], and V5 to V9 and M6 to M9 of
+# the 32 nets. The mask comparison (make check-masks-eco) and the pin map (make check-pin-map-eco) cover that reach.
 [frozen]
 start = "build/ecru_pgv/5_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1", "V5", "V6", "V7", "V8", "V9", "M6", "M7", "M8", "M9"]
-reason = "release 1.5 is a metal-only ECO: no cell is added, removed, resized or moved, decap and filler included, the spare flops were clocked from their leaf nets in release 1.4, and the rerouted nets keep to M2 to M5 with V1 to V4"
+except = ["_09423_", "_09615_", "_09622_", "_09642_", "_09678_", "_09750_", "_16488_", "ahb_hprot[1]",
+  "eco_bad_word", "eco_denied", "eco_denied_held_n", "eco_denied_next", "eco_hrdata_2_next", "eco_hrdata_8_next",
+  "eco_not_clear_alias", "eco_not_denied_clear", "eco_not_status_taken", "eco_privileged", "eco_privileged_word",
+  "eco_refusal_taken", "eco_refused", "eco_status_denied", "eco_status_taken", "eco_user", "net6", "net7",
+  "spare_22_zero", "spare_27_flop0_QN", "spare_27_one", "spare_27_zero", "spare_29_one", "spare_29_zero"]
+reason = "release 1.5 is a metal-only ECO: no cell is added, removed, resized or moved, decap and filler included, the spare flops were clocked from their leaf nets in release 1.4, and the rerouted nets keep to M2 to M5 with V1 to V4. The 32 changed nets are excepted because each new first via (VIA12) stands on a cell's M1 pin with its M1 pad inside the pin, so the M1 mask does not change. The list also excepts ahb_hprot[1] from ports, pins and pin order, and the 32 nets from V5 to V9 and M6 to M9; the mask comparison of the streamed layouts (only V1 to V4 and M2 to M5 may differ, every M1 shape inside the start's M1) and the pin map check those instead. The figures do not use the list"
 
 # The committed ECO list is the one that the ECO stage wrote
 [[rebuilt]]
