@@ -70,7 +70,8 @@ include tools/flow.mk
 -include tools/docs.mk
 
 .PHONY: check-release-layouts check-digest-inputs own-checks-eco signoff-ecru_pgv_eco check-shapes-eco check-slvt-eco \
-        check-macro-clocks-eco check-pin-map-eco check-channels-eco check-north-strip-eco check-spares-eco check-masks-eco
+        check-macro-clocks-eco check-pin-map-eco check-channels-eco check-north-strip-eco check-spares-eco check-masks-eco \
+        check-frozen-except
 .PHONY: spare-map check-spares check-spares-placed check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
 
 # Withdrawn macro shape in both levels' synthesized netlists
@@ -107,14 +108,20 @@ check-bad-inputs:
 	@$(PYTHON) tests/flow/run_strip_inputs.py
 	@$(PYTHON) tests/checks/run_spare_map_inputs.py --platform $(PLATFORM_DIR) --work $(BUILD)/tests/spare_map
 	@$(KLAYOUT_PYTHON) tests/checks/masks/run_mask_inputs.py
+	@$(PYTHON) tests/checks/frozen_except/run_bad_inputs.py
 	@SIMULATOR="$(FOUR_STATE_SIM)" bash tests/unit/pgv_stats/bad_clear.sh $(BUILD)/tests/bad_clear
 	@if $(PYTHON) scripts/check_channels.py --def tests/checks/wide_channel.def --lef tests/checks/pgv_port_outline.lef; then \
 		echo "check_channels: the 12 um channel was not rejected"; exit 1; else echo "check_channels: bad input rejected"; fi
 
-# Release 1.4's layouts, rebuilt, against the digests of that release's run, with the check's bad inputs
-check-release-layouts: gds-pgv_port gds-ecru_pgv
-	@$(PYTHON) scripts/check_digests.py --digests eco/release-1.4.sha256 --build $(BUILD)
-	@$(PYTHON) tests/checks/run_digest_inputs.py --digests eco/release-1.4.sha256 --build $(BUILD)
+# Release 1.4's layouts and release 1.5's ECO'd top, rebuilt, against the digests of those releases' runs, with the
+# check's bad inputs
+RELEASE_DIGESTS := eco/release-1.4.sha256 eco/release-1.5.sha256
+
+check-release-layouts: gds-pgv_port gds-ecru_pgv gds-ecru_pgv_eco
+	@for digests in $(RELEASE_DIGESTS); do \
+		$(PYTHON) scripts/check_digests.py --digests $$digests --build $(BUILD) || exit 1; \
+		$(PYTHON) tests/checks/run_digest_inputs.py --digests $$digests --build $(BUILD) || exit 1; \
+	done
 
 # The digest check's bad inputs on a small build of its own, which needs no layout
 check-digest-inputs:
@@ -316,7 +323,7 @@ own-checks: gds-pgv_port gds-ecru_pgv
 # The own checks on the ECO'd top, as on release 1.4's, and release 1.4's rebuilt layouts against their digests.
 # Every check runs even when one before it fails, and the target fails at the end if any did.
 ECO_OWN_CHECKS := check-release-layouts check-shapes-eco check-slvt-eco check-macro-clocks-eco check-pin-map-eco \
-	check-channels-eco check-north-strip-eco check-spares-eco check-masks-eco flat-timing-ecru_pgv_eco \
+	check-channels-eco check-north-strip-eco check-spares-eco check-masks-eco check-frozen-except flat-timing-ecru_pgv_eco \
 	equivalence-ecru_pgv_eco equivalence-bad-input-ecru_pgv_eco scan-shift-ecru_pgv_eco xcheck-ecru_pgv_eco
 
 own-checks-eco: gds-pgv_port gds-ecru_pgv_eco $(ECO_BUILD)/synth.v
@@ -349,8 +356,13 @@ check-spares-eco: $(ECO_BUILD)/5_final.def $(ECO_BUILD)/eco_list.json
 	@$(PYTHON) scripts/check_spares.py --platform $(PLATFORM_DIR) --def $(ECO_BUILD)/5_final.def \
 		--eco-list $(ECO_BUILD)/eco_list.json $(addprefix --lef ,$(MACRO_LEFS) $(PORT_VIEWS)/pgv_port.lef)
 
-# The ECO'd top's GDS against release 1.4's, mask by mask: only V1 to M5 may change. It stands in for sign-off's
-# frozen M1, which counts each new first via as an M1 change although the via's M1 pad lies inside its pin.
+# The ECO'd top's GDS against release 1.4's, mask by mask: only V1 to M5 may change. It covers what the frozen
+# table's except list takes from sign-off: M1 under the new first vias, and V5 to M9 of the changed nets.
+# The frozen table's except list, equal to the changed nets of the committed and the built ECO list
+check-frozen-except: $(ECO_BUILD)/eco_list.json
+	@$(PYTHON) scripts/check_frozen_except.py --config signoff/ecru_pgv_eco.toml --eco-list eco/eco_list.json \
+		--eco-list $(ECO_BUILD)/eco_list.json
+
 check-masks-eco: gds-ecru_pgv $(ECO_BUILD)/5_final.gds
 	@$(KLAYOUT_PYTHON) scripts/check_masks.py --start $(BUILD)/ecru_pgv/5_final.gds --final $(ECO_BUILD)/5_final.gds \
 		--top ecru_pgv --may-change V1,M2,V2,M3,V3,M4,V4,M5

@@ -84,21 +84,23 @@ def small_cases(scratch):
     return results
 
 
-# The real build, then a scratch build that links its layouts but has one line more in the first DEF
+# The real build, then a scratch build that links the listed layouts but has one line more in the first of them
 def real_cases(digests, build, scratch):
     results = [judge(f"the layouts in {build}", digests, build, None)]
-    changed = os.path.join(scratch, "real")
-    for name in LAYOUTS:
+    with open(digests) as handle:
+        names = [line.split()[1] for line in handle if line.strip() and not line.startswith("#")]
+    changed = os.path.join(scratch, "real_" + os.path.basename(digests))
+    for name in names:
         target = os.path.join(changed, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         source = os.path.abspath(os.path.join(build, name))
-        if name == LAYOUTS[0]:
+        if name == names[0]:
             shutil.copyfile(source, target)
             with open(target, "a") as handle:
                 handle.write("# one line more\n")
         else:
             os.symlink(source, target)
-    results.append(judge(f"{build} with one line more in {LAYOUTS[0]}", digests, changed,
+    results.append(judge(f"{build} with one line more in {names[0]}", digests, changed,
                          "differs from the release's"))
     return results
 
