@@ -72,7 +72,8 @@ include tools/flow.mk
 .PHONY: check-release-layouts check-digest-inputs own-checks-eco signoff-ecru_pgv_eco check-shapes-eco check-slvt-eco \
         check-macro-clocks-eco check-pin-map-eco check-channels-eco check-north-strip-eco check-spares-eco check-masks-eco \
         check-frozen-except
-.PHONY: spare-map check-spares check-spares-placed check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests
+.PHONY: spare-map check-spares check-spares-placed check-shapes check-slvt check-slvt-placed check-macro-clocks check-pin-map check-pin-map-placed power-classes check-bad-inputs check-channels check-north-strip cell-classes own-checks model model-tests \
+        power-classes-eco
 
 # Withdrawn macro shape in both levels' synthesized netlists
 check-shapes: $(PORT_BUILD)/synth/synth.v $(TOP_EARLY_INPUT)
@@ -91,13 +92,21 @@ check-macro-clocks: gds-pgv_port gds-ecru_pgv
 	@$(PYTHON) scripts/check_macro_clocks.py --netlist $(PORT_BUILD)/final.v --expect 4 --netlist $(BUILD)/ecru_pgv/5_final.v --expect 8 \
 		$(addprefix --lef ,$(CLASS_LEFS) $(PORT_VIEWS)/pgv_port.lef)
 
-# Power at the typical corner on the workload, by class, from each level's sign-off run
+# Power at the typical corner on the workload, by class, from each level's sign-off run; power-classes-eco splits
+# the ECO'd top's run
+POWER_TOP_RUN ?= $(BUILD)/signoff/ecru_pgv
+POWER_TOP_NETLIST ?= $(BUILD)/ecru_pgv/5_final.v
+
 power-classes:
 	@$(PYTHON) scripts/power_classes.py --level pgv_port --signoff $(BUILD)/signoff/pgv_port \
 		--netlist $(PORT_BUILD)/final.v $(addprefix --lef ,$(CLASS_LEFS))
-	@$(PYTHON) scripts/power_classes.py --level ecru_pgv --signoff $(BUILD)/signoff/ecru_pgv \
-		--netlist $(BUILD)/ecru_pgv/5_final.v $(addprefix --lef ,$(CLASS_LEFS) $(PORT_VIEWS)/pgv_port.lef) \
+	@$(PYTHON) scripts/power_classes.py --level ecru_pgv --signoff $(POWER_TOP_RUN) \
+		--netlist $(POWER_TOP_NETLIST) $(addprefix --lef ,$(CLASS_LEFS) $(PORT_VIEWS)/pgv_port.lef) \
 		--partition-signoff $(BUILD)/signoff/pgv_port --partition-netlist $(PORT_BUILD)/final.v
+
+power-classes-eco:
+	@$(MAKE) --no-print-directory power-classes POWER_TOP_RUN=$(BUILD)/signoff/ecru_pgv_eco \
+		POWER_TOP_NETLIST=$(ECO_BUILD)/5_final.v
 
 # Every own check on its bad input; the channel check must reject a 12 um channel
 check-bad-inputs:
