@@ -6,8 +6,10 @@ import os
 import shlex
 import subprocess
 import sys
+import time
 
 HERE = "tests/checks"
+STOPS = "tests/checks/handoff"
 
 
 # Draw the small GDS that holds the instances of handoff_cells.v, with two vias beside them
@@ -33,10 +35,17 @@ def cases(args):
     timing = {"READ_BACK_LEF": f"{HERE}/handoff_block.lef", "READ_BACK_LIB": f"{HERE}/handoff_block.lib",
               "READ_BACK_BOUNDARY": f"{HERE}/handoff_block_boundary.sdc", "READ_BACK_CORNER": "SS",
               "READ_BACK_FLAT": f"{HERE}/handoff_block_flat.txt", "READ_BACK_BLOCK": "handoff_block"}
+    session = {"VIEW_SESSION_CORNER": "SS", "VIEW_SESSION_NETLIST": f"{STOPS}/stop_block.v",
+               "VIEW_SESSION_BLOCK": "stop_block", "VIEW_SESSION_SDC": f"{STOPS}/stop_block.sdc",
+               "VIEW_SESSION_HOLD_LIB": f"{STOPS}/stop_block_SS.lib"}
 
     def read_back(name, **changes):
         settings = dict(timing, READ_BACK_OUT=os.path.join(args.out, name), **changes)
         return shlex.split(args.make) + ["handoff-read-back"] + [f"{key}={value}" for key, value in settings.items()]
+
+    def view_session(name, **changes):
+        settings = dict(session, VIEW_SESSION_OUT=os.path.join(args.out, name), **changes)
+        return shlex.split(args.make) + ["handoff-view-session"] + [f"{key}={value}" for key, value in settings.items()]
 
     def instances(netlist):
         return [args.klayout_python, "scripts/check_handoff.py", "instances", "--top", "handoff_cells",
@@ -53,6 +62,24 @@ def cases(args):
         "LEF pins have no port"
     yield "timing, no timing view", read_back("missing", READ_BACK_LIB=f"{HERE}/handoff_block_none.lib"), 1, \
         "read_back_SS failed"
+    yield "view session, good hold tables", view_session("stop_good"), 0, \
+        "SS hold tables of 1 inputs compared with the timer, 0 moved"
+    yield "view session, hold tables 3 ps long", view_session("stop_near", VIEW_SESSION_HOLD_LIB=f"{STOPS}/stop_hold_near.lib"), 0, \
+        "2 moved, most -3.00 ps at din"
+    yield "view session, hold check on the falling edge", \
+        view_session("stop_falling", VIEW_SESSION_HOLD_LIB=f"{STOPS}/stop_hold_falling.lib"), 1, \
+        "din has a hold_falling check on clk in template_2 that the hold comparison does not handle"
+    yield "view session, hold check on an output", view_session("stop_output", VIEW_SESSION_HOLD_LIB=f"{STOPS}/stop_hold_output.lib"), 1, \
+        "2 pins have hold checks in the view, 1 of them inputs"
+    yield "view session, hold check without a hold path", view_session("stop_idle", VIEW_SESSION_HOLD_LIB=f"{STOPS}/stop_hold_idle.lib"), 1, \
+        "the timer finds no hold path from idle (rise) where the view has a hold check"
+    yield "view session, hold table without its values first", \
+        view_session("stop_no_values", VIEW_SESSION_HOLD_LIB=f"{STOPS}/stop_hold_no_values.lib"), 1, \
+        "the hold table of din (rise) does not begin with its values"
+    yield "view session, hold tables 10 ps long", view_session("stop_far", VIEW_SESSION_HOLD_LIB=f"{STOPS}/stop_hold_far.lib"), 1, \
+        "2 hold tables would move by more than 6.0 ps, most -10.00 ps at din"
+    yield "view session, constraint on an inner net", view_session("stop_inner", VIEW_SESSION_SDC=f"{STOPS}/stop_block_inner.sdc"), 1, \
+        "the boundary constraints would lose 1 lines on inner objects, such as set_load 1.0000 [get_nets {q}]"
     yield "instances, good netlist", instances("handoff_cells.v"), 0, "instances: pass"
     yield "instances, spare cell not in the GDS", instances("handoff_cells_extra.v"), 1, \
         "2 BUFx2_ASAP7_75t_R in the netlist, 1 in the GDS"
@@ -74,6 +101,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     draw_cells(args.klayout_python, os.path.join(args.out, "handoff_cells.gds"))
     passed = failed = 0
+    started = time.monotonic()
     for name, command, status, expected in cases(args):
         result = subprocess.run(command, capture_output=True, text=True)
         output = result.stdout + result.stderr
@@ -84,7 +112,7 @@ def main():
             failed += 1
             print(f"handoff input '{name}': exit {result.returncode}, wanted {'0' if status == 0 else 'non-zero'} with '{expected}'")
             print(output[-2000:])
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {failed} failed, in {time.monotonic() - started:.0f} s")
     return 1 if failed else 0
 
 
