@@ -18,6 +18,7 @@ HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/ecru_pgv.$(mode).s
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/ecru_pgv_$(corner).lib)
 HANDOFF_BOUNDARY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/ecru_pgv.func.boundary_$(corner).sdc)
 HANDOFF_FLAT := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/checks/flat_ports_$(corner).txt)
+HANDOFF_VIEW_SCRIPTS := flow/handoff/liberty.tcl flow/handoff/flat_design.tcl flow/handoff/hold_tables.tcl
 HANDOFF_VIEWS := $(HANDOFF)/gds/ecru_pgv.gds $(HANDOFF)/lef/ecru_pgv.lef $(HANDOFF_LIBS) $(HANDOFF_BOUNDARY) \
 	$(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/README.rst
 
@@ -25,7 +26,7 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/ecru_pgv.gds $(HANDOFF)/lef/ecru_pgv.lef $(HANDO
 .SECONDARY: $(HANDOFF_FLAT)
 
 .PHONY: handoff handoff-views check-handoff check-handoff-timing check-handoff-instances check-handoff-spef \
-        check-handoff-bad-inputs handoff-read-back gds-picture
+        check-handoff-bad-inputs handoff-read-back handoff-view-session gds-picture
 
 handoff: handoff-views check-handoff
 
@@ -34,7 +35,7 @@ handoff-views: $(HANDOFF_VIEWS)
 # One router session of the hand-off: $(1) script, $(2) log name, $(3) more environment, $(4) log folder
 handoff_session = \
 	mkdir -p $(or $(4),$(HANDOFF)/logs) && \
-	$(3) HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_DIR=$(MACRO_DIR) SLOW_LIBS="$(SLOW_LIBS)" \
+	HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_DIR=$(MACRO_DIR) SLOW_LIBS="$(SLOW_LIBS)" $(3) \
 	laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(or $(4),$(HANDOFF)/logs)/$(2).log $(1) \
 	> $(or $(4),$(HANDOFF)/logs)/$(2).out 2>&1 \
 	|| { tail -20 $(or $(4),$(HANDOFF)/logs)/$(2).out; echo "handoff: $(2) failed, see $(or $(4),$(HANDOFF)/logs)/$(2).out"; exit 1; }; \
@@ -78,7 +79,7 @@ $(HANDOFF_SDC): $(HANDOFF)/sdc/ecru_pgv.%.sdc: $(HANDOFF_TOP_ODB) $(HANDOFF)/spe
 
 # Timing view of each corner, one corner a session, with its boundary constraints and the flat port slacks
 $(HANDOFF)/lib/ecru_pgv_%.lib $(HANDOFF)/sdc/ecru_pgv.func.boundary_%.sdc $(HANDOFF)/checks/flat_ports_%.txt: \
-		$(HANDOFF)/sdc/ecru_pgv.func.sdc $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) flow/handoff/liberty.tcl $(MACRO_STAMP)
+		$(HANDOFF)/sdc/ecru_pgv.func.sdc $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_VIEW_SCRIPTS) $(MACRO_STAMP)
 	@$(call handoff_session,flow/handoff/liberty.tcl,liberty_$*,HANDOFF_CORNER=$*)
 
 # Notes for the parent's designers
@@ -115,6 +116,13 @@ check-handoff-spef: $(HANDOFF_NETLISTS) $(HANDOFF_SPEF)
 # Read-back of given views, for the bad-input tests: READ_BACK_LEF, _LIB, _BOUNDARY, _CORNER, _FLAT, _OUT, _BLOCK
 handoff-read-back:
 	@$(call handoff_read_back,$(READ_BACK_LEF),$(READ_BACK_LIB),$(READ_BACK_BOUNDARY),$(READ_BACK_CORNER),$(READ_BACK_FLAT),$(READ_BACK_OUT),$(READ_BACK_BLOCK))
+
+# The view session on a small netlist, for the bad-input tests of its stops: VIEW_SESSION_OUT, _CORNER, _NETLIST,
+# _BLOCK, _SDC and, if given, _HOLD_LIB, the Liberty file whose hold tables are compared in place of the one written
+handoff-view-session:
+	@$(call handoff_session,flow/handoff/liberty.tcl,view_session,HANDOFF=$(VIEW_SESSION_OUT) \
+		HANDOFF_CORNER=$(VIEW_SESSION_CORNER) HANDOFF_NETLIST=$(VIEW_SESSION_NETLIST) HANDOFF_BLOCK=$(VIEW_SESSION_BLOCK) \
+		HANDOFF_SDC=$(VIEW_SESSION_SDC) $(if $(VIEW_SESSION_HOLD_LIB),HANDOFF_HOLD_LIB=$(VIEW_SESSION_HOLD_LIB)),$(VIEW_SESSION_OUT))
 
 # Each read-back check on a good and on bad inputs of its own
 check-handoff-bad-inputs:
