@@ -57,11 +57,56 @@ def read_slacks(path, columns):
     return slacks
 
 
+def read_budgets(path):
+    # Ports with an input or output delay in the mode's constraints
+    budgets = set()
+    for number, line in enumerate(read_lines(path), 1):
+        if not re.match(r"\s*set_(input|output)_delay\b", line):
+            continue
+        found = re.search(r"\[get_ports (?:\{([^}]+)\}|([^\]\s]+))\]\s*$", line)
+        if not found:
+            raise CheckError(f"{path} line {number} has a port delay whose ports cannot be read: {line!r}")
+        budgets.update((found.group(1) or found.group(2)).split())
+    if not budgets:
+        raise CheckError(f"{path} gives no port a budget")
+    return budgets
+
+
+def read_unconstrained(path, modes):
+    # Ports that have a budget and that no timing reaches, as port, mode and reason
+    listed = {}
+    for number, line in enumerate(read_lines(path), 1):
+        fields = line.split(None, 2)
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) < 3:
+            raise CheckError(f"{path} line {number} needs a port, a mode and a reason: {line!r}")
+        port, mode, reason = fields
+        if mode not in modes:
+            raise CheckError(f"{path} line {number} names the mode {mode}, which is none of {', '.join(modes)}")
+        if (port, mode) in listed:
+            raise CheckError(f"{path} lists {port} in {mode} twice")
+        listed[(port, mode)] = reason
+    return listed
+
+
 def check_timing(args):
     flat = read_slacks(args.flat, ["port", "direction", "setup_ps", "hold_ps", "setup_credit_ps", "hold_credit_ps"])
     view = read_slacks(args.view, ["port", "direction", "setup_ps", "hold_ps"])
-    say("timing", f"{args.corner}: {len(view)} ports of the view against {len(flat)} of flat timing, tolerance {args.tolerance} ps")
+    budgets = read_budgets(args.constraints)
+    modes = args.modes.split(",")
+    if args.mode not in modes:
+        raise CheckError(f"the mode {args.mode} is none of {', '.join(modes)}")
+    listed = {port: reason for (port, mode), reason in read_unconstrained(args.unconstrained, modes).items()
+              if mode == args.mode}
+    say("timing", f"{args.corner} {args.mode}: {len(view)} ports of the view against {len(flat)} of flat timing, "
+                  f"{len(budgets)} with a budget, {len(listed)} listed as unconstrained, tolerance {args.tolerance} ps")
     faults = []
+    for port in sorted(set(listed) - set(flat) - set(view)):
+        faults.append(f"{port} is listed as unconstrained in {args.mode} but is no port of the block")
+    for port in sorted(set(budgets) - set(flat) - set(view)):
+        faults.append(f"{port} has a budget in {args.mode} but is no port of the block")
+    unconstrained = []
     for port in sorted(set(flat) ^ set(view)):
         faults.append(f"{port} is only in {'flat timing' if port in flat else 'the view'}")
     rows = []
@@ -73,12 +118,24 @@ def check_timing(args):
             faults.append(f"{port} is an {direction} in flat timing and an {view[port][0]} in the view")
             continue
         row = [port, direction]
+        slacks = [setup, hold] + view[port][1]
+        if all(math.isinf(slack) for slack in slacks):
+            if port in listed:
+                unconstrained.append(port)
+            elif port in budgets:
+                faults.append(f"{port} has a budget in {args.mode} and is unconstrained in the view and in flat timing, "
+                              f"but is not listed as unconstrained")
+        elif port in listed:
+            faults.append(f"{port} is listed as unconstrained in {args.mode} ({listed[port]}) but is timed")
         for side, flat_slack, credit, view_slack in (("setup", setup, setup_credit, view[port][1][0]),
                                                      ("hold", hold, hold_credit, view[port][1][1])):
             if math.isinf(flat_slack) or math.isinf(view_slack):
                 if math.isinf(flat_slack) != math.isinf(view_slack):
                     faults.append(f"{port} {side} is {'unconstrained' if math.isinf(view_slack) else 'timed'} in the view "
                                   f"and {'unconstrained' if math.isinf(flat_slack) else 'timed'} in flat timing")
+                elif port in budgets and port not in listed and not all(math.isinf(slack) for slack in slacks):
+                    faults.append(f"{port} has a budget in {args.mode} and its {side} is unconstrained in the view "
+                                  f"and in flat timing")
                 row += ["inf", "inf", "0.0", "-"]
                 continue
             reference = flat_slack - credit
@@ -97,15 +154,17 @@ def check_timing(args):
                          "hold_flat_ps hold_reference_ps hold_view_ps hold_difference_ps\n")
             for row in rows:
                 handle.write(" ".join(row) + "\n")
+    say("timing", f"{args.corner} {args.mode}: {len(rows) - len(unconstrained)} ports compared, {len(unconstrained)} "
+                  f"unconstrained as listed{': ' + ', '.join(unconstrained) if unconstrained else ''}")
     for side in ("setup", "hold"):
-        say("timing", f"{args.corner}: worst {side} difference {worst[side][0]:+.1f} ps at {worst[side][1]}")
+        say("timing", f"{args.corner} {args.mode}: worst {side} difference {worst[side][0]:+.1f} ps at {worst[side][1]}")
     for side, column in (("setup", 0), ("hold", 1)):
         lowest = {}
         for name, table in (("view", view), ("flat", flat)):
             port = min(table, key=lambda port: table[port][1][column])
             lowest[name] = f"{table[port][1][column]:.1f} ps at {port}"
-        say("timing", f"{args.corner}: worst port {side} slack {lowest['view']} in the view, {lowest['flat']} flat")
-    say("timing", f"{args.corner}: largest clock credit taken out of flat timing {credit_seen:.1f} ps")
+        say("timing", f"{args.corner} {args.mode}: worst port {side} slack {lowest['view']} in the view, {lowest['flat']} flat")
+    say("timing", f"{args.corner} {args.mode}: largest clock credit taken out of flat timing {credit_seen:.1f} ps")
     return faults
 
 
@@ -310,6 +369,10 @@ def main():
     timing.add_argument("--corner", required=True)
     timing.add_argument("--flat", required=True)
     timing.add_argument("--view", required=True)
+    timing.add_argument("--mode", required=True)
+    timing.add_argument("--modes", default="func,shift", help="the block's modes, comma-separated")
+    timing.add_argument("--constraints", required=True, help="the boundary constraints, which give each port's budget")
+    timing.add_argument("--unconstrained", required=True, help="ports that have a budget and no timing, by mode")
     timing.add_argument("--report")
     timing.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
     instances = commands.add_parser("instances", help="instances of the netlists against the GDS")

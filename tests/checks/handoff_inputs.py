@@ -34,7 +34,8 @@ def cases(args):
     cells_gds = os.path.join(args.out, "handoff_cells.gds")
     timing = {"READ_BACK_LEF": f"{HERE}/handoff_block.lef", "READ_BACK_LIB": f"{HERE}/handoff_block.lib",
               "READ_BACK_BOUNDARY": f"{HERE}/handoff_block_boundary.sdc", "READ_BACK_CORNER": "SS",
-              "READ_BACK_FLAT": f"{HERE}/handoff_block_flat.txt", "READ_BACK_BLOCK": "handoff_block"}
+              "READ_BACK_FLAT": f"{HERE}/handoff_block_flat.txt", "READ_BACK_BLOCK": "handoff_block",
+              "READ_BACK_MODE": "func", "READ_BACK_UNCONSTRAINED": f"{STOPS}/unconstrained_none.txt"}
     session = {"VIEW_SESSION_CORNER": "SS", "VIEW_SESSION_NETLIST": f"{STOPS}/stop_block.v",
                "VIEW_SESSION_BLOCK": "stop_block", "VIEW_SESSION_SDC": f"{STOPS}/stop_block.sdc",
                "VIEW_SESSION_HOLD_LIB": f"{STOPS}/stop_block_SS.lib"}
@@ -62,6 +63,15 @@ def cases(args):
         "LEF pins have no port"
     yield "timing, no timing view", read_back("missing", READ_BACK_LIB=f"{HERE}/handoff_block_none.lib"), 1, \
         "read_back_SS failed"
+    held = {"READ_BACK_BOUNDARY": f"{STOPS}/block_din_held_boundary.sdc", "READ_BACK_FLAT": f"{STOPS}/block_din_held_flat.txt"}
+    yield "timing, din held and listed", read_back("din_listed", READ_BACK_UNCONSTRAINED=f"{STOPS}/unconstrained_din.txt", **held), 0, \
+        "1 unconstrained as listed: din"
+    yield "timing, din held and not listed", read_back("din_held", **held), 1, \
+        "din has a budget in func and is unconstrained in the view and in flat timing, but is not listed"
+    yield "timing, din listed but timed", read_back("din_timed", READ_BACK_UNCONSTRAINED=f"{STOPS}/unconstrained_din.txt"), 1, \
+        "din is listed as unconstrained in func"
+    yield "timing, listed port that the block lacks", read_back("other", READ_BACK_UNCONSTRAINED=f"{STOPS}/unconstrained_other.txt"), 1, \
+        "test_en is listed as unconstrained in func but is no port of the block"
     yield "view session, good hold tables", view_session("stop_good"), 0, \
         "SS hold tables of 1 inputs compared with the timer, 0 moved"
     yield "view session, hold tables 3 ps long", view_session("stop_near", VIEW_SESSION_HOLD_LIB=f"{STOPS}/stop_hold_near.lib"), 0, \

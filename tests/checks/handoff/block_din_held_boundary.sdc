@@ -1,0 +1,12 @@
+# Boundary constraints of the small test block with din held by case analysis
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+set_propagated_clock [get_clocks core_clk]
+set_input_transition 0 [get_ports din]
+set_load 0 [get_ports dout]
+set_input_delay -clock core_clk -max 300 [get_ports din]
+set_input_delay -clock core_clk -min 100 [get_ports din]
+set_output_delay -clock core_clk -max 425 [get_ports dout]
+set_output_delay -clock core_clk -min 0 [get_ports dout]
+set_case_analysis 0 [get_ports din]
