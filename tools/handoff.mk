@@ -15,18 +15,22 @@ HANDOFF_MODES := func shift
 HANDOFF_NETLISTS := $(HANDOFF)/netlist/ecru_pgv.v $(HANDOFF)/netlist/pgv_port.v
 HANDOFF_SPEF := $(HANDOFF)/spef/ecru_pgv.spef $(HANDOFF)/spef/pgv_port.spef
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/ecru_pgv.$(mode).sdc)
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/ecru_pgv_$(corner).lib)
-HANDOFF_BOUNDARY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/ecru_pgv.func.boundary_$(corner).sdc)
-HANDOFF_FLAT := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/checks/flat_ports_$(corner).txt)
+# Each mode's views: func keeps its names of release 1.5 (ecru_pgv_SS.lib), shift adds its mode (ecru_pgv_shift_SS.lib)
+handoff_tag = $(if $(filter func,$(1)),$(2),$(1)_$(2))
+HANDOFF_TAGS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_tag,$(mode),$(corner))))
+HANDOFF_LIBS := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF)/lib/ecru_pgv_$(tag).lib)
+HANDOFF_BOUNDARY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/ecru_pgv.$(mode).boundary_$(corner).sdc))
+HANDOFF_FLAT := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF)/checks/flat_ports_$(tag).txt)
 HANDOFF_VIEW_SCRIPTS := flow/handoff/liberty.tcl flow/handoff/flat_design.tcl flow/handoff/hold_tables.tcl
+HANDOFF_UNCONSTRAINED := flow/handoff/unconstrained.txt
 HANDOFF_VIEWS := $(HANDOFF)/gds/ecru_pgv.gds $(HANDOFF)/lef/ecru_pgv.lef $(HANDOFF_LIBS) $(HANDOFF_BOUNDARY) \
 	$(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF)/README.rst
 
 # Flat port slacks are kept for the read-back, which make would otherwise delete as intermediate files
 .SECONDARY: $(HANDOFF_FLAT)
 
-.PHONY: handoff handoff-views check-handoff check-handoff-timing check-handoff-instances check-handoff-spef \
-        check-handoff-bad-inputs handoff-read-back handoff-view-session gds-picture
+.PHONY: handoff handoff-views check-handoff check-handoff-timing check-handoff-instances \
+        check-handoff-spef check-handoff-bad-inputs handoff-read-back handoff-view-session gds-picture
 
 handoff: handoff-views check-handoff
 
@@ -77,31 +81,42 @@ $(HANDOFF_SDC): $(HANDOFF)/sdc/ecru_pgv.%.sdc: $(HANDOFF_TOP_ODB) $(HANDOFF)/spe
 	@$(call handoff_session,flow/handoff/sdc.tcl,sdc_$*,HANDOFF_MODE=$* HANDOFF_DB=$(HANDOFF_TOP_ODB) \
 		PORT_LEF=$(PORT_VIEWS)/pgv_port.lef PORT_LIB=$(PORT_VIEWS)/pgv_port_SS.lib)
 
-# Timing view of each corner, one corner a session, with its boundary constraints and the flat port slacks
+# Timing view of each mode and corner, one corner a session, with its boundary constraints and the flat port slacks
 $(HANDOFF)/lib/ecru_pgv_%.lib $(HANDOFF)/sdc/ecru_pgv.func.boundary_%.sdc $(HANDOFF)/checks/flat_ports_%.txt: \
 		$(HANDOFF)/sdc/ecru_pgv.func.sdc $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_VIEW_SCRIPTS) $(MACRO_STAMP)
 	@$(call handoff_session,flow/handoff/liberty.tcl,liberty_$*,HANDOFF_CORNER=$*)
+
+$(HANDOFF)/lib/ecru_pgv_shift_%.lib $(HANDOFF)/sdc/ecru_pgv.shift.boundary_%.sdc $(HANDOFF)/checks/flat_ports_shift_%.txt: \
+		$(HANDOFF)/sdc/ecru_pgv.shift.sdc $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_VIEW_SCRIPTS) $(MACRO_STAMP)
+	@$(call handoff_session,flow/handoff/liberty.tcl,liberty_shift_$*,HANDOFF_CORNER=$* HANDOFF_MODE=shift)
 
 # Notes for the parent's designers
 $(HANDOFF)/README.rst: flow/handoff/README.rst
 	@mkdir -p $(dir $@)
 	@cp $< $@
 
-# Read-back of the LEF and one corner's timing view, compared with flat timing of the same ports:
-# $(1) LEF, $(2) Liberty, $(3) boundary constraints, $(4) corner, $(5) flat port slacks, $(6) output folder, $(7) block
+# Read-back of the LEF and one mode's timing view at one corner, compared with flat timing of the same ports:
+# $(1) LEF, $(2) Liberty, $(3) boundary constraints, $(4) corner, $(5) flat port slacks, $(6) output folder, $(7) block,
+# $(8) mode, $(9) list of ports left unconstrained
 handoff_read_back = \
-	$(call handoff_session,flow/handoff/read_views.tcl,read_back_$(4),HANDOFF_LEF=$(1) HANDOFF_LIB=$(2) \
-		HANDOFF_BOUNDARY=$(3) HANDOFF_CORNER=$(4) HANDOFF_BLOCK=$(7) HANDOFF_PORTS=$(6)/view_ports_$(4).txt,$(6)) && \
-	$(PYTHON) scripts/check_handoff.py timing --corner $(4) --flat $(5) --view $(6)/view_ports_$(4).txt \
-		--report $(6)/timing_$(4).txt
+	$(call handoff_session,flow/handoff/read_views.tcl,read_back_$(call handoff_tag,$(8),$(4)),HANDOFF_LEF=$(1) \
+		HANDOFF_LIB=$(2) HANDOFF_BOUNDARY=$(3) HANDOFF_CORNER=$(4) HANDOFF_BLOCK=$(7) \
+		HANDOFF_PORTS=$(6)/view_ports_$(call handoff_tag,$(8),$(4)).txt,$(6)) && \
+	$(PYTHON) scripts/check_handoff.py timing --corner $(4) --mode $(8) --flat $(5) \
+		--view $(6)/view_ports_$(call handoff_tag,$(8),$(4)).txt --constraints $(3) --unconstrained $(9) \
+		--report $(6)/timing_$(call handoff_tag,$(8),$(4)).txt
 
 check-handoff: check-handoff-timing check-handoff-instances check-handoff-spef
 
-check-handoff-timing: $(foreach corner,$(HANDOFF_CORNERS),check-handoff-timing-$(corner))
+check-handoff-timing: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),check-handoff-timing-$(mode)-$(corner)))
 
-check-handoff-timing-%: $(HANDOFF)/lef/ecru_pgv.lef $(HANDOFF)/lib/ecru_pgv_%.lib $(HANDOFF)/sdc/ecru_pgv.func.boundary_%.sdc \
-		$(HANDOFF)/checks/flat_ports_%.txt
-	@$(call handoff_read_back,$<,$(HANDOFF)/lib/ecru_pgv_$*.lib,$(HANDOFF)/sdc/ecru_pgv.func.boundary_$*.sdc,$*,$(HANDOFF)/checks/flat_ports_$*.txt,$(HANDOFF)/checks,ecru_pgv)
+check-handoff-timing-func-%: $(HANDOFF)/lef/ecru_pgv.lef $(HANDOFF)/lib/ecru_pgv_%.lib $(HANDOFF)/sdc/ecru_pgv.func.boundary_%.sdc \
+		$(HANDOFF)/checks/flat_ports_%.txt $(HANDOFF_UNCONSTRAINED)
+	@$(call handoff_read_back,$<,$(HANDOFF)/lib/ecru_pgv_$*.lib,$(HANDOFF)/sdc/ecru_pgv.func.boundary_$*.sdc,$*,$(HANDOFF)/checks/flat_ports_$*.txt,$(HANDOFF)/checks,ecru_pgv,func,$(HANDOFF_UNCONSTRAINED))
+
+check-handoff-timing-shift-%: $(HANDOFF)/lef/ecru_pgv.lef $(HANDOFF)/lib/ecru_pgv_shift_%.lib \
+		$(HANDOFF)/sdc/ecru_pgv.shift.boundary_%.sdc $(HANDOFF)/checks/flat_ports_shift_%.txt $(HANDOFF_UNCONSTRAINED)
+	@$(call handoff_read_back,$<,$(HANDOFF)/lib/ecru_pgv_shift_$*.lib,$(HANDOFF)/sdc/ecru_pgv.shift.boundary_$*.sdc,$*,$(HANDOFF)/checks/flat_ports_shift_$*.txt,$(HANDOFF)/checks,ecru_pgv,shift,$(HANDOFF_UNCONSTRAINED))
 
 # Instances of both netlists against the merged GDS, master by master
 check-handoff-instances: $(HANDOFF)/gds/ecru_pgv.gds $(HANDOFF_NETLISTS)
@@ -113,9 +128,11 @@ check-handoff-spef: $(HANDOFF_NETLISTS) $(HANDOFF_SPEF)
 	@$(PYTHON) scripts/check_handoff.py spef --top ecru_pgv --netlist $(HANDOFF)/netlist/ecru_pgv.v --spef $(HANDOFF)/spef/ecru_pgv.spef
 	@$(PYTHON) scripts/check_handoff.py spef --top pgv_port --netlist $(HANDOFF)/netlist/pgv_port.v --spef $(HANDOFF)/spef/pgv_port.spef
 
-# Read-back of given views, for the bad-input tests: READ_BACK_LEF, _LIB, _BOUNDARY, _CORNER, _FLAT, _OUT, _BLOCK
+# Read-back of given views, for the bad-input tests: READ_BACK_LEF, _LIB, _BOUNDARY, _CORNER, _FLAT, _OUT, _BLOCK,
+# _MODE and _UNCONSTRAINED
+READ_BACK_MODE ?= func
 handoff-read-back:
-	@$(call handoff_read_back,$(READ_BACK_LEF),$(READ_BACK_LIB),$(READ_BACK_BOUNDARY),$(READ_BACK_CORNER),$(READ_BACK_FLAT),$(READ_BACK_OUT),$(READ_BACK_BLOCK))
+	@$(call handoff_read_back,$(READ_BACK_LEF),$(READ_BACK_LIB),$(READ_BACK_BOUNDARY),$(READ_BACK_CORNER),$(READ_BACK_FLAT),$(READ_BACK_OUT),$(READ_BACK_BLOCK),$(READ_BACK_MODE),$(READ_BACK_UNCONSTRAINED))
 
 # The view session on a small netlist, for the bad-input tests of its stops: VIEW_SESSION_OUT, _CORNER, _NETLIST,
 # _BLOCK, _SDC and, if given, _HOLD_LIB, the Liberty file whose hold tables are compared in place of the one written
