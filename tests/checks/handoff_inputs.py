@@ -44,6 +44,11 @@ def cases(args):
         settings = dict(timing, READ_BACK_OUT=os.path.join(args.out, name), **changes)
         return shlex.split(args.make) + ["handoff-read-back"] + [f"{key}={value}" for key, value in settings.items()]
 
+    def scan_enables(name, netlist):
+        settings = {"SCAN_EN_OUT": os.path.join(args.out, name), "SCAN_EN_CORNER": "SS",
+                    "SCAN_EN_NETLIST": f"{STOPS}/{netlist}", "SCAN_EN_BLOCK": "scan_block", "SCAN_EN_SDC": f"{STOPS}/scan_block.sdc"}
+        return shlex.split(args.make) + ["handoff-scan-en-session"] + [f"{key}={value}" for key, value in settings.items()]
+
     def view_session(name, **changes):
         settings = dict(session, VIEW_SESSION_OUT=os.path.join(args.out, name), **changes)
         return shlex.split(args.make) + ["handoff-view-session"] + [f"{key}={value}" for key, value in settings.items()]
@@ -90,6 +95,10 @@ def cases(args):
         "2 hold tables would move by more than 6.0 ps, most -10.00 ps at din"
     yield "view session, constraint on an inner net", view_session("stop_inner", VIEW_SESSION_SDC=f"{STOPS}/stop_block_inner.sdc"), 1, \
         "the boundary constraints would lose 1 lines on inner objects, such as set_load 1.0000 [get_nets {q}]"
+    yield "scan_en report, both enables on scan_en", scan_enables("scan_good", "scan_block.v"), 0, \
+        "scan_en at 2 scan enables"
+    yield "scan_en report, one enable tied low", scan_enables("scan_tied", "scan_block_tied.v"), 1, \
+        "1 scan enables are not reached from scan_en, such as u_second/SE"
     yield "instances, good netlist", instances("handoff_cells.v"), 0, "instances: pass"
     yield "instances, spare cell not in the GDS", instances("handoff_cells_extra.v"), 1, \
         "2 BUFx2_ASAP7_75t_R in the netlist, 1 in the GDS"
