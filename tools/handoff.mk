@@ -21,6 +21,7 @@ HANDOFF_TAGS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 HANDOFF_LIBS := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF)/lib/ecru_pgv_$(tag).lib)
 HANDOFF_BOUNDARY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/ecru_pgv.$(mode).boundary_$(corner).sdc))
 HANDOFF_FLAT := $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF)/checks/flat_ports_$(tag).txt)
+HANDOFF_SCAN_EN := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/checks/scan_en_$(corner).txt)
 HANDOFF_VIEW_SCRIPTS := flow/handoff/liberty.tcl flow/handoff/flat_design.tcl flow/handoff/hold_tables.tcl
 HANDOFF_UNCONSTRAINED := flow/handoff/unconstrained.txt
 HANDOFF_VIEWS := $(HANDOFF)/gds/ecru_pgv.gds $(HANDOFF)/lef/ecru_pgv.lef $(HANDOFF_LIBS) $(HANDOFF_BOUNDARY) \
@@ -29,10 +30,11 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/ecru_pgv.gds $(HANDOFF)/lef/ecru_pgv.lef $(HANDO
 # Flat port slacks are kept for the read-back, which make would otherwise delete as intermediate files
 .SECONDARY: $(HANDOFF_FLAT)
 
-.PHONY: handoff handoff-views check-handoff check-handoff-timing check-handoff-instances \
-        check-handoff-spef check-handoff-bad-inputs handoff-read-back handoff-view-session gds-picture
+.PHONY: handoff handoff-views handoff-scan-en check-handoff check-handoff-timing check-handoff-instances \
+        check-handoff-spef check-handoff-bad-inputs handoff-read-back handoff-view-session handoff-scan-en-session \
+        gds-picture
 
-handoff: handoff-views check-handoff
+handoff: handoff-views handoff-scan-en check-handoff
 
 handoff-views: $(HANDOFF_VIEWS)
 
@@ -90,6 +92,14 @@ $(HANDOFF)/lib/ecru_pgv_shift_%.lib $(HANDOFF)/sdc/ecru_pgv.shift.boundary_%.sdc
 		$(HANDOFF)/sdc/ecru_pgv.shift.sdc $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_VIEW_SCRIPTS) $(MACRO_STAMP)
 	@$(call handoff_session,flow/handoff/liberty.tcl,liberty_shift_$*,HANDOFF_CORNER=$* HANDOFF_MODE=shift)
 
+# Arrival and transition of scan_en at every scan enable, with scan_en free, one corner a session
+handoff-scan-en: $(HANDOFF_SCAN_EN)
+
+$(HANDOFF)/checks/scan_en_%.txt: $(HANDOFF)/sdc/ecru_pgv.shift.sdc $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) \
+		flow/handoff/scan_enable.tcl flow/handoff/flat_design.tcl $(MACRO_STAMP)
+	@$(call handoff_session,flow/handoff/scan_enable.tcl,scan_en_$*,HANDOFF_CORNER=$*)
+	@cat $@
+
 # Notes for the parent's designers
 $(HANDOFF)/README.rst: flow/handoff/README.rst
 	@mkdir -p $(dir $@)
@@ -140,6 +150,12 @@ handoff-view-session:
 	@$(call handoff_session,flow/handoff/liberty.tcl,view_session,HANDOFF=$(VIEW_SESSION_OUT) \
 		HANDOFF_CORNER=$(VIEW_SESSION_CORNER) HANDOFF_NETLIST=$(VIEW_SESSION_NETLIST) HANDOFF_BLOCK=$(VIEW_SESSION_BLOCK) \
 		HANDOFF_SDC=$(VIEW_SESSION_SDC) $(if $(VIEW_SESSION_HOLD_LIB),HANDOFF_HOLD_LIB=$(VIEW_SESSION_HOLD_LIB)),$(VIEW_SESSION_OUT))
+
+# The scan_en report on a small netlist, for its bad-input tests: SCAN_EN_OUT, _CORNER, _NETLIST, _BLOCK and _SDC
+handoff-scan-en-session:
+	@$(call handoff_session,flow/handoff/scan_enable.tcl,scan_en,HANDOFF=$(SCAN_EN_OUT) HANDOFF_CORNER=$(SCAN_EN_CORNER) \
+		HANDOFF_NETLIST=$(SCAN_EN_NETLIST) HANDOFF_BLOCK=$(SCAN_EN_BLOCK) HANDOFF_SDC=$(SCAN_EN_SDC),$(SCAN_EN_OUT))
+	@cat $(SCAN_EN_OUT)/checks/scan_en_$(SCAN_EN_CORNER).txt
 
 # Each read-back check on a good and on bad inputs of its own
 check-handoff-bad-inputs:
