@@ -111,7 +111,7 @@ power-classes-eco:
 # Every own check on its bad input; the channel check must reject a 12 um channel
 check-bad-inputs:
 	@$(PYTHON) tests/checks/run_bad_inputs.py --make "$(MAKE) --no-print-directory"
-	@$(MAKE) --no-print-directory wrapper-checks-bad-inputs check-digest-inputs
+	@$(MAKE) --no-print-directory wrapper-checks-bad-inputs check-digest-inputs check-handoff-bad-inputs
 	@$(PYTHON) tests/checks/run_class_inputs.py
 	@$(PYTHON) tests/checks/run_pin_map_inputs.py
 	@$(PYTHON) tests/flow/run_strip_inputs.py

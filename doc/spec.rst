@@ -453,3 +453,14 @@ nets rerouted          32         the nets that the mapping lists as changed
 =====================  =========  ============================================
 
 The spare check holds each used spare to the connections that the mapping's list gives and every other spare to its ties. The reach rule is reported on the ECO'd top, where clusters 22, 27 and 29 are no longer complete, and still required on release 1.4's layouts.
+
+Release 1.5.1: release 1.5 signed off
+=====================================
+
+Release 1.5.1 keeps release 1.5's layouts byte for byte at both levels, and no RTL, bench or layout script changes. It changes the ECO's sign-off configuration, the hand-off views and the records, so that the block that goes to the chip is signed off and its integration has every view that it needs.
+
+Sign-off's layer item judges the wires, vias and fill on a layer, so each first via (VIA12) that the ECO puts on a cell's M1 pin is an M1 change: 32 nets and 125 vias. M1 stays among the frozen layers, judged on every other net of the top, and the frozen table excepts the 32 changed nets of the committed ECO list, because each new via's M1 pad lies inside its pin and the M1 mask does not change. The table has one except list, which reaches each of its items for those names: the port, pins and pin order of ``ahb_hprot[1]``, and V5 to V9 and M6 to M9 of the 32 nets. The figures (cells added, removed, resized and moved, nets rerouted) do not use it. The ECO's own checks cover that reach: the mask comparison of the streamed layouts (only V1 to V4 and M2 to M5 may change, and the M1 mask must equal the start's) and the pin map. An own check holds the except list to the ECO list's changed nets as equal sets, and sign-off fails an except name that matches no change, so the list cannot go stale.
+
+The digests of release 1.5's ECO'd top (``5_final.def`` and ``5_final.gds``) stand beside release 1.4's, and the layout digest check compares both, so every later build shows that it reproduces both releases.
+
+The hand-off adds a timing view and boundary constraints of the ``shift`` mode at SS, TT and FF, written and read back as the ``func`` views are. ``scan_en`` is held at its mode's value in both modes, so neither view times it. The read-back fails on a port that has a budget and is unconstrained on both sides unless the port is listed with its reason, and the integration notes give ``scan_en``'s arrival and transition at the scan flops' SE pins instead.
