@@ -75,7 +75,8 @@ view              contents
 ================  ==========================================================================
 GDS               the layout of the block with its partitions
 LEF               the outline, the pins and the obstructions
-Liberty           one timing abstract per corner (SS, TT and FF)
+Liberty           one timing abstract per mode and corner (``func`` and ``shift`` at SS, TT and FF), each
+                  with boundary constraints of its mode and corner
 netlists          the routed netlists
 SPEF              the extracted wires
 SDC               one file per mode (``func`` and ``shift``)
@@ -93,7 +94,9 @@ In the block's GDS the SRAMs are empty cells, so their layouts must come from th
 
 ``make handoff`` reads every view back once. The timing check links the LEF and each corner's Liberty view with the boundary constraints of the same corner and compares every port's setup and hold slack with flat timing of the same port. It allows 6 ps between them, because the view hangs your driver on a lumped pin capacitance where flat timing sees the wire behind the pin, and its tables are interpolated between their points. A view written without the block's derates moved input slacks by 18 to 50 ps at SS, so 6 ps still tells a sound view from a faulty one. The instance check compares both netlists with the GDS master by master, and the SPEF check finds every net of two or more pins annotated with all of its pins. The views' own notes (``build/handoff/README.rst``) say how to read them in static timing.
 
-On the layouts of ecru_pgv_eco-4 and pgv_port-route-9 every one of the 2,392 timed ports reads back within 6 ps at SS, TT and FF. The worst setup difference is 4.4 ps (``ahb_hrdata[31]`` at TT) and the worst hold difference 4.0 ps (``ahb_hwdata[30]`` at TT). ``ahb_hprot[1]``, which releases up to 1.4 left unread, is now timed like the other AHB-Lite inputs. Its port buffer is cluster 29's spare BUF at (3.83, 57.78) um, which leaves about 16 um of wire between the pin at (0, 70.0) um and the buffer. The view lumps that wire on your driver, yet the port reads back 2.5 to 3.0 ps off flat timing in setup and 3.2 to 3.7 ps in hold. The per-port figures are in ``build/handoff/checks`` (``view_ports_*.txt`` and ``flat_ports_*.txt``).
+On the layouts of ecru_pgv_eco-4 and pgv_port-route-9, 2,384 of the block's 2,392 ports are timed, and each reads back within 6 ps in ``func`` and in ``shift`` at SS, TT and FF. The worst setup difference is 4.4 ps (``ahb_hrdata[31]`` at TT) and the worst hold difference 4.0 ps (``ahb_hwdata[30]`` at TT), the same in both modes. Eight inputs have a budget but no timing in either mode, and they are listed with their reasons in ``flow/handoff/unconstrained.txt``: ``scan_en`` is held by case analysis (section Scan), and ``ahb_hburst[2:0]``, ``ahb_hprot[3:2]``, ``ahb_hprot[0]`` and ``ahb_htrans[0]`` are ignored by the AHB slave. The read-back fails on any other port that neither side times. ``ahb_hprot[1]``, which releases up to 1.4 left unread, is now timed like the other AHB-Lite inputs. Its port buffer is cluster 29's spare BUF at (3.83, 57.78) um, which leaves about 16 um of wire between the pin at (0, 70.0) um and the buffer. The view lumps that wire on your driver, yet the port reads back 2.5 to 3.0 ps off flat timing in setup and 3.2 to 3.7 ps in hold. The per-port figures are in ``build/handoff/checks`` (``view_ports_*.txt``, ``flat_ports_*.txt`` and ``timing_*.txt``, with ``_shift`` in the names of the ``shift`` mode's files).
+
+The ``shift`` views (``lib/ecru_pgv_shift_<corner>.lib`` with ``sdc/ecru_pgv.shift.boundary_<corner>.sdc``) time the block with both clocks at 10 ns, every budget at 2.0 ns and ``scan_en`` at 1, so you can time scan shift at the chip with the abstract as you time the functional mode. Never pair a view of one mode with the boundary constraints of the other. The session that writes the views stops when a hold table would move by more than 6 ps to the timer's figure. No table moved in release 1.5's views.
 
 Earlier releases read back as follows. In run release-1.2 the port buffers of ``scan_in[4]`` and ``scan_in[5]`` had been replaced by large inverters, whose pin capacitance the view lumped on your driver, and those two ports read 8 to 14 ps off flat timing. The session that writes the views has since moved every input's hold table to the timer's own figure, which mended four ``txp_ready`` pins that read 6.0 ps off at SS. Release 1.3 read back within 3.4 ps and release 1.4 within 4.4 ps.
 
@@ -292,6 +295,18 @@ ports                                  bits   clock             chains
 =====================================  =====  ================  ======================================
 
 The block has 72 chains, 8 of the top and 16 in each partition, and no chain mixes the two clocks. Shift with ``scan_en`` high and both clocks at 10 ns, the period at which the ``shift`` mode is timed. On the ECO'd top of ecru_pgv_eco-4 the ``shift`` mode has setup +163.4 ps at SS and hold +7.8 ps at FF in flat timing across both levels with pgv_port-route-9. Sign-off of the ECO'd top (ecru_pgv_eco-4) gives +182.3 ps at SS and +7.8 ps at FF in that mode, as release 1.4's top did. The partition's own sign-off (pgv_port-route-9) gives +5,744.8 ps and +7.6 ps. Its worst hold is on a scan link (the SI pin of ``u_ver_lanes.g_stage[0].g_key.key_q[12]``), because scan links are repaired to 10 ps on the global routes, and flat timing reads the same link at +7.8 ps. Chain 7 shifts on ``fabric_clk`` and every other chain on ``core_clk``. With ``scan_en`` low the block is in its functional mode, so capture is timed at the functional periods. The scan flops have only an inverted output, so a chain of odd length delivers the complement of what was shifted in.
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, so neither mode, nor the views, nor the block's sign-off times it. ``make handoff`` measures it on the final layouts of both levels with their wires and ``scan_en`` free, from a 0 ps input delay at the pin, driven by a BUFx4_ASAP7_75t_R from a 0 ps edge, with the block's 5% derates (ecru_pgv_eco-4 with pgv_port-route-9). The figures cover the SE pins of all 29,035 scan flops and of the 340 clock gates that ``scan_en`` opens. The 138 spare clock gates have their SE on their cluster's zero net and are not included.
+
+======  =============  ============  =====================
+corner  earliest (ps)  latest (ps)   worst transition (ps)
+======  =============  ============  =====================
+SS      8.1            2,070.8       259.7
+TT      5.7            1,414.1       200.1
+FF      4.4            1,076.8       174.7
+======  =============  ============  =====================
+
+The earliest SE pin is that of ``u_reset.u_fabric_sync.stage[0]``, near the west edge, and the latest is in partition 2 (``u_port2/u_window.g_context[0].seq[22]``, and at FF the clock gate ``u_port2/u_window.g_context[3].u_done_gate.u_icg``). The worst transition, at ``u_stats3.issue_retx[14]``, is below the cells' 320 ps limit. Your scan timing must let each change of ``scan_en`` reach the latest SE pin, with the SE setup time, before the next active clock edge, which takes 2.1 ns at SS. It must also change ``scan_en`` no sooner after an active edge than the latest clock insertion delay (section Clocks) plus the SE hold time, because the nearest SE pin sees the change within 9 ps. With both clocks at 10 ns in shift both margins are met with room, but a capture launched from the last shift edge at the functional period (941 ps) is not possible with this block. The figures are in ``build/handoff/checks/scan_en_<corner>.txt``, and no limit is checked on them.
 
 .. Generated by make integration-figures: scan chains
 
@@ -539,7 +554,7 @@ M4     356.0      V3         122
 M5     165.7      V4         175
 =====  =========  =========  ====
 
-Against release 1.4's final top, the ports, the pins and their order, the outline, the placement, the base layers and the clock tree are unchanged, and so are V5 to V9 and M6 to M9. No cell is added, removed, resized or moved. The mask comparison of the two streamed layouts (``make check-masks-eco``) finds exactly eight of the eighteen metal and via masks changed, V1 to V4 and M2 to M5. M1 is unchanged, because each new first via stands on a cell's M1 pin and its M1 pad lies inside that pin. Note that sign-off's frozen M1 item counts each new first via on a cell pin as an M1 change, so it reports M1 changes where the M1 mask has none.
+Against release 1.4's final top, the ports, the pins and their order, the outline, the placement, the base layers and the clock tree are unchanged, and so are V5 to V9 and M6 to M9. No cell is added, removed, resized or moved. The mask comparison of the two streamed layouts (``make check-masks-eco``) finds exactly eight of the eighteen metal and via masks changed, V1 to V4 and M2 to M5. M1 is unchanged, because each new first via stands on a cell's M1 pin and its M1 pad lies inside that pin. Sign-off's frozen layer items count a via under both metals that it joins, so the ECO's sign-off configuration excepts the 32 changed nets from its frozen table, and M1 stays frozen for every other net. That list also reaches the port, pins and pin order of ``ahb_hprot[1]`` and the 32 nets' V5 to V9 and M6 to M9, which the mask comparison and the pin map check instead.
 
 No spare was spent on timing. The new paths have at least 400 ps of setup at SS on the 2 ns ``fabric_clk`` and at least 26 ps of hold at FF (Ecru-PGV specification, section Release 1.5).
 
