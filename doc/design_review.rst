@@ -2,7 +2,7 @@
 Ecru-PGV design review
 ======================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, the top's first routed runs added S6 and S7, which change its floorplan and clocking, the power and hold work of release 1.1 added S8 to S10, the review of the plan to grow the partition's core for release 1.2 added Q1 to Q6, the review of the plan for release 1.3 (read-and-clear by ECO, and the hand-off's port views) added T1 to T7, the review of the plan for release 1.4 (release 1.3's read-and-clear merged into the source, both levels laid out again with spare-cell clusters and decap fill) added U1 to U8, and the review of the plan for release 1.5 (privileged writes and a ``STATUS`` revision field, by metal-only ECO on release 1.4's top) added V1 to V7. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. A second pass over the plan added cases S1 to S5, the top's first routed runs added S6 and S7, which change its floorplan and clocking, the power and hold work of release 1.1 added S8 to S10, the review of the plan to grow the partition's core for release 1.2 added Q1 to Q6, the review of the plan for release 1.3 (read-and-clear by ECO, and the hand-off's port views) added T1 to T7, the review of the plan for release 1.4 (release 1.3's read-and-clear merged into the source, both levels laid out again with spare-cell clusters and decap fill) added U1 to U8, the review of the plan for release 1.5 (privileged writes and a ``STATUS`` revision field, by metal-only ECO on release 1.4's top) added V1 to V7, and the review of the plan for release 1.5.1 (release 1.5's layouts signed off, with the hand-off's ``shift`` views) added W1 to W5. Each row gives the failing case, its severity, the fix now in the Ecru-PGV specification (or the reason for none), and the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +242,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The plan rerouted the changed nets on M2 to M5 and kept V5 and above, but in release 1.4's top the buffered ``ahb_hwrite`` runs on M6 with a V5 via at each end, the slave's transfer decode runs on M6 with two V5 vias, and the scan links of cluster 29's and cluster 22's ``flop0`` use M6. A fix that takes these nets deletes M6 and V5 shapes, so ten masks change, not eight.
      - serious
      - The fix taps, and moves loads on, only nets whose starting wiring stays below V5, where an equivalent net exists (the inverted write, the slave's take condition, the ``STATUS`` decode, the legality check's size term, the slave's reset). ``denied`` is cluster 27's ``flop0``, whose scan link stays below V5. The mapping prints each changed net's starting layers and stops on one that reaches V5.
-     - The mapping's stop on its two bad layouts, a tap and a tie net given a V5 via (``tests/checks/eco_map``), sign-off's frozen layers items V5 to V9 and M6 to M9 on the ECO'd top, and the mask comparison of the streamed layouts (``make check-masks-eco``), run release-1.5.
+     - The mapping's stop on its two bad layouts, a tap and a tie net given a V5 via (``tests/checks/eco_map``), and the mask comparison of the streamed layouts (``make check-masks-eco``), runs release-1.5 and release-1.5.1. From release 1.5.1 the frozen table excepts the 32 changed nets, so sign-off's V5 to V9 and M6 to M9 items no longer judge them and the mask comparison covers them alone (W3).
    * - V2
      - The router moves neighbours and clock trunks whatever their wire type, and lowering the top routing layer on a routed database stops at the old guides. The ``core_clk`` spine runs on M6 and M7, which the ECO may not touch.
      - serious
@@ -273,3 +273,28 @@ The plan was reviewed against the requirements before design work, by working co
      - minor
      - The read-back of that pin is measured on the first ECO layout and holds to the 6 ps tolerance like every other port.
      - ``make handoff``'s timing read-back on the ECO'd top, run release-1.5.
+   * - W1
+     - The only committed digests were release 1.4's four files. Run release-1.5 called the ECO'd top's DEF and GDS byte for byte those of ecru_pgv_eco-4 without digests, and that run's build is gone, so a later build could not show that it reproduces release 1.5.
+     - serious
+     - The digests of release 1.5's ECO'd top (``eco/release-1.5.sha256``) stand beside release 1.4's, and the layout digest check compares both lists.
+     - ``make check-release-layouts`` with its bad inputs on each list, among the ECO's own checks, run release-1.5.1.
+   * - W2
+     - The constraints hold ``scan_en`` at the mode's value in both modes, yet give it a budget. Neither view has an arc on it, flat timing leaves it unconstrained too, and the read-back took an unconstrained slack on both sides as agreement, so the chip's scan timing got nothing for the one signal that it needs most.
+     - serious
+     - The read-back fails on a port that has a budget and is unconstrained on both sides unless it is listed with its reason. ``scan_en`` is listed, and the integration notes give its earliest and latest arrival and worst transition at the scan flops' SE pins at each corner, measured on the final layouts with ``scan_en`` free.
+     - ``make handoff``'s read-back in both modes, run release-1.5.1, and its bad input with a port unconstrained on both sides (``make check-handoff-bad-inputs``).
+   * - W3
+     - The frozen table has one except list, which reaches each of its items. ``ahb_hprot[1]``, one of the 32 names, is then also excepted from ports, pins and pin order, and the 32 nets from V5 to V9 and M6 to M9. Sign-off's report notes only the changes that the list excused, so it cannot show this reach.
+     - minor
+     - The frozen table's reason and the run record state the reach. The mask comparison (nothing above V4 may change, and the M1 mask must equal the start's) and the pin map cover it, and an own check holds the except list to the ECO list's changed nets.
+     - ``make check-masks-eco``, ``make check-pin-map-eco`` and ``make check-frozen-except`` among the ECO's own checks, with their bad inputs, run release-1.5.1.
+   * - W4
+     - Two of the view session's stop conditions judge the session's own written Liberty, which no netlist, constraint or wire file controls, and the hold-table move that the plan called bounded had no bound.
+     - minor
+     - The step that reads and moves hold tables takes a given Liberty file, a move beyond 6 ps (the read-back's tolerance) stops the session, and each stop runs once on a small bad input.
+     - ``make check-handoff-bad-inputs``.
+   * - W5
+     - The power split's gap matched a class that each level's table carries and the block table might not (the spare cells'), and the hold-buffer rise needs release 1.2's partition, which no build of the release commit holds.
+     - minor
+     - The spare cells have their own line in the power split, so the block adds up again. Release 1.2's partition is rebuilt in a build folder of its own to trace the hold buffers.
+     - ``make power-classes`` and ``make power-classes-eco`` within 0.1% on run release-1.5.1's sign-off, and the run record pgv_port-holdbuf-1.

@@ -2,7 +2,7 @@
 Ecru-PGV integration notes
 ==============================
 
-Ecru-PGV (``ecru_pgv``) is a hardened block of 690 x 115 um that generates and verifies TCP payload for four 100GbE ports. It holds four copies of the ``pgv_port`` partition (143 x 98.82 um each, one per port) in a row, with the AHB-Lite slave, the clock crossing, the reset synchronizers and the statistics banks in a 90 um region at the west end. It runs ``core_clk`` at 941 ps (1.0625 GHz) and ``fabric_clk`` at 2.0 ns. Release 1.5 is the current release. It is a metal-only ECO on release 1.4, which is signed off (run release-1.4). These notes give you what the chip needs to place, connect, clock, power and test it. The function and the ports' protocols are in the Ecru-PGV specification and the Ecru-PGV interface specification.
+Ecru-PGV (``ecru_pgv``) is a hardened block of 690 x 115 um that generates and verifies TCP payload for four 100GbE ports. It holds four copies of the ``pgv_port`` partition (143 x 98.82 um each, one per port) in a row, with the AHB-Lite slave, the clock crossing, the reset synchronizers and the statistics banks in a 90 um region at the west end. It runs ``core_clk`` at 941 ps (1.0625 GHz) and ``fabric_clk`` at 2.0 ns. Release 1.5.1 is the current release. It signs off release 1.5, a metal-only ECO on release 1.4, with the same layouts, and adds the ``shift`` mode's timing views. These notes give you what the chip needs to place, connect, clock, power and test it. The function and the ports' protocols are in the Ecru-PGV specification and the Ecru-PGV interface specification.
 
 Release 1.2 gives the partition a larger core, 364 rows of 2,638 sites inside a 0.27 um margin in place of release 1.1's 354 rows of 2,608 sites inside 1.08 um, so the partition's outline grew at its south edge from 143 x 98 um to 143 x 98.82 um. The block's pins did not move, and release 1.2 keeps release 1.1's pin map (section Pin map). The partition's flow now also repairs hold on the scan links to 10 ps on the global routes, while functional paths keep 16 ps. The RTL is unchanged since release 1.1, so each SRAM's clock is still gated in its wrapper (section Memories).
 
@@ -14,7 +14,7 @@ Release 1.5 refuses writes, and reads of ``STATS_CLEAR``, to user transfers (``a
 
 The figures in these notes come from run ecru_pgv_eco-4 for the top, which is the ECO'd top of release 1.5 (``build/ecru_pgv_eco``), and from run pgv_port-route-9 for the partition, unless a figure names another run. The ECO'd top's sign-off timing, with release 1.4's partition views, has setup +46.5 ps at SS and hold +7.8 ps at FF. Its sign-off power is 106.1 mW at TT on the workload and its static drop 0.86% on VDD and 0.77% on VSS, as in release 1.4. Figures that these notes do not give for the ECO'd top are release 1.4's and name its top's run, ecru_pgv-route-7. Release 1.4's release run (release-1.4, byte for byte the layouts of pgv_port-route-9 and ecru_pgv-route-7) ended SIGNOFF PASS at both levels under sign-off's release bars, the partition with setup +19.0 ps at SS and hold +7.6 ps at FF and a utilization of 52.3% with its spare cells (53% allowed), the top with +43.9 ps and +7.8 ps. Paragraphs that quote an earlier release's figure name its run.
 
-Run release-1.5 (a fresh clone at commit fb24fed, ``make signoff`` with the release bars and ``make handoff``) rebuilt release 1.4's layouts to that release's digests and the ECO'd top byte for byte as ecru_pgv_eco-4. The partition and release 1.4's top ended SIGNOFF PASS. The ECO'd top passed every sign-off check but its frozen table's M1 item, which counts each new first via on a cell pin as an M1 change and is open for that tool reason, while the mask comparison finds the M1 mask unchanged, so release 1.5 is not signed off by sign-off's verdict. Every own check passed, and every port read back within 4.4 ps.
+Run release-1.5.1 (a fresh clone at commit 052c26b, ``make signoff`` with the release bars and ``make handoff``) rebuilt release 1.4's layouts and the ECO'd top to their committed digests, the ECO'd top byte for byte as ecru_pgv_eco-4 and run release-1.5. The partition, release 1.4's top and the ECO'd top ended SIGNOFF PASS with nothing open. The ECO'd top's frozen table excepts the 32 changed nets, because sign-off counts each new first via on a cell pin as an M1 change, and the mask comparison finds the M1 mask unchanged. Every own check passed, and every timed port read back within 4.4 ps in both modes. Run release-1.5, on the same layouts without the except list, had failed that M1 item.
 
 The tables of pins, supply straps, clock arrivals, scan chains and macros below are printed by ``make integration-figures`` from the final layouts. Each table names the runs that it was read from. A release run prints them again with the same command, and its tables replace these as they stand.
 

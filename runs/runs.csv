@@ -48,3 +48,5 @@ ecru_pgv_eco-4,ecru_pgv,sign-off after eco,46.5,0,7.8,0,0,3985,23507
 release-1.5,pgv_port,sign-off,19.0,0,7.6,0,0,4509,28137
 release-1.5,ecru_pgv_eco,sign-off,46.5,0,7.8,0,0,3985,23507
 ecru_pgv_eco-5,ecru_pgv_eco,sign-off with the frozen except list,46.5,0,7.8,0,0,3985,23507
+release-1.5.1,pgv_port,sign-off,19.0,0,7.6,0,0,4509,28137
+release-1.5.1,ecru_pgv_eco,sign-off,46.5,0,7.8,0,0,3985,23507
