@@ -10,7 +10,11 @@ whose ``build/`` was a link to an empty folder::
 ``make signoff`` synthesized both levels, took them through layout to GDS as release 1.4, applied release 1.5's ECO
 to the top, ran the sign-off runs of ``pgv_port``, ``ecru_pgv`` (release 1.4's top) and ``ecru_pgv_eco`` (release
 1.5's ECO'd top) under sign-off's release bars, and then the project's own checks of both tops. It ended with exit
-0 after 4,799 s (80 minutes), and ``make handoff`` ended with exit 0 after 87 s.
+0 after 4,799 s (80 minutes), and ``make handoff`` ended with exit 0 after 87 s. A CI run of ``.ci/run`` on a
+clean clone of commit 89162af (the release commit with a run record added) with an empty HOME, on the machine alone
+after the release run, passed 19 of 19 steps in about 11 minutes of wall time. Its longest step, the ECO'd top's
+lock, design, bench, coverage and mutants, took 623 s against its 1,800 s limit, and the checks' bad inputs, which
+now include the hand-off's 25 cases, took 37 s.
 
 Release 1.5.1 is signed off. All three configurations end SIGNOFF PASS with nothing in ``signoff/pending``. The
 layouts are release 1.5's: release 1.4's rebuilt DEF and GDS equal the digests of run release-1.4, and the ECO'd
