@@ -49,7 +49,7 @@ vrd_offset        out    16     offset of the first differing byte from the segm
 vrd_csum          out    16     checksum of the segment's payload
 cfg_valid         in     1      configuration request valid
 cfg_ready         out    1      configuration request accepted
-cfg_op            in     2      0 seed write, 1 window write, 2 and 3 ignored
+cfg_op            in     2      0 seed write, 1 window write, 2 and 3 taken with no effect
 cfg_conn          in     8      connection
 cfg_data          in     64     seed (op 0), or new edge in bits 31:0 (op 1)
 stat_valid        out    1      statistics record valid
@@ -78,7 +78,7 @@ RX rules
 
 * A first beat is never accepted in the cycle right after another first beat, so ``rx_ready`` is low in the cycle after the block accepts a one-beat segment.
 * After a core reset, and after a beat that should start a segment but has ``rx_first`` clear, beats are accepted and dropped until one with ``rx_first`` set. A dropped beat gives no verdict.
-* ``rx_ready`` is low while the partition is in reset or clears its memories, and when every segment context is busy or the verdict or statistics outputs are full.
+* ``rx_ready`` is low while the partition is in reset or clears its memories, and when ``CONTEXTS`` - 1 segment contexts are busy (seven of the partition's eight) or the verdict or statistics outputs are full.
 * With ``vrd_ready`` and ``stat_ready`` high and no verdict queued, ``vrd_valid`` rises exactly 8 cycles after the edge that accepts a segment's last beat.
 
 TX rules
@@ -156,13 +156,13 @@ address                           access  register
 0xC000 + 0x1000p + 16c + 4w       RO      STATS_CLEAR(p, c) word w, w = 0 to 3, reads and clears the counter
 ================================  ======  ====================================================
 
-Here ``p`` is the port (0 to 3) and ``c`` the connection (0 to 255). ``core_ready`` is high when the core side is out of reset and its memories are clear, as seen through the crossing. ``busy`` is high while a request to the core is in flight. ``denied`` is set by a refused user transfer and cleared by a privileged ``STATUS`` read answered OKAY (section Privilege). ``revision`` reads 1 from release 1.5; releases up to 1.4 read 0 there and have no ``denied`` bit, so software tells them apart by these bits. Every other ``STATUS`` bit reads 0. ``SEED_LOW`` and the low word of every ``SEED`` address write the same register, and a fabric reset clears it.
+Here ``p`` is the port (0 to 3) and ``c`` the connection (0 to 255). ``core_ready`` is high when the core side is out of reset and its memories are clear, as seen through the crossing. ``busy`` is high from an access that needs the core until the crossing is idle again, up to three fabric_clk edges after the access completes (four when the crossing's synchronizers resolve late). ``denied`` is set by a refused user transfer and cleared by a privileged ``STATUS`` read answered OKAY (section Privilege). ``revision`` reads 1 from release 1.5; releases up to 1.4 read 0 there and have no ``denied`` bit, so software tells them apart by these bits. Every other ``STATUS`` bit reads 0. ``SEED_LOW`` and the low word of every ``SEED`` address write the same register, and a fabric reset clears it.
 
 A write of a ``SEED`` high word or of a ``WINDOW`` register completes (``hreadyout`` high) when the core side has taken the request, which is a few cycles of each clock. A read of ``STATS`` word 0 copies all 128 bits of the counter into a holding register in one bank slot and returns bits 31:0. Words 1 to 3 return bits 63:32, 95:64 and 127:96 of the holding register, whichever counter word 0 last read. They need no core side, so they answer OKAY while ``core_ready`` is low, and a fabric reset clears the holding register. The read of word 0 completes when the data has come back from the core side.
 
 A read of ``STATS_CLEAR`` word 0 reads the counter as a read of ``STATS`` word 0 does and, in the same bank slot, writes zero to it. It copies all 128 bits into the alias's own holding register, returns bits 31:0 and completes when the data has come back from the core side. Words 1 to 3 return bits 63:32, 95:64 and 127:96 of the alias's holding register. Like the ``STATS`` words they need no core side, so they answer OKAY while ``core_ready`` is low, and a fabric reset clears the register. Every record of the connection is counted exactly once, either in the value that word 0 returns or in the counter afterwards, so software that polls with ``STATS_CLEAR`` keeps no earlier values and handles no wrap of its own. A clear takes the same bank slot as a read, so at the maximum segment rate each poll with it costs the same RX beats as a poll with ``STATS``.
 
-The two holding registers are separate. A plain ``STATS`` read between a clear's word 0 and its word 3 (a debugger's, say) returns correct data and leaves the alias's holding register unchanged, and a ``STATS_CLEAR`` read leaves the ``STATS`` holding register unchanged. The slave answers ERROR, and clears nothing, to a write of the alias, an ``hsize`` other than 2, an address that is not word-aligned, and a read of word 0 while ``core_ready`` is low.
+The two holding registers are separate. A plain ``STATS`` read between a clear's word 0 and its word 3 (a debugger's, say) returns correct data and leaves the alias's holding register unchanged, and a ``STATS_CLEAR`` read leaves the ``STATS`` holding register unchanged. The slave answers ERROR, and clears nothing, to a write of the alias, an ``hsize`` other than 2, an address that is not word-aligned, and a read of word 0 while ``core_ready`` is low. A word 0 read answered ERROR leaves its holding register unchanged.
 
 The block has one alias holding register, so one agent must own ``STATS_CLEAR``. Another agent's word 0 between your word 0 and your word 3 replaces the value that you have not yet read, so bits 127:32 of the counts that your clear took are lost.
 
@@ -191,7 +191,7 @@ case                                                        outcome
 seed write for a connection with segments in flight         a segment or descriptor accepted 64 or more core cycles after the AHB write completes uses the new seed; one accepted earlier may use either seed, and its verdict or payload is computed entirely with one of them
 window write for a connection with segments in flight       no segment whose context is live when the write lands writes back; segments accepted 64 or more core cycles after the AHB write completes see the written state; earlier ones may be classified against either state
 window write against a write-back                           the configuration write goes first, and the superseded write-back is dropped
-AHB read of a counter under traffic                         the 128 bits are one snapshot, taken between the read's address phase and its completion; it includes every record whose verdict left 64 or more core cycles before the address phase
+AHB read of a counter under traffic                         the 128 bits are one snapshot, taken between the read's address phase and its completion; it includes every record whose verdict left 64 or more core cycles before the address phase, and it can include the record of a verdict that is still offered
 back-to-back segments of one connection                     each segment is classified against the state that every earlier segment left, at any spacing the RX rules allow
 records of one connection in consecutive cycles             every record is counted once, in order
 records of a connection just before and just after a clear  every record is counted once, either in the value that the clear returns or in the counter after it, and the value is a snapshot as for a read
@@ -215,8 +215,8 @@ Each reset must be held low for at least 32 ns (16 fabric_clk periods), with bot
 =====================  =========================================================================================
 reset                  effect
 =====================  =========================================================================================
-core_rst_n alone       Clears every core-side register and, after the release, every memory (seeds zero, windows with edge 0 and empty ranges, counters zero), which takes 256 cycles. Traffic in flight is lost: no verdict or payload beat of it leaves after the reset. The crossing's fabric half sees the core reset and ends a transfer waiting on the core with ERROR; a write that ends so may or may not have taken effect, and the clearing erases it. Later accesses that need the core get ERROR until ``STATUS.core_ready`` is high. Fabric-side registers keep their values, ``STATUS.denied`` included. A ``STATS_CLEAR`` word 0 that the reset catches before the core side has taken it, or while its data is on the way back, ends with ERROR, or with OKAY and the counter's value if the data crossed first, and the counter is zero after the clearing in either case. A reset between a clear's word 0 and its word 3 leaves words 1 to 3 answering OKAY with the held value, because the alias's holding register is on the fabric side.
-fabric_rst_n alone     Clears the AHB slave, ``SEED_LOW`` and ``STATUS.denied``. The slave still takes transfers at the first three fabric_clk edges after ``fabric_rst_n`` falls, and a data phase cut by the reset ends with OKAY after the release. Core traffic, seeds, windows and counters are untouched. A request in flight to the core either completes there or is never applied, and no request is applied twice or invented. A counter read in flight is dropped. A ``STATS_CLEAR`` word 0 that the reset cuts before the core side has taken it is never applied, and the counter keeps its counts. Once the core side has taken it, the counter is cleared and the value is dropped with the response, so those counts are lost. A reset between a clear's word 0 and its word 3 clears the alias's holding register, so words 1 to 3 then read zero and bits 127:32 of the cleared value are lost.
+core_rst_n alone       Clears every core-side register and, after the release, every memory (seeds zero, windows with edge 0 and empty ranges, counters zero), which takes 256 cycles. Port p's ready and valid outputs go low p + 3 core_clk edges after ``core_rst_n`` falls (one more when its synchronizer resolves late), a transfer still completes at that edge, and traffic that has not left by then is lost. The crossing's fabric half sees the core reset and ends a transfer waiting on the core with ERROR; a write that ends so may or may not have taken effect, and the clearing erases it. Later accesses that need the core get ERROR until ``STATUS.core_ready`` is high. Fabric-side registers keep their values, ``STATUS.denied`` included. A ``STATS_CLEAR`` word 0 that the reset catches before the core side has taken it, or while its data is on the way back, ends with ERROR, or with OKAY and the counter's value if the data crossed first, and the counter is zero after the clearing in either case. A reset between a clear's word 0 and its word 3 leaves words 1 to 3 answering OKAY with the held value, because the alias's holding register is on the fabric side.
+fabric_rst_n alone     Clears the AHB slave, ``SEED_LOW`` and ``STATUS.denied``. The slave still takes transfers at the first three fabric_clk edges after ``fabric_rst_n`` falls and is in reset from the fourth (one later when its synchronizer resolves late). A data phase that ends at that edge is answered as usual, though a ``SEED_LOW`` write there is lost to the clearing, and one still open then is cut and ends after the release with OKAY and zero read data. Core traffic, seeds, windows and counters are untouched. A request in flight to the core either completes there or is never applied, and no request is applied twice or invented. A counter read in flight is dropped. A ``STATS_CLEAR`` word 0 that the reset cuts before the core side has taken it is never applied, and the counter keeps its counts. Once the core side has taken it, the counter is cleared and the value is dropped with the response, so those counts are lost. A reset between a clear's word 0 and its word 3 clears the alias's holding register, so words 1 to 3 then read zero and bits 127:32 of the cleared value are lost.
 both                   Both of the above.
 =====================  =========================================================================================
 

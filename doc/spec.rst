@@ -151,7 +151,7 @@ The forwarding loop has two stages. U1 selects the state of a new segment from t
 
 A dead segment's context is marked dead when its last beat arrives, which is always before the U1 stage of the next segment, so it never forwards and never writes back. A configuration write to a connection's window marks every live context of that connection as superseded, so it neither forwards nor writes back, and the configured state holds for every later segment.
 
-A context lives from edge 1 of its first beat until two cycles after its write, which lands at edge 9 of its last beat at the earliest, so back-to-back two-beat segments keep eight contexts busy. With seven, the window's unit test at the maximum rate held back 113 of 600 first beats, so ``CONTEXTS`` is 8, the smallest count that sustains the rate. A context whose segment changed nothing (zero length, wholly below the edge, or not recorded without other change) skips its write-back, which leaves the macro contents the same and saves a slot.
+A context lives from edge 1 of its first beat until two cycles after its write, which lands at edge 9 of its last beat at the earliest, so back-to-back two-beat segments keep six contexts busy, and ``rx_ready`` falls once ``CONTEXTS`` - 1 are busy. With seven, the window's unit test at the maximum rate held back 113 of 600 first beats, so ``CONTEXTS`` is 8, the smallest count that sustains the rate. A context whose segment changed nothing (zero length, wholly below the edge, or not recorded without other change) skips its write-back, which leaves the macro contents the same and saves a slot.
 
 Window protocol models
 ----------------------
